@@ -53,10 +53,14 @@ ports and ``scan_en`` is high.
 The reset ports are active low and asynchronous to the block. In the reset
 sequences below, edge A is the first rising edge of the domain's clock at which
 its reset port is sampled low, and edge R the first at which it is sampled
-high again. The domain is in reset from edge A+1 to edge R+1. Its registers
-take their reset values at edge A+2 and first update normally at edge R+2.
-Another domain learns of the reset within 4 of its own clock edges after edge
-A+1, and of the release within 4 of its own edges after edge R+1.
+high again. The domain's synchronized reset is high from edge A+1 to edge R+1,
+so its registers take their reset values at edges A+2 to R+1 and first update
+normally at edge R+2. A port's ready or valid output is a register like any
+other, so a handshake can still complete at edge A+2 with the value the
+register took at A+1. What such a handshake transfers is dropped with the rest
+of the domain's work, as the reset sequences give. Another domain learns of
+the reset within 4 of its own clock edges after edge A+1, and of the release
+within 4 of its own edges after edge R+1.
 
 Ports
 -----
@@ -661,17 +665,16 @@ Host reset
 
    * - ``clk_host`` edge
      - Seen at the ports
-   * - A
-     - Normal. A beat or request can still be transferred.
-   * - A+1
-     - ``host_rx_tready`` and ``host_req_tvalid`` go low. The request that was
-       offered is withdrawn.
+   * - A to A+2
+     - A beat or request can still be transferred. Such a beat is discarded
+       with the crossing's contents, and such a request counts as lost.
    * - A+2 to R+1
-     - Host registers hold their reset values. No transfer on either host
-       port.
+     - ``host_rx_tready`` and ``host_req_tvalid`` are low after edge A+2. A
+       request that was offered and not taken is withdrawn. No transfer on
+       either host port.
    * - within 4 ``clk_core`` edges of A+1
      - ``STATUS[1]`` reads 1. The core discards every inbound beat it has not
-       yet read from the crossing, including beats transferred up to edge A+1.
+       yet read from the crossing, including beats transferred up to edge A+2.
        It advances the epoch and closes every bulk frame still owed data: a
        frame on the wire ends with an error word, one not started is dropped,
        and both count in ``FRAMES_ERROR``. An inline doorbell still missing
