@@ -1,0 +1,787 @@
+Winterset-TXP specification
+===========================
+
+Winterset-TXP packs transmit frames for the four 25GbE ports of a low-latency
+NIC. Inline doorbells carry whole frames of up to 256 bytes from the host and
+leave as express traffic within a few core cycles. Bulk doorbells advance 256
+send queues, whose descriptors and payload the block reads from host memory.
+A single frame builder serves all four ports, cuts a bulk frame at a 64-byte
+boundary when an express frame is waiting (IEEE 802.3br), and resumes it
+afterwards. The block is one flat level, ``txp``, on ASAP7, with a core clock
+of 1.125 GHz, 22 SRAM macros and about 50,000 placed cells.
+
+The formats, register map and reset sequences seen at the ports are in the
+Winterset-TXP interface description. This document gives the design behind
+them, its sizes and margins, the physical plan and the verification plan.
+
+Design and data flow
+--------------------
+
+Every unit below runs on ``clk_core`` apart from the far sides of the
+crossings. Cell counts are the planned estimates and are replaced by the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - Module (instance)
+     - Clocks
+     - Macros
+     - Synthesized cells, estimate
+   * - ``host_rx_crossing`` (``u_host_rx``)
+     - host, core
+     - 5 x fakeregfile_64x64
+     - 2,500
+   * - ``doorbell_decode`` (``u_decode``)
+     - core
+     -
+     - 1,500
+   * - ``inline_store`` (``u_inline``)
+     - core
+     - 2 x fakeram7_64x256
+     - 1,500
+   * - ``descriptor_fetch`` (``u_fetch``)
+     - core
+     - fakeram7_256x32, fakeram_256x128, fakeram_256x64
+     - 7,000
+   * - ``host_req_crossing`` (``u_host_req``)
+     - core, host
+     - flops, 4 x 128 bits
+     - 2,000
+   * - ``latency_arbiter`` (``u_arbiter``)
+     - core
+     -
+     - 1,000
+   * - ``payload_buffer`` (``g_port[p].u_payload``)
+     - core
+     - 2 x fakeram_256x128 each
+     - 4 x 1,200
+   * - ``frame_builder`` (``u_builder``)
+     - core
+     -
+     - 17,000 at 32 bytes, 9,000 at 16
+   * - ``egress_port`` (``g_port[p].u_egress``)
+     - core, mac
+     - 1 x fakeregfile_64x64 each
+     - 4 x 1,500
+   * - ``config_regs`` (``u_regs``)
+     - ahb, core
+     -
+     - 4,000
+   * - wrappers, synchronizers, clock gates
+     - all
+     -
+     - 700
+
+The sum is 48,000 cells with ``BUILDER_BYTES`` at 32 and 40,000 at 16.
+Placement adds about one hold buffer for each of the 3,200 macro inputs, the
+clock trees and repair buffers, which brings the placed count at 32 bytes near
+53,000, against about 45,000 at 16. The first synthesis and placement set
+``BUILDER_BYTES`` to the width whose placed count comes nearest 50,000, which
+on these estimates is 32. If the count at 32 bytes falls short of 50,000, the
+planned size is corrected here and no logic is added to reach it.
+
+Inline path
+~~~~~~~~~~~
+
+``doorbell_decode`` takes one 320-bit entry (data, ``tkeep``, ``tlast`` and
+``tuser``) a core cycle from the host crossing. For an inline doorbell it
+checks the length, takes a free slot from ``inline_store``'s bitmap and writes
+the beats into the slot. The 16 slots of 256 bytes live in two 64x256 macros,
+even beats in ``u_ram_even`` and odd beats in ``u_ram_odd``, with beat b of
+slot s at address s * 4 + b / 2. The decoder also hands the arbiter an express
+request with the first beat itself, taken from its own register, so the
+builder's first segment never waits for the slot.
+
+Each slot keeps a count of beats written, a last-beat flag and an aborted
+flag. The builder reads a beat only after it has been written, and it may
+start the frame before the last beat has arrived. When a read and a write meet
+on one macro in one cycle, the read goes first and the decoder holds its beat
+in a register for a cycle. When a beat is late and the port's crossing would
+otherwise run empty, the builder ends the frame with an error word.
+
+The decoder expects exactly ceil(L/32) beats. A doorbell that ends early, or
+that does not end on its expected last beat, is abandoned through the slot's
+aborted flag, and a doorbell of nine beats or more falls under the second case
+before it can write past its slot. A slot is freed only when its frame has
+ended and the doorbell's last beat has arrived or the doorbell has been
+abandoned, so that late beats never land in a slot that has been given out
+again.
+
+Bulk path
+~~~~~~~~~
+
+A bulk doorbell writes the queue's producer index into ``u_ram_index``
+([15:0] producer, [31:16] consumer). ``descriptor_fetch`` reads descriptors
+of queues with work, keeps one prefetched descriptor per queue in
+``u_ram_desc``, and holds the queue's partial-frame state (descriptor fields,
+payload-buffer reservation and bytes requested) in ``u_ram_state``. Each port
+has an in-order table of 6 frames in flight, in flops. Its payload buffer is
+256 entries of 32 bytes (8 KB), with bytes 0 to 15 of an entry in
+``u_ram_low`` and bytes 16 to 31 in ``u_ram_high``.
+
+Three rules keep completions attached to the right frame:
+
+* A frame enters its port's table, with its whole payload space reserved,
+  before its first read is issued.
+* All reads of one frame are issued before any read of the next frame of the
+  same port, whichever queue that frame comes from.
+* A frame's payload entries and table place are released only when the
+  builder has finished with it and all of its reads have completed. A frame
+  that was cut short on the wire therefore still absorbs its own late data.
+
+Completions return in request order. The fetch unit keeps the owed requests in
+issue order with their port and buffer entry, checks each completion's tag
+against the oldest, writes the data into the reserved entries and adds the
+bytes to that frame's arrived count. Because payload space is reserved first,
+completions are never refused. When a completion write and a builder read meet
+on one payload buffer, the read goes first and the write waits one cycle.
+
+A bulk frame may start on the wire only when it is at the head of its port's
+table and its data is far enough ahead of the wire:
+
+* a frame of one read, once 512 bytes or the whole frame have arrived;
+* a frame of several reads, once all its reads are issued, every read but the
+  last has completed, and data of the last read has begun to arrive.
+
+The second rule keeps a frame whose second read returns 500 ns after its first
+from being cut off on the wire: the frame waits until the last completion is
+streaming, and a completion arrives at 256 Gb/s against the port's 25 Gb/s.
+
+Arbitration and building
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``latency_arbiter`` keeps up to 16 express requests (one per slot) and, for
+each port, the head express request and its forwarded first beat. Express
+frames of one port go in the order of their first beats, ahead of any bulk
+frame that has not started.
+
+The builder moves one 64-byte segment every 64/``BUILDER_BYTES`` core cycles,
+taking the ports in turn and skipping those with nothing to move or no room in
+their staging buffer. Each port has two contexts in flops, one for the
+preemptable frame and one for the express frame, each with its remaining
+length, running CRC, counts and SMD numbers. The preemptable context also
+holds the copy of the port's ``CONTROL`` preempt bit, taken when the bulk
+frame's start word is written. That copy, not the live register bit, chooses
+SFD or SMD-Sn and allows a cut, so a register write during a frame can never
+produce a frame that the receiver cannot reassemble.
+
+At each 64-byte boundary of a preemptable frame, one cycle decides to cut or
+continue. It cuts when the port's express-pending flag, as registered at the
+start of that cycle, is set, the frame's copy of the preempt bit is set, and
+the remaining length register shows at least 60 data bytes after the
+boundary. The cycle overlaps the
+segment move, so it costs no builder time. After a cut the port takes express
+frames until none is waiting, then resumes the cut frame from its own context.
+
+Segments go to a per-port staging buffer of at most 16 words (two segments,
+the one being moved included), which writes one 72-bit word a core cycle into
+the port's egress crossing. The staging logic adds the start and continuation
+start words, the FCS or mCRC, the Terminate and the idle words of the gap
+under the port's deficit idle count, so the crossing holds exactly what goes on
+the wire. The builder moves a segment for a port only when its staging buffer
+has room for the whole segment. Preemptable words enter the crossing only
+while it holds fewer than 16 words, so that an express frame never waits
+behind a long backlog. Express words have no cap. The builder writes an error
+word before the crossing can run empty inside a frame, so an idle word never
+appears inside a frame on the wire.
+
+Egress
+~~~~~~
+
+``egress_port`` is a 64-word crossing per port: the 64 data bits of a word in
+a two-clock 64x64 macro and the 8 control bits in flops. The MAC side reads
+one word a ``clk_mac`` cycle into the port's output registers, and sends idle
+words whenever the crossing is empty.
+
+Clocking and crossings
+----------------------
+
+The four functional clocks are asynchronous to each other, and there is no
+clock mux in the block. In the shift mode one 200 MHz clock enters all four
+clock ports, so ``clk_scan`` is one clock with four source ports and each
+tree is balanced only within itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Crossing
+     - Write side, read side
+     - Structure
+   * - host to core, inbound beats
+     - host, core
+     - ``host_rx_crossing``: 64 entries of 320 bits in five two-clock 64x64
+       macros, Gray pointers through two-flop synchronizers
+   * - core to host, requests
+     - core, host
+     - ``host_req_crossing``: 4 entries of 128 bits in flops, Gray pointers,
+       and an output register on the host side that holds the offered request
+   * - core to MAC, per port
+     - core, mac
+     - ``egress_port``: 64 words, Gray pointers
+   * - AHB to core and back
+     - ahb, core
+     - four-phase level handshake through synchronizers, with address and data
+       held stable while the request is up
+   * - resets and reset status
+     - every pair
+     - ``reset_sync`` in each domain, and each side's reset and flush status
+       synchronized to the other side of every crossing
+
+A pointer never moves by more than one Gray step while the other side can see
+it. Two rules order a one-sided reset:
+
+* The other side learns of the reset before the owner's pointers move. The
+  owner's side holds its pointers until the other side acknowledges, through
+  its synchronized flush status, that it has stopped looking at them. Only
+  then do they return to 0. Where a handshake cannot be used, the owner holds
+  its pointers for a count of its own cycles that covers the other side's
+  synchronizer in the slower clock.
+* After release, the write side stays not ready until the read side has left
+  its flush and both pointers read 0 on both sides. This keeps the first beat
+  after a reset from being lost in the flush.
+
+The register crossing's request and acknowledge are levels whose reset value
+is idle on both sides. After either side's reset, that side waits until it
+sees the other side's signal low before it starts or accepts an access. An
+access in flight across an AHB reset is completed by the core, and an access
+in flight across a core reset ends with ERROR on the AHB side.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has an active-low reset port and a two-flop ``reset_sync`` that
+drives a synchronous reset into every register of the domain. The sequences at
+the ports are in the interface description. Inside the block each reset alone
+does the following.
+
+Host reset. The core sees ``host_reset_core`` rise, drops the inbound entries
+of the crossing and stops issuing requests. ``descriptor_fetch`` adds 1 to its
+two-bit host-reset epoch, which goes into bits [87:86] of every later tag and
+is kept in the core domain, so it survives the host reset. Completions that
+still carry an older epoch are discarded. Descriptor reads that were owed are
+issued again, in their order, with the new epoch. Every frame in a port's table
+whose data has not all arrived is closed through ``bulk_closed``: the builder
+ends it with an error word if it has started, and drops it otherwise. The
+decoder abandons an inline doorbell still missing beats, and after the reset it
+discards beats until one carries a nonzero kind. Since the host puts a nonzero
+kind on first beats only, the rest of a doorbell cut by the reset is never
+decoded as a new doorbell.
+
+Core reset. All core state is lost. The host side of the inbound crossing
+counts the completion beats owed to requests that the controller took, and
+after the reset discards that many completion beats. The request in the host
+side's output register when the core reset begins stays offered until the
+controller takes it and is then counted as owed. Only after that does
+``host_req_tvalid`` stay low, so a request is never withdrawn from the
+controller and its completion is never left uncounted. After release a walker
+clears ``u_ram_index`` and ``u_ram_state`` in 256 cycles, and
+``host_rx_tready`` stays low until it ends. The decoder again waits for a
+nonzero kind. Each MAC side drops its crossing and ends a frame in progress
+with an error word.
+
+MAC reset. The core side of that port's crossing reads as empty and full.
+Frames with words in the crossing and not all sent are dropped and counted in
+``MAC_DROPS``, and the builder abandons the frame it was writing to that port.
+The builder then holds the port until the MAC side is back and has left its
+flush.
+
+AHB reset. Register contents in the core domain are kept, and the handshake
+rules above apply.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The design has full scan with 16 chains balanced within 10% of each other. A
+chain stays in one domain where it can, and each hop between domains has a
+lockup latch. Scan flops replace plain ones after the floorplan, and the chains
+are stitched by placement after a first global placement. The scan ports are in
+the RTL from the start, with ``scan_out`` tied low until stitching. Clock gates
+are ICG cells behind ``clock_gate`` with the test enable on ``scan_en``, and
+synthesis infers the rest from enables.
+
+Sizes and margins
+-----------------
+
+Builder rate
+~~~~~~~~~~~~
+
+A frame of L data bytes takes ceil(L/64) segments, so its partial last segment
+costs a whole move. The builder must move one frame for each of the four ports
+in the time a port takes to send one frame, which is (L + 4 + 8 + 12) bytes
+at 25 Gb/s (FCS, preamble and start, average gap). The table gives that wire
+time against the builder time for four frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 17 17
+
+   * - L, bytes
+     - segments
+     - wire time a port, ns
+     - builder, 4 frames, ns (32 bytes)
+     - ratio (32 bytes)
+     - ratio (16 bytes)
+   * - 60
+     - 1
+     - 26.88
+     - 7.11
+     - 3.78
+     - 1.89
+   * - 64
+     - 1
+     - 28.16
+     - 7.11
+     - 3.96
+     - 1.98
+   * - 65
+     - 2
+     - 28.48
+     - 14.22
+     - 2.00
+     - 1.00
+   * - 128
+     - 2
+     - 48.64
+     - 14.22
+     - 3.42
+     - 1.71
+   * - 129
+     - 3
+     - 48.96
+     - 21.33
+     - 2.29
+     - 1.15
+   * - 256
+     - 4
+     - 89.60
+     - 28.44
+     - 3.15
+     - 1.57
+   * - 513
+     - 9
+     - 171.84
+     - 64.00
+     - 2.68
+     - 1.34
+   * - 1518
+     - 24
+     - 493.44
+     - 170.67
+     - 2.89
+     - 1.45
+
+At 32 bytes the builder has at least twice the rate that four ports need at
+every size. At 16 bytes the worst case is 65-byte frames on all four ports, 32
+core cycles (28.44 ns) of builder time against 28.48 ns on the wire. The
+margin there is below 0.2%, and it holds only because the cut-or-continue
+cycle overlaps the move.
+
+Buffers and queues
+~~~~~~~~~~~~~~~~~~
+
+A frame of 1,518 bytes reserves 48 payload entries, so a port's 256 entries
+hold 5 such frames, and its table of 6 frames binds only below 1,280 bytes. At
+a host read latency of 1,000 ns a port needs about 25 Gb/s x 1 us = 3,125 bytes
+in flight, about 2.1 full frames, so the buffer leaves a margin of more than
+two.
+
+A queue holds one prefetched descriptor, and its next descriptor read is
+issued when the previous one has become a frame. A single queue therefore
+sends at most one frame per host read round trip: L x 8 / T, which is
+12.1 Gb/s for 1,518-byte frames at T = 1,000 ns and 24.3 Gb/s at 500 ns. A
+port needs at least three busy queues to fill its line at the longer latency,
+and the workload uses 16.
+
+The host crossing's core side reads one entry a core cycle (1.125 G/s)
+against at most one beat a ns from the host, so it fills only while the core
+stalls (the walker, or a decoder write held for a collision). Requests are
+needed at about 25 million a second (100 Gb/s in reads of 512 bytes), far
+below what the request crossing's 4 entries carry across a synchronizer round
+trip of a few host cycles.
+
+Throughput of the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 1,518-byte frames alone, four ports carry 100 x 1,522 / 1,542 = 98.7 Gb/s
+of frame bytes (destination address to FCS). Express frames of 160 bytes on
+average at 5% of each port's line each cost 20 bytes of preamble and gap and,
+when they cut a bulk frame, another 24 bytes (mCRC, gap and continuation
+start). That leaves an estimated 97.5 Gb/s against the required 95, a margin
+of about 2.6%.
+
+Inline latency
+~~~~~~~~~~~~~~
+
+The latency is counted in core cycles from the edge at which the decoder takes
+the doorbell's first beat from the host crossing to the edge at which the
+frame's first data word is written into the port's egress crossing. It is
+uncontended when, at the first of these edges, no frame is pending, being
+built or being sent on any port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - first beat leaves the host crossing, decode
+     - 1
+   * - express request with the first beat forwarded
+     - 1
+   * - arbiter grant
+     - 1
+   * - builder framing and CRC stage
+     - 4
+   * - staging, start word and first data word into the crossing
+     - 2
+   * - total, against the limit of 12
+     - 9
+
+Under contention three more terms add up. The builder may first have to serve
+the other three ports and finish the segment in flight, 4 x 64/``BUILDER_BYTES``
+cycles. Ahead of the express start word there can then be, at most:
+
+* 16 preemptable words in the crossing (the fill cap, in the core's view,
+  which never counts fewer words than the MAC side holds);
+* 16 words in the staging buffer (two segments, the one in flight included);
+* 4 framing words: a bulk start word or gap still to be written, and the cut
+  fragment's mCRC and Terminate word with one idle word (the gap after a
+  64-byte boundary is exactly 12). Where the frame is not cut because fewer
+  than 60 bytes would remain, its last segment and FCS take the place of the
+  mCRC word within the same count.
+
+The 20 staged and framing words enter the crossing only as the MAC side frees
+places below the cap, one every 2.56 ns (2.88 core cycles), and the read
+pointer takes 3 core cycles to be seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bound, express frame with no other express frame of its port ahead
+     - ``BUILDER_BYTES`` 32
+     - ``BUILDER_BYTES`` 16
+   * - at the crossing, uncontended (the limit)
+     - 12 cycles
+     - 12 cycles
+   * - at the crossing, contended: 12 + turn + 58 + 3
+     - 81 cycles
+     - 89 cycles
+   * - on the wire, uncontended
+     - 33 ns
+     - 33 ns
+   * - on the wire, contended
+     - 137 ns
+     - 144 ns
+
+On the wire the latency runs from the ``clk_host`` edge at which the first
+beat is taken at ``host_rx`` to the first data word on ``ethP_txd``. It adds
+the host side (two host cycles and at most 5 core cycles of crossing, 6.4 ns)
+and the egress crossing and output register (6 MAC cycles, 15.4 ns). The
+contended figure adds the builder's turn and 38 words at 2.56 ns each (the 36
+words ahead, the express start word and its first data word).
+
+Two cases lie outside these bounds and add to them. Each express frame of L
+bytes of the same port ahead adds ceil((L + 5)/8) + 3 words. A bulk frame in
+progress whose copy of the preempt bit is clear is never cut, and adds
+ceil((R + 5)/8) + 3 words for its R remaining data bytes. Each added word is
+2.56 ns on the wire and 2.88 core cycles at the crossing. ``INLINE_LATENCY``
+reports the crossing figure of every express frame.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the block edge, and the sign-off counts port
+budgets from the mean clock arrival at the port registers. The inside budget
+is what the period leaves after the outside delay and the setup uncertainty
+(3% of the period).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 15 20
+
+   * - Interface
+     - Period, ps
+     - Outside, ps
+     - Uncertainty, ps
+     - Inside, ps
+   * - host
+     - 1,000
+     - 450
+     - 30
+     - 520
+   * - Ethernet
+     - 2,560
+     - 1,030
+     - 77
+     - 1,453
+   * - AHB-Lite
+     - 2,000
+     - 1,100
+     - 60
+     - 840
+
+The host budget is the tightest, though a port register's clock-to-output
+delay and one buffer to the pin use only a fraction of it at the slow corner
+(about 60 ps, an estimate). The host port
+registers are placed in a strip along the west edge and fed from one branch of
+the host tree, to keep them within the sign-off's tolerance of the domain's
+mean arrival.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The macro area comes from the kit's LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 14 14 22
+
+   * - Macro
+     - Size, um
+     - Area, um2
+     - Count
+     - Total, um2
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404.5
+     - 9
+     - 12,640.3
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1,556.1
+     - 2
+     - 3,112.2
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.2
+     - 1
+     - 702.2
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 351.1
+     - 1
+     - 351.1
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.1
+     - 9
+     - 2,106.7
+   * - total
+     -
+     -
+     - 22
+     - 18,912.6
+
+The core is sized for 52% starting utilization, counting cells, taps and
+macros over the core area, at an aspect ratio of about 1.6:1 with the wide side
+east to west. Its outline is derived from the measured synthesis area with
+every flop counted at the scan flop's area (SDFHx1, 0.3645 um2 against
+0.2916 um2 for DFFHQNx1), because scan replaces the flops after the floorplan
+is fixed. Sizing from plain flops would start at about 53.3% with 10,000
+flops. The outline is filled in from the run record of the first synthesis.
+The planning estimate is 8,000 um2 of cells, 730 um2 for the scan swap and
+about 240 um2 of taps, which gives (8,970 + 18,913) / 0.52 = 53,600 um2, or
+about 293 by 183 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Group
+     - Place
+     - Pins face
+   * - host crossing, 5 macros
+     - column near the west edge, host port registers in a strip outside it
+     - east, to the core-side read logic
+   * - payload buffers, 8 macros
+     - row along the north edge, four pairs back to back, port 0 westmost,
+       channels of about 12 um between pairs
+     - the channel beside each macro
+   * - descriptors, partial-frame state, queue indices
+     - north-west, between the host column and the payload row
+     - east, into the channel shared with payload pair 0's west-facing pins,
+       then south to ``descriptor_fetch``
+   * - inline slots, 2 macros
+     - south centre, between decode and builder
+     - the builder
+   * - egress crossings, 4 macros
+     - column near the east edge, port 0 north to port 3 south
+     - west, to the staging buffers
+
+The north row then takes 8.4 + 33.4 + 12 + 169.8 + 12 + 8.4 = 244 um plus the
+two register strips, within the 293 um width. Logic sits in the south band
+below the payload row, about 99 um deep, west to east in the order of the data
+flow. Macros use only R0 and MY, so their M4 pins stay horizontal, and the
+floorplan script places them and their pins by finding each macro by master
+and instance name. Host pins are on the west edge, Ethernet on the east, and
+AHB-Lite and scan on the south. The 452 host pins need 0.4 um each of the
+183 um edge. SRAM clock pins are tapped early in their domain's tree, so that
+hold at their inputs needs few buffers.
+
+Signal routing uses M1 to M7. A third of the M7 tracks is kept for the receive
+path's buses, which cross the block north to south. At the 0.064 um M7 pitch
+that is about 1,530 of 4,580 tracks on a 293 um core, kept as three vertical
+routing blockages on M7, each one ninth of the core width, centred at one
+sixth, one half and five sixths of the width and aligned to the track grid.
+The floorplan script derives them from the outline, and the integration notes
+give their absolute positions once the outline is fixed.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
+macros, M7 straps outside the kept bands, and M8 and M9 straps. The supply
+pins are on M9. The drop analysis feeds each rail from its own bump array at
+a pitch of 50 um in both directions, with the VDD and VSS arrays offset by
+25 um, about 24 bumps a rail on the planned outline. Each bump feeds a 16 um
+length of its M9 strap as a pad would, because point feeds on the thin M9
+alone exceed the limit at this power density.
+
+The limit is a static drop of 3% on each rail. The design is one level, so the
+whole 3% belongs to it. The plan splits it into 1% for M9 and M8 with the bump
+feeds, 1% for M7 to M5 and their vias, and 1% for the rails and the via stacks
+down to cells and macro pins. The macros draw 55 mW (3 mW for each of the
+nine 256x128 and two 64x256 macros, 2 mW for each other), on about
+0.052 mm2 of macro area, or 1.06 W/mm2 over the macros. The logic's power
+comes from the first placed design with the workload's activity, and the grid
+is sized by a drop analysis on that design. These figures are estimates until
+that analysis has run.
+
+Clock trees
+~~~~~~~~~~~
+
+Every domain's tree is held to 80 ps of skew and 350 ps of insertion delay.
+The core tree is the largest and spans the whole south band and the payload
+row. The MAC tree serves the east column and the four output stages, and the
+host tree the west column and strip. In the shift mode the four trees are
+driven from one clock but balanced apart, so chain hops between domains are
+taken by lockup latches, and paths between the two sides of a two-clock macro
+and between trees become fast-corner hold paths that the functional mode never
+shows.
+
+Hold buffers and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of the standard-cell area in both modes at
+every corner. On the planned 9,000 um2 of cells that is about 900 um2, or
+about 15,000 HB1xp67 cells of 0.058 um2. The estimate by cause is about
+3,200 buffers at macro inputs, about 3,300 on scan hops within a domain in
+shift (a third of 10,000), about 50 at domain hops, and about 1,000 on short
+functional paths: about 7,500 buffers, 440 um2 or 5%. These are estimates, and
+the run record gives the measured area by corner and cause.
+
+SLVT cells may be at most 35% of cells. Synthesis maps to the regular
+threshold and leaves lower thresholds to timing repair on the core domain's
+critical paths. Logic depth is held to about 12 to 15 gates between flops at
+the 889 ps core period, and a path that needs SLVT beyond the share is
+pipelined instead.
+
+Verification
+------------
+
+A reference model in SystemVerilog predicts, from the host traffic, every
+frame each port sends: its bytes, its FCS, and its place among the express
+frames of the port and the bulk frames of its queue. Because the boundary at
+which a frame is cut depends on timing, the scoreboard reassembles fragments
+like an 802.3br receiver, checks each mCRC, SMD and fragment count and each
+cut against the rules, and then compares the whole frame with the prediction.
+A gap monitor on each egress stream checks the two gap invariants after every
+frame in every run. Every inline doorbell is checked against its latency
+bound, and at the end of each run the counters read over AHB are compared
+with the model's counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Traffic
+     - Checks and figures
+   * - ``smoke``
+     - one inline doorbell and one bulk frame a port, ``ID`` read
+     - frames, FCS, gap
+   * - ``inline_latency``
+     - uncontended inline doorbells of 60 to 256 bytes, with beats queued in
+       the host crossing and with beats arriving back to back
+     - 12 cycles, 33 ns on the wire; ``FIGURE inline_cycles`` from
+       ``INLINE_LATENCY``
+   * - ``bulk``
+     - frames of 60 to 1,518 bytes across the 512-byte read boundaries, one
+       queue alone, minimum frames on four ports, two queues of one port
+       alternating, a second read 500 ns after the first
+     - per-queue rate, no error word, completion accounting
+   * - ``preempt``
+     - saturated preemptable bulk traffic with express doorbells, preempt bit
+       clear, and the bit changed during frames
+     - contended bounds at the crossing and on the wire, mCRC, SMD and
+       fragment codes
+   * - ``workload``
+     - 1,518-byte bulk frames from 16 queues a port, host latency 500 to
+       1,000 ns, inline frames of 64 to 256 bytes at about 5% of each line
+     - ``FIGURE egress_gbps`` at least 95; the activity for power
+   * - ``config``
+     - every register, each access size, IDLE and BUSY, unmapped addresses
+     - reset values, read-back, ignored writes, wait-state bound
+   * - ``errors``
+     - bad lengths, no free slot, too long and short doorbells, host bubbles of
+       3 and 30 cycles, tag errors, kind 0 where a first beat is due
+     - error words, drops and counters
+   * - ``random``
+     - all of the above mixed, random latencies and ``host_req_tready``
+       stalls, register writes during traffic
+     - all checks
+   * - ``reset_core``
+     - core reset in mid-traffic with reads owed, a request held on
+       ``host_req``, an AHB access in flight and one in the first cycle after
+       release, crossing pointers mid-range
+     - no stale completion used, no lost or replayed beat
+   * - ``reset_host``
+     - host reset in mid-traffic, after beat 2 of an inline doorbell, with
+       completions of the old epoch returned after release
+     - epoch discards, reissued descriptor reads, slots freed
+   * - ``reset_mac``
+     - MAC reset of one port in mid-frame, with a frame cut and waiting
+     - ``MAC_DROPS``, other ports undisturbed, gap after release
+   * - ``reset_ahb``
+     - AHB reset with an access in flight and one in the first cycle after
+       release
+     - register contents kept, handshake back to idle
+
+Each reset run puts the crossing pointers mid-range before the reset and
+makes an access on the reset domain's port in the first cycle after release.
+The kit's simulation models of the fake SRAMs do not behave as memories, so
+every run uses the project's own model of each of the five macro types, and
+gate-level runs start with random memory contents. Beyond the bench, the flow
+runs the bench on the synthesized and routed netlists, a scan shift simulation through every chain, and a four-state
+simulation in which no control output is unknown after reset.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the preemption protocol at the smallest size at which
+requests collide, and ``make model`` runs them. The message model has one
+port, a bulk frame of up to six segments whose last segment is full, 60 to 63
+bytes or shorter, express frames of up to two segments with two waiting, and
+a link two messages deep. The CRC is a token that names the frame and the
+number of segments it covers, so a value left from another frame is caught.
+The receiver reassembles fragments and treats any message that its state does
+not expect as an error. The pipeline model, still to be written, follows the
+builder cycle by cycle with two contexts a port, the staging buffer, the fill
+cap and the cut-or-continue cycle, and only the stalls and bypasses given
+above. Both check ownership of the contexts, the data and order of segments,
+and deadlock.
+
+The models leave out the data bytes and the CRC polynomial, which the bench
+checks, the inter-packet gap, the clock ratio between core and MAC (the MAC
+side reads at any time), and the host, core and MAC resets apart from the
+closing of a frame whose data is late or whose host side is reset. Neither
+model had been run when this revision was written. Their results, the choices
+their writing forced, and a test for each counterexample are added here when
+they have.
