@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import fnmatch
+import os
+import subprocess
+import sys
+import traceback
+
+try:
+    import odb
+    import openroad
+except ImportError:
+    # Run again inside the layout database's Python
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", os.path.abspath(__file__), *sys.argv[1:]])
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.1
+MACRO_COUNT = 22
+MACRO_ORIENTATIONS = ("R0", "MY")
+PIN_SIDES = (("host_*", "west"), ("eth*", "east"), ("ahb_*", "south"), ("scan_*", "south"))
+TOP_SIGNAL_LAYER = "M7"
+ABOVE_SIGNAL_LAYERS = ("M8", "M9", "Pad")
+M7_SHARE = 1.0 / 3.0
+M7_SHARE_TOLERANCE = 0.03
+CHAIN_COUNT = 16
+CHAIN_BALANCE = 0.10
+CLOCK_PORTS = ("clk_core", "clk_host", "clk_mac", "clk_ahb")
+SYNC_FIRST_STAGE = "*stage1_q*"
+LOCKUP_REACH_UM = 10.0
+
+SETTINGS = ("core_utilization", "core_aspect", "macro_halo", "signal_layers", "m7_share",
+            "m7_bands", "tech_lef", "cell_lefs", "macro_lefs")
+
+results = {"pass": 0, "fail": 0}
+
+
+def report(name, ok, detail=""):
+    results["pass" if ok else "fail"] += 1
+    print(f"check_floorplan: {'PASS' if ok else 'FAIL'} {name}" + (f": {detail}" if detail else ""), flush=True)
+
+
+def finish(code=None):
+    print(f"check_floorplan: {results['pass']} passed, {results['fail']} failed", flush=True)
+    sys.stdout.flush()
+    os._exit(code if code is not None else (1 if results["fail"] else 0))
+
+
+def stop(message):
+    print(f"check_floorplan: ERROR {message}", flush=True)
+    results["fail"] += 1
+    finish(2)
+
+
+def crash(kind_, value, trace):
+    traceback.print_exception(kind_, value, trace)
+    stop(f"the check crashed: {value}")
+
+
+sys.excepthook = crash
+
+
+def read_settings(path, platform):
+    script = (f"set env(PLATFORM_DIR) {{{platform}}}\n"
+              f"source {{{path}}}\n"
+              f"foreach name {{{' '.join(SETTINGS)}}} {{\n"
+              "  if {[info exists $name]} { puts \"$name\\t[join [set $name] \\t]\" } else { puts $name }\n"
+              "}\n")
+    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if run.returncode != 0:
+        stop(f"cannot read {path}: {run.stderr.strip()}")
+    settings = {}
+    for line in run.stdout.splitlines():
+        name, *values = line.split("\t")
+        if not values:
+            stop(f"{path} does not set {name}")
+        settings[name] = values
+    return settings
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def kind(master_name):
+    for prefix, label in (("SDFH", "scan"), ("SDFL", "scan"), ("DFF", "flop"), ("DLL", "lockup"),
+                          ("DHL", "latch"), ("ICG", "gate"), ("BUF", "buffer"), ("HB", "buffer"),
+                          ("INV", "inverter"), ("TAPCELL", "tap"), ("FILLER", "filler"), ("DECAP", "filler")):
+        if master_name.startswith(prefix):
+            return label
+    return "logic"
+
+
+parser = argparse.ArgumentParser(description="Hold a placed design and the flow's settings to the floorplan and scan targets.")
+parser.add_argument("layout", help="placed design, DEF (or an .odb written by OpenROAD)")
+parser.add_argument("--settings", default="flow/settings.tcl")
+parser.add_argument("--chains", default="build/txp/place/scan_chains.txt", help="chain list written by the stitching")
+parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
+args = parser.parse_args()
+
+# Read the settings
+print(f"check_floorplan: settings {args.settings}", flush=True)
+if not os.path.isfile(args.settings):
+    stop(f"no settings file {args.settings}")
+settings = read_settings(args.settings, args.platform)
+
+utilization = float(settings["core_utilization"][0])
+utilization = utilization / 100 if utilization > 1 else utilization
+report("setting core_utilization", abs(utilization - UTILIZATION) < 1e-6, f"{utilization:.3f}, target {UTILIZATION}")
+aspect = float(settings["core_aspect"][0])
+report("setting core_aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect}, target {ASPECT}")
+halo = float(settings["macro_halo"][0])
+report("setting macro_halo", halo > 0, f"{halo} um")
+top_layer = settings["signal_layers"][0].split("-")[-1]
+report("setting signal_layers", top_layer == TOP_SIGNAL_LAYER, f"{settings['signal_layers'][0]}, top {TOP_SIGNAL_LAYER}")
+share = float(settings["m7_share"][0])
+report("setting m7_share", abs(share - M7_SHARE) <= M7_SHARE_TOLERANCE, f"{share:.3f}, target {M7_SHARE:.3f}")
+band_count = int(settings["m7_bands"][0])
+
+# Read the layout
+tech = openroad.Tech()
+lefs = settings["tech_lef"] + settings["cell_lefs"] + settings["macro_lefs"]
+for lef in lefs:
+    if not os.path.isfile(lef):
+        stop(f"no LEF {lef}")
+    tech.readLef(lef)
+print(f"check_floorplan: layout {args.layout}", flush=True)
+if not os.path.isfile(args.layout):
+    stop(f"no layout {args.layout}")
+design = openroad.Design(tech)
+if args.layout.endswith(".odb"):
+    design.readDb(args.layout)
+else:
+    design.readDef(args.layout)
+block = design.getBlock()
+if block is None:
+    stop(f"{args.layout} holds no design")
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+if core.dx() <= 0 or core.dy() <= 0:
+    stop("no rows, so no core area")
+insts = list(block.getInsts())
+macros = [inst for inst in insts if inst.getMaster().isBlock()]
+cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+
+# Core shape and utilization
+core_area = core.dx() * core.dy()
+ratio = core.dx() / core.dy()
+report("core aspect", abs(ratio - ASPECT) <= ASPECT_TOLERANCE,
+       f"{core.dx() / dbu:.2f} by {core.dy() / dbu:.2f} um, {ratio:.2f}:1 east to west, target {ASPECT} +- {ASPECT_TOLERANCE}")
+
+# Buffers that timing repair added are left out, so that the figure is the
+# starting utilization whatever step wrote the layout.
+counted = [inst for inst in insts
+           if inst.getSourceType() != "TIMING" and kind(inst.getMaster().getName()) != "filler"]
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in counted)
+repair = len(insts) - len(counted)
+report("starting utilization", abs(used / core_area - UTILIZATION) <= UTILIZATION_TOLERANCE,
+       f"{100 * used / core_area:.1f}% of {core_area / dbu / dbu:.0f} um2 (cells, taps and macros; "
+       f"{repair} repair cells left out), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+
+# Macros
+report("macro count", len(macros) == MACRO_COUNT, f"{len(macros)}, target {MACRO_COUNT}")
+rows = [row.getBBox() for row in block.getRows()]
+halo_dbu = int(round(halo * dbu))
+hard_blockages = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def contains(outer, inner):
+    return (outer.xMin() <= inner.xMin() and outer.yMin() <= inner.yMin()
+            and outer.xMax() >= inner.xMax() and outer.yMax() >= inner.yMax())
+
+
+for macro in sorted(macros, key=lambda inst: inst.getName()):
+    name = plain(macro.getName())
+    box = macro.getBBox()
+    problems = []
+    if not macro.isPlaced():
+        problems.append("not placed")
+    if macro.getOrient() not in MACRO_ORIENTATIONS:
+        problems.append(f"orientation {macro.getOrient()}")
+    if not contains(core, box):
+        problems.append("outside the core")
+    report(f"macro {name}", not problems,
+           ", ".join(problems) if problems else f"{macro.getOrient()} at ({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f})")
+
+    # Keep-out: an instance halo, a hard blockage, or rows cut around the macro
+    ring = odb.Rect(box.xMin() - halo_dbu, box.yMin() - halo_dbu, box.xMax() + halo_dbu, box.yMax() + halo_dbu)
+    instance_halo = macro.getHalo()
+    by_halo = instance_halo is not None and min(instance_halo.xMin(), instance_halo.yMin(),
+                                                instance_halo.xMax(), instance_halo.yMax()) >= halo_dbu
+    by_blockage = any(contains(blockage, ring) for blockage in hard_blockages)
+    by_rows = not any(overlaps(row, ring) for row in rows)
+    intruders = [plain(cell.getName()) for cell in cells
+                 if cell.isPlaced() and overlaps(cell.getBBox(), ring)]
+    detail = "halo" if by_halo else "blockage" if by_blockage else "rows cut" if by_rows else "none"
+    report(f"keep-out {name}", (by_halo or by_blockage or by_rows) and not intruders,
+           f"{halo} um by {detail}" + (f", {len(intruders)} cells inside, such as {intruders[0]}" if intruders else ""))
+
+# Pin sides
+tolerance = int(0.1 * dbu)
+sides = {}
+for bterm in block.getBTerms():
+    name = plain(bterm.getName())
+    boxes = [box for bpin in bterm.getBPins() if bpin.getPlacementStatus() != "NONE" for box in bpin.getBoxes()]
+    if not boxes:
+        sides[name] = "unplaced"
+        continue
+    box = boxes[0]
+    if box.xMin() <= die.xMin() + tolerance:
+        sides[name] = "west"
+    elif box.xMax() >= die.xMax() - tolerance:
+        sides[name] = "east"
+    elif box.yMin() <= die.yMin() + tolerance:
+        sides[name] = "south"
+    elif box.yMax() >= die.yMax() - tolerance:
+        sides[name] = "north"
+    else:
+        sides[name] = "inside"
+unplaced = sorted(name for name, side in sides.items() if side == "unplaced")
+report("pins placed", not unplaced, f"{len(sides)} pins" + (f", {len(unplaced)} unplaced, such as {unplaced[0]}" if unplaced else ""))
+for pattern, side in PIN_SIDES:
+    members = sorted(name for name in sides if fnmatch.fnmatchcase(name, pattern))
+    wrong = [name for name in members if sides[name] != side]
+    report(f"pins {pattern} on the {side} edge", members and not wrong,
+           f"{len(members)} pins" + (f", {len(wrong)} elsewhere, such as {wrong[0]} ({sides[wrong[0]]})" if wrong else ""))
+
+# Routing layers
+m7 = tech.getDB().getTech().findLayer(TOP_SIGNAL_LAYER)
+grid = block.findTrackGrid(m7)
+if grid is None:
+    stop(f"no {TOP_SIGNAL_LAYER} tracks")
+tracks = [x for x in grid.getGridX() if core.xMin() <= x <= core.xMax()]
+bands = sorted((box.xMin(), box.xMax()) for box in (obstruction.getBBox() for obstruction in block.getObstructions())
+               if box.getTechLayer() is not None and box.getTechLayer().getName() == TOP_SIGNAL_LAYER
+               and box.yMin() <= core.yMin() and box.yMax() >= core.yMax())
+merged = []
+for low, high in bands:
+    if merged and low <= merged[-1][1]:
+        merged[-1][1] = max(merged[-1][1], high)
+    else:
+        merged.append([low, high])
+kept = sum(1 for x in tracks if any(low <= x <= high for low, high in merged))
+kept_share = kept / len(tracks) if tracks else 0.0
+report(f"{TOP_SIGNAL_LAYER} bands", abs(kept_share - M7_SHARE) <= M7_SHARE_TOLERANCE and len(merged) == band_count,
+       f"{len(merged)} full-height bands (setting {band_count}) over {kept} of {len(tracks)} tracks, "
+       f"{100 * kept_share:.1f}%, target {100 * M7_SHARE:.1f} +- {100 * M7_SHARE_TOLERANCE:.0f}%")
+
+high_nets = set()
+wired = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    wired += 1
+    shapes = odb.dbWireShapeItr()
+    shapes.begin(net.getWire())
+    shape = odb.dbShape()
+    while shapes.next(shape):
+        layer = shape.getTechLayer()
+        if layer is not None and layer.getName() in ABOVE_SIGNAL_LAYERS:
+            high_nets.add(plain(net.getName()))
+            break
+report(f"signal wires up to {TOP_SIGNAL_LAYER}", not high_nets,
+       f"{wired} routed nets" + (f", {len(high_nets)} above {TOP_SIGNAL_LAYER}, such as {sorted(high_nets)[0]}" if high_nets else ""))
+
+# Clock domain of a clock pin, traced back through gates and buffers
+
+
+def clock_root(net, cache={}):
+    start = net
+    if start.getName() in cache:
+        return cache[start.getName()]
+    root = None
+    inverted = False
+    for _ in range(64):
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            root = ports[0] if ports[0] in CLOCK_PORTS and not inverted else None
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        inst = drivers[0].getInst()
+        label = kind(inst.getMaster().getName())
+        if label == "gate":
+            net = inst.findITerm("CLK").getNet()
+        elif label in ("buffer", "inverter"):
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+            net = inputs[0].getNet() if len(inputs) == 1 else None
+            inverted ^= label == "inverter"
+        else:
+            break
+        if net is None:
+            break
+    cache[start.getName()] = root
+    return root
+
+
+# Next chain element behind a net, through buffers and inverters
+
+
+def chain_next(net):
+    found = []
+    ports = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        ports += [plain(bterm.getName()) for bterm in net.getBTerms()
+                  if bterm.getIoType() == "OUTPUT" and fnmatch.fnmatchcase(plain(bterm.getName()), "scan_out[[]*")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            label = kind(inst.getMaster().getName())
+            pin = iterm.getMTerm().getName()
+            if label == "scan" and pin == "SI" or label == "lockup" and pin == "D":
+                found.append(inst)
+            elif label in ("buffer", "inverter"):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return found, ports
+
+
+# Scan chains
+print("check_floorplan: tracing scan chains", flush=True)
+scan_flops = {plain(inst.getName()): inst for inst in cells if kind(inst.getMaster().getName()) == "scan"}
+plain_flops = sorted(plain(inst.getName()) for inst in cells if kind(inst.getMaster().getName()) in ("flop", "latch"))
+report("no flop left without scan", not plain_flops,
+       f"{len(scan_flops)} scan flops" + (f", {len(plain_flops)} plain, such as {plain_flops[0]}" if plain_flops else ""))
+
+domain_of = {}
+for name, inst in scan_flops.items():
+    clock = inst.findITerm("CLK").getNet()
+    domain_of[name] = clock_root(clock) if clock is not None else None
+no_domain = sorted(name for name, domain in domain_of.items() if domain is None)
+report("scan flop clock domains", not no_domain,
+       ", ".join(f"{port} {sum(1 for d in domain_of.values() if d == port)}" for port in CLOCK_PORTS)
+       + (f"; {len(no_domain)} on no clock port, such as {no_domain[0]}" if no_domain else ""))
+
+chains = []
+chained = set()
+lockup_count = 0
+lockup_problems = []
+end_problems = []
+for index in range(CHAIN_COUNT):
+    start = block.findBTerm(f"scan_in[{index}]")
+    end_port = f"scan_out[{index}]"
+    if start is None or block.findBTerm(end_port) is None:
+        report(f"chain {index}", False, "no scan_in or scan_out port")
+        chains.append([])
+        continue
+    net = start.getNet()
+    flops = []
+    problem = None
+    previous = None
+    pending_lockup = None
+    while problem is None:
+        if net is None:
+            problem = f"broken after {len(flops)} flops"
+            break
+        found, ports = chain_next(net)
+        if len(found) == 0 and ports == [end_port]:
+            break
+        if len(found) != 1 or ports:
+            problem = (f"after {len(flops)} flops the chain reaches {len(found)} scan inputs"
+                       f" and ports {ports or 'none'}")
+            break
+        inst = found[0]
+        name = plain(inst.getName())
+        label = kind(inst.getMaster().getName())
+        if label == "lockup":
+            lockup_count += 1
+            clock = inst.findITerm("CLK").getNet()
+            latch_domain = clock_root(clock) if clock is not None else None
+            pending_lockup = (name, inst, latch_domain)
+            net = inst.findITerm("Q").getNet()
+            continue
+        if name in chained:
+            problem = f"{name} is reached twice"
+            break
+        chained.add(name)
+        domain = domain_of.get(name)
+        if previous is not None:
+            launch_name, launch_domain, launch_inst = previous
+            if launch_domain != domain and pending_lockup is None:
+                lockup_problems.append(f"chain {index}: hop {launch_domain} to {domain} after {launch_name} has no lockup latch")
+            if pending_lockup is not None:
+                latch_name, latch, latch_domain = pending_lockup
+                if launch_domain == domain:
+                    lockup_problems.append(f"chain {index}: {latch_name} sits inside {domain}, at no hop")
+                if latch_domain != launch_domain:
+                    lockup_problems.append(f"chain {index}: {latch_name} is clocked by {latch_domain}, the launching flop by {launch_domain}")
+                lx, ly = latch.getLocation()
+                reach = min(abs(lx - x) + abs(ly - y) for x, y in (launch_inst.getLocation(), inst.getLocation())) / dbu
+                if reach > LOCKUP_REACH_UM:
+                    lockup_problems.append(f"chain {index}: {latch_name} is {reach:.1f} um from its hop")
+        elif pending_lockup is not None:
+            lockup_problems.append(f"chain {index}: {pending_lockup[0]} stands ahead of the first flop")
+        pending_lockup = None
+        flops.append((name, domain))
+        previous = (name, domain, inst)
+        net = inst.findITerm("QN").getNet()
+    if problem is None and pending_lockup is not None:
+        lockup_problems.append(f"chain {index}: {pending_lockup[0]} stands behind the last flop")
+    if problem is None and flops and fnmatch.fnmatchcase(flops[-1][0], SYNC_FIRST_STAGE):
+        end_problems.append(f"chain {index} ends on {flops[-1][0]}")
+    domains = []
+    for _, domain in flops:
+        if not domains or domains[-1] != domain:
+            domains.append(domain)
+    report(f"chain {index}", problem is None and len(flops) > 0,
+           problem or f"{len(flops)} flops, scan_in[{index}] to {end_port}, {' '.join(str(d) for d in domains)}")
+    chains.append(flops)
+
+lengths = [len(flops) for flops in chains]
+longest = max(lengths)
+spread = (longest - min(lengths)) / longest if longest else 1.0
+report("chain balance", longest > 0 and spread <= CHAIN_BALANCE,
+       f"{min(lengths)} to {longest} flops, {100 * spread:.1f}% apart, limit {100 * CHAIN_BALANCE:.0f}%")
+missing = sorted(set(scan_flops) - chained)
+report("every scan flop in a chain", not missing,
+       f"{len(chained)} of {len(scan_flops)}" + (f", such as {missing[0]}" if missing else ""))
+report("lockup latches at domain hops", not lockup_problems,
+       f"{lockup_count} lockup latches" + ("; " + "; ".join(lockup_problems[:5]) if lockup_problems else ""))
+report("no chain ends on a synchronizer's first stage", not end_problems, "; ".join(end_problems[:5]))
+
+# Chain list against the layout
+print(f"check_floorplan: chain list {args.chains}", flush=True)
+if not os.path.isfile(args.chains):
+    stop(f"no chain list {args.chains}")
+listed = [[] for _ in range(CHAIN_COUNT)]
+with open(args.chains) as stream:
+    for number, line in enumerate(stream, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or int(fields[0]) >= CHAIN_COUNT:
+            stop(f"{args.chains} line {number} is not 'chain position instance domain'")
+        chain, position = int(fields[0]), int(fields[1])
+        if position != len(listed[chain]):
+            stop(f"{args.chains} line {number}: position {position} out of order")
+        listed[chain].append((fields[2], fields[3]))
+differing = [index for index in range(CHAIN_COUNT) if listed[index] != chains[index]]
+report("chain list matches the layout", not differing,
+       f"{sum(len(chain) for chain in listed)} flops listed" + (f", chains {differing} differ" if differing else ""))
+
+finish()
