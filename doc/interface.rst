@@ -231,7 +231,8 @@ An inline doorbell of length L carries the frame's data bytes without FCS in
 exactly ceil(L/32) beats. Byte 0 (the first byte of the destination address)
 is byte 0 of the first beat. The block appends the FCS. L must be 60 to 256.
 The doorbell takes one of 16 inline slots, and the host keeps a credit per
-slot, returned through ``INLINE_FREED``.
+slot, returned through ``INLINE_FREED``. The first row of the table below that
+applies to a doorbell decides its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,9 @@ the request's length, packed from byte 0 of the first beat, with
 ``host_rx_tlast`` on the last. Bytes past n in the last beat are ignored.
 Completions return in request order, and the controller must give each
 completion exactly that number of beats. The block checks each completion's
-tag against the oldest request still owed.
+tag against the oldest request still owed, in the order of the table below.
+Because the epoch has two bits, the controller must not deliver a completion
+of a request issued three or more host resets earlier.
 
 .. list-table::
    :header-rows: 1

@@ -373,8 +373,8 @@ time against the builder time for four frames.
      - 2.89
      - 1.45
 
-At 32 bytes the builder has at least twice the rate that four ports need at
-every size. At 16 bytes the worst case is 65-byte frames on all four ports, 32
+At 16 bytes each builder time in the table doubles. At 32 bytes the builder
+has at least twice the rate that four ports need at every size. At 16 bytes the worst case is 65-byte frames on all four ports, 32
 core cycles (28.44 ns) of builder time against 28.48 ns on the wire. The
 margin there is below 0.2%, and it holds only because the cut-or-continue
 cycle overlaps the move.
