@@ -31,7 +31,7 @@ them had run when this table was written.
        64-byte cut gains almost nothing.
      - serious
      - Preemptable words enter the crossing only while it holds fewer than 16
-       words; express words have no cap. The contended bound is derived from
+       words. Express words have no cap. The contended bound is derived from
        the cap.
      - ``preempt`` (planned)
    * - R3
@@ -39,8 +39,8 @@ them had run when this table was written.
        sends 1,518 bytes per 1.05 us, about 11.6 Gb/s, and one queue a port
        reaches 46 Gb/s in all.
      - serious
-     - A per-port in-order table of 6 frames in flight; the single-queue rate
-       is stated; the workload uses 16 queues a port at 500 to 1,000 ns.
+     - A per-port in-order table of 6 frames in flight. The single-queue rate
+       is stated. The workload uses 16 queues a port at 500 to 1,000 ns.
      - ``workload``, ``bulk`` one-queue case (planned)
    * - R4
      - A 1,518-byte frame cut after 640 bytes keeps its running CRC in the
@@ -48,22 +48,22 @@ them had run when this table was written.
        resumed fragments carry a wrong mCRC and FCS.
      - serious
      - Two contexts a port, preemptable and express.
-     - message model; ``preempt`` (planned)
+     - message model, ``preempt`` (planned)
    * - R5
      - Beats back to back: beat 2 is written to the even macro in the cycle of
        the first slot read, the read slips and the latency reaches 12 with no
        margin.
      - serious
-     - The first beat is forwarded from the decoder's register; a read wins a
+     - The first beat is forwarded from the decoder's register. A read wins a
        collision and the writer holds its beat one cycle. Budget 9 cycles.
      - ``inline_latency`` (planned)
    * - R6
      - A host reset moves the crossing's write pointer from 37 to 0 while the
-       core can still see it; the core reads a mix of bits such as 63 and
+       core can still see it. The core reads a mix of bits such as 63 and
        replays 26 stale beats, and the first beat after release can be lost
        in the flush.
      - serious
-     - The other side learns of a reset before the owner's pointers move; after
+     - The other side learns of a reset before the owner's pointers move. After
        release the write side stays not ready until the read side has left its
        flush.
      - ``reset_host``, ``reset_core``, ``reset_mac`` (planned)
@@ -72,7 +72,7 @@ them had run when this table was written.
        acknowledge unequal: a false request, or a first access that completes
        at once with stale data.
      - serious
-     - A four-phase level handshake, idle at reset on both sides; each side
+     - A four-phase level handshake, idle at reset on both sides. Each side
        waits to see the other low after its own reset.
      - ``reset_ahb``, ``reset_core`` (planned)
    * - R8
@@ -85,7 +85,7 @@ them had run when this table was written.
      - ``reset_core`` (planned)
    * - R9
      - A host bubble of 3 cycles makes the builder read a slot entry before it
-       is written (old bytes under a good FCS); a host reset after beat 2
+       is written (old bytes under a good FCS). A host reset after beat 2
        leaves a doorbell that never ends and a slot never freed.
      - serious
      - Per-slot beat count and last-beat flag checked before every read, an
@@ -93,7 +93,7 @@ them had run when this table was written.
        abandoned on a host reset.
      - ``errors``, ``reset_host`` (planned)
    * - R10
-     - The macros draw 55 mW on 0.052 mm2; alternating VDD and VSS bumps give
+     - The macros draw 55 mW on 0.052 mm2. Alternating VDD and VSS bumps give
        each rail one feed per 5,000 um2, about 3.6% drop against 3%.
      - serious
      - A bump array per rail at 50 um, each bump feeding 16 um of M9 strap,
@@ -104,14 +104,14 @@ them had run when this table was written.
        placement's buffers, so no setting of the sizing parameter reached
        50,000.
      - serious
-     - Estimates redone with placement's buffers; the first synthesis sets
-       them; a shortfall corrects the planned size and nothing is added.
+     - Estimates redone with placement's buffers. The first synthesis sets
+       them. A shortfall corrects the planned size and nothing is added.
      - first synthesis and placement counts in the run record (planned)
    * - R12
      - At 16 bytes, four ports of 69-byte frames need 32 core cycles a round
        (28.44 ns) against 28.48 ns on the wire.
      - minor
-     - The decision cycle overlaps the segment move; the rate is given by
+     - The decision cycle overlaps the segment move. The rate is given by
        frame size at both widths.
      - ``bulk`` minimum frames on four ports (planned)
    * - R13
@@ -143,7 +143,7 @@ them had run when this table was written.
      - Against a link partner that has not completed 802.3br verification,
        every cut frame is lost.
      - minor
-     - A preempt bit per port in ``CONTROL``; with it clear, express frames
+     - A preempt bit per port in ``CONTROL``. With it clear, express frames
        still go first at frame boundaries.
      - ``preempt`` with the bit clear (planned)
    * - C1
@@ -165,15 +165,15 @@ them had run when this table was written.
      - After a host reset alone, completions of reads issued before it are
        taken as data for new frames.
      - serious
-     - A host-reset epoch in the tag, kept in the core domain; completions of
-       an old epoch are discarded and counted; owed descriptor reads are
+     - A host-reset epoch in the tag, kept in the core domain. Completions of
+       an old epoch are discarded and counted. Owed descriptor reads are
        issued again.
      - ``reset_host`` with old completions after release (planned)
    * - C4
      - The rest of a doorbell cut by a core or host reset is decoded as a new
        doorbell.
      - serious
-     - The kind is nonzero on first beats and zero on all others; after a core
+     - The kind is nonzero on first beats and zero on all others. After a core
        or host reset the decoder discards beats until a first beat.
      - ``reset_host``, ``reset_core`` (planned)
    * - C5
@@ -186,10 +186,10 @@ them had run when this table was written.
    * - C6
      - A core reset alone drops ``host_req_tvalid`` under a request that the
        controller has not yet taken, against the stream rule that an offered
-       beat stays until taken; a controller that has latched it answers a
+       beat stays until taken. A controller that has latched it answers a
        request the host side never counted.
      - serious
      - The offered request stays in a host-domain output register until taken
-       and is then counted as owed; only then does ``host_req_tvalid`` stay
+       and is then counted as owed. Only then does ``host_req_tvalid`` stay
        low for the rest of the core reset.
      - ``reset_core`` with a request held on ``host_req`` (planned)

@@ -153,7 +153,7 @@ Ports
      - in
      - 2, 3, 3, 4
      - ``clk_ahb``
-     - transfer type; size, burst and protection are ignored
+     - transfer type. Size, burst and protection are ignored
    * - ``ahb_hwdata``
      - in
      - 32
@@ -178,7 +178,7 @@ Ports
      - in, out
      - 16
      - scan
-     - 16 chains; ``scan_out`` is low until the chains are stitched
+     - 16 chains, with ``scan_out`` low until the chains are stitched
 
 Host inbound stream
 -------------------
@@ -462,7 +462,7 @@ further one. A fragment that is resumed may be cut again under the same rules.
 Frames of one port leave in this order:
 
 * express frames in the order of their doorbells' first beats, ahead of any
-  bulk frame that has not started;
+  bulk frame that has not started.
 * bulk frames in the order in which they entered the port's table of frames in
   flight, which is the order of their first payload reads. A bulk frame whose
   data has not yet arrived holds back the bulk frames behind it.
@@ -570,7 +570,7 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``RING_BASE_LO``
      - RW
      - 0
-     - descriptor ring base [31:4]; bits [3:0] read 0
+     - descriptor ring base [31:4]. Bits [3:0] read 0
    * - 0x014
      - ``RING_BASE_HI``
      - RW
@@ -798,18 +798,18 @@ Requests that meet
      - The freed slot can be given out from the next cycle. If it was the only
        one, the doorbell is dropped with ``DROP_NO_SLOT``.
    * - Bulk doorbell and completion for one queue
-     - Taken in stream order; each sees the effect of every packet ahead of
+     - Taken in stream order. Each sees the effect of every packet ahead of
        it.
    * - Producer update from a doorbell and consumer update from the fetch on
        one queue in one cycle
-     - Both take effect; the order is free.
+     - Both take effect. The order is free.
    * - Two units counting ``DROP_BAD_LENGTH`` in one cycle
      - Both counts are added.
    * - Counter read and counter increment in one cycle
-     - The read returns the value before or after the increment; the order
+     - The read returns the value before or after the increment. The order
        is free and no increment is lost.
    * - ``CONTROL`` write during a bulk frame
-     - The frame keeps its copy; the new bit applies to bulk frames that start
+     - The frame keeps its copy. The new bit applies to bulk frames that start
        later.
    * - ``RING_BASE_*`` or ``RING_LOG2`` write with descriptors pending
      - Each descriptor read uses the values current when its address is
@@ -829,6 +829,6 @@ Requests that meet
    * - A host, core, MAC or AHB reset against a transfer
      - As given in Reset at the ports.
    * - An access in the first cycle after a reset ends
-     - A beat offered on ``host_rx`` waits for ``host_rx_tready``; an AHB
+     - A beat offered on ``host_rx`` waits for ``host_rx_tready``. An AHB
        transfer is held with wait states (AHB reset) or gets ERROR or OKAY as
        given for the core reset window.

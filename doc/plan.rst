@@ -141,7 +141,7 @@ on one payload buffer, the read goes first and the write waits one cycle.
 A bulk frame may start on the wire only when it is at the head of its port's
 table and its data is far enough ahead of the wire:
 
-* a frame of one read, once 512 bytes or the whole frame have arrived;
+* a frame of one read, once 512 bytes or the whole frame have arrived.
 * a frame of several reads, once all its reads are issued, every read but the
   last has completed, and data of the last read has begun to arrive.
 
@@ -445,8 +445,8 @@ the other three ports and finish the segment in flight, 4 x 64/``BUILDER_BYTES``
 cycles. Ahead of the express start word there can then be, at most:
 
 * 16 preemptable words in the crossing (the fill cap, in the core's view,
-  which never counts fewer words than the MAC side holds);
-* 16 words in the staging buffer (two segments, the one in flight included);
+  which never counts fewer words than the MAC side holds).
+* 16 words in the staging buffer (two segments, the one in flight included).
 * 4 framing words: a bulk start word or gap still to be written, and the cut
   fragment's mCRC and Terminate word with one idle word (the gap after a
   64-byte boundary is exactly 12). Where the frame is not cut because fewer
@@ -710,7 +710,7 @@ with the model's counts.
    * - ``inline_latency``
      - uncontended inline doorbells of 60 to 256 bytes, with beats queued in
        the host crossing and with beats arriving back to back
-     - 12 cycles, 33 ns on the wire; ``FIGURE inline_cycles`` from
+     - 12 cycles and 33 ns on the wire, ``FIGURE inline_cycles`` from
        ``INLINE_LATENCY``
    * - ``bulk``
      - frames of 60 to 1,518 bytes across the 512-byte read boundaries, one
@@ -725,7 +725,7 @@ with the model's counts.
    * - ``workload``
      - 1,518-byte bulk frames from 16 queues a port, host latency 500 to
        1,000 ns, inline frames of 64 to 256 bytes at about 5% of each line
-     - ``FIGURE egress_gbps`` at least 95; the activity for power
+     - ``FIGURE egress_gbps`` at least 95. The activity for power
    * - ``config``
      - every register, each access size, IDLE and BUSY, unmapped addresses
      - reset values, read-back, ignored writes, wait-state bound
