@@ -716,8 +716,8 @@ Core reset
      - AHB transfers get an ERROR response, including one whose data phase is
        waiting for the core.
    * - ``clk_core`` R+2
-     - Registers hold their reset values. The core clears its queue state for
-       256 ``clk_core`` cycles, with ``STATUS[0]`` set.
+     - Core registers start from their reset values. The core clears its
+       queue state for 256 ``clk_core`` cycles, with ``STATUS[0]`` set.
    * - within 4 ``clk_ahb`` edges of core R+1
      - AHB transfers get OKAY again.
    * - within 24 ``clk_host`` edges after the clearing ends
@@ -744,7 +744,8 @@ MAC reset
    * - ``clk_mac`` edge
      - Seen at the ports
    * - A+2
-     - Every ``ethP`` port sends idle words until after R+2. A frame on the
+     - All four ``ethP`` ports, which share the MAC clock and reset, send idle
+       words until after R+2. A frame on the
        wire is cut off without a terminate or error word.
    * - within 4 ``clk_core`` edges of A+1
      - ``STATUS[5:2]`` read 1. For each port, every frame with words written

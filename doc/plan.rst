@@ -747,8 +747,9 @@ with the model's counts.
        completions of the old epoch returned after release
      - epoch discards, reissued descriptor reads, slots freed
    * - ``reset_mac``
-     - MAC reset of one port in mid-frame, with a frame cut and waiting
-     - ``MAC_DROPS``, other ports undisturbed, gap after release
+     - MAC reset in mid-frame on all four ports, with a cut frame waiting to
+       resume and inline doorbells arriving during the reset
+     - ``MAC_DROPS``, waiting frames sent after release, gap after release
    * - ``reset_ahb``
      - AHB reset with an access in flight and one in the first cycle after
        release
