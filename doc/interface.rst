@@ -809,6 +809,10 @@ Requests that meet
    * - Counter read and counter increment in one cycle
      - The read returns the value before or after the increment. The order
        is free and no increment is lost.
+   * - Read of ``STATUS``, ``INLINE_FREE`` or ``INLINE_LATENCY`` during
+       traffic
+     - The value of one core cycle, with every field of the register taken in
+       that cycle.
    * - ``CONTROL`` write during a bulk frame
      - The frame keeps its copy. The new bit applies to bulk frames that start
        later.

@@ -282,11 +282,11 @@ clears ``u_ram_index`` and ``u_ram_state`` in 256 cycles, and
 nonzero kind. Each MAC side drops its crossing and ends a frame in progress
 with an error word.
 
-MAC reset. The core side of that port's crossing reads as empty and full.
-Frames with words in the crossing and not all sent are dropped and counted in
-``MAC_DROPS``, and the builder abandons the frame it was writing to that port.
-The builder then holds the port until the MAC side is back and has left its
-flush.
+MAC reset. The four ports share the MAC clock and reset, so the core side of
+every port's crossing reads as empty and full. Frames with words in a crossing
+and not all sent are dropped and counted in ``MAC_DROPS``, and the builder
+abandons the frames it was writing. It then holds each port until that port's
+MAC side is back and has left its flush. Frames not yet started wait.
 
 AHB reset. Register contents in the core domain are kept, and the handshake
 rules above apply.
