@@ -320,7 +320,8 @@ the host domain is reset.
      - bytes: 16 for a descriptor, 1 to 512 for payload
    * - [85:80]
      - sequence
-     - +1 for every request issued, wraps at 64, 0 after a core reset
+     - +1 for every request the core forms, wraps at 64, 0 after a core
+       reset. A request dropped by a host reset leaves a gap.
    * - [87:86]
      - epoch
      - host-reset epoch, +1 at every host reset, 0 after a core reset
