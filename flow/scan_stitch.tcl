@@ -68,7 +68,6 @@ proc scan_clock_root {net} {
 # Collect the scan flops and their clock domains
 set flops {}
 set unplaced 0
-set domain_of [dict create]
 set root_of_net [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -144,7 +143,7 @@ foreach domain $::scan_clock_ports {
         lappend ordered {*}$stripe
         incr k
       }
-      lassign [lindex $ordered 0] - x y
+      lassign [lindex $ordered 0] first_inst x y
       set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $ordered]
@@ -152,14 +151,14 @@ foreach domain $::scan_clock_ports {
     }
   }
   set ordered [lindex $best 1]
-  lassign [lindex $ordered end] - last_x last_y
+  lassign [lindex $ordered end] last_inst last_x last_y
   lappend sequence {*}$ordered
   puts "scan_stitch: $domain $count scan flops in $stripe_count stripes"
 }
 
 # Tell whether a flop may launch into a port or another domain
 # A synchronizer's first stage must feed only its second stage in function,
-# and a flop that drives a port already keeps its net for that port.
+# and a flop whose output net holds a port cannot take a scan output too.
 proc scan_may_end {flop} {
   set inst [lindex $flop 0]
   if {[string match $::scan_sync_first_stage [$inst getName]]} {
@@ -326,6 +325,14 @@ for {set c 0} {$c < $::scan_chain_count} {incr c} {
   $out_port connect $net
 }
 
+# Join supply pins of the lockup latches
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "POWER"} {
+    global_connect
+    break
+  }
+}
+
 # Write the chain list
 file mkdir [file dirname $::scan_chain_file]
 set out [open $::scan_chain_file w]
@@ -340,16 +347,22 @@ for {set c 0} {$c < $::scan_chain_count} {incr c} {
 }
 close $out
 
-# Report balance and hops
+# Report balance, wire and hops
 set lengths {}
+set wire 0
 foreach chain $chains {
   lappend lengths [llength $chain]
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    set wire [expr {$wire + abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
+  }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]
 puts "scan_stitch: chain lengths $lengths"
 puts [format "scan_stitch: longest %d, shortest %d, spread %.1f%%" $longest $shortest $spread]
+puts [format "scan_stitch: %.0f um of chain wire between flops, %.2f um a hop" \
+  [expr {double($wire) / [$block getDbUnitsPerMicron]}] [expr {double($wire) / [$block getDbUnitsPerMicron] / ($total - $::scan_chain_count)}]]
 foreach lockup $lockups {
   lassign $lockup c position name from to
   puts "scan_stitch: chain $c position $position: $name from $from to $to"
