@@ -260,14 +260,18 @@ for net in block.getNets():
     if net.isSpecial() or net.getWire() is None:
         continue
     wired += 1
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(net.getWire())
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
-        if layer is not None and layer.getName() in ABOVE_SIGNAL_LAYERS:
-            high_nets.add(plain(net.getName()))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
             break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = decoder.getLayer()
+            if layer is not None and layer.getName() in ABOVE_SIGNAL_LAYERS:
+                high_nets.add(plain(net.getName()))
+                break
 report(f"signal wires up to {TOP_SIGNAL_LAYER}", not high_nets,
        f"{wired} routed nets" + (f", {len(high_nets)} above {TOP_SIGNAL_LAYER}, such as {sorted(high_nets)[0]}" if high_nets else ""))
 
