@@ -1,0 +1,16 @@
+# Tool commands of the flow
+
+# Synthesis, by its own Tcl script
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Place and route, which takes OpenROAD's commands and scripts
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures, from a DEF in stock OpenROAD
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Simulation
+SIMULATE = poppy sim
+
+# Equivalence of a netlist against the RTL
+EQUIVALENCE = bash tools/equiv.sh
