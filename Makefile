@@ -1,0 +1,93 @@
+# Winterset-TXP build
+
+DESIGN := txp
+BUILD ?= build/$(DESIGN)
+THREADS := 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILDER_BYTES ?= 32
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+SCAN_REPLACE ?= flow/scan_replace.tcl
+SCAN_STITCH ?= flow/scan_stitch.tcl
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+LIBERTY_FILES = $(foreach flavour,RVT LVT SLVT,$(foreach lib,AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib SIMPLE_$(flavour)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+IGNORED_CELLS := TAPCELL_ASAP7_75t_R
+BUDGET_WALL_S := 1200
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+export PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIBERTY_FILES IGNORED_CELLS BUDGET_WALL_S
+
+include tools/tools.mk
+
+.PHONY: synth floorplan pdn scan place_global stitch place check ci-flow equiv early picture
+
+# Synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM LEF_DIR=$(PLATFORM_DIR)/lef \
+	  MACROS="$(MACROS)" SDC_FILE=constraints/func.sdc \
+	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log | sed -n '/^synthesis:/p;/FLOW-040/p'
+
+# Layout stages, each from the checkpoint of the one before
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+scan: $(BUILD)/scan/$(DESIGN).odb
+place_global: $(BUILD)/place_global/$(DESIGN).odb
+stitch: $(BUILD)/stitch/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	NETLIST=$< OUT_DIR=$(@D) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log | sed -n '/^floorplan:/p'
+
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log | sed -n '/^pdn:/p'
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl $(SCAN_REPLACE) flow/settings.tcl
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/scan.tcl 2>&1 | tee $(@D)/scan.log | sed -n '/^scan/p'
+
+$(BUILD)/place_global/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/place_global.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/place_global.tcl 2>&1 | tee $(@D)/place_global.log | sed -n '/^place_global:/p'
+
+$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/place_global/$(DESIGN).odb flow/stitch.tcl $(SCAN_STITCH) flow/settings.tcl
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log | sed -n '/^stitch/p;/^scan/p'
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/place.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log | sed -n '/^place:/p;/^wns/p;/^tns/p'
+
+# Checks of the global placement in both modes
+check: $(BUILD)/check/passed
+
+$(BUILD)/check/passed: $(BUILD)/place_global/$(DESIGN).odb flow/check.tcl flow/check_endpoints.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	for mode in func shift; do \
+	  MODE=$$mode IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/check.tcl 2>&1 | tee $(@D)/check.$$mode.log | sed -n '/^check:/p' || exit 1; \
+	done
+	tclsh flow/check_endpoints.tcl $(@D)/unconstrained.func.txt $(@D)/unconstrained.shift.txt
+	touch $@
+
+# Continuous integration: synthesis through global placement, with its checks
+ci-flow: check
+
+# Equivalence of the global placement's netlist against the RTL
+equiv: $(BUILD)/place_global/$(DESIGN).odb
+	DESIGN_TOP=$(DESIGN) $(EQUIVALENCE) $(BUILD)/place_global/$(DESIGN).v $(BUILD)/synth $(BUILD)/equiv
+
+# Constraints and taps of the placed design, by the sign-off command
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/txp.toml --early $(BUILD)/place/$(DESIGN).def
+
+# Picture of the placed design
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	DEF=$(BUILD)/place/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl

@@ -1,0 +1,49 @@
+# Detailed placement
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the stitched design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $::env(IN_DIR)/$design.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer the ports and mend slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -buffer_cell $buffer_cell
+repair_design
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+global_connect
+
+# Legalize
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+foreach clock {clk_core clk_host clk_mac clk_ahb} {
+  report_checks -path_delay max -path_group $clock -format slack_only
+  report_checks -path_delay max -path_group $clock -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout} -digits 1 > $::env(OUT_DIR)/paths.$clock.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT_DIR)/$design.odb
+write_def $::env(OUT_DIR)/$design.def
+write_verilog $::env(OUT_DIR)/$design.v
+puts "place: written"

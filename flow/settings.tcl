@@ -1,0 +1,87 @@
+# Flow settings by stage
+
+# Design and kit
+set design txp
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set threads 8
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
+proc cell_libs {corner} {
+  global platform_dir
+  set files {}
+  foreach flavour {RVT LVT SLVT} {
+    foreach {kind issue suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SEQ 220123 .lib SIMPLE 211120 .lib.gz} {
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${flavour}_${corner}_nldm_$issue$suffix
+    }
+  }
+  return $files
+}
+set slow_libs [concat [cell_libs SS] $macro_libs]
+set fast_libs [concat [cell_libs FF] $macro_libs]
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# Cells never placed by repair or the tree
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set buffer_cell BUFx4_ASAP7_75t_R
+
+# Floorplan: core from the synthesized area
+set core_utilization 0.52
+set core_aspect 1.6
+set scan_flop_master SDFHx1_ASAP7_75t_R
+set die_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# Floorplan: macros (um)
+set macro_halo 2.0
+set edge_gap 12.0
+set channel 12.0
+set host_strip 14.0
+set macro_gap 4.0
+
+# Macros sit on the M4 track grid, so that their pins stay on track.
+set macro_grid_y 0.048
+
+# Floorplan: pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Floorplan: M7 kept for the receive path's buses, a third of its tracks in vertical bands
+set m7_bands 3
+set m7_share [expr {1.0 / 3.0}]
+
+# Taps
+set tap_distance 25.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# Global placement
+set place_density 0.60
+set place_pad_global 1
+set place_pad_detail 0
+
+# Layers for signals and the clock tree
+set signal_layers M2-M7
+set clock_layers M4-M7
