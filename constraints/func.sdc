@@ -65,6 +65,14 @@ set_output_delay {*}[at_mean_arrival clk_ahb] -min 0.0 $ahb_outputs
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
 
+# Scan ports
+# The scan ports are static in this mode, so they are bounded like asynchronous pins and get no hold check.
+set_max_delay 2000.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# Same reason as above, for the chain outputs.
+set_max_delay 2000.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # Host crossing, host to core
 # Inbound beats pass through the two-clock macros. Only Gray pointers (host crossing write side,
 # request crossing read side) and reset status reach clk_core flops, each through a two-flop

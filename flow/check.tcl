@@ -17,17 +17,34 @@ foreach lib $slow_libs {
 read_db $::env(IN_DIR)/$design.odb
 set block [ord::get_db_block]
 
-# Record every query of the constraints that finds nothing
+# Record every pattern of the constraints that finds nothing
 set unmatched {}
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+proc each_pattern {query arguments} {
+  set options {}
+  set patterns {}
+  for {set i 0} {$i < [llength $arguments]} {incr i} {
+    set word [lindex $arguments $i]
+    if {$word in {-filter -of_objects -hsc}} {
+      lappend options $word [lindex $arguments [incr i]]
+    } elseif {[string match -* $word]} {
+      lappend options $word
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  if {"-quiet" in $options || "-of_objects" in $options} return
+  foreach pattern $patterns {
+    if {![llength [matched_$query -quiet {*}[lsearch -all -inline -not -exact $options -quiet] $pattern]]} {
+      lappend ::unmatched "$query $options $pattern"
+    }
+  }
+}
 foreach query $queries {
   rename $query matched_$query
   proc $query {args} [string map [list QUERY $query] {
-    set found [matched_QUERY {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      lappend ::unmatched "QUERY $args"
-    }
-    return $found
+    each_pattern QUERY $args
+    matched_QUERY {*}$args
   }]
 }
 read_sdc [set ${mode}_sdc]
@@ -35,30 +52,48 @@ foreach query $queries {
   rename $query {}
   rename matched_$query $query
 }
-puts "check: $mode constraints, [llength $unmatched] queries match nothing"
+puts "check: $mode constraints, [llength $unmatched] patterns match nothing"
 foreach line $unmatched {
   puts "check: matches nothing: $line"
   incr failures
 }
 
+# Keep the pins and ports without a required time
+# The timer also lists those that only a set_max_delay bounds, and inputs that drive nothing yet, as the scan inputs before stitching.
+proc untimed {report} {
+  set stream [open $report]
+  set listed [lmap line [split [read $stream] \n] { if {[string match "  *" $line]} { string trim $line } else continue }]
+  close $stream
+  set found {}
+  foreach name $listed {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [[$bterm getNet] getITermCount] == 0} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+      set object [get_ports -quiet $name]
+    }
+    set slack [get_property $object slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Every data port has its delay in this mode
+check_setup -no_input_delay -no_output_delay -verbose > $report_dir/ports.$mode.rpt
+set ports [untimed $report_dir/ports.$mode.rpt]
+foreach port $ports {
+  puts "check: $mode gives $port no delay"
+  incr failures
+}
+puts "check: $mode leaves [llength $ports] ports without a delay"
+
 # List the unconstrained endpoints; the modes are compared afterwards
 check_setup -unconstrained_endpoints -verbose > $report_dir/unconstrained.$mode.rpt
-set stream [open $report_dir/unconstrained.$mode.rpt]
-set listed [lmap line [split [read $stream] \n] { if {[string match "  *" $line]} { string trim $line } else continue }]
-close $stream
-
-# Keep those without a required time: the timer also lists pins that only a set_max_delay bounds.
-set endpoints {}
-foreach name $listed {
-  set object [get_pins -quiet $name]
-  if {![llength $object]} {
-    set object [get_ports -quiet $name]
-  }
-  set slack [get_property $object slack_max]
-  if {![string is double -strict $slack] || abs($slack) > 1e20} {
-    lappend endpoints $name
-  }
-}
+set endpoints [untimed $report_dir/unconstrained.$mode.rpt]
 set stream [open $report_dir/unconstrained.$mode.txt w]
 puts $stream [join $endpoints \n]
 close $stream
