@@ -13,6 +13,7 @@ LIBERTY_FILES = $(foreach flavour,RVT LVT SLVT,$(foreach lib,AO_$(flavour)_SS_nl
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 IGNORED_CELLS := TAPCELL_ASAP7_75t_R
 BUDGET_WALL_S := 1200
+GDS_MERGE = klayout -zz
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,7 +22,7 @@ export PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIB
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place_global stitch place check ci-flow equiv early picture
+.PHONY: synth floorplan pdn scan place_global stitch place cts route finish drop check ci-flow equiv early picture
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -39,6 +40,9 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 place_global: $(BUILD)/place_global/$(DESIGN).odb
 stitch: $(BUILD)/stitch/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+finish: $(BUILD)/finish/$(DESIGN).gds
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/settings.tcl constraints/func.sdc
 	mkdir -p $(@D)
@@ -63,6 +67,25 @@ $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/place_global/$(DESIGN).odb flow/stitch.t
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/place.tcl flow/settings.tcl constraints/func.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log | sed -n '/^place:/p;/^wns/p;/^tns/p'
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log | sed -n '/^cts:/p;/^wns/p;/^tns/p;/^worst/p'
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log | sed -n '/^route:/p;/^wns/p;/^tns/p;/^worst/p'
+
+$(BUILD)/finish/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds_merge.py
+	mkdir -p $(@D)
+	$(GDS_MERGE) -rd def_file=$(BUILD)/route/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
+
+# Static drop of the placed grid, with the bump feeds for the sign-off configuration
+drop: $(BUILD)/drop/sources.toml
+
+$(BUILD)/drop/sources.toml: $(BUILD)/place/$(DESIGN).odb flow/drop.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) $(PNR) flow/drop.tcl 2>&1 | tee $(@D)/drop.log | sed -n '/^drop:/p;/^Percentage/p;/^Worstcase IR/p;/^Net /p'
 
 # Checks of the global placement in both modes
 check: $(BUILD)/check/passed

@@ -51,6 +51,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
 }
+
+# The descriptor group stands in one column, so the core is at least that tall.
+proc size {master} {
+  set m [[ord::get_db] findMaster $master]
+  list [microns [$m getWidth]] [microns [$m getHeight]]
+}
+set column 0.0
+foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  set column [expr {$column + [lindex [size $master] 1] + $macro_touch_gap}]
+}
+if {$core_height < $column} {
+  set core_height $column
+  set core_width [expr {$core_area / $core_height}]
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $die_margin}]
@@ -90,10 +104,6 @@ proc put {inst x y orient} {
   lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {[microns $edge] - $die_margin} }
 }
 
-proc size {master} {
-  set m [[ord::get_db] findMaster $master]
-  list [microns [$m getWidth]] [microns [$m getHeight]]
-}
 lassign [size fakeregfile_64x64] rf_width rf_height
 lassign [size fakeram_256x128] wide_width wide_height
 lassign [size fakeram_256x64] state_width state_height
@@ -110,11 +120,11 @@ for {set i 0} {$i < 5} {incr i} {
 }
 
 # Descriptor group: north-west, pins east into the channel shared with payload pair 0
-# The three macros abut in one column, because the core is barely taller than their sum.
+# The three macros stand in one column with small gaps, because the core is barely taller than their sum.
 set desc_x [expr {$host_x + $rf_width + $channel}]
 set box [put [macro fakeram_256x128 u_fetch.u_ram_desc.u_macro] $desc_x [expr {$core_height - $wide_height}] MY]
-set box [put [macro fakeram_256x64 u_fetch.u_ram_state.u_macro] $desc_x [expr {[lindex $box 1] - $state_height}] MY]
-set y [expr {[lindex $box 1] - $index_height}]
+set box [put [macro fakeram_256x64 u_fetch.u_ram_state.u_macro] $desc_x [expr {[lindex $box 1] - $macro_touch_gap - $state_height}] MY]
+set y [expr {[lindex $box 1] - $macro_touch_gap - $index_height}]
 if {$y < 0} {
   error "floorplan: the descriptor group needs [format %.2f [expr {-$y}]] um more core height"
 }
@@ -125,7 +135,7 @@ set pair_x [expr {[lindex $desc_box 2] + $channel}]
 set y [expr {$core_height - $wide_height}]
 for {set port 0} {$port < 4} {incr port} {
   set low [put [macro fakeram_256x128 "g_port\[$port\].u_payload.u_ram_low.u_macro"] $pair_x $y R0]
-  set high [put [macro fakeram_256x128 "g_port\[$port\].u_payload.u_ram_high.u_macro"] [lindex $low 2] $y MY]
+  set high [put [macro fakeram_256x128 "g_port\[$port\].u_payload.u_ram_high.u_macro"] [expr {[lindex $low 2] + $macro_touch_gap}] $y MY]
   set pair_x [expr {[lindex $high 2] + $channel}]
 }
 set payload_end $pair_x

@@ -22,6 +22,7 @@ proc cell_libs {corner} {
 }
 set slow_libs [concat [cell_libs SS] $macro_libs]
 set fast_libs [concat [cell_libs FF] $macro_libs]
+set typical_libs [concat [cell_libs TT] $macro_libs]
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 
@@ -46,6 +47,9 @@ set edge_gap 12.0
 set channel 12.0
 set host_strip 14.0
 set macro_gap 4.0
+
+# Macros that touch break M4 spacing at their common edge, so pairs and stacks keep this much apart.
+set macro_touch_gap 0.5
 
 # Macros sit on the M4 track grid, so that their pins stay on track.
 set macro_grid_y 0.048
@@ -77,6 +81,13 @@ set m9_pitch 21.6
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
+# Drop analysis: bump arrays 50 um apart, VDD and VSS offset by half a pitch, each bump feeding 16 um of its M9 strap
+set bump_pitch 50.0
+set bump_feed 16.0
+set supply_volts 0.7
+set logic_activity 0.1
+set macro_power {fakeram_256x128 0.003 fakeram7_64x256 0.003 fakeram_256x64 0.002 fakeram7_256x32 0.002 fakeregfile_64x64 0.002}
+
 # Global placement
 set place_density 0.60
 set place_pad_global 1
@@ -85,3 +96,18 @@ set place_pad_detail 0
 # Layers for signals and the clock tree
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree: LVT buffers on M5-class wires, skew held under the specification's 80 ps
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 60.0
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64
+set fill_cells [concat {*}[lmap flavour {R L SL} { lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour } }]]
+
+# Repair after the tree
+set setup_margin 10.0
+set hold_margin 5.0

@@ -1,0 +1,56 @@
+# Clock tree
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the placement at the slow and the fast corner
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IN_DIR)/$design.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the four trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Read the constraints again, so that the port budgets count from the built trees
+set clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_wns
+report_tns
+report_worst_slack -min
+foreach clock {clk_core clk_host clk_mac clk_ahb} {
+  report_checks -path_delay max -path_group $clock -format slack_only
+  report_checks -path_delay min -path_group $clock -format slack_only
+}
+report_design_area
+
+write_db $::env(OUT_DIR)/$design.odb
+write_def $::env(OUT_DIR)/$design.def
+puts "cts: written"

@@ -1,0 +1,83 @@
+# Static drop of the placed grid
+
+source flow/settings.tcl
+set_thread_count $threads
+set out_dir $::env(OUT_DIR)
+
+# Read the placement at the typical corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $typical_libs {
+  read_liberty $lib
+}
+read_db $::env(IN_DIR)/$design.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops the analysis; take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+estimate_parasitics -placement
+
+# Logic power from a uniform activity, macros at the specification's figures
+set_power_activity -global -activity $logic_activity
+report_power > $out_dir/power.rpt
+set block [ord::get_db_block]
+set macro_total 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set power [dict get $macro_power $master]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    set macro_total [expr {$macro_total + $power}]
+  }
+}
+puts [format "drop: macros %.1f mW" [expr {$macro_total * 1000}]]
+
+# Bumps: each feeds the nearest M9 strap of its net over 16 um
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set feeds {}
+foreach {net offset} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  set stream [open $out_dir/$net.vsrc w]
+  set count 0
+  for {set y $offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+      set nearest [lindex [lsort -real -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
+      puts $stream [format "%.3f, %.3f, %.1f, %.3f" $nearest $y $bump_feed $supply_volts]
+      for {set step -2} {$step <= 2} {incr step} {
+        lappend feeds $net [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $step * $bump_feed / 4}]]
+      }
+      incr count
+    }
+  }
+  close $stream
+  puts "drop: $net fed by $count bumps"
+}
+
+# Feed points for the sign-off configuration, five along each bump's 16 um
+set stream [open $out_dir/sources.toml w]
+foreach net {VDD VSS} {
+  set points [lmap {name point} $feeds { if {$name eq $net} { set point } else continue }]
+  puts $stream "sources.$net = \[[join $points {, }]\]"
+}
+close $stream
+
+# Solve each rail
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $out_dir/$net.voltage.csv
+}
+puts "drop: written"

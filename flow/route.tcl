@@ -1,0 +1,53 @@
+# Routing
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the clock tree at the slow and the fast corner
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IN_DIR)/$design.odb
+set clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route globally, then repair on the routes
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+# Route in detail
+detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -droute_end_iter $route_iterations
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Report
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+write_db $::env(OUT_DIR)/$design.odb
+write_def $::env(OUT_DIR)/$design.def
+write_verilog $::env(OUT_DIR)/$design.v
+puts "route: written"
