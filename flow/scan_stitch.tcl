@@ -110,8 +110,10 @@ set chain_length [expr {double($total) / $::scan_chain_count}]
 puts "scan_stitch: $total scan flops, $::scan_chain_count chains of about [format %.1f $chain_length]"
 
 # Order each domain as a serpentine of horizontal stripes
-# Stripes hold equal counts, about two to a chain, and the serpentine starts
-# at the corner nearest the end of the previous domain to keep hops short.
+# Stripes hold equal counts. Their height balances the steps within a stripe
+# against the runs between stripes (about the square root of three times the
+# area a flop takes), and the serpentine starts at the corner nearest the end
+# of the previous domain to keep hops short.
 set sequence {}
 set last_x 0
 set last_y 0
@@ -122,8 +124,11 @@ foreach domain $::scan_clock_ports {
     puts "scan_stitch: $domain has no scan flops"
     continue
   }
-  set stripe_count [expr {max(1, int(round(2.0 * $count / $chain_length)))}]
+  set by_x [lsort -integer -index 1 $members]
   set by_y [lsort -integer -index 2 $members]
+  set width [expr {max(1, [lindex $by_x end 1] - [lindex $by_x 0 1])}]
+  set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+  set stripe_count [expr {min($count, max(1, int(round(sqrt($count * double($height) / (3.0 * $width))))))}]
   set stripes {}
   for {set k 0} {$k < $stripe_count} {incr k} {
     set first [expr {$k * $count / $stripe_count}]
