@@ -73,6 +73,15 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 2000.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
+# Scan chain hops, host to MAC and MAC to AHB
+# A chain leaves one domain through a lockup latch into the scan input of the next domain's flop,
+# which scan_en keeps unselected in this mode, so the hop only needs a bound and no hold check.
+set_max_delay 2000.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_mac]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_mac]
+# Same reason as above, for the hop from the MAC domain into the AHB domain.
+set_max_delay 2000.0 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_ahb]
+set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_ahb]
+
 # Host crossing, host to core
 # Inbound beats pass through the two-clock macros. Only Gray pointers (host crossing write side,
 # request crossing read side) and reset status reach clk_core flops, each through a two-flop
