@@ -7,11 +7,20 @@ const
   PORTS: 2;
 
   -- Words are scaled down by four: a 64-byte segment of 8 words is 2 words
-  -- here, the fill cap of 16 words is 4 and the 64-word crossing is 16.
+  -- here, the fill cap of 16 words is 4, the staging buffer of two segments
+  -- holds 4 data words and the 64-word crossing is 16. Framing words are not
+  -- scaled.
   SEGMENT_WORDS: 2;
   FILL_CAP: 4;
   CROSSING_DEPTH: 16;
-  STAGING_DEPTH: 6;
+  STAGING_SEGMENTS: 2;
+  STAGING_DEPTH: 12;
+
+  -- core cycles before the core side sees a MAC read
+  READ_SEEN: 3;
+
+  -- core cycles without a word moving that count as a deadlock
+  QUIET_LIMIT: 3;
 
   BULK_SEGMENTS: 3;
   EXPRESS_SEGMENTS: 2;
@@ -24,12 +33,11 @@ const
   -- core cycles a word against 2.88, so slightly fast)
   MAC_PATTERN: 8;
 
-  -- MAC reads from a doorbell up to its start word: the rest of an earlier
-  -- express frame (more than the cap plus the staging residue here), the bulk
-  -- start word, the segment in the move, the segment let through by the
-  -- decision taken as that move began, a tail under 60 bytes, end and gap
-  -- words, and the start word itself
-  EXPRESS_WAIT_BOUND: (EXPRESS_SEGMENTS * SEGMENT_WORDS + 2) + 1 + 3 * SEGMENT_WORDS + 2 + 1;
+  -- MAC reads from a doorbell to its start word, with no earlier express
+  -- frame of the port ahead: the capped words, the end and gap words of the
+  -- frame before, a bulk start word, a full staging buffer, a tail under 60
+  -- bytes that may not be cut off, its end and gap words, and the start word
+  EXPRESS_WAIT_BOUND: FILL_CAP + 2 + 1 + STAGING_SEGMENTS * SEGMENT_WORDS + SEGMENT_WORDS + 2 + 1;
 
 type
   port_t: 0..PORTS - 1;
@@ -79,8 +87,10 @@ type
     -- staging buffer and egress crossing
     staging: array [0..STAGING_DEPTH - 1] of word_t;
     staging_count: 0..STAGING_DEPTH;
+    staging_data: 0..STAGING_SEGMENTS * SEGMENT_WORDS;
     crossing: array [0..CROSSING_DEPTH - 1] of word_t;
     crossing_count: 0..CROSSING_DEPTH;
+    unseen_reads: array [1..READ_SEEN - 1] of boolean;
 
     -- wire monitor
     wire: wire_t;
@@ -90,6 +100,7 @@ type
     express_expected: 0..1;
     express_sequence: sequence_t;
     waiting: boolean;
+    measured: boolean;
     wait: 0..EXPRESS_WAIT_BOUND + 1;
   end;
 
@@ -106,6 +117,9 @@ var
   -- MAC side pacing
   mac_since: 1..3;
   mac_count: 0..MAC_PATTERN - 1;
+
+  -- core cycles since a word last moved
+  quiet: 0..QUIET_LIMIT;
 
 -- Words
 
@@ -152,24 +166,24 @@ begin
   return express_ready(p) | port[p].bulk.phase != NONE;
 end;
 
--- Words a move can put into staging: start, a segment, end and gap
+-- Staging counts data words only, the staging logic adds the framing.
 function room(p: port_t): boolean;
 begin
   if FAULT = 3 then
     return true;
   end;
-  return STAGING_DEPTH - port[p].staging_count >= SEGMENT_WORDS + 3;
+  return port[p].staging_data + SEGMENT_WORDS <= STAGING_SEGMENTS * SEGMENT_WORDS;
 end;
 
--- One cycle decides whether this segment ends the fragment, in the cycle
--- that starts its move.
+-- Cut at a boundary of a frame on the wire: express pending as registered
+-- at the start of the cycle, and at least 60 bytes left after the boundary.
 function cut_due(p: port_t): boolean;
 begin
   alias bulk: port[p].bulk do
-    if !port[p].express_pending | bulk.moved + 1 >= bulk.segments then
+    if bulk.phase != ACTIVE | !port[p].express_pending then
       return false;
     end;
-    if bulk.moved + 2 = bulk.segments & bulk.short_tail then
+    if bulk.moved + 1 = bulk.segments & bulk.short_tail then
       return false;
     end;
     return true;
@@ -203,8 +217,6 @@ begin
 end;
 
 procedure select_bulk(p: port_t);
-var
-  cut: boolean;
 begin
   alias bulk: port[p].bulk do
     switch bulk.phase
@@ -220,7 +232,6 @@ begin
     else
     end;
 
-    cut := cut_due(p);
     add_segment(false, bulk.id, bulk.moved, bulk.segments);
     bulk.moved := bulk.moved + 1;
     bulk.fragment_moved := bulk.fragment_moved + 1;
@@ -230,12 +241,15 @@ begin
       add_word(GAP, false, 0, 0, false);
       undefine bulk;
       bulk.phase := NONE;
-    elsif cut then
-      add_word(END_MCRC, false, 0, 0, false);
-      add_word(GAP, false, 0, 0, false);
-      bulk.phase := SUSPENDED;
     end;
   end;
+end;
+
+procedure cut_bulk(p: port_t);
+begin
+  add_word(END_MCRC, false, 0, 0, false);
+  add_word(GAP, false, 0, 0, false);
+  port[p].bulk.phase := SUSPENDED;
 end;
 
 procedure builder_select();
@@ -245,10 +259,14 @@ var
 begin
   for k := 0 to PORTS - 1 do
     p := (turn + k) % PORTS;
-    if move = NO_MOVE & has_work(p) & room(p) then
+    if move = NO_MOVE & has_work(p) & room(p) & (FAULT != 5 | k = 0) then
       move_port := p;
       move_count := 0;
-      if express_ready(p) then
+      if cut_due(p) then
+        cut_bulk(p);
+        move := MOVE_EXPRESS;
+        select_express(p);
+      elsif express_ready(p) then
         move := MOVE_EXPRESS;
         select_express(p);
       else
@@ -267,9 +285,13 @@ begin
   alias target: port[move_port] do
     for i := 0 to STAGING_DEPTH - 1 do
       if i < move_count then
-        assert target.staging_count < STAGING_DEPTH "staging overrun";
+        assert target.staging_count < STAGING_DEPTH "staging words overrun";
         target.staging[target.staging_count] := move_words[i];
         target.staging_count := target.staging_count + 1;
+        if move_words[i].kind = DATA then
+          assert target.staging_data < STAGING_SEGMENTS * SEGMENT_WORDS "staging buffer overrun";
+          target.staging_data := target.staging_data + 1;
+        end;
       end;
     end;
   end;
@@ -281,18 +303,26 @@ end;
 
 -- Staging buffer to crossing, one word a core cycle
 
-procedure staging_write(p: port_t; level: 0..CROSSING_DEPTH);
+procedure staging_write(p: port_t; level: 0..CROSSING_DEPTH + READ_SEEN);
 var
   i: 0..STAGING_DEPTH;
   capped: boolean;
+  held: 0..CROSSING_DEPTH + READ_SEEN + STAGING_DEPTH;
 begin
   alias target: port[p] do
     if target.staging_count > 0 then
       capped := !target.staging[0].express & FAULT != 2;
-      if !capped | level < FILL_CAP then
+      held := level;
+      if FAULT = 4 then
+        held := level + target.staging_count;
+      end;
+      if !capped | held < FILL_CAP then
         assert target.crossing_count < CROSSING_DEPTH "express word on a full crossing";
         target.crossing[target.crossing_count] := target.staging[0];
         target.crossing_count := target.crossing_count + 1;
+        if target.staging[0].kind = DATA then
+          target.staging_data := target.staging_data - 1;
+        end;
         i := 0;
         while i + 1 < STAGING_DEPTH do
           target.staging[i] := target.staging[i + 1];
@@ -319,6 +349,7 @@ begin
         m.express_sequence := 0;
         if m.waiting then
           m.waiting := false;
+          m.measured := false;
           m.wait := 0;
         end;
       else
@@ -375,7 +406,7 @@ var
   i: 0..CROSSING_DEPTH;
 begin
   alias m: port[p] do
-    if m.waiting then
+    if m.waiting & m.measured then
       assert m.wait < EXPRESS_WAIT_BOUND "express frame waited past its bound";
       m.wait := m.wait + 1;
     end;
@@ -396,6 +427,38 @@ begin
   end;
 end;
 
+-- Core side view of the crossing
+
+function unseen(p: port_t): 0..READ_SEEN - 1;
+var
+  count: 0..READ_SEEN - 1;
+begin
+  count := 0;
+  for i: 1..READ_SEEN - 1 do
+    if port[p].unseen_reads[i] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function express_ahead(p: port_t): boolean;
+begin
+  return port[p].express.phase = ACTIVE
+    | exists i: 0..STAGING_DEPTH - 1 do i < port[p].staging_count & port[p].staging[i].express end
+    | exists i: 0..CROSSING_DEPTH - 1 do i < port[p].crossing_count & port[p].crossing[i].express end;
+end;
+
+function drained(): boolean;
+begin
+  return move = NO_MOVE
+    & forall p: port_t do
+        port[p].bulk.phase = NONE & port[p].express.phase = NONE
+        & !port[p].express_pending
+        & port[p].staging_count = 0 & port[p].crossing_count = 0
+      end;
+end;
+
 -- Start
 
 startstate "reset"
@@ -412,12 +475,17 @@ begin
     port[p].bulk_left := BULK_FRAMES;
     port[p].express_left := EXPRESS_FRAMES;
     port[p].staging_count := 0;
+    port[p].staging_data := 0;
     port[p].crossing_count := 0;
+    for i: 1..READ_SEEN - 1 do
+      port[p].unseen_reads[i] := false;
+    end;
     port[p].wire := BETWEEN;
     port[p].suspended := false;
     port[p].bulk_expected := 0;
     port[p].express_expected := 0;
     port[p].waiting := false;
+    port[p].measured := false;
     port[p].wait := 0;
   end;
   turn := 0;
@@ -427,6 +495,7 @@ begin
   move_count := 0;
   mac_since := 1;
   mac_count := 0;
+  quiet := 0;
 end;
 
 -- Host side
@@ -440,6 +509,7 @@ ruleset p: port_t; segments: 1..EXPRESS_SEGMENTS do
     port[p].express_pending := true;
     port[p].request_segments := segments;
     port[p].waiting := true;
+    port[p].measured := !express_ahead(p);
     port[p].wait := 0;
   end;
 end;
@@ -466,15 +536,32 @@ rule "core cycle"
   forall p: port_t do !(port[p].bulk.phase = NONE & port[p].bulk_left > 0) end
 ==>
 var
-  level: array [port_t] of 0..CROSSING_DEPTH;
+  level: array [port_t] of 0..CROSSING_DEPTH + READ_SEEN;
+  staging_before: array [port_t] of 0..STAGING_DEPTH;
+  crossing_before: array [port_t] of 0..CROSSING_DEPTH;
+  moving: boolean;
   read: boolean;
   p: port_t;
 begin
+  for p := 0 to PORTS - 1 do
+    staging_before[p] := port[p].staging_count;
+    crossing_before[p] := port[p].crossing_count;
+  end;
+  moving := move != NO_MOVE;
+
   read := mac_since = 3 | (mac_since = 2 & mac_count = MAC_PATTERN - 1);
 
-  -- The core side sees the level from before this cycle's MAC read.
+  -- The core side sees a MAC read READ_SEEN cycles late.
   for p := 0 to PORTS - 1 do
-    level[p] := port[p].crossing_count;
+    level[p] := port[p].crossing_count + unseen(p);
+  end;
+
+  -- Age the reads the core has not seen.
+  for p := 0 to PORTS - 1 do
+    for i: 2..READ_SEEN - 1 do
+      port[p].unseen_reads[READ_SEEN + 1 - i] := port[p].unseen_reads[READ_SEEN - i];
+    end;
+    port[p].unseen_reads[1] := read & port[p].crossing_count > 0;
   end;
 
   if read then
@@ -496,6 +583,18 @@ begin
   else
     builder_select();
   end;
+
+  -- Count cycles in which no word moves while work remains.
+  moving := moving | move != NO_MOVE
+    | exists p: port_t do
+        port[p].staging_count != staging_before[p] | port[p].crossing_count != crossing_before[p]
+      end;
+  if moving | drained() then
+    quiet := 0;
+  else
+    assert quiet + 1 < QUIET_LIMIT "no word moves: deadlock";
+    quiet := quiet + 1;
+  end;
 end;
 
 -- Properties
@@ -506,11 +605,3 @@ invariant "bulk words within the fill cap"
       i < port[p].crossing_count & !port[p].crossing[i].express -> i < FILL_CAP
     end
   end;
-
-liveness "every port drains"
-  move = NO_MOVE
-  & forall p: port_t do
-      port[p].bulk.phase = NONE & port[p].express.phase = NONE
-      & !port[p].express_pending
-      & port[p].staging_count = 0 & port[p].crossing_count = 0
-    end;
