@@ -339,63 +339,63 @@ end;
 
 procedure monitor(p: port_t; word: word_t);
 begin
-  alias m: port[p] do
+  alias target: port[p] do
     switch word.kind
     case START:
-      assert m.wire = BETWEEN "start inside a frame";
+      assert target.wire = BETWEEN "start inside a frame";
       if word.express then
-        assert word.id = m.express_expected "express frame out of order";
-        m.wire := IN_EXPRESS;
-        m.express_sequence := 0;
-        if m.waiting then
-          m.waiting := false;
-          m.measured := false;
-          m.wait := 0;
+        assert word.id = target.express_expected "express frame out of order";
+        target.wire := IN_EXPRESS;
+        target.express_sequence := 0;
+        if target.waiting then
+          target.waiting := false;
+          target.measured := false;
+          target.wait := 0;
         end;
       else
-        assert !m.suspended "new bulk frame before the cut frame ended";
-        assert word.id = m.bulk_expected "bulk frame out of order";
-        m.wire := IN_BULK;
-        m.bulk_sequence := 0;
+        assert !target.suspended "new bulk frame before the cut frame ended";
+        assert word.id = target.bulk_expected "bulk frame out of order";
+        target.wire := IN_BULK;
+        target.bulk_sequence := 0;
       end;
     case CONTINUE:
-      assert m.wire = BETWEEN & m.suspended "continuation with no cut frame";
-      assert word.id = m.bulk_expected "continuation of another frame";
-      m.wire := IN_BULK;
-      m.suspended := false;
+      assert target.wire = BETWEEN & target.suspended "continuation with no cut frame";
+      assert word.id = target.bulk_expected "continuation of another frame";
+      target.wire := IN_BULK;
+      target.suspended := false;
     case DATA:
       if word.express then
-        assert m.wire = IN_EXPRESS "express word outside an express frame";
-        assert word.id = m.express_expected & word.sequence = m.express_sequence "express data out of order";
+        assert target.wire = IN_EXPRESS "express word outside an express frame";
+        assert word.id = target.express_expected & word.sequence = target.express_sequence "express data out of order";
         if word.last then
-          undefine m.express_sequence;
+          undefine target.express_sequence;
         else
-          m.express_sequence := m.express_sequence + 1;
+          target.express_sequence := target.express_sequence + 1;
         end;
       else
-        assert m.wire = IN_BULK "bulk word outside its frame";
-        assert word.id = m.bulk_expected & word.sequence = m.bulk_sequence "bulk data out of order";
+        assert target.wire = IN_BULK "bulk word outside its frame";
+        assert word.id = target.bulk_expected & word.sequence = target.bulk_sequence "bulk data out of order";
         if word.last then
-          undefine m.bulk_sequence;
+          undefine target.bulk_sequence;
         else
-          m.bulk_sequence := m.bulk_sequence + 1;
+          target.bulk_sequence := target.bulk_sequence + 1;
         end;
       end;
     case END_MCRC:
-      assert m.wire = IN_BULK & !isundefined(m.bulk_sequence) "mCRC outside a bulk frame";
-      m.wire := BETWEEN;
-      m.suspended := true;
+      assert target.wire = IN_BULK & !isundefined(target.bulk_sequence) "mCRC outside a bulk frame";
+      target.wire := BETWEEN;
+      target.suspended := true;
     case END_FCS:
       if word.express then
-        assert m.wire = IN_EXPRESS & isundefined(m.express_sequence) "express frame ended short";
-        m.express_expected := 1 - m.express_expected;
+        assert target.wire = IN_EXPRESS & isundefined(target.express_sequence) "express frame ended short";
+        target.express_expected := 1 - target.express_expected;
       else
-        assert m.wire = IN_BULK & isundefined(m.bulk_sequence) "bulk frame ended short";
-        m.bulk_expected := 1 - m.bulk_expected;
+        assert target.wire = IN_BULK & isundefined(target.bulk_sequence) "bulk frame ended short";
+        target.bulk_expected := 1 - target.bulk_expected;
       end;
-      m.wire := BETWEEN;
+      target.wire := BETWEEN;
     case GAP:
-      assert m.wire = BETWEEN "gap inside a frame";
+      assert target.wire = BETWEEN "gap inside a frame";
     end;
   end;
 end;
@@ -405,23 +405,23 @@ var
   word: word_t;
   i: 0..CROSSING_DEPTH;
 begin
-  alias m: port[p] do
-    if m.waiting & m.measured then
-      assert m.wait < EXPRESS_WAIT_BOUND "express frame waited past its bound";
-      m.wait := m.wait + 1;
+  alias target: port[p] do
+    if target.waiting & target.measured then
+      assert target.wait < EXPRESS_WAIT_BOUND "express frame waited past its bound";
+      target.wait := target.wait + 1;
     end;
 
-    if m.crossing_count = 0 then
-      assert m.wire = BETWEEN "underrun inside a frame";
+    if target.crossing_count = 0 then
+      assert target.wire = BETWEEN "underrun inside a frame";
     else
-      word := m.crossing[0];
+      word := target.crossing[0];
       i := 0;
       while i + 1 < CROSSING_DEPTH do
-        m.crossing[i] := m.crossing[i + 1];
+        target.crossing[i] := target.crossing[i + 1];
         i := i + 1;
       end;
-      undefine m.crossing[CROSSING_DEPTH - 1];
-      m.crossing_count := m.crossing_count - 1;
+      undefine target.crossing[CROSSING_DEPTH - 1];
+      target.crossing_count := target.crossing_count - 1;
       monitor(p, word);
     end;
   end;
