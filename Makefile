@@ -4,7 +4,7 @@ DESIGN := txp
 BUILD ?= build/$(DESIGN)
 THREADS := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILDER_BYTES ?= 32
+BUILDER_BYTES ?=
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SCAN_REPLACE ?= flow/scan_replace.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
@@ -27,10 +27,13 @@ include tools/tools.mk
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
 
+# The sources are copied first, so that the equivalence check reads exactly what synthesis read.
 $(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-	mkdir -p $(@D)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp --parents $(RTL_FILES) $(@D)/rtl
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(@D) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM LEF_DIR=$(PLATFORM_DIR)/lef \
-	  MACROS="$(MACROS)" SDC_FILE=constraints/func.sdc \
+	  MACROS="$(MACROS)" SDC_FILE=constraints/func.sdc RTL_FILES="$(addprefix $(@D)/rtl/,$(RTL_FILES))" \
 	  $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log | sed -n '/^synthesis:/p;/FLOW-040/p'
 
 # Layout stages, each from the checkpoint of the one before
@@ -103,7 +106,8 @@ ci-flow: check
 
 # Equivalence of the global placement's netlist against the RTL
 equiv: $(BUILD)/place_global/$(DESIGN).odb
-	DESIGN_TOP=$(DESIGN) $(EQUIVALENCE) $(BUILD)/place_global/$(DESIGN).v $(BUILD)/synth $(BUILD)/equiv
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(addprefix $(BUILD)/synth/rtl/,$(RTL_FILES))" \
+	  $(EQUIVALENCE) $(BUILD)/place_global/$(DESIGN).v $(BUILD)/synth $(BUILD)/equiv
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(BUILD)/place/$(DESIGN).odb

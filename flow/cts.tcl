@@ -48,6 +48,8 @@ report_worst_slack -min
 foreach clock {clk_core clk_host clk_mac clk_ahb} {
   report_checks -path_delay max -path_group $clock -format slack_only
   report_checks -path_delay min -path_group $clock -format slack_only
+  report_checks -path_delay max -path_group $clock -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout} -digits 1 > $::env(OUT_DIR)/paths.$clock.rpt
 }
 report_design_area
 
