@@ -42,24 +42,25 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set feeds {}
-foreach {net offset} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
+foreach {net offset} [list VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]] {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
       }
     }
   }
-  set straps [lsort -real -unique $straps]
   set stream [open $out_dir/$net.vsrc w]
   set count 0
   for {set y $offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
     for {set x $offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-      set nearest [lindex [lsort -real -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
-      puts $stream [format "%.3f, %.3f, %.1f, %.3f" $nearest $y $bump_feed $supply_volts]
+      lassign [lindex [lsort -real -index end [lmap strap $straps { list {*}$strap [expr {abs([lindex $strap 0] - $x)}] }]] 0] nearest low high
+      set centre [expr {min(max($y, $low + $bump_feed / 2), $high - $bump_feed / 2)}]
+      puts $stream [format "%.3f, %.3f, %.1f, %.3f" $nearest $centre $bump_feed $supply_volts]
       for {set step -2} {$step <= 2} {incr step} {
-        lappend feeds $net [format {["M9", %.3f, %.3f]} $nearest [expr {$y + $step * $bump_feed / 4}]]
+        lappend feeds $net [format {["M9", %.3f, %.3f]} $nearest [expr {$centre + $step * $bump_feed / 4}]]
       }
       incr count
     }

@@ -70,6 +70,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
 set m5_pitch 5.4
+set macro_m5_pitch 2.16
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
