@@ -55,4 +55,19 @@ report_design_area
 
 write_db $::env(OUT_DIR)/$design.odb
 write_def $::env(OUT_DIR)/$design.def
+
+# Measure each tree at its registers without the derates, against the specification's 350 ps and 80 ps
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach clock {clk_core clk_host clk_mac clk_ahb} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "cts: %s %d registers, insertion %.1f to %.1f ps, skew %.1f ps" $clock [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
 puts "cts: written"

@@ -15,5 +15,5 @@ set options {}
 foreach {control visible} {"Nets/Power" false "Nets/Ground" false "Blockages/Routing" false "Misc/Detailed view" true} {
   lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.25 {*}$options $::env(PNG)
+save_image -resolution 0.5 {*}$options $::env(PNG)
 puts "picture: $::env(PNG)"
