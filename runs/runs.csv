@@ -1,0 +1,8 @@
+run,date,commit,stage,builder_bytes,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
+first-placement,2026-12-21,fb1066e,place,32,59373,10667.5,53,-551.3,-962.9,,,,scan hops between domains timed as functional paths (clk_mac -551.3 and clk_ahb -411.6)
+scan-hop-bounds,2026-12-21,940a37c,place,32,59373,10667.5,53,0.0,0.0,,,,worst group slack clk_core +1.6 on ideal clocks
+scan-hop-bounds,2026-12-21,940a37c,cts,32,67983,11817.4,55,0.0,0.0,5.6,,,core tree 172 to 386 ps with derates; LVT tree buffers
+builder-16,2026-12-21,940a37c,cts,16,66285,11737.7,55,0.0,0.0,5.5,,,synthesis 53306 cells against 53458 at 32 bytes
+grid-over-macros,2026-12-21,6827d00,place,32,60979,10919.9,53,-35.7,-187.0,,,,drop 2.04% VDD and 2.15% VSS at 94 mW
+slvt-tree,2026-12-21,3e0410c,place,32,61438,10970.5,53,-45.0,-122.0,,,,ideal clocks; u_fetch.head to reserve_used
+slvt-tree,2026-12-21,3e0410c,cts,32,70701,12192.0,55,0.0,0.0,5.1,,,core tree 301 to 326 ps and 25 ps skew without derates
