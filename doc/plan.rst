@@ -379,6 +379,70 @@ core cycles (28.44 ns) of builder time against 28.48 ns on the wire. The
 margin there is below 0.2%, and it holds only because the cut-or-continue
 cycle overlaps the move.
 
+Fetch rate
+~~~~~~~~~~
+
+``descriptor_fetch`` runs one operation at a time. A doorbell or a descriptor
+arrival takes 4 core cycles (select, read, capture and execute), and a
+descriptor read or a payload read 5, with a prepare step before the execute.
+After each read it issues, the fetch waits 2 cycles before it issues the next,
+so that the queue pickers see the flags that the read changed. A doorbell or
+an arrival can use those cycles. A frame of up to 512 bytes costs a doorbell,
+a descriptor read, an arrival and the frame's first payload read, 18 cycles,
+plus up to 4 cycles of waiting. Each further read of a longer frame adds 5 to 7 cycles.
+
+The table gives the sustained rate over four ports with 8 queues a port and a
+host round trip of 50 core cycles, measured on the ingress units alone with a
+builder that takes every frame at once. Gb/s counts frame bytes (L + 4, FCS
+included), and the share is of four ports at line rate. Frames of 60 bytes
+run at the same cycles a frame as frames of 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 14 14 12 12 12
+
+   * - L, bytes
+     - Doorbells
+     - cycles a frame
+     - frames a cycle
+     - M frames/s
+     - Gb/s
+     - share of line
+   * - 64
+     - one a frame
+     - 22.5
+     - 0.0444
+     - 50.0
+     - 27.2
+     - 35.2%
+   * - 64
+     - one for many frames
+     - 18.0
+     - 0.0556
+     - 62.5
+     - 34.0
+     - 44.0%
+   * - 1,518
+     - one a frame
+     - 55.6
+     - 0.0180
+     - 20.2
+     - 246
+     - 250%
+   * - 1,518
+     - one for many frames
+     - 53.3
+     - 0.0188
+     - 21.1
+     - 257
+     - 260%
+
+Bulk traffic of minimum frames therefore reaches about a third of line rate,
+and the four ports together get about 50 million frames a second from the
+fetch when each frame has its own doorbell. At 1,518 bytes the fetch needs at
+most 36 cycles a frame, so the completions set the rate instead, at 49 beats a
+frame, and that rate is still about 2.5 times what four ports need.
+
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
 
