@@ -28,6 +28,11 @@ global_connect
 # Legalize
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
+
+# Repair setup on ideal clocks, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
