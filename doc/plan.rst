@@ -443,6 +443,14 @@ fetch when each frame has its own doorbell. At 1,518 bytes the fetch needs at
 most 36 cycles a frame, so the completions set the rate instead, at 49 beats a
 frame, and that rate is still about 2.5 times what four ports need.
 
+Bulk doorbells also pass through the fetch one at a time, one every 4 core
+cycles (3.6 ns), behind a queue of 4 in the decoder. A burst of more
+doorbells than that arrives faster than the fetch takes them, so it backs up
+in the host crossing together with every packet behind it. An inline
+doorbell that follows 40 doorbells which advance no queue reaches the wire
+about 145 ns after its first beat, although it still takes only 9 cycles
+from the decoder to the egress crossing.
+
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
 
