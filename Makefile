@@ -22,7 +22,7 @@ export PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIB
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place_global stitch place cts route finish drop check ci-flow equiv early picture
+.PHONY: synth floorplan pdn scan place_global stitch place cts hold route finish drop check ci-flow equiv early picture
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -44,6 +44,7 @@ place_global: $(BUILD)/place_global/$(DESIGN).odb
 stitch: $(BUILD)/stitch/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
+hold: $(BUILD)/hold/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).gds
 
@@ -75,7 +76,11 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/setti
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log | sed -n '/^cts:/p;/^wns/p;/^tns/p;/^worst/p'
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/hold/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl flow/modes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/hold.tcl 2>&1 | tee $(@D)/hold.log | sed -n '/^hold:/p;/VIOLATED/p'
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/modes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log | sed -n '/^route:/p;/^wns/p;/^tns/p;/^worst/p'
 

@@ -3,21 +3,16 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# Read the clock tree at the slow and the fast corner
-define_corners slow fast
+# Read the hold repair with both modes at both corners
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
 }
 read_db $::env(IN_DIR)/$design.odb
-set clock_tree_built 1
-read_sdc $func_sdc
+source flow/modes.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -42,9 +37,11 @@ global_connect
 check_placement -verbose
 
 # Report
-report_wns
-report_tns
-report_worst_slack -min
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts "route: scene $scene"
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+}
 report_design_area
 
 write_db $::env(OUT_DIR)/$design.odb

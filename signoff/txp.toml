@@ -6,8 +6,8 @@ design = "design.json"
 # Build products
 [files]
 synth = "build/txp/synth/txp.v"
-def = "build/txp/final/txp.def"
-gds = "build/txp/final/txp.gds"
+def = "build/txp/route/txp.def"
+gds = "build/txp/finish/txp.gds"
 
 # Modes
 [[mode]]
