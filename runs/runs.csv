@@ -6,3 +6,7 @@ builder-16,2026-12-21,940a37c,cts,16,66285,11737.7,55,0.0,0.0,5.5,,,synthesis 53
 grid-over-macros,2026-12-21,6827d00,place,32,60979,10919.9,53,-35.7,-187.0,,,,drop 2.04% VDD and 2.15% VSS at 94 mW
 slvt-tree,2026-12-21,3e0410c,place,32,61438,10970.5,53,-45.0,-122.0,,,,ideal clocks; u_fetch.head to reserve_used
 slvt-tree,2026-12-21,3e0410c,cts,32,70701,12192.0,55,0.0,0.0,5.1,,,core tree 301 to 326 ps and 25 ps skew without derates
+both-mode-hold,2026-12-21,91460a1,place,32,60391,10918.3,53,0.0,0.0,,,,RTL at b7d5f59; clk_core +32.5 on ideal clocks after setup repair
+both-mode-hold,2026-12-21,91460a1,cts,32,69235,12035.1,55,0.0,0.0,5.4,,,core tree 292 to 317 ps and 25 ps skew without derates
+both-mode-hold,2026-12-21,91460a1,hold,32,73326,12398.7,55,0.0,0.0,5.9,,,10013 hold cells in both modes at both corners (6.9% of cell area)
+both-mode-hold,2026-12-21,91460a1,route,32,76333,12657.5,56,0.0,0.0,5.9,0,0,slacks on global-route estimates; no router violation
