@@ -8,6 +8,7 @@ BUILDER_BYTES ?=
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 SCAN_REPLACE ?= flow/scan_replace.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
+ECO_EDITS ?=
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 LIBERTY_FILES = $(foreach flavour,RVT LVT SLVT,$(foreach lib,AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib SIMPLE_$(flavour)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -22,7 +23,7 @@ export PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIB
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place_global stitch place cts hold route finish drop check ci-flow equiv early picture
+.PHONY: synth floorplan pdn scan place_global stitch place cts hold route finish eco drop check ci-flow equiv early picture
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -47,6 +48,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 hold: $(BUILD)/hold/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).gds
+eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/settings.tcl constraints/func.sdc
 	mkdir -p $(@D)
@@ -87,6 +89,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/mo
 $(BUILD)/finish/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds_merge.py
 	mkdir -p $(@D)
 	$(GDS_MERGE) -rd def_file=$(BUILD)/route/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
+
+# Engineering change on the routed design: ECO_EDITS names an edit script, else a repair round runs
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/modes.tcl flow/settings.tcl $(ECO_EDITS)
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log | sed -n '/^eco:/p;/VIOLATED/p'
 
 # Static drop of the placed grid, with the bump feeds for the sign-off configuration
 drop: $(BUILD)/drop/sources.toml
