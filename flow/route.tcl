@@ -28,15 +28,20 @@ global_connect
 global_route -start_incremental
 global_route -end_incremental
 
-# Route in detail
+# Route in detail, then repair on extracted wires, which ask for hold cells that the global routes did not
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -droute_end_iter $route_iterations
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -output_drc $::env(OUT_DIR)/drc.rpt -droute_end_iter $route_iterations]
 
 # Fill the rows
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Report
+# Report on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts "route: scene $scene"
   report_checks -path_delay min -scenes $scene -format end -group_path_count 1

@@ -10,3 +10,4 @@ both-mode-hold,2026-12-21,91460a1,place,32,60391,10918.3,53,0.0,0.0,,,,RTL at b7
 both-mode-hold,2026-12-21,91460a1,cts,32,69235,12035.1,55,0.0,0.0,5.4,,,core tree 292 to 317 ps and 25 ps skew without derates
 both-mode-hold,2026-12-21,91460a1,hold,32,73326,12398.7,55,0.0,0.0,5.9,,,10013 hold cells in both modes at both corners (6.9% of cell area)
 both-mode-hold,2026-12-21,91460a1,route,32,76333,12657.5,56,0.0,0.0,5.9,0,0,slacks on global-route estimates; no router violation
+routed-repair,2026-12-21,841ea13,route,32,77692,12759.7,56,0.0,0.0,7.7,0,0,repair on extracted wires after detailed routing; worst setup +11.4 ps on extracted wires
