@@ -74,7 +74,7 @@
   "model": "tb/txp_reference.sv",
   "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
   "goal": {"figure": "bench_egress_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
