@@ -93,6 +93,7 @@ set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 # Request crossing and host crossing, core to host
 # Gray pointers and reset status enter synchronizers, and the request entries are read from flops
 # that hold still until the synchronized write pointer has passed them. One core period bounds the skew.
+# The scan chains' hop from the core domain into the host domain falls under this bound too.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 
