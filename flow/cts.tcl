@@ -25,6 +25,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Build the four trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the smaller trees at their roots until they arrive with the core tree
+proc mean_insertion {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+set block [ord::get_db_block]
+set target [expr {[mean_insertion $clock_balance_reference] - $clock_balance_slack}]
+foreach clock $clock_balance_clocks {
+  set added 0
+  set start [mean_insertion $clock]
+  while {[mean_insertion $clock] < $target} {
+    set root [[$block findBTerm $clock] getNet]
+    insert_buffer -net [$root getName] -buffer_cell $clock_balance_cell -buffer_name ${clock}_delay -net_name ${clock}_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "cts: %s delayed by %d cells, mean insertion %.1f to %.1f ps against %.1f" $clock $added $start [mean_insertion $clock] $target]
+}
 
 # Read the constraints again, so that the port budgets count from the built trees
 set clock_tree_built 1

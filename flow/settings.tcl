@@ -105,6 +105,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 60.0
 
+# The shift mode drives all four trees from one clock, so the host, MAC and AHB trees are
+# delayed at their roots to arrive with the core tree, which spares hold cells between trees.
+set clock_balance_reference clk_core
+set clock_balance_clocks {clk_host clk_mac clk_ahb}
+set clock_balance_cell BUFx4_ASAP7_75t_SL
+set clock_balance_slack 10.0
+
 # Routing
 set route_adjustment 0.25
 set route_iterations 64
