@@ -10,4 +10,7 @@ both-mode-hold,2026-12-21,91460a1,place,32,60391,10918.3,53,0.0,0.0,,,,RTL at b7
 both-mode-hold,2026-12-21,91460a1,cts,32,69235,12035.1,55,0.0,0.0,5.4,,,core tree 292 to 317 ps and 25 ps skew without derates
 both-mode-hold,2026-12-21,91460a1,hold,32,73326,12398.7,55,0.0,0.0,5.9,,,10013 hold cells in both modes at both corners (6.9% of cell area)
 both-mode-hold,2026-12-21,91460a1,route,32,76333,12657.5,56,0.0,0.0,5.9,0,0,slacks on global-route estimates; no router violation
-routed-repair,2026-12-21,841ea13,route,32,77692,12759.7,56,0.0,0.0,7.7,0,0,repair on extracted wires after detailed routing; worst setup +11.4 ps on extracted wires
+routed-repair,2026-12-21,5bc0692,route,32,77692,12759.7,56,0.0,0.0,7.7,0,0,repair on extracted wires after detailed routing; setup +11.4 ps on extracted wires; 14379 hold cells (9.5% of cell area)
+balanced-trees,2026-12-21,0aed402,cts,32,69685,12078.2,55,0.0,0.0,5.3,,,all four trees 290 to 318 ps; short trees delayed by 7 to 10 cells at the root
+balanced-trees,2026-12-21,0aed402,hold,32,70603,12155.5,55,0.0,0.0,,,,7106 hold cells (4.9%) against 10013 (6.9%) without the delayed roots
+balanced-trees,2026-12-21,0aed402,route,32,74929,12505.7,55,0.0,0.0,9.1,0,0,11432 hold cells (7.6%); setup +31.8 ps on extracted wires
