@@ -67,7 +67,6 @@ set tap_distance 25.0
 
 # Power grid
 set rail_width 0.018
-set rail_pitch 0.54
 set m5_width 0.12
 set m5_pitch 5.4
 set macro_m5_pitch 2.16
