@@ -670,12 +670,17 @@ Host reset
    * - ``clk_host`` edge
      - Seen at the ports
    * - A to A+2
-     - A beat or request can still be transferred. Such a beat is discarded
-       with the crossing's contents, and such a request counts as lost.
-   * - A+2 to R+1
-     - ``host_rx_tready`` and ``host_req_tvalid`` are low after edge A+2. A
-       request that was offered and not taken is withdrawn. No transfer on
-       either host port.
+     - A beat or request can still be transferred, the last one at edge A+2
+       with the ready or valid value registered at A+1. Such a beat is
+       discarded with the crossing's contents. Such a request was formed
+       before the core learned of the reset, so it carries the old epoch and
+       the next sequence number. It counts as lost: a completion for it is
+       discarded as stale, and a descriptor read is issued again after the
+       reset with the new epoch.
+   * - A+3 to R+1
+     - ``host_rx_tready`` and ``host_req_tvalid`` are low after edge A+2, so
+       no transfer completes on either host port. A request that was offered
+       and not taken is withdrawn.
    * - within 4 ``clk_core`` edges of A+1
      - ``STATUS[1]`` reads 1. The core discards every inbound beat it has not
        yet read from the crossing, including beats transferred up to edge A+2.
