@@ -130,3 +130,25 @@ picture: doc/layout_placed.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	DEF=$(BUILD)/place/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model
+
+# Floorplan and scan targets of the placed design
+.PHONY: floorplan-check
+floorplan-check: $(BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/stitch/scan_chains.txt
+
+# Continuous integration
+# The sign-off command's source checks come first, then the flow through
+# global placement with its checks, equivalence, the early sign-off of the
+# placed design and the floorplan and scan check.
+.PHONY: ci
+ci:
+	signoff run signoff/txp.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) floorplan-check
