@@ -152,3 +152,11 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) floorplan-check
+
+# Reset check and layout targets, beside the sign-off command
+.PHONY: xprop targets
+xprop: $(BUILD)/synth/$(DESIGN).v
+	scripts/xprop_sim --netlist $<
+
+targets: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb
+	PNR="$(PNR)" scripts/targets --floorplan $< --routed $(BUILD)/route/$(DESIGN).odb
