@@ -8,7 +8,7 @@ send queues, whose descriptors and payload the block reads from host memory.
 A single frame builder serves all four ports, cuts a bulk frame at a 64-byte
 boundary when an express frame is waiting (IEEE 802.3br), and resumes it
 afterwards. The block is one flat level, ``txp``, on ASAP7, with a core clock
-of 1.125 GHz, 22 SRAM macros and about 50,000 placed cells.
+of 1.125 GHz and 22 SRAM macros.
 
 The formats, register map and reset sequences seen at the ports are in the
 Winterset-TXP interface description. This document gives the design behind
@@ -18,8 +18,8 @@ Design and data flow
 --------------------
 
 Every unit below runs on ``clk_core`` apart from the far sides of the
-crossings. Cell counts are the planned estimates and are replaced by the first
-synthesis.
+crossings. The unit cell counts are planning estimates, because synthesis
+flattens the design and reports only the whole, which follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -74,13 +74,36 @@ synthesis.
      -
      - 700
 
-The sum is 48,000 cells with ``BUILDER_BYTES`` at 32 and 40,000 at 16.
-Placement adds about one hold buffer for each of the 3,200 macro inputs, the
-clock trees and repair buffers, which brings the placed count at 32 bytes near
-53,000, against about 45,000 at 16. The first synthesis and placement set
-``BUILDER_BYTES`` to the width whose placed count comes nearest 50,000, which
-on these estimates is 32. If the count at 32 bytes falls short of 50,000, the
-planned size is corrected here and no logic is added to reach it.
+The estimates sum to 48,000 cells at 32 bytes and 40,000 at 16. The planned
+size of about 50,000 placed cells was itself an estimate, and the measured
+sizes below replace it. No logic was added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Stage
+     - Cells at 32 bytes
+     - Run
+   * - synthesis, 17,106 of them registers
+     - 54,979
+     - ``both-mode-hold`` (RTL at b7d5f59)
+   * - placement, scan flops and chains in
+     - 60,391
+     - ``both-mode-hold``
+   * - after the clock tree
+     - 69,685
+     - ``balanced-trees``
+   * - routed, after hold repair on extracted wires
+     - 74,929
+     - ``balanced-trees``
+
+``BUILDER_BYTES`` is the width whose count comes nearest 50,000. Both widths
+were built from the same RTL through the clock tree (``scan-hop-bounds`` and
+``builder-16`` at 940a37c), and gave 66,285 cells at 16 bytes against 67,983 at
+32, so ``BUILDER_BYTES`` is 16. The width moves the count by only 2.5%,
+because the staging buffer holds the same bits at either width. The later runs
+in the table above were made at 32 bytes.
 
 Inline path
 ~~~~~~~~~~~
@@ -168,24 +191,47 @@ SFD or SMD-Sn and allows a cut, so a register write during a frame can never
 produce a frame that the receiver cannot reassemble.
 
 At each 64-byte boundary of a preemptable frame, one cycle decides to cut or
-continue. It cuts when the port's express-pending flag, as registered at the
-start of that cycle, is set, the frame's copy of the preempt bit is set, and
-the remaining length register shows at least 60 data bytes after the
-boundary. The cycle overlaps the
-segment move, so it costs no builder time. After a cut the port takes express
-frames until none is waiting, then resumes the cut frame from its own context.
+continue. It is the cycle that starts the port's next move, and it cuts when
+the port's express-pending flag, as registered at the start of that cycle, is
+set, the frame's copy of the preempt bit is set, and the remaining length
+register shows at least 60 data bytes after the boundary. On a cut the same
+move carries the express frame's first segment, and the staging logic appends
+the mCRC and the gap ahead of it, so the decision costs no builder time. After
+a cut the port takes express frames until none is waiting, then resumes the
+cut frame from its own context. A resumed fragment carries at least one
+segment before it can be cut again, so the offset at which a frame resumes is
+never a cut point.
 
-Segments go to a per-port staging buffer of at most 16 words (two segments,
-the one being moved included), which writes one 72-bit word a core cycle into
-the port's egress crossing. The staging logic adds the start and continuation
-start words, the FCS or mCRC, the Terminate and the idle words of the gap
-under the port's deficit idle count, so the crossing holds exactly what goes on
-the wire. The builder moves a segment for a port only when its staging buffer
-has room for the whole segment. Preemptable words enter the crossing only
-while it holds fewer than 16 words, so that an express frame never waits
-behind a long backlog. Express words have no cap. The builder writes an error
-word before the crossing can run empty inside a frame, so an idle word never
-appears inside a frame on the wire.
+The frame count n of SMD-Sn advances for every frame started with SMD-Sn,
+including one later ended with the error word, and never for a frame started
+with SFD. A preemptable frame that is closed while it waits to resume (late
+data, host reset) is resumed after the waiting express frames with its SMD-Cn
+and next fragment count, and then ended with the error word. Dropping it
+silently would leave the link partner holding its first fragments. An express
+frame that ends with the error word leaves the waiting cut frame intact, and
+that frame resumes and completes.
+
+Segments go to a per-port staging buffer of at most 16 data words (two
+segments, the one being moved included), which writes one 72-bit word a core
+cycle into the port's egress crossing. The staging logic adds the start and
+continuation start words, the FCS or mCRC, the Terminate and the idle words of
+the gap under the port's deficit idle count, so the crossing holds exactly what
+goes on the wire. These framing words are not counted in the 16, and the
+staging logic holds up to three of them (end and gap words of the frame
+before) beyond its two segments. The builder moves a segment for a port only
+when its staging buffer has room for the whole segment, and it moves a bulk
+segment only while the staging buffer is empty and the crossing holds 12 words
+or fewer, so a busy port's crossing holds between about 8 and 16 words.
+
+Preemptable words enter the crossing only while it holds fewer than 16 words,
+counting every word in it, express words too, so that an express frame never
+waits behind a long backlog. Express words have no such cap. Enough express
+frames of one port can therefore fill the 64-word crossing, so the staging
+logic writes no word while the crossing holds 59 words or more. That level
+counts the staging's own writes of the last two cycles, which the crossing's
+registered level does not yet show. The builder writes an error word before
+the crossing can run empty inside a frame, so an idle word never appears
+inside a frame on the wire.
 
 Egress
 ~~~~~~
@@ -200,8 +246,9 @@ Clocking and crossings
 
 The four functional clocks are asynchronous to each other, and there is no
 clock mux in the block. In the shift mode one 200 MHz clock enters all four
-clock ports, so ``clk_scan`` is one clock with four source ports and each
-tree is balanced only within itself.
+clock ports, so ``clk_scan`` is one clock with four source ports. Each tree is
+built on its own, and the three short trees are delayed at their roots to
+arrive with the core tree (Clock trees).
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +278,45 @@ tree is balanced only within itself.
        synchronized to the other side of every crossing
 
 A pointer never moves by more than one Gray step while the other side can see
-it. Two rules order a one-sided reset:
+it. A one-sided reset is ordered by a flush flag on each side of every pointer
+crossing, a register that crosses with that side's Gray pointer through the
+same two-flop synchronizers:
 
-* The other side learns of the reset before the owner's pointers move. The
-  owner's side holds its pointers until the other side acknowledges, through
-  its synchronized flush status, that it has stopped looking at them. Only
-  then do they return to 0. Where a handshake cannot be used, the owner holds
-  its pointers for a count of its own cycles that covers the other side's
-  synchronizer in the slower clock.
-* After release, the write side stays not ready until the read side has left
-  its flush and both pointers read 0 on both sides. This keeps the first beat
-  after a reset from being lost in the flush.
+1. A side raises its flag at the first edge of its synchronized reset (edge
+   A+2), or when it sees the other side's flag rise while it runs. While its
+   flag is up it moves no pointer and ignores the other side's pointer. The
+   reader reads nothing and offers no entry, and the writer is not ready (an
+   egress crossing reads as full with level 0).
+2. It keeps its pointer for a hold count of its own cycles, counted from its
+   reset release or from its flush entry, and then clears it to 0. The
+   writer's hold covers the round trip of its flag to the reader and back.
+3. The reader leaves its flush first, once its hold is done, its pointer is
+   0, and it sees the writer's flag up and the writer's pointer at 0. It then
+   reads nothing until it sees the writer's flag fall.
+4. The writer leaves last, once its hold is done, its pointer is 0, and it
+   sees the reader's flag down and the reader's pointer at 0. An egress writer
+   also waits until it has walked the words that were never sent.
+
+The writer is therefore never ready before the reader has left its flush, so
+the first beat after a reset is never lost in the flush, and whatever the
+crossing held is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing
+     - Writer hold
+     - Reader hold
+   * - ``host_rx_crossing``
+     - 8 ``clk_host`` cycles
+     - 16 ``clk_core`` cycles
+   * - ``host_req_crossing``
+     - 16 ``clk_core`` cycles
+     - 8 ``clk_host`` cycles
+   * - ``egress_port``
+     - 32 ``clk_core`` cycles
+     - 8 ``clk_mac`` cycles
 
 The register crossing's request and acknowledge are levels whose reset value
 is idle on both sides. After either side's reset, that side waits until it
@@ -272,7 +347,10 @@ decoded as a new doorbell.
 
 Core reset. All core state is lost. The host side of the inbound crossing
 counts the completion beats owed to requests that the controller took, and
-after the reset discards that many completion beats. The request in the host
+after the reset discards that many completion beats. The controller still
+returns completions after a host or core reset alone, so the count is cleared
+only while the host and core domains are both in reset, as at power-up, and
+the controller must owe no completion then. The request in the host
 side's output register when the core reset begins stays offered until the
 controller takes it and is then counted as owed. Only after that does
 ``host_req_tvalid`` stay low, so a request is never withdrawn from the
@@ -374,10 +452,11 @@ time against the builder time for four frames.
      - 1.45
 
 At 16 bytes each builder time in the table doubles. At 32 bytes the builder
-has at least twice the rate that four ports need at every size. At 16 bytes the worst case is 65-byte frames on all four ports, 32
-core cycles (28.44 ns) of builder time against 28.48 ns on the wire. The
-margin there is below 0.2%, and it holds only because the cut-or-continue
-cycle overlaps the move.
+has at least twice the rate that four ports need at every size. At 16 bytes,
+the chosen width, the worst case is 65-byte frames on all four ports, 32 core
+cycles (28.44 ns) of builder time against 28.48 ns on the wire. The margin
+there is below 0.2%, and it holds only because the cut-or-continue cycle
+overlaps the move. The builder's rate has been simulated at 32 bytes only.
 
 Fetch rate
 ~~~~~~~~~~
@@ -448,8 +527,9 @@ cycles (3.6 ns), behind a queue of 4 in the decoder. A burst of more
 doorbells than that arrives faster than the fetch takes them, so it backs up
 in the host crossing together with every packet behind it. An inline
 doorbell that follows 40 doorbells which advance no queue reaches the wire
-about 145 ns after its first beat, although it still takes only 9 cycles
-from the decoder to the egress crossing.
+about 145 ns after its first beat (``inline_latency`` run), although it still
+takes only 9 cycles from the decoder to the egress crossing. Inline latency
+gives the term that this adds to the wire bound.
 
 Buffers and queues
 ~~~~~~~~~~~~~~~~~~
@@ -512,22 +592,38 @@ built or being sent on any port.
    * - total, against the limit of 12
      - 9
 
-Under contention three more terms add up. The builder may first have to serve
-the other three ports and finish the segment in flight, 4 x 64/``BUILDER_BYTES``
+Under contention more terms add up. The builder may first have to serve the
+other three ports and finish the segment in flight, 4 x 64/``BUILDER_BYTES``
 cycles. Ahead of the express start word there can then be, at most:
 
-* 16 preemptable words in the crossing (the fill cap, in the core's view,
-  which never counts fewer words than the MAC side holds).
-* 16 words in the staging buffer (two segments, the one in flight included).
-* 4 framing words: a bulk start word or gap still to be written, and the cut
-  fragment's mCRC and Terminate word with one idle word (the gap after a
-  64-byte boundary is exactly 12). Where the frame is not cut because fewer
-  than 60 bytes would remain, its last segment and FCS take the place of the
-  mCRC word within the same count.
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
 
-The 20 staged and framing words enter the crossing only as the MAC side frees
-places below the cap, one every 2.56 ns (2.88 core cycles), and the read
-pointer takes 3 core cycles to be seen.
+   * - Words ahead of the express start word
+     - Words
+   * - preemptable words in the crossing, up to the fill cap (in the core's
+       view, which never counts fewer words than the MAC side holds)
+     - 16
+   * - end and gap words of the frame before, still in the staging logic
+     - 3
+   * - start word of the bulk frame
+     - 1
+   * - two segments in the staging buffer, the one in flight included
+     - 16
+   * - last segment of that frame, under 60 bytes and so not cut off, with its
+       FCS and Terminate in its eighth word
+     - 8
+   * - gap words after that frame
+     - 2
+   * - total
+     - 46
+
+The 30 words above the cap enter the crossing only as the MAC side frees
+places below it, one every 2.56 ns (2.88 core cycles, 87 cycles for the 30),
+and the read pointer takes 3 core cycles to be seen. The pipeline model found
+the last segment and the framing words of the frame before, which an earlier
+count of 36 words left out.
 
 .. list-table::
    :header-rows: 1
@@ -539,22 +635,29 @@ pointer takes 3 core cycles to be seen.
    * - at the crossing, uncontended (the limit)
      - 12 cycles
      - 12 cycles
-   * - at the crossing, contended: 12 + turn + 58 + 3
-     - 81 cycles
-     - 89 cycles
+   * - at the crossing, contended: 12 + turn + 87 + 3
+     - 110 cycles
+     - 118 cycles
    * - on the wire, uncontended
      - 33 ns
      - 33 ns
    * - on the wire, contended
-     - 137 ns
-     - 144 ns
+     - 163 ns
+     - 170 ns
 
 On the wire the latency runs from the ``clk_host`` edge at which the first
 beat is taken at ``host_rx`` to the first data word on ``ethP_txd``. It adds
 the host side (two host cycles and at most 5 core cycles of crossing, 6.4 ns)
 and the egress crossing and output register (6 MAC cycles, 15.4 ns). The
-contended figure adds the builder's turn and 38 words at 2.56 ns each (the 36
+contended figure adds the builder's turn and 48 words at 2.56 ns each (the 46
 words ahead, the express start word and its first data word).
+
+The wire bound also adds the time for which the doorbell waits in the host
+crossing behind other entries, because the decoder takes bulk doorbells only
+at the fetch's doorbell rate (Fetch rate). Each bulk doorbell ahead beyond the
+first 4 adds 4 core cycles, and each completion or inline beat ahead adds 1.
+The crossing bounds are not affected, since they start when the doorbell's
+first beat leaves the host crossing.
 
 Two cases lie outside these bounds and add to them. Each express frame of L
 bytes of the same port ahead adds ceil((L + 5)/8) + 3 words. A bulk frame in
@@ -656,11 +759,30 @@ macros over the core area, at an aspect ratio of about 1.6:1 with the wide side
 east to west. Its outline is derived from the measured synthesis area with
 every flop counted at the scan flop's area (SDFHx1, 0.3645 um2 against
 0.2916 um2 for DFFHQNx1), because scan replaces the flops after the floorplan
-is fixed. Sizing from plain flops would start at about 53.3% with 10,000
-flops. The outline is filled in from the run record of the first synthesis.
-The planning estimate is 8,000 um2 of cells, 730 um2 for the scan swap and
-about 240 um2 of taps, which gives (8,970 + 18,913) / 0.52 = 53,600 um2, or
-about 293 by 183 um.
+is fixed. The floorplan script measures the synthesized netlist of the
+``both-mode-hold`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area, um2
+   * - 17,106 flops at 0.3645 um2
+     - 6,235.1
+   * - other cells
+     - 4,257.2
+   * - macros
+     - 18,912.6
+   * - about 9,860 taps at 0.029 um2 (every 25 um along each row and one at
+       each end)
+     - 287.5
+   * - total
+     - 29,692.4
+
+29,692.4 / 0.52 = 57,100.7 um2, which at 1.6:1 is 302.26 by 188.91 um. Rounded
+up to the site width and to an even number of rows, the core is 302.292 by
+189.000 um, and the die, with a margin of 2.16 um, 306.612 by 193.320 um.
 
 .. list-table::
    :header-rows: 1
@@ -688,22 +810,21 @@ about 293 by 183 um.
      - west, to the staging buffers
 
 The north row then takes 8.4 + 33.4 + 12 + 169.8 + 12 + 8.4 = 244 um plus the
-two register strips, within the 293 um width. Logic sits in the south band
+two register strips, within the 302.3 um width. Logic sits in the south band
 below the payload row, about 99 um deep, west to east in the order of the data
 flow. Macros use only R0 and MY, so their M4 pins stay horizontal, and the
 floorplan script places them and their pins by finding each macro by master
 and instance name. Host pins are on the west edge, Ethernet on the east, and
-AHB-Lite and scan on the south. The 452 host pins need 0.4 um each of the
-183 um edge. SRAM clock pins are tapped early in their domain's tree, so that
-hold at their inputs needs few buffers.
+AHB-Lite and scan on the south. The 452 host pins need 0.42 um each of the
+189 um edge.
 
 Signal routing uses M1 to M7. A third of the M7 tracks is kept for the receive
 path's buses, which cross the block north to south. At the 0.064 um M7 pitch
-that is about 1,530 of 4,580 tracks on a 293 um core, kept as three vertical
-routing blockages on M7, each one ninth of the core width, centred at one
-sixth, one half and five sixths of the width and aligned to the track grid.
-The floorplan script derives them from the outline, and the integration notes
-give their absolute positions once the outline is fixed.
+that is 1,572 of the 4,723 tracks of the 302.3 um core, kept as three vertical
+routing blockages on M7 of 524 tracks (33.536 um) each, centred at one sixth,
+one half and five sixths of the core width and aligned to the track grid. The
+floorplan script derives them from the outline, and the Winterset-TXP
+integration notes give their positions.
 
 Power grid
 ~~~~~~~~~~
@@ -712,7 +833,7 @@ The grid has M1 and M2 rails, M5 and M6 straps across the core and over the
 macros, M7 straps outside the kept bands, and M8 and M9 straps. The supply
 pins are on M9. The drop analysis feeds each rail from its own bump array at
 a pitch of 50 um in both directions, with the VDD and VSS arrays offset by
-25 um, about 24 bumps a rail on the planned outline. Each bump feeds a 16 um
+25 um, 24 bumps a rail on this outline. Each bump feeds a 16 um
 length of its M9 strap as a pad would, because point feeds on the thin M9
 alone exceed the limit at this power density.
 
@@ -721,10 +842,13 @@ whole 3% belongs to it. The plan splits it into 1% for M9 and M8 with the bump
 feeds, 1% for M7 to M5 and their vias, and 1% for the rails and the via stacks
 down to cells and macro pins. The macros draw 55 mW (3 mW for each of the
 nine 256x128 and two 64x256 macros, 2 mW for each other), on about
-0.052 mm2 of macro area, or 1.06 W/mm2 over the macros. The logic's power
-comes from the first placed design with the workload's activity, and the grid
-is sized by a drop analysis on that design. These figures are estimates until
-that analysis has run.
+0.052 mm2 of macro area, or 1.06 W/mm2 over the macros. The grid was sized by
+a drop analysis of the first placed design at the typical corner, with the
+logic's power from a uniform activity of 0.1 toggles a cycle because the
+workload's activity was not yet available. It dropped 2.04% on VDD and 2.15% on
+VSS after the M5 straps over the macros were brought to a 2.16 um pitch (run
+``grid-over-macros``). These figures are estimates, because the macro powers
+are assumed and the routed grid has not been analysed.
 
 Clock trees
 ~~~~~~~~~~~
@@ -732,11 +856,52 @@ Clock trees
 Every domain's tree is held to 80 ps of skew and 350 ps of insertion delay.
 The core tree is the largest and spans the whole south band and the payload
 row. The MAC tree serves the east column and the four output stages, and the
-host tree the west column and strip. In the shift mode the four trees are
-driven from one clock but balanced apart, so chain hops between domains are
-taken by lockup latches, and paths between the two sides of a two-clock macro
-and between trees become fast-corner hold paths that the functional mode never
-shows.
+host tree the west column and strip. All four trees are built in one pass with
+the same rules: SLVT buffers (BUFx4, BUFx8 and BUFx12, with BUFx12 at the
+root), routed on M4 to M7 and estimated with M5 wires, under a skew target of
+60 ps. The SRAM clock pins are sinks
+of their domain's tree like the registers, and hold at the macro inputs is
+left to the hold repair.
+
+In the shift mode one clock drives all four trees, so every path between a
+short tree and the core tree becomes a hold path that the functional mode
+never shows, including the chain hops between domains (taken by lockup
+latches) and the two sides of each two-clock macro. The clocking plan
+therefore delays the host, MAC and AHB trees at their roots with SLVT BUFx4
+cells (8, 7 and 10 of them) until each tree's mean insertion is within 10 ps
+of the core tree's, so that all four arrive together in the shift mode. The
+functional crossings are bounded without clock latency and the port budgets
+count from each tree's mean arrival, so the later trees cost no functional
+margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Tree
+     - Registers
+     - Insertion, ps
+     - Skew, ps
+   * - ``clk_core``
+     - 15,941
+     - 292.0 to 317.2
+     - 25.1
+   * - ``clk_host``
+     - 568
+     - 293.6 to 306.1
+     - 12.5
+   * - ``clk_mac``
+     - 535
+     - 290.5 to 300.4
+     - 10.0
+   * - ``clk_ahb``
+     - 87
+     - 311.7 to 313.9
+     - 2.2
+
+The table is the clock tree stage's own measure at the registers, at the slow
+corner without derates, on the ``balanced-trees`` run (flow at 0aed402). The
+trees have not been measured after routing.
 
 Hold buffers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,8 +911,10 @@ every corner. On the planned 9,000 um2 of cells that is about 900 um2, or
 about 15,000 HB1xp67 cells of 0.058 um2. The estimate by cause is about
 3,200 buffers at macro inputs, about 3,300 on scan hops within a domain in
 shift (a third of 10,000), about 50 at domain hops, and about 1,000 on short
-functional paths: about 7,500 buffers, 440 um2 or 5%. These are estimates, and
-the run record gives the measured area by corner and cause.
+functional paths: about 7,500 buffers, 440 um2 or 5%. These were estimates.
+After routing, the design with the delayed roots holds 11,432 hold cells, 7.6%
+of the standard-cell area, against 14,379 (9.5%) with the trees apart
+(``balanced-trees`` and ``routed-repair`` runs, built from the same netlist).
 
 SLVT cells may be at most 35% of cells. Synthesis maps to the regular
 threshold and leaves lower thresholds to timing repair on the core domain's
@@ -840,21 +1007,51 @@ Protocol models
 
 Two Murphi models check the preemption protocol at the smallest size at which
 requests collide, and ``make model`` runs them. The message model has one
-port, a bulk frame of up to six segments whose last segment is full, 60 to 63
-bytes or shorter, express frames of up to two segments with two waiting, and
-a link two messages deep. The CRC is a token that names the frame and the
+port, a bulk frame of one to six segments whose last segment is full, 60 to 63
+bytes or shorter, express frames of one or two segments with two waiting, and
+a link one message deep. The CRC is a token that names the frame and the
 number of segments it covers, so a value left from another frame is caught.
 The receiver reassembles fragments and treats any message that its state does
-not expect as an error. The pipeline model, still to be written, follows the
-builder cycle by cycle with two contexts a port, the staging buffer, the fill
-cap and the cut-or-continue cycle, and only the stalls and bypasses given
-above. Both check ownership of the contexts, the data and order of segments,
-and deadlock.
+not expect as an error. The pipeline model follows the builder cycle by cycle
+for two ports, with two contexts a port, the staging buffers, the fill cap,
+the cut-or-continue cycle and the egress crossings, at a quarter of the
+design's word counts. Its MAC side reads a word every 2.875 core cycles
+against the design's 2.88. Both check ownership of the contexts, the data and
+order of segments, and deadlock, and the pipeline model also bounds the
+express wait, which gave the count in Inline latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``preemption``
+     - 5,338,496
+     - 51 s
+     - no error
+   * - ``segment_pipeline``
+     - 4,040,519
+     - 43 s
+     - no error
+
+These are ``make -C model model`` on the models of commit e46979c with two
+threads. ``make -C model model-faults`` plants twelve builder faults, one at a
+time, and every one is caught. The rules that writing the models forced are
+part of Arbitration and building: the frame's copy of the preempt bit, no cut
+where a frame resumes, the resume and error end of a frame closed while it
+waits, the frame count, the decision cycle, the framing words beyond the
+staging buffer and the cap over every word. Each counterexample is a directed
+case of the ``preempt`` run (MC1 to MC6, MC8 and MC9) or of ``reset_host``
+(MC7), as the model counterexamples file under ``tests/cases/`` describes.
 
 The models leave out the data bytes and the CRC polynomial, which the bench
-checks, the inter-packet gap, the clock ratio between core and MAC (the MAC
-side reads at any time), and the host, core and MAC resets apart from the
-closing of a frame whose data is late or whose host side is reset. Neither
-model had been run when this revision was written. Their results, the choices
-their writing forced, and a test for each counterexample are added here when
-they have.
+checks, the inter-packet gap beyond one gap word after every end, and the
+host, core and MAC resets apart from the closing of a frame whose data is late
+or whose host side is reset. The pipeline model also leaves out late data, the
+delay of the write pointer into the MAC domain, the second pair of ports,
+frames longer than three segments, more than one waiting doorbell a port, the
+inline and payload buffers, and a full egress crossing, which its single
+waiting doorbell never comes near.
