@@ -691,9 +691,12 @@ Host reset
        started. Bulk frames whose data has all arrived, doorbells received
        whole, queue indices and prefetched descriptors are kept.
    * - R+2
-     - Host registers update normally. ``host_rx_tready`` stays low until the
-       core has left its flush, and rises within 24 ``clk_host`` edges after
-       R. The core reissues its outstanding descriptor reads, in their order,
+     - Host registers update normally. The host side of the inbound crossing
+       holds its pointer for 8 ``clk_host`` cycles and then waits for the
+       core side to leave its flush. ``host_rx_tready`` rises within 24
+       ``clk_host`` edges after R (21 edges after the reset port rose in a
+       simulation of the host crossing alone, after a reset of 3 cycles).
+       The core reissues its outstanding descriptor reads, in their order,
        with the new epoch, ahead of any new request.
 
 Core reset
@@ -708,12 +711,12 @@ Core reset
    * - ``clk_core`` A+1
      - Core in reset. Every inline slot, queue state and frame in flight is
        lost.
-   * - within 4 ``clk_host`` edges of core A+1
-     - ``host_rx_tready`` goes low. Beats transferred between core edge A+1
-       and this edge are discarded, with every beat the core had not read.
-       A request being offered on ``host_req``
-       stays offered until the controller takes it, and ``host_req_tvalid``
-       then stays low.
+   * - up to the 5th ``clk_host`` edge after core A+1
+     - The last beat can be transferred at this edge, and ``host_rx_tready``
+       is low after it. Beats transferred after core edge A+1 are discarded,
+       with every beat the core had not read. A request being offered on
+       ``host_req`` stays offered until the controller takes it, and
+       ``host_req_tvalid`` then stays low.
    * - within 4 ``clk_mac`` edges of core A+1
      - Each port drops the words in its crossing. A port in the middle of a
        frame sends one error word, then idle words. No counter records it,
@@ -723,21 +726,30 @@ Core reset
        waiting for the core.
    * - ``clk_core`` R+2
      - Core registers start from their reset values. The core clears its
-       queue state for 256 ``clk_core`` cycles, with ``STATUS[0]`` set.
-   * - within 4 ``clk_ahb`` edges of core R+1
-     - AHB transfers get OKAY again.
-   * - within 24 ``clk_host`` edges after the clearing ends
-     - ``host_rx_tready`` rises.
+       queue state for 256 ``clk_core`` cycles, with ``STATUS[0]`` set, and
+       the clearing ends at core edge R+257.
+   * - within 4 ``clk_ahb`` edges after the core side is ready
+     - AHB transfers get OKAY again (about 3 edges). The core side is ready
+       at core edge R+2 after a reset in which its synchronized reset was
+       high for 15 ``clk_core`` cycles or more, and at core edge R+17 after a
+       shorter one, and in either case only once it sees no request raised
+       from the AHB side.
+   * - within 4 ``clk_host`` edges after the clearing ends
+     - ``host_rx_tready`` rises (2 to 3 edges in a simulation of the host
+       crossing alone).
 
 The host side counts the completion beats owed to every request that the
 controller took before or during the core reset, the one held on ``host_req``
 included. After the reset it discards the beats of completion packets (first
 beat kind 3) until that count is used up, and passes doorbells through, so no
 completion of an old request reaches the core. New requests start again at
-sequence 0 and epoch 0.
+sequence 0 and epoch 0. The count is cleared only while the host and core
+domains are both in reset, as at power-up, so the controller must owe no
+completion whenever both are in reset at once.
 
-An AHB transfer taken in the 4 ``clk_ahb`` edges around either core edge A+1
-or R+1 can get either response. A transfer that gets ERROR has no effect,
+An AHB transfer taken in the 4 ``clk_ahb`` edges around core edge A+1, or
+around the point at which the core side is ready again, can get either
+response. A transfer that gets ERROR has no effect,
 since every register it could reach is reset.
 
 MAC reset
@@ -762,7 +774,14 @@ MAC reset
        tables.
    * - R+2 onwards
      - Idle words until the core side has left its flush, then traffic
-       resumes with a start word in lane 0.
+       resumes with a start word in lane 0. The MAC side holds its pointers
+       for 8 ``clk_mac`` cycles after R+1 and leaves its flush first. The
+       core side leaves after it, once it has also held its pointer for 32
+       ``clk_core`` cycles and walked the unsent words (up to 64), both
+       counted from the time it learned of the reset. After resets of 1 to 4
+       ``clk_mac`` cycles, a simulation of the port crossing alone saw the
+       core side leave its flush 45 to 68 ``clk_core`` cycles after the
+       reset port rose.
 
 AHB reset
 ~~~~~~~~~
