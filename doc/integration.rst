@@ -1,0 +1,265 @@
+Winterset-TXP integration notes
+===============================
+
+Winterset-TXP is one flat hard block, ``txp``, on ASAP7. It has 22 SRAM
+macros inside its outline, four asynchronous functional clocks and a scan
+shift mode in which one clock drives all four clock ports. These notes give
+what you need to place it in the chip and connect it. The ports, formats and
+reset sequences are in the Winterset-TXP interface description, and the
+design and its budgets in the Winterset-TXP specification.
+
+Outline and pins
+----------------
+
+The die is 306.612 by 193.320 um, with a core of 302.292 by 189.000 um inset
+by 2.16 um on every side. The wide side runs east to west. All coordinates
+below are die coordinates in um, with the origin at the lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 46
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place along the edge
+   * - west
+     - M4
+     - ``host_rx_*``, ``host_req_*``
+     - y from 26.1 to 160.2
+   * - west
+     - M4
+     - ``clk_host``, ``rst_host_n``
+     - y = 96.684 and 94.668
+   * - east
+     - M4
+     - ``eth0_*``
+     - y from 130.7 to 137.5
+   * - east
+     - M4
+     - ``eth1_*``
+     - y from 98.8 to 110.7
+   * - east
+     - M4
+     - ``eth2_*``
+     - y from 66.7 to 80.8
+   * - east
+     - M4
+     - ``eth3_*``
+     - y from 34.8 to 50.3
+   * - east
+     - M4
+     - ``clk_mac``, ``rst_mac_n``
+     - y = 96.684 and 94.668
+   * - south
+     - M5
+     - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
+     - x from 46.7 to 92.0, ``clk_ahb`` at 76.668
+   * - south
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - x = 153.324 and 155.292
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - x from 163.3 to 213.2
+   * - north
+     -
+     - none
+     -
+
+Each Ethernet port's pins face its own egress macro, port 0 northmost. Within
+each range the pin placer chooses the order of the bits, so it can change
+from one build to the next. The routed DEF gives the exact places.
+
+Routing resources kept for the chip
+-----------------------------------
+
+The block routes signals on M1 to M7 and leaves a third of the M7 tracks to
+the receive path's buses, which cross it north to south. These are three
+routing blockages on M7 that span the full height of the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Band
+     - x from, um
+     - x to, um
+   * - 0
+     - 35.776
+     - 69.312
+   * - 1
+     - 136.512
+     - 170.048
+   * - 2
+     - 237.312
+     - 270.848
+
+Each band is 33.536 um wide (524 tracks at the 0.064 um pitch). The positions
+hold for this outline only, because the floorplan derives them from the core
+width. M8 and M9 carry the block's own power grid over the whole block.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, both as pins on M9. Each
+is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 191.169 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Net
+     - Straps
+     - First and last centre, x in um
+     - Pitch, um
+   * - VDD
+     - 13
+     - 23.76 and 282.96
+     - 21.6
+   * - VSS
+     - 14
+     - 12.96 and 293.76
+     - 21.6
+
+The drop analysis (``grid-over-macros`` run) fed each rail from its own bump
+array at a pitch of 50 um in both directions, VDD from (12.5, 12.5) um and VSS from (37.5, 37.5) um,
+which is 24 bumps a rail on this die. Each bump fed a 16 um length of its
+nearest M9 strap as a pad would. Your grid must deliver at least that feed.
+The block's analysis took the whole 3% static drop limit for itself, so any
+drop in the chip's grid above the M9 pins adds to it, and the limit must be
+shared out between the two levels.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Clock port
+     - Period, ns
+     - Source in the chip
+     - Relation to the others
+   * - ``clk_core``
+     - 0.8889
+     - NIC core PLL
+     - asynchronous to the other three
+   * - ``clk_host``
+     - 1.000
+     - PCIe controller user clock
+     - asynchronous, and the clock of the abutting controller
+   * - ``clk_mac``
+     - 2.560
+     - SerDes quad transmit clock
+     - asynchronous, shared by the four Ethernet ports
+   * - ``clk_ahb``
+     - 2.000
+     - fabric clock
+     - asynchronous
+
+No phase or frequency relation between the four clocks is needed, and the
+block has no clock mux. Every crossing between them lies inside the block,
+with its bounds in the block's own constraints. Each tree
+reaches its registers 290 to 318 ps after its clock port at the slow corner
+(``balanced-trees`` run), and the port budgets below count from that
+arrival.
+
+Scan shift mode
+~~~~~~~~~~~~~~~
+
+With ``scan_en`` high the block shifts 16 chains from ``scan_in`` to
+``scan_out``, and a single 200 MHz clock must drive all four clock ports. The
+host, MAC and AHB trees are delayed at their roots so that all four trees
+reach their registers together with the core tree, which keeps the hold paths
+between trees short. The block's shift-mode timing assumes that the one clock
+arrives at the four clock ports at the same time, so route it to them with
+matched delay. Any skew between the four ports is taken from the hold margin
+of the paths between trees, which the block's own timing does not cover.
+
+Port budgets
+------------
+
+Every data port is registered at the block edge in its own domain. The
+budgets are the specification's (Port budgets), and the outside delays that
+your side must meet are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Outside, ps
+     - Notes
+   * - host streams
+     - 450
+     - inputs and outputs, the controller abuts the west edge
+   * - Ethernet
+     - 1,030
+     - outputs, the PCS is across a channel
+   * - AHB-Lite
+     - 1,100
+     - inputs and outputs, the fabric is far
+
+The delays count from the mean arrival of the domain's clock at the block's
+port registers, so your clock to the far register must be balanced to that
+arrival, not to the clock port. The minimum delay at every port is 0 ps from
+the same reference. ``ahb_hreadyout`` is fed through a few gates from
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, within the AHB budget,
+so that the wait states start in the first data-phase cycle.
+
+Resets
+------
+
+The four reset ports are active low and asynchronous to the block. Each is
+sampled by a two-flop synchronizer in its own domain, so its clock must keep
+running while it is asserted, and it must be held low for at least two edges
+of that clock. Each port's wire inside the block is bounded by one core
+period.
+
+You may assert each domain's reset alone, in any order and at any time, and
+the interface description gives what each one does at the ports. One
+condition applies to the PCIe controller. The host side of the inbound
+crossing counts the completion beats owed to the requests that the controller
+took, and it clears that count only while the host and core domains are both
+in reset, as at power-up. The controller must therefore owe no completion
+whenever the host and core resets are asserted together.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - View
+     - Make target
+     - State
+   * - GDS
+     - ``finish``
+     - built, the routed design with the kit's cell layouts merged in
+   * - routed DEF
+     - ``route``
+     - built, with the pins, M7 bands and power straps above
+   * - Verilog netlist
+     - ``route``
+     - built, the routed netlist without power pins
+   * - SDC
+     -
+     - not built as a view. The constraints of the two modes are in
+       ``constraints/``, and they read a helper of the sign-off installation
+       for the port budgets, so they do not stand alone yet.
+   * - LEF abstract
+     -
+     - not built, no target yet
+   * - Liberty timing model
+     -
+     - not built, no target yet
+   * - SPEF
+     -
+     - not built, no target yet
+
+The SRAM macros are the kit's fake macros, with typical timing views only, so
+every timing figure of the block is an estimate until real macro views
+replace them.
