@@ -4,9 +4,10 @@ Winterset-TXP design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to find
 faults they could show. Findings R1 to R17 came from that review, and cases C1
-to C6 from a second pass over the plan. Every fix below is now part of the
-specification. The bench runs named in the last column are planned: none of
-them had run when this table was written.
+to C6 from a second pass over the plan. P1 came from the pipeline model of the
+frame builder. Every fix below is now part of the specification. The last
+column names the testbench run, model or check that covers each row, or says
+that it is planned.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ them had run when this table was written.
      - serious
      - The builder writes the gap as idle words under a deficit idle count,
        and every start is in lane 0.
-     - gap monitor in every run (planned)
+     - gap monitor in every testbench run
    * - R2
      - The builder fills a port's 64-word crossing within the first bulk
        frame, so an express frame waits behind about 63 words (161 ns) and a
@@ -33,7 +34,7 @@ them had run when this table was written.
      - Preemptable words enter the crossing only while it holds fewer than 16
        words. Express words have no cap. The contended bound is derived from
        the cap.
-     - ``preempt`` (planned)
+     - ``preempt``, saturated preemptable traffic
    * - R3
      - With one partial-frame state per queue and a 1 us host latency, a queue
        sends 1,518 bytes per 1.05 us, about 11.6 Gb/s, and one queue a port
@@ -41,14 +42,14 @@ them had run when this table was written.
      - serious
      - A per-port in-order table of 6 frames in flight. The single-queue rate
        is stated. The workload uses 16 queues a port at 500 to 1,000 ns.
-     - ``workload``, ``bulk`` one-queue case (planned)
+     - ``workload``, ``bulk`` one-queue case
    * - R4
      - A 1,518-byte frame cut after 640 bytes keeps its running CRC in the
        port's only context, a 200-byte express frame overwrites it, and the
        resumed fragments carry a wrong mCRC and FCS.
      - serious
      - Two contexts a port, preemptable and express.
-     - message model, ``preempt`` (planned)
+     - message model (planted fault 2), ``preempt`` case MC2
    * - R5
      - Beats back to back: beat 2 is written to the even macro in the cycle of
        the first slot read, the read slips and the latency reaches 12 with no
@@ -56,7 +57,7 @@ them had run when this table was written.
      - serious
      - The first beat is forwarded from the decoder's register. A read wins a
        collision and the writer holds its beat one cycle. Budget 9 cycles.
-     - ``inline_latency`` (planned)
+     - ``inline_latency``
    * - R6
      - A host reset moves the crossing's write pointer from 37 to 0 while the
        core can still see it. The core reads a mix of bits such as 63 and
@@ -66,7 +67,8 @@ them had run when this table was written.
      - The other side learns of a reset before the owner's pointers move. After
        release the write side stays not ready until the read side has left its
        flush.
-     - ``reset_host``, ``reset_core``, ``reset_mac`` (planned)
+     - ``reset_host``, ``reset_core``, ``reset_mac``, each with the pointers
+       mid-range
    * - R7
      - An AHB reset after the core toggled its acknowledge leaves request and
        acknowledge unequal: a false request, or a first access that completes
@@ -74,7 +76,7 @@ them had run when this table was written.
      - serious
      - A four-phase level handshake, idle at reset on both sides. Each side
        waits to see the other low after its own reset.
-     - ``reset_ahb``, ``reset_core`` (planned)
+     - ``reset_ahb``, ``reset_core``
    * - R8
      - Reads with tags 0 to 3 owed, a core reset and the walker end before
        their completions return, and the next descriptor read reuses tag 0 and
@@ -82,7 +84,7 @@ them had run when this table was written.
      - serious
      - The host side counts completion beats owed and discards exactly that
        many after a core reset.
-     - ``reset_core`` (planned)
+     - ``reset_core`` with reads owed
    * - R9
      - A host bubble of 3 cycles makes the builder read a slot entry before it
        is written (old bytes under a good FCS). A host reset after beat 2
@@ -91,14 +93,16 @@ them had run when this table was written.
      - Per-slot beat count and last-beat flag checked before every read, an
        error word when the crossing would run empty, incomplete doorbells
        abandoned on a host reset.
-     - ``errors``, ``reset_host`` (planned)
+     - ``errors`` host bubbles of 3 and 30 cycles, ``reset_host`` doorbell
+       cut after beat 2
    * - R10
      - The macros draw 55 mW on 0.052 mm2. Alternating VDD and VSS bumps give
        each rail one feed per 5,000 um2, about 3.6% drop against 3%.
      - serious
      - A bump array per rail at 50 um, each bump feeding 16 um of M9 strap,
        and the grid sized from a drop analysis of the first placed design.
-     - early drop analysis, then the sign-off drop check (planned)
+     - drop analysis of the first placed design (``grid-over-macros`` run).
+       The sign-off drop check of the routed layout is planned.
    * - R11
      - The unit estimates summed to 42,700 cells at 32 bytes and left out
        placement's buffers, so no setting of the sizing parameter reached
@@ -106,46 +110,48 @@ them had run when this table was written.
      - serious
      - Estimates redone with placement's buffers. The first synthesis sets
        them. A shortfall corrects the planned size and nothing is added.
-     - first synthesis and placement counts in the run record (planned)
+     - synthesis, placement and clock-tree counts in the run table
+       (``both-mode-hold``, ``balanced-trees``, ``builder-16``)
    * - R12
      - At 16 bytes, four ports of 69-byte frames need 32 core cycles a round
        (28.44 ns) against 28.48 ns on the wire.
      - minor
      - The decision cycle overlaps the segment move. The rate is given by
        frame size at both widths.
-     - ``bulk`` minimum frames on four ports (planned)
+     - ``bulk`` minimum inline frames on four ports, at 32 bytes. A run at
+       16 bytes is planned.
    * - R13
      - The descriptor group's pins are all on one edge, so with R0 and MY they
        cannot face south.
      - minor
      - They face east into the channel shared with payload pair 0.
-     - floorplan check in CI (planned)
+     - floorplan and scan check in CI
    * - R14
      - A core sized from plain flops grows by 0.073 um2 a flop at the scan
        swap, about 53.3% at 10,000 flops.
      - minor
      - The core is sized with every flop at the scan flop's area.
-     - floorplan check's utilization after the swap (planned)
+     - floorplan and scan check's utilization after the swap, in CI
    * - R15
      - Beat 8 of a nine-beat inline doorbell in slot s lands on beat 0 of
        slot s+1.
      - minor
      - The decoder abandons a doorbell that does not end on its expected last
        beat, at most beat 7, and counts it in ``DROP_TOO_LONG``.
-     - ``errors`` (planned)
+     - ``errors`` doorbells of 9 and 12 beats
    * - R16
      - The kit's fake RAM models OR a write into the old word and read X while
        not enabled, and the two-clock register file's model has one clock.
      - minor
      - The project's own model of each of the five macro types.
-     - every bench run, RTL and netlists (planned)
+     - every testbench run on the RTL. Runs on the netlists are planned.
    * - R17
      - Against a link partner that has not completed 802.3br verification,
        every cut frame is lost.
      - minor
      - A preempt bit per port in ``CONTROL``. With it clear, express frames
        still go first at frame boundaries.
-     - ``preempt`` with the bit clear (planned)
+     - ``preempt`` with the bit clear on ports 1 and 3, case MC1
    * - C1
      - Reads of two queues of one port alternate, or a completion returns
        before its frame has entered the in-flight table, and completions are
@@ -153,14 +159,14 @@ them had run when this table was written.
      - serious
      - A frame enters its port's table before its first read, and all reads of
        one frame are issued before those of the next frame of that port.
-     - ``bulk`` two queues of one port alternating (planned)
+     - ``bulk`` two queues of one port alternating
    * - C2
      - A bulk frame of two reads starts when its first read is complete, its
        second read returns 500 ns later, and the frame is cut off on the wire.
      - serious
      - A frame of several reads starts only when all earlier reads are
        complete and the last read's data has begun to arrive.
-     - ``bulk`` second read 500 ns late (planned)
+     - ``bulk`` second read 500 ns late
    * - C3
      - After a host reset alone, completions of reads issued before it are
        taken as data for new frames.
@@ -168,21 +174,21 @@ them had run when this table was written.
      - A host-reset epoch in the tag, kept in the core domain. Completions of
        an old epoch are discarded and counted. Owed descriptor reads are
        issued again.
-     - ``reset_host`` with old completions after release (planned)
+     - ``reset_host`` with old completions after release
    * - C4
      - The rest of a doorbell cut by a core or host reset is decoded as a new
        doorbell.
      - serious
      - The kind is nonzero on first beats and zero on all others. After a core
        or host reset the decoder discards beats until a first beat.
-     - ``reset_host``, ``reset_core`` (planned)
+     - ``reset_host``, ``reset_core``, ``errors`` kind 0 beats
    * - C5
      - Setting the preempt bit during a bulk frame makes the builder cut a
        frame that began with SFD, which the receiver cannot reassemble.
      - serious
      - The bit is copied into the preemptable context when a bulk frame starts,
        and the copy chooses the SMD and allows a cut.
-     - ``preempt`` bit changed during frames (planned)
+     - ``preempt`` bit changed during frames, case MC1
    * - C6
      - A core reset alone drops ``host_req_tvalid`` under a request that the
        controller has not yet taken, against the stream rule that an offered
@@ -192,4 +198,17 @@ them had run when this table was written.
      - The offered request stays in a host-domain output register until taken
        and is then counted as owed. Only then does ``host_req_tvalid`` stay
        low for the rest of the core reset.
-     - ``reset_core`` with a request held on ``host_req`` (planned)
+     - ``reset_core`` with a request held on ``host_req``
+   * - P1
+     - An express doorbell arrives while a preemptable frame with a last
+       segment under 60 bytes is in its second move. That segment may not be
+       cut off, so ahead of the express start word stand 16 capped words, 3
+       end and gap words of the frame before, a start word, 16 staged words,
+       the 8 words of that last segment and 2 gap words: 46 words, where the
+       contended bound counted 36.
+     - serious
+     - The contended bound is derived again from the 46 words: 110 core
+       cycles at the crossing and 163 ns on the wire at 32 bytes, 118 and 170
+       at 16.
+     - pipeline model's wait bound, ``preempt`` case MC9. The testbench still
+       checks the earlier, lower bound.
