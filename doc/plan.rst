@@ -623,7 +623,9 @@ The 30 words above the cap enter the crossing only as the MAC side frees
 places below it, one every 2.56 ns (2.88 core cycles, 87 cycles for the 30),
 and the read pointer takes 3 core cycles to be seen. The pipeline model found
 the last segment and the framing words of the frame before, which an earlier
-count of 36 words left out.
+count of 36 words left out. The count takes two staged segments, as the
+staging rule allows, although the builder moves a bulk segment only into an
+empty staging buffer.
 
 .. list-table::
    :header-rows: 1
