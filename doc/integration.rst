@@ -124,8 +124,8 @@ is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 191.169 um:
      - 21.6
 
 The drop analysis (``grid-over-macros`` run) fed each rail from its own bump
-array at a pitch of 50 um in both directions, VDD from (12.5, 12.5) um and VSS from (37.5, 37.5) um,
-which is 24 bumps a rail on this die. Each bump fed a 16 um length of its
+array at a pitch of 50 um in both directions, VDD from (12.5, 12.5) um and
+VSS from (37.5, 37.5) um, which is 24 bumps a rail on this die. Each bump fed a 16 um length of its
 nearest M9 strap as a pad would. Your grid must deliver at least that feed.
 The block's analysis took the whole 3% static drop limit for itself, so any
 drop in the chip's grid above the M9 pins adds to it, and the limit must be
