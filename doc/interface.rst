@@ -734,9 +734,9 @@ Core reset
        high for 15 ``clk_core`` cycles or more, and at core edge R+17 after a
        shorter one, and in either case only once it sees no request raised
        from the AHB side.
-   * - within 4 ``clk_host`` edges after the clearing ends
-     - ``host_rx_tready`` rises (2 to 3 edges in a simulation of the host
-       crossing alone).
+   * - up to the 5th ``clk_host`` edge after the clearing ends
+     - ``host_rx_tready`` rises (2 to 3 edges after it in a simulation of the
+       host crossing alone).
 
 The host side counts the completion beats owed to every request that the
 controller took before or during the core reset, the one held on ``host_req``
