@@ -205,9 +205,10 @@ your side must meet are these:
 The delays count from the mean arrival of the domain's clock at the block's
 port registers, so your clock to the far register must be balanced to that
 arrival, not to the clock port. The minimum delay at every port is 0 ps from
-the same reference. ``ahb_hreadyout`` is fed through a few gates from
-``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, within the AHB budget,
-so that the wait states start in the first data-phase cycle.
+the same reference. A few inputs reach their first register through a few
+gates, within the inside budget: ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready``, so that the wait states start in the first data-phase cycle,
+and ``host_req_tready``.
 
 Resets
 ------
