@@ -210,5 +210,5 @@ that it is planned.
      - The contended bound is derived again from the 46 words: 110 core
        cycles at the crossing and 163 ns on the wire at 32 bytes, 118 and 170
        at 16.
-     - pipeline model's wait bound, ``preempt`` case MC9. The testbench still
-       checks the earlier, lower bound.
+     - pipeline model's wait bound, ``preempt`` case MC9 at 32 bytes. A run at
+       16 bytes is planned.
