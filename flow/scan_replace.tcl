@@ -19,6 +19,7 @@ set scan_twins {
 # Sort the sequential cells
 set swaps {}
 set missing {}
+set gates 0
 set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,7 +31,11 @@ foreach inst [$block getInsts] {
     lappend missing "[$inst getName] ($master_name)"
     continue
   }
-  if {[string match ICG* $base] || [string match SDFH* $base]} {
+  if {[string match ICG* $base]} {
+    incr gates
+    continue
+  }
+  if {[string match SDFH* $base]} {
     incr kept
     continue
   }
@@ -125,4 +130,4 @@ foreach net [$block getNets] {
 dict for {pair count} $counts {
   puts [format "scan_replace: %6d  %s" $count $pair]
 }
-puts "scan_replace: [llength $swaps] flops replaced, $kept scan flops, clock gates and lockup latches kept"
+puts "scan_replace: [llength $swaps] flops replaced, $kept scan cells kept, $gates clock gates left as they are"
