@@ -692,7 +692,7 @@ Host reset
        whole, queue indices and prefetched descriptors are kept.
    * - R+2
      - Host registers update normally. The host side of the inbound crossing
-       holds its pointer for 8 ``clk_host`` cycles and then waits for the
+       holds its flush for 9 ``clk_host`` cycles and then waits for the
        core side to leave its flush. ``host_rx_tready`` rises within 24
        ``clk_host`` edges after R (21 edges after the reset port rose in a
        simulation of the host crossing alone, after a reset of 3 cycles).
@@ -774,7 +774,7 @@ MAC reset
        tables.
    * - R+2 onwards
      - Idle words until the core side has left its flush, then traffic
-       resumes with a start word in lane 0. The MAC side holds its pointers
+       resumes with a start word in lane 0. The MAC side holds its sent pointer
        for 8 ``clk_mac`` cycles after R+1 and leaves its flush first. The
        core side leaves after it, once it has also held its pointer for 32
        ``clk_core`` cycles and walked the unsent words (up to 64), both
