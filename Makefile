@@ -160,3 +160,17 @@ xprop: $(BUILD)/synth/$(DESIGN).v
 
 targets: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb
 	PNR="$(PNR)" scripts/targets --floorplan $< --routed $(BUILD)/route/$(DESIGN).odb
+
+# Scan shift simulation of the routed netlist through every chain
+.PHONY: scan-sim
+scan-sim: $(BUILD)/route/$(DESIGN).odb
+	scripts/scan_shift_sim --netlist $(BUILD)/route/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt --work $(BUILD)/scan_sim
+
+# Sign-off: the whole layout to GDS, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: finish
+	signoff run signoff/txp.toml
+	$(MAKE) floorplan-check
+	$(MAKE) scan-sim
+	$(MAKE) xprop
+	$(MAKE) targets
