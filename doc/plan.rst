@@ -287,15 +287,21 @@ same two-flop synchronizers:
    flag is up it moves no pointer and ignores the other side's pointer. The
    reader reads nothing and offers no entry, and the writer is not ready (an
    egress crossing reads as full with level 0).
-2. It keeps its pointer for a hold count of its own cycles, counted from its
-   reset release or from its flush entry, and then clears it to 0. The
+2. In its own reset a side clears its pointer from the second cycle of the
+   reset, once its flag is up. A side that follows the other side's flag
+   keeps its pointer for a hold count of its own cycles from its flush entry,
+   and then clears it to 0. The MAC side's sent pointer is the exception: it
+   keeps its value through a MAC reset until its hold count after release,
+   because the core side reads it to count the frames never sent. The
    writer's hold covers the round trip of its flag to the reader and back.
-3. The reader leaves its flush first, once its hold is done, its pointer is
-   0, and it sees the writer's flag up and the writer's pointer at 0. It then
-   reads nothing until it sees the writer's flag fall.
-4. The writer leaves last, once its hold is done, its pointer is 0, and it
-   sees the reader's flag down and the reader's pointer at 0. An egress writer
-   also waits until it has walked the words that were never sent.
+3. Every side counts its hold from its reset release or its flush entry and
+   leaves no earlier than one cycle after the count ends. The reader leaves
+   its flush first, once its pointer is 0 and it sees the writer's flag up and
+   the writer's pointer at 0. It then reads nothing until it sees the writer's
+   flag fall.
+4. The writer leaves last, once its pointer is 0 and it sees the reader's
+   flag down and the reader's pointer at 0. An egress writer also waits until
+   it has walked the words that were never sent.
 
 The writer is therefore never ready before the reader has left its flush, so
 the first beat after a reset is never lost in the flush, and whatever the
