@@ -955,10 +955,10 @@ with the model's counts.
      - one inline doorbell and one bulk frame a port, ``ID`` read
      - frames, FCS, gap
    * - ``inline_latency``
-     - uncontended inline doorbells of 60 to 256 bytes, with beats queued in
-       the host crossing and with beats arriving back to back
-     - 12 cycles and 33 ns on the wire, ``FIGURE inline_cycles`` from
-       ``INLINE_LATENCY``
+     - uncontended inline doorbells of 60 to 256 bytes, behind 40 bulk
+       doorbells in the host crossing and with beats arriving back to back
+     - 12 cycles, 33 ns on the wire plus the wait behind bulk doorbells,
+       ``FIGURE inline_cycles`` from ``INLINE_LATENCY``
    * - ``bulk``
      - frames of 60 to 1,518 bytes across the 512-byte read boundaries, one
        queue alone, minimum frames on four ports, two queues of one port
