@@ -168,9 +168,12 @@ scan-sim: $(BUILD)/route/$(DESIGN).odb
 
 # Sign-off: the whole layout to GDS, the sign-off command, then the project's own checks
 .PHONY: signoff
+# Every step runs even after one fails, and the target fails if any did.
 signoff: finish
-	signoff run signoff/txp.toml
-	$(MAKE) floorplan-check
-	$(MAKE) scan-sim
-	$(MAKE) xprop
-	$(MAKE) targets
+	fail=0; \
+	signoff run signoff/txp.toml || fail=1; \
+	$(MAKE) floorplan-check || fail=1; \
+	$(MAKE) scan-sim || fail=1; \
+	$(MAKE) xprop || fail=1; \
+	$(MAKE) targets || fail=1; \
+	exit $$fail
