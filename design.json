@@ -54,7 +54,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=smoke",
       "+test=inline_latency",
