@@ -98,12 +98,15 @@ sizes below replace it. No logic was added to reach a size.
      - 74,929
      - ``balanced-trees``
 
-``BUILDER_BYTES`` is the width whose count comes nearest 50,000. Both widths
-were built from the same RTL through the clock tree (``scan-hop-bounds`` and
-``builder-16`` at 940a37c), and gave 66,285 cells at 16 bytes against 67,983 at
-32, so ``BUILDER_BYTES`` is 16. The width moves the count by only 2.5%,
-because the staging buffer holds the same bits at either width. The later runs
-in the table above were made at 32 bytes.
+The plan was to set ``BUILDER_BYTES`` to the width whose count comes nearest
+50,000. Both widths were built from the same RTL through the clock tree
+(``scan-hop-bounds`` and ``builder-16`` at 940a37c), and gave 66,285 cells at
+16 bytes against 67,983 at 32. The width moves the count by only 2.5%, because
+the staging buffer holds the same bits at either width. ``BUILDER_BYTES``
+nevertheless stays 32. At 16 bytes the builder let an express frame that was
+started from its forwarded first beat run out of words, so idle words
+appeared inside express frames in the ``bulk`` run's minimum inline frames on
+four ports, and no fix was found that kept the 12-cycle bound.
 
 Inline path
 ~~~~~~~~~~~
@@ -458,11 +461,11 @@ time against the builder time for four frames.
      - 1.45
 
 At 16 bytes each builder time in the table doubles. At 32 bytes the builder
-has at least twice the rate that four ports need at every size. At 16 bytes,
-the chosen width, the worst case is 65-byte frames on all four ports, 32 core
-cycles (28.44 ns) of builder time against 28.48 ns on the wire. The margin
-there is below 0.2%, and it holds only because the cut-or-continue cycle
-overlaps the move. The builder's rate has been simulated at 32 bytes only.
+has at least twice the rate that four ports need at every size. At 16 bytes
+the worst case is 65-byte frames on all four ports, 32 core cycles
+(28.44 ns) of builder time against 28.48 ns on the wire. The margin there is
+below 0.2%, and it holds only because the cut-or-continue cycle overlaps the
+move.
 
 Fetch rate
 ~~~~~~~~~~
