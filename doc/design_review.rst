@@ -118,8 +118,7 @@ that it is planned.
      - minor
      - The decision cycle overlaps the segment move. The rate is given by
        frame size at both widths.
-     - ``bulk`` minimum inline frames on four ports, at 32 bytes. A run at
-       16 bytes is planned.
+     - ``bulk`` minimum inline frames on four ports, at the 32 bytes used
    * - R13
      - The descriptor group's pins are all on one edge, so with R0 and MY they
        cannot face south.
@@ -210,5 +209,4 @@ that it is planned.
      - The contended bound is derived again from the 46 words: 110 core
        cycles at the crossing and 163 ns on the wire at 32 bytes, 118 and 170
        at 16.
-     - pipeline model's wait bound, ``preempt`` case MC9 at 32 bytes. A run at
-       16 bytes is planned.
+     - pipeline model's wait bound, ``preempt`` case MC9
