@@ -261,6 +261,10 @@ Hand-off views
      -
      - not built, no target yet
 
-The SRAM macros are the kit's fake macros, with typical timing views only, so
-every timing figure of the block is an estimate until real macro views
-replace them.
+The built views are those of the ``balanced-trees`` layout, which predates
+the current RTL. Its first pass through the sign-off command passed timing,
+routing, LVS and DRC, and failed the structure and crossing checks and the
+workload's power run (run record First sign-off pass on a routed layout), so
+the block is not signed off. The SRAM macros are the kit's fake macros, with
+typical timing views only, so every timing figure of the block is an estimate
+until real macro views replace them.
