@@ -90,6 +90,23 @@ $(BUILD)/finish/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds_merge.py
 	mkdir -p $(@D)
 	$(GDS_MERGE) -rd def_file=$(BUILD)/route/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
 
+# Hand-off views of the routed design: abstract, wires, constraints, a timing model a corner
+.PHONY: views
+views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN).gds
+
+$(BUILD)/views/$(DESIGN).spef: $(BUILD)/route/$(DESIGN).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	VIEW=abstract IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/views.tcl 2>&1 | tee $(@D)/abstract.log | sed -n '/^views:/p'
+	cp $(<D)/$(DESIGN).v $(@D)/$(DESIGN).v
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN).spef
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(@D)/model_$*.sdc
+	VIEW=$* MODEL_SDC=$(@D)/model_$*.sdc IN_DIR=$(BUILD)/route OUT_DIR=$(@D) $(PNR) flow/views.tcl 2>&1 | tee $(@D)/model_$*.log | sed -n '/^views:/p'
+
+$(BUILD)/views/$(DESIGN).gds: $(BUILD)/finish/$(DESIGN).gds
+	mkdir -p $(@D)
+	cp $< $@
+
 # Engineering change on the routed design: ECO_EDITS names an edit script, else a repair round runs
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/modes.tcl flow/settings.tcl $(ECO_EDITS)
 	mkdir -p $(@D)
@@ -125,11 +142,14 @@ equiv: $(BUILD)/place_global/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/txp.toml --early $(BUILD)/place/$(DESIGN).def
 
-# Picture of the placed design
-picture: doc/layout_placed.png
+# Pictures of the placed and the routed design
+picture: doc/layout_placed.png doc/layout.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	DEF=$(BUILD)/place/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
+
+doc/layout.png: $(BUILD)/route/$(DESIGN).odb flow/picture.tcl
+	DEF=$(BUILD)/route/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 
 # Protocol models, outside CI
 .PHONY: model

@@ -11,7 +11,7 @@ design and its budgets in the Winterset-TXP specification.
 Outline and pins
 ----------------
 
-The die is 306.612 by 193.320 um, with a core of 302.292 by 189.000 um inset
+The die is 307.800 by 194.400 um, with a core of 303.480 by 190.080 um inset
 by 2.16 um on every side. The wide side runs east to west. All coordinates
 below are die coordinates in um, with the origin at the lower left corner.
 
@@ -26,43 +26,43 @@ below are die coordinates in um, with the origin at the lower left corner.
    * - west
      - M4
      - ``host_rx_*``, ``host_req_*``
-     - y from 26.1 to 160.2
+     - y from 26.7 to 160.6
    * - west
      - M4
      - ``clk_host``, ``rst_host_n``
-     - y = 96.684 and 94.668
+     - y = 97.212 and 95.196
    * - east
      - M4
      - ``eth0_*``
-     - y from 130.7 to 137.5
+     - y from 131.2 to 138.1
    * - east
      - M4
      - ``eth1_*``
-     - y from 98.8 to 110.7
+     - y from 99.3 to 106.1
    * - east
      - M4
      - ``eth2_*``
-     - y from 66.7 to 80.8
+     - y from 67.3 to 77.7
    * - east
      - M4
      - ``eth3_*``
-     - y from 34.8 to 50.3
+     - y from 35.2 to 53.0
    * - east
      - M4
      - ``clk_mac``, ``rst_mac_n``
-     - y = 96.684 and 94.668
+     - y = 97.212 and 95.196
    * - south
      - M5
      - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
-     - x from 46.7 to 92.0, ``clk_ahb`` at 76.668
+     - x from 47.0 to 106.9, ``clk_ahb`` at 76.956
    * - south
      - M5
      - ``clk_core``, ``rst_core_n``
-     - x = 153.324 and 155.292
+     - x = 153.900 and 155.916
    * - south
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - x from 163.3 to 213.2
+     - x from 164.0 to 213.1
    * - north
      -
      - none
@@ -87,16 +87,16 @@ routing blockages on M7 that span the full height of the die:
      - x from, um
      - x to, um
    * - 0
-     - 35.776
-     - 69.312
+     - 35.904
+     - 69.568
    * - 1
-     - 136.512
-     - 170.048
+     - 137.088
+     - 170.752
    * - 2
-     - 237.312
-     - 270.848
+     - 238.208
+     - 271.872
 
-Each band is 33.536 um wide (524 tracks at the 0.064 um pitch). The positions
+Each band is 33.664 um wide (526 tracks at the 0.064 um pitch). The positions
 hold for this outline only, because the floorplan derives them from the core
 width. M8 and M9 carry the block's own power grid over the whole block.
 
@@ -104,7 +104,7 @@ Power
 -----
 
 The block has one supply, VDD, and one ground, VSS, both as pins on M9. Each
-is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 191.169 um:
+is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 192.249 um:
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +115,8 @@ is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 191.169 um:
      - First and last centre, x in um
      - Pitch, um
    * - VDD
-     - 13
-     - 23.76 and 282.96
+     - 14
+     - 23.76 and 304.56
      - 21.6
    * - VSS
      - 14
@@ -230,41 +230,36 @@ whenever the host and core resets are asserted together.
 Hand-off views
 --------------
 
+``make views`` writes every view of the routed design into
+``build/txp/views/``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 26 74
 
-   * - View
-     - Make target
-     - State
-   * - GDS
-     - ``finish``
-     - built, the routed design with the kit's cell layouts merged in
-   * - routed DEF
-     - ``route``
-     - built, with the pins, M7 bands and power straps above
-   * - Verilog netlist
-     - ``route``
-     - built, the routed netlist without power pins
-   * - SDC
-     -
-     - not built as a view. The constraints of the two modes are in
-       ``constraints/``, and they read a helper of the sign-off installation
-       for the port budgets, so they do not stand alone yet.
-   * - LEF abstract
-     -
-     - not built, no target yet
-   * - Liberty timing model
-     -
-     - not built, no target yet
-   * - SPEF
-     -
-     - not built, no target yet
+   * - File
+     - Contents
+   * - ``txp.gds``
+     - the routed design with the kit's cell layouts merged in
+   * - ``txp.lef``
+     - abstract with the pins and the M7 bands, every other used layer
+       blocked over the die
+   * - ``txp.v``
+     - routed netlist without power pins
+   * - ``txp.spef``
+     - extracted wires of the routed design, one rule set
+   * - ``txp.func.sdc``, ``txp.shift.sdc``
+     - each mode's constraints written out flat, with the port budgets as
+       numbers, so they stand without the sign-off installation
+   * - ``txp_ss.lib``, ``txp_tt.lib``, ``txp_ff.lib``
+     - timing model of the functional mode, one corner a file
 
-The built views are those of the ``balanced-trees`` layout, which predates
-the current RTL. Its first pass through the sign-off command passed timing,
-routing, LVS and DRC, and failed the structure and crossing checks and the
-workload's power run (run record First sign-off pass on a routed layout), so
-the block is not signed off. The SRAM macros are the kit's fake macros, with
-typical timing views only, so every timing figure of the block is an estimate
-until real macro views replace them.
+Each timing model is written in a session of its own that loads only its
+corner's libraries, so the fast model cannot carry slow clock-to-output
+delays. The models are written from the functional constraints without the
+driving cell at the inputs, so that your driver is not counted twice. They
+leave out the path exceptions that use ``-through`` or ``-to``, which makes
+them tighter than the block's own timing on those paths. The SRAM macros are
+the kit's fake macros, with typical timing views only, so every timing figure
+of the block, and of these models, is an estimate until real macro views
+replace them.
