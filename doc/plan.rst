@@ -770,8 +770,8 @@ macros over the core area, at an aspect ratio of about 1.6:1 with the wide side
 east to west. Its outline is derived from the measured synthesis area with
 every flop counted at the scan flop's area (SDFHx1, 0.3645 um2 against
 0.2916 um2 for DFFHQNx1), because scan replaces the flops after the floorplan
-is fixed. The floorplan script measures the synthesized netlist of the
-``both-mode-hold`` run:
+is fixed. The floorplan script measures the synthesized netlist of the frozen
+RTL (commit 761bab8, flow run ``rtl-freeze``):
 
 .. list-table::
    :header-rows: 1
@@ -779,21 +779,22 @@ is fixed. The floorplan script measures the synthesized netlist of the
 
    * - Item
      - Area, um2
-   * - 17,106 flops at 0.3645 um2
-     - 6,235.1
+   * - 17,333 flops at 0.3645 um2
+     - 6,317.9
    * - other cells
-     - 4,257.2
+     - 4,409.7
    * - macros
      - 18,912.6
-   * - about 9,860 taps at 0.029 um2 (every 25 um along each row and one at
+   * - about 9,930 taps at 0.029 um2 (every 25 um along each row and one at
        each end)
-     - 287.5
+     - 289.6
    * - total
-     - 29,692.4
+     - 29,929.8
 
-29,692.4 / 0.52 = 57,100.7 um2, which at 1.6:1 is 302.26 by 188.91 um. Rounded
-up to the site width and to an even number of rows, the core is 302.292 by
-189.000 um, and the die, with a margin of 2.16 um, 306.612 by 193.320 um.
+29,929.8 / 0.52 = 57,557.3 um2, which at 1.6:1 is 303.47 by 189.67 um. Rounded
+up to the site width and to an even number of rows, the core is 303.480 by
+190.080 um (57,685.5 um2). With a margin of 2.16 um on every side, the die
+outline is 307.800 by 194.400 um, or 59,836.3 um2.
 
 .. list-table::
    :header-rows: 1
