@@ -16,9 +16,10 @@ read_db $::env(IN_DIR)/$design.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
-# The kit gives M8 and M9 no resistance, which stops the analysis; take the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The kit gives M8 and M9 no resistance, which stops the analysis. This value makes the placed grid of
+# the rtl-freeze run drop as far as the sign-off analysis of its routed grid (5.5% on VDD).
+set_layer_rc -layer M8 -resistance 0.035
+set_layer_rc -layer M9 -resistance 0.035
 estimate_parasitics -placement
 
 # Logic power from a uniform activity, macros at the specification's figures

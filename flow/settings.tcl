@@ -74,10 +74,11 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
+# M8 and M9 carry only power, so their straps stand as close as the spacing rule for wide metal lets them.
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 5.4
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 5.4
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 

@@ -63,8 +63,8 @@ load_ff = 5.0
 # half a pitch apart, five points along the 16 um of M9 strap under each bump.
 # Written by flow/drop.tcl (make drop); write them again when the outline changes.
 [power]
-sources.VDD = [["M9", 23.760, 4.500], ["M9", 23.760, 8.500], ["M9", 23.760, 12.500], ["M9", 23.760, 16.500], ["M9", 23.760, 20.500], ["M9", 66.960, 4.500], ["M9", 66.960, 8.500], ["M9", 66.960, 12.500], ["M9", 66.960, 16.500], ["M9", 66.960, 20.500], ["M9", 110.160, 4.500], ["M9", 110.160, 8.500], ["M9", 110.160, 12.500], ["M9", 110.160, 16.500], ["M9", 110.160, 20.500], ["M9", 153.360, 4.500], ["M9", 153.360, 8.500], ["M9", 153.360, 12.500], ["M9", 153.360, 16.500], ["M9", 153.360, 20.500], ["M9", 218.160, 4.500], ["M9", 218.160, 8.500], ["M9", 218.160, 12.500], ["M9", 218.160, 16.500], ["M9", 218.160, 20.500], ["M9", 261.360, 4.500], ["M9", 261.360, 8.500], ["M9", 261.360, 12.500], ["M9", 261.360, 16.500], ["M9", 261.360, 20.500], ["M9", 23.760, 54.500], ["M9", 23.760, 58.500], ["M9", 23.760, 62.500], ["M9", 23.760, 66.500], ["M9", 23.760, 70.500], ["M9", 66.960, 54.500], ["M9", 66.960, 58.500], ["M9", 66.960, 62.500], ["M9", 66.960, 66.500], ["M9", 66.960, 70.500], ["M9", 110.160, 54.500], ["M9", 110.160, 58.500], ["M9", 110.160, 62.500], ["M9", 110.160, 66.500], ["M9", 110.160, 70.500], ["M9", 153.360, 54.500], ["M9", 153.360, 58.500], ["M9", 153.360, 62.500], ["M9", 153.360, 66.500], ["M9", 153.360, 70.500], ["M9", 218.160, 54.500], ["M9", 218.160, 58.500], ["M9", 218.160, 62.500], ["M9", 218.160, 66.500], ["M9", 218.160, 70.500], ["M9", 261.360, 54.500], ["M9", 261.360, 58.500], ["M9", 261.360, 62.500], ["M9", 261.360, 66.500], ["M9", 261.360, 70.500], ["M9", 23.760, 104.500], ["M9", 23.760, 108.500], ["M9", 23.760, 112.500], ["M9", 23.760, 116.500], ["M9", 23.760, 120.500], ["M9", 66.960, 104.500], ["M9", 66.960, 108.500], ["M9", 66.960, 112.500], ["M9", 66.960, 116.500], ["M9", 66.960, 120.500], ["M9", 110.160, 104.500], ["M9", 110.160, 108.500], ["M9", 110.160, 112.500], ["M9", 110.160, 116.500], ["M9", 110.160, 120.500], ["M9", 153.360, 104.500], ["M9", 153.360, 108.500], ["M9", 153.360, 112.500], ["M9", 153.360, 116.500], ["M9", 153.360, 120.500], ["M9", 218.160, 104.500], ["M9", 218.160, 108.500], ["M9", 218.160, 112.500], ["M9", 218.160, 116.500], ["M9", 218.160, 120.500], ["M9", 261.360, 104.500], ["M9", 261.360, 108.500], ["M9", 261.360, 112.500], ["M9", 261.360, 116.500], ["M9", 261.360, 120.500], ["M9", 23.760, 154.500], ["M9", 23.760, 158.500], ["M9", 23.760, 162.500], ["M9", 23.760, 166.500], ["M9", 23.760, 170.500], ["M9", 66.960, 154.500], ["M9", 66.960, 158.500], ["M9", 66.960, 162.500], ["M9", 66.960, 166.500], ["M9", 66.960, 170.500], ["M9", 110.160, 154.500], ["M9", 110.160, 158.500], ["M9", 110.160, 162.500], ["M9", 110.160, 166.500], ["M9", 110.160, 170.500], ["M9", 153.360, 154.500], ["M9", 153.360, 158.500], ["M9", 153.360, 162.500], ["M9", 153.360, 166.500], ["M9", 153.360, 170.500], ["M9", 218.160, 154.500], ["M9", 218.160, 158.500], ["M9", 218.160, 162.500], ["M9", 218.160, 166.500], ["M9", 218.160, 170.500], ["M9", 261.360, 154.500], ["M9", 261.360, 158.500], ["M9", 261.360, 162.500], ["M9", 261.360, 166.500], ["M9", 261.360, 170.500]]
-sources.VSS = [["M9", 34.560, 29.500], ["M9", 34.560, 33.500], ["M9", 34.560, 37.500], ["M9", 34.560, 41.500], ["M9", 34.560, 45.500], ["M9", 77.760, 29.500], ["M9", 77.760, 33.500], ["M9", 77.760, 37.500], ["M9", 77.760, 41.500], ["M9", 77.760, 45.500], ["M9", 142.560, 29.500], ["M9", 142.560, 33.500], ["M9", 142.560, 37.500], ["M9", 142.560, 41.500], ["M9", 142.560, 45.500], ["M9", 185.760, 29.500], ["M9", 185.760, 33.500], ["M9", 185.760, 37.500], ["M9", 185.760, 41.500], ["M9", 185.760, 45.500], ["M9", 228.960, 29.500], ["M9", 228.960, 33.500], ["M9", 228.960, 37.500], ["M9", 228.960, 41.500], ["M9", 228.960, 45.500], ["M9", 293.760, 29.500], ["M9", 293.760, 33.500], ["M9", 293.760, 37.500], ["M9", 293.760, 41.500], ["M9", 293.760, 45.500], ["M9", 34.560, 79.500], ["M9", 34.560, 83.500], ["M9", 34.560, 87.500], ["M9", 34.560, 91.500], ["M9", 34.560, 95.500], ["M9", 77.760, 79.500], ["M9", 77.760, 83.500], ["M9", 77.760, 87.500], ["M9", 77.760, 91.500], ["M9", 77.760, 95.500], ["M9", 142.560, 79.500], ["M9", 142.560, 83.500], ["M9", 142.560, 87.500], ["M9", 142.560, 91.500], ["M9", 142.560, 95.500], ["M9", 185.760, 79.500], ["M9", 185.760, 83.500], ["M9", 185.760, 87.500], ["M9", 185.760, 91.500], ["M9", 185.760, 95.500], ["M9", 228.960, 79.500], ["M9", 228.960, 83.500], ["M9", 228.960, 87.500], ["M9", 228.960, 91.500], ["M9", 228.960, 95.500], ["M9", 293.760, 79.500], ["M9", 293.760, 83.500], ["M9", 293.760, 87.500], ["M9", 293.760, 91.500], ["M9", 293.760, 95.500], ["M9", 34.560, 129.500], ["M9", 34.560, 133.500], ["M9", 34.560, 137.500], ["M9", 34.560, 141.500], ["M9", 34.560, 145.500], ["M9", 77.760, 129.500], ["M9", 77.760, 133.500], ["M9", 77.760, 137.500], ["M9", 77.760, 141.500], ["M9", 77.760, 145.500], ["M9", 142.560, 129.500], ["M9", 142.560, 133.500], ["M9", 142.560, 137.500], ["M9", 142.560, 141.500], ["M9", 142.560, 145.500], ["M9", 185.760, 129.500], ["M9", 185.760, 133.500], ["M9", 185.760, 137.500], ["M9", 185.760, 141.500], ["M9", 185.760, 145.500], ["M9", 228.960, 129.500], ["M9", 228.960, 133.500], ["M9", 228.960, 137.500], ["M9", 228.960, 141.500], ["M9", 228.960, 145.500], ["M9", 293.760, 129.500], ["M9", 293.760, 133.500], ["M9", 293.760, 137.500], ["M9", 293.760, 141.500], ["M9", 293.760, 145.500], ["M9", 34.560, 176.249], ["M9", 34.560, 180.249], ["M9", 34.560, 184.249], ["M9", 34.560, 188.249], ["M9", 34.560, 192.249], ["M9", 77.760, 176.249], ["M9", 77.760, 180.249], ["M9", 77.760, 184.249], ["M9", 77.760, 188.249], ["M9", 77.760, 192.249], ["M9", 142.560, 176.249], ["M9", 142.560, 180.249], ["M9", 142.560, 184.249], ["M9", 142.560, 188.249], ["M9", 142.560, 192.249], ["M9", 185.760, 176.249], ["M9", 185.760, 180.249], ["M9", 185.760, 184.249], ["M9", 185.760, 188.249], ["M9", 185.760, 192.249], ["M9", 228.960, 176.249], ["M9", 228.960, 180.249], ["M9", 228.960, 184.249], ["M9", 228.960, 188.249], ["M9", 228.960, 192.249], ["M9", 293.760, 176.249], ["M9", 293.760, 180.249], ["M9", 293.760, 184.249], ["M9", 293.760, 188.249], ["M9", 293.760, 192.249]]
+sources.VDD = [["M9", 12.960, 4.500], ["M9", 12.960, 8.500], ["M9", 12.960, 12.500], ["M9", 12.960, 16.500], ["M9", 12.960, 20.500], ["M9", 61.560, 4.500], ["M9", 61.560, 8.500], ["M9", 61.560, 12.500], ["M9", 61.560, 16.500], ["M9", 61.560, 20.500], ["M9", 110.160, 4.500], ["M9", 110.160, 8.500], ["M9", 110.160, 12.500], ["M9", 110.160, 16.500], ["M9", 110.160, 20.500], ["M9", 164.160, 4.500], ["M9", 164.160, 8.500], ["M9", 164.160, 12.500], ["M9", 164.160, 16.500], ["M9", 164.160, 20.500], ["M9", 212.760, 4.500], ["M9", 212.760, 8.500], ["M9", 212.760, 12.500], ["M9", 212.760, 16.500], ["M9", 212.760, 20.500], ["M9", 261.360, 4.500], ["M9", 261.360, 8.500], ["M9", 261.360, 12.500], ["M9", 261.360, 16.500], ["M9", 261.360, 20.500], ["M9", 12.960, 54.500], ["M9", 12.960, 58.500], ["M9", 12.960, 62.500], ["M9", 12.960, 66.500], ["M9", 12.960, 70.500], ["M9", 61.560, 54.500], ["M9", 61.560, 58.500], ["M9", 61.560, 62.500], ["M9", 61.560, 66.500], ["M9", 61.560, 70.500], ["M9", 110.160, 54.500], ["M9", 110.160, 58.500], ["M9", 110.160, 62.500], ["M9", 110.160, 66.500], ["M9", 110.160, 70.500], ["M9", 164.160, 54.500], ["M9", 164.160, 58.500], ["M9", 164.160, 62.500], ["M9", 164.160, 66.500], ["M9", 164.160, 70.500], ["M9", 212.760, 54.500], ["M9", 212.760, 58.500], ["M9", 212.760, 62.500], ["M9", 212.760, 66.500], ["M9", 212.760, 70.500], ["M9", 261.360, 54.500], ["M9", 261.360, 58.500], ["M9", 261.360, 62.500], ["M9", 261.360, 66.500], ["M9", 261.360, 70.500], ["M9", 12.960, 104.500], ["M9", 12.960, 108.500], ["M9", 12.960, 112.500], ["M9", 12.960, 116.500], ["M9", 12.960, 120.500], ["M9", 61.560, 104.500], ["M9", 61.560, 108.500], ["M9", 61.560, 112.500], ["M9", 61.560, 116.500], ["M9", 61.560, 120.500], ["M9", 110.160, 104.500], ["M9", 110.160, 108.500], ["M9", 110.160, 112.500], ["M9", 110.160, 116.500], ["M9", 110.160, 120.500], ["M9", 164.160, 104.500], ["M9", 164.160, 108.500], ["M9", 164.160, 112.500], ["M9", 164.160, 116.500], ["M9", 164.160, 120.500], ["M9", 212.760, 104.500], ["M9", 212.760, 108.500], ["M9", 212.760, 112.500], ["M9", 212.760, 116.500], ["M9", 212.760, 120.500], ["M9", 261.360, 104.500], ["M9", 261.360, 108.500], ["M9", 261.360, 112.500], ["M9", 261.360, 116.500], ["M9", 261.360, 120.500], ["M9", 12.960, 154.500], ["M9", 12.960, 158.500], ["M9", 12.960, 162.500], ["M9", 12.960, 166.500], ["M9", 12.960, 170.500], ["M9", 61.560, 154.500], ["M9", 61.560, 158.500], ["M9", 61.560, 162.500], ["M9", 61.560, 166.500], ["M9", 61.560, 170.500], ["M9", 110.160, 154.500], ["M9", 110.160, 158.500], ["M9", 110.160, 162.500], ["M9", 110.160, 166.500], ["M9", 110.160, 170.500], ["M9", 164.160, 154.500], ["M9", 164.160, 158.500], ["M9", 164.160, 162.500], ["M9", 164.160, 166.500], ["M9", 164.160, 170.500], ["M9", 212.760, 154.500], ["M9", 212.760, 158.500], ["M9", 212.760, 162.500], ["M9", 212.760, 166.500], ["M9", 212.760, 170.500], ["M9", 261.360, 154.500], ["M9", 261.360, 158.500], ["M9", 261.360, 162.500], ["M9", 261.360, 166.500], ["M9", 261.360, 170.500]]
+sources.VSS = [["M9", 37.260, 29.500], ["M9", 37.260, 33.500], ["M9", 37.260, 37.500], ["M9", 37.260, 41.500], ["M9", 37.260, 45.500], ["M9", 85.860, 29.500], ["M9", 85.860, 33.500], ["M9", 85.860, 37.500], ["M9", 85.860, 41.500], ["M9", 85.860, 45.500], ["M9", 139.860, 29.500], ["M9", 139.860, 33.500], ["M9", 139.860, 37.500], ["M9", 139.860, 41.500], ["M9", 139.860, 45.500], ["M9", 188.460, 29.500], ["M9", 188.460, 33.500], ["M9", 188.460, 37.500], ["M9", 188.460, 41.500], ["M9", 188.460, 45.500], ["M9", 237.060, 29.500], ["M9", 237.060, 33.500], ["M9", 237.060, 37.500], ["M9", 237.060, 41.500], ["M9", 237.060, 45.500], ["M9", 285.660, 29.500], ["M9", 285.660, 33.500], ["M9", 285.660, 37.500], ["M9", 285.660, 41.500], ["M9", 285.660, 45.500], ["M9", 37.260, 79.500], ["M9", 37.260, 83.500], ["M9", 37.260, 87.500], ["M9", 37.260, 91.500], ["M9", 37.260, 95.500], ["M9", 85.860, 79.500], ["M9", 85.860, 83.500], ["M9", 85.860, 87.500], ["M9", 85.860, 91.500], ["M9", 85.860, 95.500], ["M9", 139.860, 79.500], ["M9", 139.860, 83.500], ["M9", 139.860, 87.500], ["M9", 139.860, 91.500], ["M9", 139.860, 95.500], ["M9", 188.460, 79.500], ["M9", 188.460, 83.500], ["M9", 188.460, 87.500], ["M9", 188.460, 91.500], ["M9", 188.460, 95.500], ["M9", 237.060, 79.500], ["M9", 237.060, 83.500], ["M9", 237.060, 87.500], ["M9", 237.060, 91.500], ["M9", 237.060, 95.500], ["M9", 285.660, 79.500], ["M9", 285.660, 83.500], ["M9", 285.660, 87.500], ["M9", 285.660, 91.500], ["M9", 285.660, 95.500], ["M9", 37.260, 129.500], ["M9", 37.260, 133.500], ["M9", 37.260, 137.500], ["M9", 37.260, 141.500], ["M9", 37.260, 145.500], ["M9", 85.860, 129.500], ["M9", 85.860, 133.500], ["M9", 85.860, 137.500], ["M9", 85.860, 141.500], ["M9", 85.860, 145.500], ["M9", 139.860, 129.500], ["M9", 139.860, 133.500], ["M9", 139.860, 137.500], ["M9", 139.860, 141.500], ["M9", 139.860, 145.500], ["M9", 188.460, 129.500], ["M9", 188.460, 133.500], ["M9", 188.460, 137.500], ["M9", 188.460, 141.500], ["M9", 188.460, 145.500], ["M9", 237.060, 129.500], ["M9", 237.060, 133.500], ["M9", 237.060, 137.500], ["M9", 237.060, 141.500], ["M9", 237.060, 145.500], ["M9", 285.660, 129.500], ["M9", 285.660, 133.500], ["M9", 285.660, 137.500], ["M9", 285.660, 141.500], ["M9", 285.660, 145.500], ["M9", 37.260, 176.249], ["M9", 37.260, 180.249], ["M9", 37.260, 184.249], ["M9", 37.260, 188.249], ["M9", 37.260, 192.249], ["M9", 85.860, 176.249], ["M9", 85.860, 180.249], ["M9", 85.860, 184.249], ["M9", 85.860, 188.249], ["M9", 85.860, 192.249], ["M9", 139.860, 176.249], ["M9", 139.860, 180.249], ["M9", 139.860, 184.249], ["M9", 139.860, 188.249], ["M9", 139.860, 192.249], ["M9", 188.460, 176.249], ["M9", 188.460, 180.249], ["M9", 188.460, 184.249], ["M9", 188.460, 188.249], ["M9", 188.460, 192.249], ["M9", 237.060, 176.249], ["M9", 237.060, 180.249], ["M9", 237.060, 184.249], ["M9", 237.060, 188.249], ["M9", 237.060, 192.249], ["M9", 285.660, 176.249], ["M9", 285.660, 180.249], ["M9", 285.660, 184.249], ["M9", 285.660, 188.249], ["M9", 285.660, 192.249]]
 
 # Structure
 [[allow]]
