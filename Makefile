@@ -133,10 +133,11 @@ $(BUILD)/check/passed: $(BUILD)/place_global/$(DESIGN).odb flow/check.tcl flow/c
 # Continuous integration: synthesis through global placement, with its checks
 ci-flow: check
 
-# Equivalence of the global placement's netlist against the RTL
-equiv: $(BUILD)/place_global/$(DESIGN).odb
+# Equivalence of a stage's netlist against the RTL, the global placement's by default
+EQUIV_STAGE ?= place_global
+equiv: $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb
 	DESIGN_TOP=$(DESIGN) RTL_FILES="$(addprefix $(BUILD)/synth/rtl/,$(RTL_FILES))" \
-	  $(EQUIVALENCE) $(BUILD)/place_global/$(DESIGN).v $(BUILD)/synth $(BUILD)/equiv
+	  $(EQUIVALENCE) $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).v $(BUILD)/synth $(BUILD)/equiv_$(EQUIV_STAGE)
 
 # Constraints and taps of the placed design, by the sign-off command
 early: $(BUILD)/place/$(DESIGN).odb
@@ -189,9 +190,10 @@ scan-sim: $(BUILD)/route/$(DESIGN).odb
 # Sign-off: the whole layout to GDS, the sign-off command, then the project's own checks
 .PHONY: signoff
 # Every step runs even after one fails, and the target fails if any did.
-signoff: finish
+signoff: finish views
 	fail=0; \
 	signoff run signoff/txp.toml || fail=1; \
+	$(MAKE) equiv EQUIV_STAGE=route || fail=1; \
 	$(MAKE) floorplan-check || fail=1; \
 	$(MAKE) scan-sim || fail=1; \
 	$(MAKE) xprop || fail=1; \
