@@ -163,12 +163,12 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/stitch/scan_chains.txt
 
 # Continuous integration
-# The sign-off command's source checks come first, then the flow through
-# global placement with its checks, equivalence, the early sign-off of the
-# placed design and the floorplan and scan check.
+# The sign-off command's source checks, coverage and mutants come first, then
+# the flow through global placement with its checks, equivalence, the early
+# sign-off of the placed design and the floorplan and scan check.
 .PHONY: ci
 ci:
-	signoff run signoff/txp.toml --only lock,design,bench
+	signoff run signoff/txp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early

@@ -849,18 +849,53 @@ a pitch of 50 um in both directions, with the VDD and VSS arrays offset by
 length of its M9 strap as a pad would, because point feeds on the thin M9
 alone exceed the limit at this power density.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width, um
+     - Pitch a rail, um
+     - Notes
+   * - M1, M2
+     - 0.018
+     - 0.27 (rows)
+     - rails along every row
+   * - M5
+     - 0.12
+     - 5.4, and 2.16 over macros
+     - the macro grid lands on the macros' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.544
+     - 10.8
+     - left out of the three kept bands
+   * - M8, M9
+     - 1.6
+     - 5.4
+     - power only, so as close as the kit's 1 um spacing for wide metal lets
+       them stand
+
 The limit is a static drop of 3% on each rail. The design is one level, so the
-whole 3% belongs to it. The plan splits it into 1% for M9 and M8 with the bump
-feeds, 1% for M7 to M5 and their vias, and 1% for the rails and the via stacks
-down to cells and macro pins. The macros draw 55 mW (3 mW for each of the
+whole 3% belongs to it. The macros draw 55 mW (3 mW for each of the
 nine 256x128 and two 64x256 macros, 2 mW for each other), on about
-0.052 mm2 of macro area, or 1.06 W/mm2 over the macros. The grid was sized by
-a drop analysis of the first placed design at the typical corner, with the
-logic's power from a uniform activity of 0.1 toggles a cycle because the
-workload's activity was not yet available. It dropped 2.04% on VDD and 2.15% on
-VSS after the M5 straps over the macros were brought to a 2.16 um pitch (run
-``grid-over-macros``). These figures are estimates, because the macro powers
-are assumed and the routed grid has not been analysed.
+0.052 mm2 of macro area, or 1.06 W/mm2 over the macros. The whole block draws
+164 mW at the typical corner with the workload's activity, which is
+2.7 W/mm2 over the die.
+
+The first routed grid, with M8 and M9 straps every 21.6 um, dropped 5.49% on
+VDD and 6.50% on VSS at sign-off (run record First whole sign-off run on the
+frozen RTL). The drop was lateral in the upper grid: VDD drops most along the
+east edge, 46 um from the last column of VDD bumps, and VSS along the west
+edge. M8 and M9 carry no signals, so their straps were brought to every
+5.4 um, which cut the placed grid's figure from 5.47% to 1.98% at the same
+bumps. The placed grid's analysis (``make drop``) takes M8 and M9 at the
+resistance that reproduced the sign-off figure of the first routed grid,
+because the kit gives them none. All drop figures are estimates, because the
+macro powers are assumed.
 
 Clock trees
 ~~~~~~~~~~~
@@ -978,12 +1013,19 @@ with the model's counts.
        1,000 ns, inline frames of 64 to 256 bytes at about 5% of each line
      - ``FIGURE egress_gbps`` at least 95. The activity for power
    * - ``config``
-     - every register, each access size, IDLE and BUSY, unmapped addresses
-     - reset values, read-back, ignored writes, wait-state bound
+     - every register, each access size, IDLE and BUSY, unmapped addresses,
+       ``INLINE_LATENCY`` read after frames queued 0 to 16 ns behind another,
+       after frames sent alone and after frames waiting behind seven of their
+       port
+     - reset values, read-back, ignored writes, wait-state bound, a latency
+       maximum that never falls and saturates at 255
    * - ``errors``
      - bad lengths, no free slot, too long and short doorbells, host bubbles of
-       3 and 30 cycles, tag errors, kind 0 where a first beat is due
-     - error words, drops and counters
+       3 and 30 cycles, tag errors, kind 0 where a first beat is due, a
+       doorbell stalled after its first beat while the forwarded-beat
+       register is held by a waiting frame
+     - error words, drops and counters, the latency bound of the stalled
+       doorbell
    * - ``random``
      - all of the above mixed, random latencies and ``host_req_tready``
        stalls, register writes during traffic
@@ -999,8 +1041,10 @@ with the model's counts.
      - epoch discards, reissued descriptor reads, slots freed
    * - ``reset_mac``
      - MAC reset in mid-frame on all four ports, with a cut frame waiting to
-       resume and inline doorbells arriving during the reset
-     - ``MAC_DROPS``, waiting frames sent after release, gap after release
+       resume and inline doorbells arriving during the reset, then a second
+       MAC reset with whole express frames waiting in port 0's crossing
+     - ``MAC_DROPS``, ``FRAMES_SENT`` against the frames seen whole, waiting
+       frames sent after release, gap after release
    * - ``reset_ahb``
      - AHB reset with an access in flight and one in the first cycle after
        release
@@ -1013,6 +1057,24 @@ every run uses the project's own model of each of the five macro types, and
 gate-level runs start with random memory contents. Beyond the bench, the flow
 runs the bench on the synthesized and routed netlists, a scan shift simulation through every chain, and a four-state
 simulation in which no control output is unknown after reset.
+
+The simulator's coverage build compiles a null test of a class handle wrongly
+when it is joined to another term by ``&&``: the host model's
+``current == null && !paused`` lost its first term, and every doorbell was
+cut after its first beat. The host model therefore tests the handle in an
+``if`` of its own. No other place in the testbench joins a null test so, and
+no other construct was checked for this fault.
+
+Ten mutants of the sign-off draw survive the bench, four of 30 over all
+modules and six of 20 in control logic, which is exactly at both bars. Each
+changes only what the specification leaves free or what no input reaches:
+``tkeep`` of the inbound stream, which the block ignores, a first beat taken
+a cycle later after a completion, one wasted fetch on an idle queue, a
+redundant pointer test in the request crossing, the start order of port 1's
+ready queues, ``INLINE_LATENCY`` one cycle low (below the bench's 2.4 ns
+resolution of crossing phase), a saturated age one lower for one cycle, a
+reset that every pop also clears, a cut term that a drain never reads, and a
+byte count that every frame of 60 bytes or more has already cleared.
 
 Protocol models
 ~~~~~~~~~~~~~~~
