@@ -3,6 +3,7 @@
 DESIGN := txp
 BUILD ?= build/$(DESIGN)
 THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILDER_BYTES ?=
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
@@ -19,7 +20,7 @@ GDS_MERGE = klayout -zz
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-export PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIBERTY_FILES IGNORED_CELLS BUDGET_WALL_S
+export FLOW_HOME PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIBERTY_FILES IGNORED_CELLS BUDGET_WALL_S
 
 include tools/tools.mk
 
