@@ -115,21 +115,22 @@ is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 192.249 um:
      - First and last centre, x in um
      - Pitch, um
    * - VDD
-     - 14
-     - 23.76 and 304.56
-     - 21.6
+     - 56
+     - 7.56 and 304.56
+     - 5.4
    * - VSS
-     - 14
-     - 12.96 and 293.76
-     - 21.6
+     - 56
+     - 4.86 and 301.86
+     - 5.4
 
-The drop analysis (``grid-over-macros`` run) fed each rail from its own bump
-array at a pitch of 50 um in both directions, VDD from (12.5, 12.5) um and
-VSS from (37.5, 37.5) um, which is 24 bumps a rail on this die. Each bump fed a 16 um length of its
-nearest M9 strap as a pad would. Your grid must deliver at least that feed.
-The block's analysis took the whole 3% static drop limit for itself, so any
-drop in the chip's grid above the M9 pins adds to it, and the limit must be
-shared out between the two levels.
+The sign-off drop analysis (run record Second whole sign-off run) fed each
+rail from its own bump array at a pitch of 50 um in both directions, VDD from
+(12.5, 12.5) um and VSS from (37.5, 37.5) um, which is 24 bumps a rail on this
+die. Each bump fed a 16 um length of its nearest M9 strap as a pad would. It
+dropped 2.49% on VDD and 2.72% on VSS at 164.6 mW. Your grid must deliver at
+least that feed. The block's analysis took the whole 3% static drop limit for
+itself, so any drop in the chip's grid above the M9 pins adds to it, and the
+limit must be shared out between the two levels.
 
 Clocks
 ------
@@ -162,9 +163,9 @@ Clocks
 No phase or frequency relation between the four clocks is needed, and the
 block has no clock mux. Every crossing between them lies inside the block,
 with its bounds in the block's own constraints. Each tree
-reaches its registers 290 to 318 ps after its clock port at the slow corner
-(``balanced-trees`` run), and the port budgets below count from that
-arrival.
+reaches its registers at most 337 ps after its clock port at the slow corner
+(core 329 ps, host 337 ps, MAC 316 ps and AHB-Lite 324 ps, ``grid-5.4`` run),
+and the port budgets below count from that arrival.
 
 Scan shift mode
 ~~~~~~~~~~~~~~~

@@ -14,3 +14,7 @@ routed-repair,2026-12-21,5bc0692,route,32,77692,12759.7,56,0.0,0.0,7.7,0,0,repai
 balanced-trees,2026-12-21,0aed402,cts,32,69685,12078.2,55,0.0,0.0,5.3,,,all four trees 290 to 318 ps; short trees delayed by 7 to 10 cells at the root
 balanced-trees,2026-12-21,0aed402,hold,32,70603,12155.5,55,0.0,0.0,,,,7106 hold cells (4.9%) against 10013 (6.9%) without the delayed roots
 balanced-trees,2026-12-21,0aed402,route,32,74929,12505.7,55,0.0,0.0,9.1,0,0,11432 hold cells (7.6%); setup +31.8 ps on extracted wires
+rtl-freeze,2026-12-21,761bab8,place,32,63823,11539.4,53,0.0,0.0,,,,RTL frozen; core 303.480 by 190.080 um; ideal clocks
+rtl-freeze,2026-12-21,761bab8,route,32,75818,12667.0,55,0.0,0.0,8.3,0,0,whole sign-off signoff-whole-1: setup +79.3 ps; drop 5.49% VDD and 6.50% VSS against 3%
+grid-5.4,2026-12-21,ea7b005,place,32,63860,11541.4,53,0.0,0.0,,,,M8 and M9 straps every 5.4 um; placed drop 1.98% VDD and 1.75% VSS
+grid-5.4,2026-12-21,ea7b005,route,32,76189,12703.4,55,0.0,0.0,5.6,0,0,whole sign-off signoff-whole-2: SIGNOFF PASS; setup +107.0 ps; drop 2.49% VDD and 2.72% VSS
