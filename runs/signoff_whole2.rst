@@ -47,6 +47,24 @@ The project's own scripts passed on the same layout: the floorplan and scan
 check (82 of 82), the scan shift simulation (16 of 16 chains), the reset
 check (RTL and synthesized netlist, 3,064 checks with no unknown), the layout
 targets (35 of 35 met) and the equivalence of the routed netlist to the RTL.
+Each was run again on a bad input made from this layout, and each failed as
+it must:
+
+=================================  ==============================================
+Case                               Result
+=================================  ==============================================
+``tests/cases/floorplan_bad.sh``   a turned macro and a host pin on the east edge
+                                   failed the keep-out, orientation and pin-side
+                                   checks
+``tests/cases/scan_chain_swap.sh`` two exchanged positions failed chain 0
+                                   (15 passed, 1 failed)
+``tests/cases/targets_bad.sh``     the M7 bands removed: 34 met, 1 missed, exit 1
+``scripts/xprop_sim --hold-off``   the MAC reset never asserted: 1,564 unknown
+                                   values on the synthesized netlist, exit 1
+=================================  ==============================================
+
+With the MAC reset held off, the reset check's RTL view still passed, and
+only its netlist view failed. The cause was not traced.
 
 Not checked
 -----------

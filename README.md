@@ -31,6 +31,7 @@ fake SRAMs have typical timing views only and assumed powers.
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +107.0 ps worst setup slack over all four clocks (func, SS) | sign-off | closed |
+| Placed timing at SS, before the clock trees | within about 5% of each period | 0 ps worst negative slack on every clock (flow run `grid-5.4`, placement stage) | flow, `runs/runs.csv` | closed |
 | Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +274.8 ps | sign-off | closed |
 | Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +5.6 ps (shift, FF); func +7.0 ps FF, +16.4 ps TT, +23.6 ps SS | sign-off | closed |
 | Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | sign-off | closed |
