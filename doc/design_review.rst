@@ -101,8 +101,10 @@ that it is planned.
      - serious
      - A bump array per rail at 50 um, each bump feeding 16 um of M9 strap,
        and the grid sized from a drop analysis of the first placed design.
-     - drop analysis of the first placed design (``grid-over-macros`` run).
-       The sign-off drop check of the routed layout is planned.
+       The first routed grid still dropped 5.49% and 6.50% at sign-off, so
+       the M8 and M9 straps moved from a 21.6 um to a 5.4 um pitch.
+     - sign-off drop check of the routed layout: 2.49% on VDD and 2.72% on
+       VSS (run record Second whole sign-off run)
    * - R11
      - The unit estimates summed to 42,700 cells at 32 bytes and left out
        placement's buffers, so no setting of the sizing parameter reached
