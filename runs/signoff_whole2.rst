@@ -66,6 +66,25 @@ Case                               Result
 With the MAC reset held off, the reset check's RTL view still passed, and
 only its netlist view failed. The cause was not traced.
 
+Clean rebuild
+-------------
+
+``make signoff`` then ran from a clean checkout of commit 069945a, with an
+empty build folder, in 76 minutes. It synthesized and laid out the block
+again, and its routed DEF and synthesized netlist were identical, byte for
+byte, to those that this run judged. Its sign-off run ended in::
+
+  SIGNOFF PASS txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check now comparing against ``runs/signoff.csv`` (17 of 17
+figures within 2%), and every one of the project's own scripts passed
+(equivalence proved, 82 of 82 floorplan and scan checks, 16 of 16 chains, 2 of
+2 reset-check views, 35 of 35 targets).
+
+A second draw of DRC windows (``--only drc --seed 2``) on the same layout
+also found no violation in its 124 windows. Which windows the two draws share
+was not worked out.
+
 Not checked
 -----------
 

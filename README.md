@@ -14,8 +14,9 @@ for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 
 **Status: SIGNOFF PASS.** The whole run `signoff-whole-2` of the sign-off
 command passed all 28 checks that apply, in both modes at every corner, and
-the project's own scripts pass on the same layout. Nothing stands in
-`signoff/pending`.
+the project's own scripts pass on the same layout. `make signoff` from a clean
+checkout (commit 069945a) rebuilt the same layout byte for byte and passed
+again, the record check included. Nothing stands in `signoff/pending`.
 
 The table gives each target of the specification against the latest
 measured result. "Sign-off" results come from the whole run
@@ -102,8 +103,9 @@ installs nothing, because every tool it uses is part of that installation.
 - Both mutant scores stand exactly at their bars. The ten survivors change
   only what the specification leaves free or what no input reaches, as the
   specification's Verification section lists them.
-- The DRC deck ran on 124 of the die's 620 windows, as the sign-off command
-  draws them; the other windows were not checked.
+- The DRC deck runs on 124 of the die's 620 windows, as the sign-off command
+  draws them. Two draws (the whole run and `--seed 2`) found no violation;
+  windows that neither drew were not checked.
 - The SRAMs are the kit's fake macros with typical timing views only and
   assumed powers, so timing, power and drop figures that touch them are
   estimates. The VSS drop (2.72%) has 0.28 points of margin.
