@@ -81,9 +81,9 @@ figures within 2%), and every one of the project's own scripts passed
 (equivalence proved, 82 of 82 floorplan and scan checks, 16 of 16 chains, 2 of
 2 reset-check views, 35 of 35 targets).
 
-A second draw of DRC windows (``--only drc --seed 2``) on the same layout
-also found no violation in its 124 windows. Which windows the two draws share
-was not worked out.
+Two more draws of DRC windows (``--only drc --seed 2`` and ``--seed 3``) on
+the same layout also found no violation in their 124 windows each. Which
+windows the three draws share was not worked out.
 
 Not checked
 -----------

@@ -104,8 +104,8 @@ installs nothing, because every tool it uses is part of that installation.
   only what the specification leaves free or what no input reaches, as the
   specification's Verification section lists them.
 - The DRC deck runs on 124 of the die's 620 windows, as the sign-off command
-  draws them. Two draws (the whole run and `--seed 2`) found no violation;
-  windows that neither drew were not checked.
+  draws them. Three draws (the whole run, `--seed 2` and `--seed 3`) found no
+  violation; windows that none drew were not checked.
 - The SRAMs are the kit's fake macros with typical timing views only and
   assumed powers, so timing, power and drop figures that touch them are
   estimates. The VSS drop (2.72%) has 0.28 points of margin.
