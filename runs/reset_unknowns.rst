@@ -130,9 +130,8 @@ Not checked
 Only idle inputs and one seed were run. Data outputs (``host_req_tdata``,
 ``ahb_hrdata``, ``scan_out``) are not judged, and ``eth*_txd`` only while
 its ``txc`` is all ones. The routed netlist and the equivalence of the new
-netlist were not run. With the MAC or the AHB reset held off, the RTL still
-passes, because the logic behind those outputs loads known values without its
-reset, so the check finds a missing reset only where an output depends on it.
+netlist were not run. Until commit 2d0ca33 the RTL view passed with the MAC or
+the AHB reset held off, which the section below traces and closes.
 
 Registers without a reset that are read only under a valid bit or state that
 is reset were left as they are: the operation fields of the descriptor fetch
@@ -140,3 +139,143 @@ is reset were left as they are: the operation fields of the descriptor fetch
 slots of the latency arbiter, the plan and engine fields of the builder and
 the stored slot of an aborted doorbell. None of them shows an unknown at an
 output in this check, which does not exercise them.
+
+RTL view with a reset held off
+------------------------------
+
+With the MAC reset held off (``--hold-off mac``) the RTL view passed and only
+the netlist view failed. The same held for the AHB reset. Holding off the core
+or the host reset failed both views.
+
+Trace
+~~~~~
+
+A copy of the testbench that prints the MAC-side registers of port 0 and the
+AHB-side registers of the register block at every falling edge of their clock
+was run on both views with each reset held off. The copy was run by hand under
+``build/xprop_work/trace`` and is not committed. Because ``rst_mac_n`` is high
+from time 0, the reset synchronizer's output ``rst_mac`` is unknown until the
+second ``clk_mac`` edge (3.84 ns) and then low, so the MAC side never sees a reset.
+In RTL simulation an ``if`` on an unknown condition takes its ``else`` branch
+and a ``case`` on an unknown value takes its ``default``, and the X is lost in
+these places:
+
+==========================  ==============================  ==============================================
+Lines                       Register                        What the RTL view did
+==========================  ==============================  ==============================================
+egress_port, 335 to 356     ``txc_q``, ``txd_q``            At the first ``clk_mac`` edge (1.28 ns)
+                                                            ``rst_mac``, ``abort`` and ``send`` are
+                                                            unknown, and the last ``else`` loads
+                                                            ``CONTROL_ALL`` and ``IDLE_LANES``.
+crossing_control, 40 to 59  ``flush_q``, ``count_q``        At 8.96 ns ``rst`` is low and ``flush_q`` and
+                                                            ``wait_q`` are unknown. Neither branch on them
+                                                            is taken, and the ``peer_flush`` branch (line
+                                                            56) sets ``flush_q`` and clears ``count_q`` as
+                                                            a reset would. The flush then runs its normal
+                                                            course.
+config_regs, 168 to 226     ``bus_state_q``,                With the AHB reset held off, the ``case`` on
+                            ``hreadyout_q``, ``hresp_q``    the unknown state takes ``default`` at the
+                                                            first ``clk_ahb`` edge and loads ``BUS_IDLE``,
+                                                            1 and 0.
+==========================  ==============================  ==============================================
+
+The netlist keeps ``flush_q`` of the MAC-side flush control unknown for the
+whole run. ``txc_q`` is known from 8.96 ns only while ``wr_flush_mac`` holds
+``fetch`` low, and once the core side leaves its flush (``wr_flush_mac`` low
+at 66.6 ns) ``fetched_q`` and then ``eth0_txc`` turn unknown (first at
+71.68 ns). ``eth*_txd`` is unknown at the first check (30.72 ns), because the netlist's
+``abort`` and ``frame_open_q`` are unknown.
+
+Some registers stay unknown in the RTL view too, and these show the missing
+reset. ``frame_open_q`` of each egress port is written only by the MAC reset,
+by an abort or by a start or end word, so it stays unknown for the whole run.
+``wait_q`` of the MAC-side flush control stays unknown until the flush is left
+at 34.56 ns. ``req_q`` of the register block is written only by the AHB reset
+and by the states of a transfer, so it stays unknown while the bus is idle.
+
+Change
+~~~~~~
+
+The RTL view now also checks registers inside the block, by their RTL names.
+The netlist view is unchanged and checks the outputs only.
+
+=========  ===========================================  ==========================================
+Check      Registers                                    Condition
+=========  ===========================================  ==========================================
+Reset      ``rst_core``, ``rst_host``, ``rst_mac``,     high at one rising edge of the own clock or
+           ``rst_ahb``                                  more before the release
+Known      every synchronized reset, ``flush_q`` and    known at every check after the release, in
+           ``wait_q`` of all twelve flush controls,     the middle of the own clock's cycle
+           ``fetched_q`` and ``frame_open_q`` of each
+           egress port, ``bus_state_q`` and ``req_q``
+           of the register block
+=========  ===========================================  ==========================================
+
+The script tells the testbench which view it runs, and it counts an RTL pass
+only if the testbench reports its register checks. It states what each view
+checks and, after the runs, what the RTL view cannot see. The change is in
+commit 2d0ca33. The RTL was that of commit 761bab8.
+
+Runs
+~~~~
+
+Every run used seed 1 and the synthesized netlist ``build/txp/synth/txp.v``.
+The runs after the change were made from a clean export of commit 2d0ca33
+(run folder ``build/xprop_work/final``). Each result is given for the RTL
+view and then the netlist view:
+
+===========  =============  =============  ======================================================
+Hold-off     Before         After          RTL view after the change
+===========  =============  =============  ======================================================
+none         pass, pass     pass, pass     3,064 checks and 27,785 register checks, resets
+                                           asserted for 32, 28, 10 and 13 cycles (core, host,
+                                           MAC, AHB)
+``mac``      pass, fail     fail, fail     MAC reset asserted for 0 cycles, 1,572 register
+                                           checks unknown (``frame_open_q``, ``wait_q``)
+``ahb``      pass, fail     fail, fail     AHB reset asserted for 0 cycles, 500 register
+                                           checks unknown (``req_q``)
+``core``     fail, fail     fail, fail     987 output and 4,520 register checks unknown
+``host``     fail, fail     fail, fail     1,000 output and 21 register checks unknown
+===========  =============  =============  ======================================================
+
+Before, with ``--hold-off mac``::
+
+  xprop_sim: rtl: xprop: 1000 ns after release, 3064 checks, 0 unknown
+  xprop_sim: rtl: xprop: PASS 3064 checks, no unknown value
+  xprop_sim: rtl: PASS (exit 0, 1 s)
+  xprop_sim: netlist: FATAL: tb/xprop_tb.sv:166: xprop: FAIL 1564 unknown values in 3064 checks
+  xprop_sim: 1 passed, 1 failed: netlist
+
+After, with ``--hold-off mac``::
+
+  xprop_sim: rtl: xprop: mac reset asserted at its synchronizer for 0 cycles
+  xprop_sim: rtl: xprop: X reset of the mac domain never asserted at its synchronizer
+  xprop_sim: rtl: xprop: X g_port[0].u_egress.u_rd_control.wait_q = X, first at 30.720 ns
+  xprop_sim: rtl: xprop: X g_port[0].u_egress.frame_open_q = X, first at 30.720 ns
+  xprop_sim: rtl: FATAL: tb/xprop_tb.sv:270: xprop: FAIL 0 unknown values in 3064 checks, 1572 in 27785 register checks, 1 resets never asserted
+  xprop_sim: rtl: FAIL (exit 1, 0 s)
+  xprop_sim: netlist: FATAL: tb/xprop_tb.sv:275: xprop: FAIL 1564 unknown values in 3064 checks
+  xprop_sim: 0 passed, 2 failed: rtl, netlist
+
+After, with every reset asserted::
+
+  xprop_sim: rtl: xprop: PASS 3064 checks and 27785 register checks, no unknown value, every reset asserted
+  xprop_sim: netlist: xprop: PASS 3064 checks, no unknown value
+  xprop_sim: rtl: a missed reset in a register not checked here stays hidden, because an if or case on an unknown takes a known branch in RTL, and only the netlist view shows it
+  xprop_sim: 2 passed, 0 failed
+
+A copy of the testbench whose view define was renamed passed its output
+checks and was failed by the script, as it must be.
+
+What the RTL view cannot see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL view finds a missing reset only in the registers listed above, at an
+output, or where the whole domain's reset is missing. A single register that
+misses its reset elsewhere can be given a known value by an ``if`` or ``case``
+on an unknown, as ``txc_q``, ``flush_q`` and ``bus_state_q`` were, and only
+the netlist view shows it. The register list names RTL instances, so a renamed
+instance stops the RTL view from compiling, which fails the check. The netlist
+view does not check that the resets reached their synchronizers and relies on
+the outputs alone. The netlist was the shared synthesized one and was not
+synthesized again for this record, and the routed netlist was not run.
