@@ -31,6 +31,7 @@ CHAIN_BALANCE = 0.10
 CLOCK_PORTS = ("clk_core", "clk_host", "clk_mac", "clk_ahb")
 SYNC_FIRST_STAGE = "*stage1_q*"
 LOCKUP_REACH_UM = 10.0
+SUPPLY_PIN_LAYER = "M9"
 
 SETTINGS = ("core_utilization", "core_aspect", "macro_halo", "signal_layers", "m7_share",
             "m7_bands", "tech_lef", "cell_lefs", "macro_lefs")
@@ -94,10 +95,166 @@ def kind(master_name):
     return "logic"
 
 
+class LefError(Exception):
+    pass
+
+
+# Macro abstract reader for the statements that the abstract writer uses
+# Any other statement is an error, so that a changed writer cannot pass unread.
+
+
+class Lef:
+    def __init__(self, path, dbu):
+        with open(path) as stream:
+            self.tokens = [token for line in stream for token in line.split("#", 1)[0].split()]
+        self.position = 0
+        self.dbu = dbu
+        self.macros = {}
+        self.read()
+
+    def peek(self, offset=0):
+        if self.position + offset >= len(self.tokens):
+            raise LefError("the file ends inside a statement")
+        return self.tokens[self.position + offset]
+
+    def take(self, *expected):
+        token = self.peek()
+        if expected and token not in expected:
+            raise LefError(f"found {token} where {' or '.join(expected)} should stand")
+        self.position += 1
+        return token
+
+    def statement(self):
+        fields = []
+        while self.peek() != ";":
+            fields.append(self.take())
+        self.take(";")
+        return fields
+
+    def length(self, text):
+        try:
+            return int(round(float(text) * self.dbu))
+        except ValueError:
+            raise LefError(f"{text} is not a number")
+
+    def end(self, name):
+        self.take("END")
+        self.take(name)
+
+    def read(self):
+        while self.position < len(self.tokens):
+            word = self.peek()
+            if word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+                self.statement()
+            elif word == "UNITS":
+                self.take()
+                while self.peek() != "END":
+                    self.statement()
+                self.end("UNITS")
+            elif word == "MACRO":
+                self.take()
+                self.read_macro(self.take())
+            elif word == "END" and self.peek(1) == "LIBRARY":
+                self.position += 2
+                if self.position != len(self.tokens):
+                    raise LefError("text after END LIBRARY")
+                break
+            else:
+                raise LefError(f"unknown statement {word}")
+        if not self.macros:
+            raise LefError("no macro")
+
+    def read_macro(self, name):
+        macro = {"size": None, "origin": (0, 0), "pins": {}, "obstructions": []}
+        self.macros[name] = macro
+        while not (self.peek() == "END" and self.peek(1) == name):
+            word = self.peek()
+            if word == "PIN":
+                self.take()
+                pin_name = self.take()
+                macro["pins"][pin_name] = self.read_pin(pin_name)
+            elif word == "OBS":
+                self.take()
+                macro["obstructions"] += self.read_shapes()
+            elif word == "SIZE":
+                fields = self.statement()
+                if len(fields) != 4 or fields[2] != "BY":
+                    raise LefError(f"SIZE {' '.join(fields[1:])}")
+                macro["size"] = (self.length(fields[1]), self.length(fields[3]))
+            elif word == "ORIGIN":
+                fields = self.statement()
+                if len(fields) != 3:
+                    raise LefError(f"ORIGIN {' '.join(fields[1:])}")
+                macro["origin"] = (self.length(fields[1]), self.length(fields[2]))
+            elif word in ("CLASS", "FOREIGN", "SYMMETRY", "SITE"):
+                self.statement()
+            else:
+                raise LefError(f"unknown statement {word} in macro {name}")
+        self.end(name)
+        if macro["size"] is None:
+            raise LefError(f"macro {name} has no SIZE")
+
+    def read_pin(self, name):
+        pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+        while not (self.peek() == "END" and self.peek(1) == name):
+            word = self.peek()
+            if word == "PORT":
+                self.take()
+                pin["shapes"] += self.read_shapes()
+            elif word in ("DIRECTION", "USE"):
+                fields = self.statement()
+                if len(fields) != 2:
+                    raise LefError(f"pin {name}: {' '.join(fields)}")
+                pin[word.lower()] = fields[1]
+            elif word in ("SHAPE",) or word.startswith("ANTENNA"):
+                self.statement()
+            else:
+                raise LefError(f"unknown statement {word} in pin {name}")
+        self.end(name)
+        return pin
+
+    def read_shapes(self):
+        shapes = []
+        layer = None
+        while self.peek() != "END":
+            fields = self.statement()
+            if not fields:
+                raise LefError("an empty statement")
+            if fields[0] == "LAYER" and len(fields) >= 2:
+                layer = fields[1]
+                continue
+            if fields[0] not in ("RECT", "POLYGON") or layer is None:
+                raise LefError(f"unknown shape statement {' '.join(fields[:3])}")
+            numbers = [self.length(text) for text in fields[1:] if text != "MASK"]
+            if "MASK" in fields:
+                numbers = numbers[1:]
+            if len(numbers) != 4 if fields[0] == "RECT" else len(numbers) < 6 or len(numbers) % 2:
+                raise LefError(f"{fields[0]} with {len(numbers)} numbers")
+            # A polygon counts as its bounding box, which can only add overlaps
+            xs, ys = numbers[0::2], numbers[1::2]
+            shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+        self.take("END")
+        return shapes
+
+
+def uncovered(targets, covers):
+    xs = sorted({edge for box in targets + covers for edge in (box[0], box[2])})
+    ys = sorted({edge for box in targets + covers for edge in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            inside = any(box[0] < x < box[2] and box[1] < y < box[3] for box in targets)
+            if inside and not any(box[0] < x < box[2] and box[1] < y < box[3] for box in covers):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
 parser = argparse.ArgumentParser(description="Hold a placed design and the flow's settings to the floorplan and scan targets.")
 parser.add_argument("layout", help="placed design, DEF (or an .odb written by OpenROAD)")
 parser.add_argument("--settings", default="flow/settings.tcl")
 parser.add_argument("--chains", default="build/txp/place/scan_chains.txt", help="chain list written by the stitching")
+parser.add_argument("--lef", help="abstract written by the hand-off views, checked against the layout")
 parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
 args = parser.parse_args()
 
@@ -460,5 +617,114 @@ with open(args.chains) as stream:
 differing = [index for index in range(CHAIN_COUNT) if listed[index] != chains[index]]
 report("chain list matches the layout", not differing,
        f"{sum(len(chain) for chain in listed)} flops listed" + (f", chains {differing} differ" if differing else ""))
+
+if args.lef is None:
+    finish()
+
+# Abstract against the layout
+print(f"check_floorplan: abstract {args.lef}", flush=True)
+if not os.path.isfile(args.lef):
+    stop(f"no abstract {args.lef}")
+try:
+    lef = Lef(args.lef, dbu)
+except (LefError, UnicodeDecodeError) as error:
+    stop(f"cannot read {args.lef}: {error}")
+if block.getName() not in lef.macros:
+    stop(f"{args.lef} has no macro {block.getName()}, only {', '.join(lef.macros)}")
+abstract = lef.macros[block.getName()]
+report("abstract read", True, f"macro {block.getName()}, {len(abstract['pins'])} pins, {len(abstract['obstructions'])} obstructions")
+
+width, height = abstract["size"]
+report("abstract size", (width, height) == (die.dx(), die.dy()) and abstract["origin"] == (0, 0),
+       f"{width / dbu:.3f} by {height / dbu:.3f} um, origin {abstract['origin'][0] / dbu:g} {abstract['origin'][1] / dbu:g}, "
+       f"die {die.dx() / dbu:.3f} by {die.dy() / dbu:.3f} um")
+
+# Abstract coordinates start at the die's lower left corner
+outline = (0, 0, die.dx(), die.dy())
+band_boxes = [(low - die.xMin(), 0, high - die.xMin(), die.dy()) for low, high in merged]
+by_layer = {}
+for layer, box in abstract["obstructions"]:
+    by_layer.setdefault(layer, []).append(box)
+m7_boxes = by_layer.get(TOP_SIGNAL_LAYER, [])
+crossings = [(index, box) for index, band in enumerate(band_boxes) for box in m7_boxes
+             if box[0] < band[2] and band[0] < box[2] and box[1] < band[3] and band[1] < box[3]]
+report(f"abstract {TOP_SIGNAL_LAYER} bands open", merged and not crossings,
+       f"{len(merged)} bands, {len(m7_boxes)} {TOP_SIGNAL_LAYER} obstructions"
+       + "".join(f"; {' '.join(f'{edge / dbu:g}' for edge in box)} covers band {index}"
+                 f" ({band_boxes[index][0] / dbu:.3f} to {band_boxes[index][2] / dbu:.3f} um)"
+                 for index, box in crossings[:3]))
+
+strips = []
+x = 0
+for band in sorted(band_boxes):
+    if band[0] > x:
+        strips.append((x, 0, band[0], die.dy()))
+    x = max(x, band[2])
+if x < die.dx():
+    strips.append((x, 0, die.dx(), die.dy()))
+open_area = uncovered(strips, m7_boxes)
+report(f"abstract {TOP_SIGNAL_LAYER} blocked outside the bands", open_area == 0,
+       f"{open_area / dbu / dbu:.1f} um2 of {sum((box[2] - box[0]) * box[3] for box in strips) / dbu / dbu:.1f} um2 open")
+
+# Layers of the power grid and the signal routing, M7 apart, must be blocked over the die
+db_tech = tech.getDB().getTech()
+levels = [db_tech.findLayer(name).getRoutingLevel() for name in settings["signal_layers"][0].split("-")]
+used = {layer.getName() for layer in db_tech.getLayers()
+        if layer.getType() == "ROUTING" and levels[0] <= layer.getRoutingLevel() <= levels[-1]}
+for net in block.getNets():
+    for swire in net.getSWires() if net.isSpecial() else []:
+        used.update(box.getTechLayer().getName() for box in swire.getWires() if not box.isVia())
+used.discard(TOP_SIGNAL_LAYER)
+open_layers = [f"{layer} {uncovered([outline], by_layer.get(layer, [])) / dbu / dbu:.1f} um2"
+               for layer in sorted(used, key=lambda name: db_tech.findLayer(name).getRoutingLevel())
+               if uncovered([outline], by_layer.get(layer, []))]
+report("abstract other layers blocked over the die", not open_layers,
+       f"{' '.join(sorted(used))}" + (f"; open: {', '.join(open_layers)}" if open_layers else ""))
+
+# Pins of the abstract: the same signal pins as the layout, on the same sides
+lef_sides = {}
+for name, pin in abstract["pins"].items():
+    if pin["use"] in ("POWER", "GROUND"):
+        continue
+    found = set()
+    for _, box in pin["shapes"]:
+        if box[0] <= tolerance:
+            found.add("west")
+        elif box[2] >= die.dx() - tolerance:
+            found.add("east")
+        elif box[1] <= tolerance:
+            found.add("south")
+        elif box[3] >= die.dy() - tolerance:
+            found.add("north")
+        else:
+            found.add("inside")
+    lef_sides[name] = found.pop() if len(found) == 1 else "unplaced" if not found else "split"
+for pattern, side in PIN_SIDES:
+    members = sorted(name for name in lef_sides if fnmatch.fnmatchcase(name, pattern))
+    wrong = [name for name in members if lef_sides[name] != side]
+    report(f"abstract pins {pattern} on the {side} edge", members and not wrong,
+           f"{len(members)} pins" + (f", {len(wrong)} elsewhere, such as {wrong[0]} ({lef_sides[wrong[0]]})" if wrong else ""))
+supplies = {plain(bterm.getName()): bterm.getSigType() for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")}
+layout_sides = {name: side for name, side in sides.items() if name not in supplies}
+differing = sorted(name for name in set(layout_sides) | set(lef_sides) if layout_sides.get(name) != lef_sides.get(name))
+report("abstract signal pins match the layout", not differing,
+       f"{len(lef_sides)} in the abstract, {len(layout_sides)} in the layout"
+       + (f", {len(differing)} differ, such as {differing[0]} ({lef_sides.get(differing[0], 'missing')} against "
+          f"{layout_sides.get(differing[0], 'missing')})" if differing else ""))
+
+# Supplies as pins on the top of the grid
+problems = []
+for name, use in sorted(supplies.items()):
+    pin = abstract["pins"].get(name)
+    layers = sorted({layer for layer, _ in pin["shapes"]}) if pin else []
+    if pin is None:
+        problems.append(f"{name} missing")
+    elif pin["use"] != use or layers != [SUPPLY_PIN_LAYER]:
+        problems.append(f"{name} USE {pin['use']} on {' '.join(layers) or 'no layer'}")
+extra = sorted(name for name, pin in abstract["pins"].items() if pin["use"] in ("POWER", "GROUND") and name not in supplies)
+problems += [f"{name} not a supply of the layout" for name in extra]
+report(f"abstract supplies on {SUPPLY_PIN_LAYER}", supplies and not problems,
+       ", ".join(f"{name} {len(abstract['pins'][name]['shapes'])} shapes" for name in sorted(supplies) if name in abstract["pins"])
+       + (f"; {', '.join(problems)}" if problems else ""))
 
 finish()
