@@ -93,7 +93,8 @@ $(BUILD)/finish/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds_merge.py
 
 # Hand-off views of the routed design: abstract, wires, constraints, a timing model a corner
 .PHONY: views
-views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN).gds
+views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN).gds \
+  $(BUILD)/views/$(DESIGN).scan.rst
 
 $(BUILD)/views/$(DESIGN).spef: $(BUILD)/route/$(DESIGN).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
@@ -107,6 +108,20 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN).spef
 $(BUILD)/views/$(DESIGN).gds: $(BUILD)/finish/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# Scan chains traced in the routed netlist, with the shift mode's clock and scan enable
+$(BUILD)/views/$(DESIGN).scan.rst: $(BUILD)/route/$(DESIGN).odb $(BUILD)/views/$(DESIGN).spef scripts/describe_scan
+	scripts/describe_scan --netlist $(BUILD)/route/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt \
+	  --shift-sdc $(@D)/$(DESIGN).shift.sdc --func-sdc $(@D)/$(DESIGN).func.sdc --out $@ 2>&1 | tee $(@D)/scan.log | grep -v '^describe_scan: chain'
+
+# Checks of the views: each corner's timing model and each mode's constraints against the block's own timing
+.PHONY: view-checks
+view-checks: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib
+	fail=0; \
+	scripts/compare_views --views $(BUILD)/views --work $(BUILD)/view_checks/models || fail=1; \
+	PNR="$(PNR)" scripts/check_view_sdc --views $(BUILD)/views --routed $(BUILD)/route/$(DESIGN).odb \
+	  --work $(BUILD)/view_checks/constraints || fail=1; \
+	exit $$fail
 
 # Engineering change on the routed design: ECO_EDITS names an edit script, else a repair round runs
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/modes.tcl flow/settings.tcl $(ECO_EDITS)
@@ -199,4 +214,5 @@ signoff: finish views
 	$(MAKE) scan-sim || fail=1; \
 	$(MAKE) xprop || fail=1; \
 	$(MAKE) targets || fail=1; \
+	$(MAKE) view-checks || fail=1; \
 	exit $$fail
