@@ -24,7 +24,7 @@ export FLOW_HOME PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place_global stitch place cts hold route finish eco drop check ci-flow equiv early picture
+.PHONY: synth floorplan pdn scan place_global stitch place cts hold route trim finish eco drop check ci-flow equiv early picture
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -48,6 +48,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 hold: $(BUILD)/hold/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+trim: $(BUILD)/trim/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).gds
 eco: $(BUILD)/eco/$(DESIGN).odb
 
@@ -87,31 +88,47 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/mo
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log | sed -n '/^route:/p;/^wns/p;/^tns/p;/^worst/p'
 
-$(BUILD)/finish/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb flow/gds_merge.py
+# Hold trim: each hold buffer's slack in one session a mode and corner, then an ECO on the routed design
+TRIM_SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+$(BUILD)/trim/slack.%.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_measure.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
-	$(GDS_MERGE) -rd def_file=$(BUILD)/route/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DIR=$(<D) OUT_DIR=$(@D) \
+	  $(PNR) flow/trim_measure.tcl 2>&1 | tee $(@D)/measure.$*.log | sed -n '/^trim_measure:/p'
+
+$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) flow/trim.tcl flow/modes.tcl flow/settings.tcl
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim.tcl 2>&1 | tee $(@D)/trim.log | sed -n '/^trim:/p;/^wns/p;/^tns/p;/VIOLATED/p'
+
+# The last stage of the layout, which the GDS, the views and the checks read
+FINAL := $(BUILD)/trim
+
+$(BUILD)/finish/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds_merge.py
+	mkdir -p $(@D)
+	$(GDS_MERGE) -rd def_file=$(FINAL)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
 
 # Hand-off views of the routed design: abstract, wires, constraints, a timing model a corner
 .PHONY: views
 views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN).gds \
   $(BUILD)/views/$(DESIGN).scan.rst
 
-$(BUILD)/views/$(DESIGN).spef: $(BUILD)/route/$(DESIGN).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+$(BUILD)/views/$(DESIGN).spef: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	VIEW=abstract IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/views.tcl 2>&1 | tee $(@D)/abstract.log | sed -n '/^views:/p'
 	cp $(<D)/$(DESIGN).v $(@D)/$(DESIGN).v
 
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN).spef ;
+
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN).spef
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(@D)/model_$*.sdc
-	VIEW=$* MODEL_SDC=$(@D)/model_$*.sdc IN_DIR=$(BUILD)/route OUT_DIR=$(@D) $(PNR) flow/views.tcl 2>&1 | tee $(@D)/model_$*.log | sed -n '/^views:/p'
+	VIEW=$* MODEL_SDC=$(@D)/model_$*.sdc IN_DIR=$(FINAL) OUT_DIR=$(@D) $(PNR) flow/views.tcl 2>&1 | tee $(@D)/model_$*.log | sed -n '/^views:/p'
 
 $(BUILD)/views/$(DESIGN).gds: $(BUILD)/finish/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # Scan chains traced in the routed netlist, with the shift mode's clock and scan enable
-$(BUILD)/views/$(DESIGN).scan.rst: $(BUILD)/route/$(DESIGN).odb $(BUILD)/views/$(DESIGN).spef scripts/describe_scan
-	scripts/describe_scan --netlist $(BUILD)/route/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt \
+$(BUILD)/views/$(DESIGN).scan.rst: $(FINAL)/$(DESIGN).odb $(BUILD)/views/$(DESIGN).spef scripts/describe_scan
+	scripts/describe_scan --netlist $(FINAL)/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt \
 	  --shift-sdc $(@D)/$(DESIGN).shift.sdc --func-sdc $(@D)/$(DESIGN).func.sdc --out $@ 2>&1 | tee $(@D)/scan.log | grep -v '^describe_scan: chain'
 
 # Checks of the views: each corner's timing model and each mode's constraints against the block's own timing
@@ -119,7 +136,7 @@ $(BUILD)/views/$(DESIGN).scan.rst: $(BUILD)/route/$(DESIGN).odb $(BUILD)/views/$
 view-checks: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib
 	fail=0; \
 	scripts/compare_views --views $(BUILD)/views --work $(BUILD)/view_checks/models || fail=1; \
-	PNR="$(PNR)" scripts/check_view_sdc --views $(BUILD)/views --routed $(BUILD)/route/$(DESIGN).odb \
+	PNR="$(PNR)" scripts/check_view_sdc --views $(BUILD)/views --routed $(FINAL)/$(DESIGN).odb \
 	  --work $(BUILD)/view_checks/constraints || fail=1; \
 	exit $$fail
 
@@ -165,18 +182,19 @@ picture: doc/layout_placed.png doc/layout.png
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	DEF=$(BUILD)/place/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 
-doc/layout.png: $(BUILD)/route/$(DESIGN).odb flow/picture.tcl
-	DEF=$(BUILD)/route/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
+doc/layout.png: $(FINAL)/$(DESIGN).odb flow/picture.tcl
+	DEF=$(FINAL)/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 
 # Protocol models, outside CI
 .PHONY: model
 model:
 	$(MAKE) -C model model
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed design, and the abstract against it where ABSTRACT names one
+ABSTRACT ?=
 .PHONY: floorplan-check
-floorplan-check: $(BUILD)/place/$(DESIGN).odb
-	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/stitch/scan_chains.txt
+floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/stitch/scan_chains.txt $(if $(ABSTRACT),--lef $(ABSTRACT))
 
 # Continuous integration
 # The sign-off command's source checks, coverage and mutants come first, then
@@ -195,13 +213,13 @@ ci:
 xprop: $(BUILD)/synth/$(DESIGN).v
 	scripts/xprop_sim --netlist $<
 
-targets: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb
-	PNR="$(PNR)" scripts/targets --floorplan $< --routed $(BUILD)/route/$(DESIGN).odb
+targets: $(BUILD)/floorplan/$(DESIGN).odb $(FINAL)/$(DESIGN).odb
+	PNR="$(PNR)" scripts/targets --floorplan $< --routed $(FINAL)/$(DESIGN).odb
 
 # Scan shift simulation of the routed netlist through every chain
 .PHONY: scan-sim
-scan-sim: $(BUILD)/route/$(DESIGN).odb
-	scripts/scan_shift_sim --netlist $(BUILD)/route/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt --work $(BUILD)/scan_sim
+scan-sim: $(FINAL)/$(DESIGN).odb
+	scripts/scan_shift_sim --netlist $(FINAL)/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt --work $(BUILD)/scan_sim
 
 # Sign-off: the whole layout to GDS, the sign-off command, then the project's own checks
 .PHONY: signoff
@@ -209,8 +227,8 @@ scan-sim: $(BUILD)/route/$(DESIGN).odb
 signoff: finish views
 	fail=0; \
 	signoff run signoff/txp.toml || fail=1; \
-	$(MAKE) equiv EQUIV_STAGE=route || fail=1; \
-	$(MAKE) floorplan-check || fail=1; \
+	$(MAKE) equiv EQUIV_STAGE=trim || fail=1; \
+	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || fail=1; \
 	$(MAKE) scan-sim || fail=1; \
 	$(MAKE) xprop || fail=1; \
 	$(MAKE) targets || fail=1; \

@@ -22,8 +22,21 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Swap the clock gates to the tree's threshold flavour
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates swapped to ${clock_gate_flavour}VT"
+
 # Build the four trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_buffer $clock_cluster_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -39,15 +52,18 @@ proc mean_insertion {clock} {
   }
   expr {$total / $count}
 }
-set block [ord::get_db_block]
+# Each cell adds about one step, so the last one goes in only if it lands nearer the target.
 set target [expr {[mean_insertion $clock_balance_reference] - $clock_balance_slack}]
 foreach clock $clock_balance_clocks {
   set added 0
   set start [mean_insertion $clock]
-  while {[mean_insertion $clock] < $target} {
+  set step 20.0
+  while {[mean_insertion $clock] + $step / 2 < $target} {
+    set before [mean_insertion $clock]
     set root [[$block findBTerm $clock] getNet]
     insert_buffer -net [$root getName] -buffer_cell $clock_balance_cell -buffer_name ${clock}_delay -net_name ${clock}_delay
     estimate_parasitics -placement
+    set step [expr {[mean_insertion $clock] - $before}]
     incr added
   }
   puts [format "cts: %s delayed by %d cells, mean insertion %.1f to %.1f ps against %.1f" $clock $added $start [mean_insertion $clock] $target]
@@ -58,9 +74,8 @@ set clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Repair setup; hold waits for the next stage, which sees both modes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -40,7 +40,7 @@ puts "hold: before, [hold_share]"
 
 # Repair hold in every scene
 # The shift mode drives all four trees from one clock, so paths between trees and the scan hops need hold cells that the functional mode never asks for.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_connect
 global_route -start_incremental
@@ -31,7 +31,7 @@ global_route -end_incremental
 # Route in detail, then repair on extracted wires, which ask for hold cells that the global routes did not
 detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -droute_end_iter $route_iterations
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args $hold_options \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $::env(OUT_DIR)/drc.rpt -droute_end_iter $route_iterations]
 

@@ -101,9 +101,17 @@ set clock_layers M4-M7
 # Clock tree: SLVT buffers on M5-class wires, skew held under the specification's 80 ps
 # SLVT cut the core tree's insertion from 331 to 308 ps against LVT, for under 3,000 cells.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 60.0
+
+# Most core registers sit behind one of about 2,600 clock gates of three to seven flops each, so
+# the gates are the tree's sinks. Clusters of up to 16 within 30 um under a BUFx12 take a level
+# off the tree, and the gates swap to the SLVT flavour of the same size, as the buffers are.
+set clock_cluster_size 16
+set clock_cluster_diameter 30.0
+set clock_cluster_buffer BUFx12_ASAP7_75t_SL
+set clock_gate_flavour SL
 
 # The shift mode drives all four trees from one clock, so the host, MAC and AHB trees are
 # delayed at their roots to arrive with the core tree, which spares hold cells between trees.
@@ -118,5 +126,12 @@ set route_iterations 64
 set fill_cells [concat {*}[lmap flavour {R L SL} { lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour } }]]
 
 # Repair after the tree
+# Hold repair mends only the ends that miss the margin and aims at the margin itself. By
+# default it also pads ends that meet hold narrowly, which left about 4,300 buffers that
+# no scene needed once routed.
 set setup_margin 10.0
 set hold_margin 5.0
+set hold_options {-hold_missed_only -hold_beyond 0}
+
+# Hold trim: a removed buffer's loads take a new wire from its driver, which may move their slack by a few ps
+set trim_guard 2.0
