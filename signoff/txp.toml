@@ -46,11 +46,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and chains are stitched after global placement"
 
-# Registers whose next state the comparison with the RTL reads from the random runs
-[[retimed]]
-registers = ["u_regs.count_carry_q*", "u_regs.count_high_q*", "u_regs.read_carry_q"]
-reason = "the register-by-register comparison from matching start states reports these registers of the split event counters as different, while the equivalence check of the routed netlist against the RTL (make equiv EQUIV_STAGE=route, registers free, scan_en at 0) proves the block equal, so they differ only from start states that no reset reaches; synthesis keeps each of them by name"
-
 # Tester budgets in shift, a fifth of the scan period
 [[timing.port]]
 name = "*"
