@@ -6,7 +6,7 @@ design = "design.json"
 # Build products
 [files]
 synth = "build/txp/synth/txp.v"
-def = "build/txp/route/txp.def"
+def = "build/txp/trim/txp.def"
 gds = "build/txp/finish/txp.gds"
 
 # Modes
