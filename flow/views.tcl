@@ -80,9 +80,12 @@ if {$view eq "abstract"} {
   close $stream
   puts "views: abstract with M7 open in [llength $bands] bands, blocked in [llength $strips] strips"
 
-  # Write the extracted wires and each mode's constraints
+  # Write the extracted wires and read them back
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/$design.spef
+  read_spef $out_dir/$design.spef
+
+  # Write each mode's constraints once the wires are known, since the port budgets count from the trees' arrivals
   read_sdc -mode func $func_sdc
   read_sdc -mode shift $shift_sdc
   define_scene func_slow -mode func -liberty $slow_libs
