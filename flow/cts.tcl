@@ -22,17 +22,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Swap the clock gates to the tree's threshold flavour
-set block [ord::get_db_block]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
-    incr swapped
-  }
-}
-puts "cts: $swapped clock gates swapped to ${clock_gate_flavour}VT"
-
 # Build the four trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -52,6 +41,8 @@ proc mean_insertion {clock} {
   }
   expr {$total / $count}
 }
+set block [ord::get_db_block]
+
 # Each cell adds about one step, so the last one goes in only if it lands nearer the target.
 set target [expr {[mean_insertion $clock_balance_reference] - $clock_balance_slack}]
 foreach clock $clock_balance_clocks {

@@ -17,10 +17,25 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Swap the clock gates to the clock tree's threshold flavour, ahead of the scan enable tree
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_gate_flavour]
+    incr swapped
+  }
+}
+puts "place: $swapped clock gates swapped to ${clock_gate_flavour}VT"
+
 # Buffer the ports and mend slew, capacitance and fanout
+# The case analysis on scan_en is lifted meanwhile, since the timer gives a constant net no
+# slew, and the scan enable tree would otherwise be sized for its load alone.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $buffer_cell
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 global_connect

@@ -89,6 +89,10 @@ set supply_volts 0.7
 set logic_activity 0.1
 set macro_power {fakeram_256x128 0.003 fakeram7_64x256 0.003 fakeram_256x64 0.002 fakeram7_256x32 0.002 fakeregfile_64x64 0.002}
 
+# Placement repair: slew kept 20% under each limit, since the routed scan enable tree read
+# up to 343 ps at SS where the placement estimate read 285 ps, against a limit of 320 ps
+set repair_slew_margin 20
+
 # Global placement
 set place_density 0.60
 set place_pad_global 1
