@@ -79,10 +79,14 @@ from matching start states. It reported 352 bits of ``u_regs.count_high_q``,
 22 of ``u_regs.count_carry_q`` and ``u_regs.read_carry_q`` as different, and
 left 383 other points to its random runs. The equivalence check of the routed
 netlist against the RTL (``make equiv EQUIV_STAGE=route``, registers free,
-``scan_en`` at 0) proved the whole block equal in 49 s. The difference
-therefore lies only in start states that no reset reaches. These registers
-are listed under ``[[retimed]]`` in the sign-off configuration, so that the
-check reads them from its random runs.
+``scan_en`` at 0) proved the whole block equal in 49 s. The registers were
+then listed under ``[[retimed]]`` in the sign-off configuration, so that the
+check read them from its random runs, on the reasoning that the difference
+lay only in start states that no reset reaches. That reasoning was wrong: a
+proof with free registers covers every start state. The cause was the
+comparison's reading of the RTL, which paired ``count_carry_q[k]`` with the
+netlist's element 21 - k. The RTL now assigns each element on its own, and the
+entry is gone (run record Register comparison).
 
 Function
 --------
