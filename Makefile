@@ -221,12 +221,12 @@ targets: $(BUILD)/floorplan/$(DESIGN).odb $(FINAL)/$(DESIGN).odb
 scan-sim: $(FINAL)/$(DESIGN).odb
 	scripts/scan_shift_sim --netlist $(FINAL)/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt --work $(BUILD)/scan_sim
 
-# Sign-off: the whole layout to GDS, the sign-off command, then the project's own checks
+# Sign-off: the whole layout to GDS, the sign-off command at the release bars, then the project's own checks
 .PHONY: signoff
 # Every step runs even after one fails, and the target fails if any did.
 signoff: finish views
 	fail=0; \
-	signoff run signoff/txp.toml || fail=1; \
+	signoff run signoff/txp.toml --release || fail=1; \
 	$(MAKE) equiv EQUIV_STAGE=trim || fail=1; \
 	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || fail=1; \
 	$(MAKE) scan-sim || fail=1; \

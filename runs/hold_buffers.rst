@@ -1,11 +1,12 @@
 Hold buffers by corner and cause
 ================================
 
-The routed design of the frozen RTL (commit 761bab8, flow at ea7b005, the
-``grid-5.4`` route run of the run table) holds 9,688 hold buffers in
-807.6 um2, which is 6.37% of the 12,672.7 um2 of standard cells. The
-specification allows 10% in every mode at every corner. ``scripts/targets``
-split them by mode, corner and cause on that database.
+The routed design of the ``trees-hold`` layout (RTL at b83f25b, whose netlist
+equals the freeze's, flow at e065575) holds 3,955 hold buffers in 322.1 um2,
+which is 2.70% of the standard-cell area. The specification allows 10% in every mode at every
+corner. The ``grid-5.4`` layout before it held 9,688 buffers in 807.6 um2
+(6.37%), from the same netlist. ``scripts/targets`` split both by mode, corner
+and cause on the routed database.
 
 How a buffer is counted
 -----------------------
@@ -33,53 +34,121 @@ all of it, so each row is an upper bound. Slacks come from one session for
 each mode and corner, on wires extracted with the kit's rules, with the
 derates, uncertainty and port budgets of each mode's constraints.
 
+Where the extra buffers came from
+---------------------------------
+
+On ``grid-5.4`` the flow repaired hold four times: at the clock tree stage
+(6,550 buffers, functional mode at SS and FF), at the hold stage (785 more,
+both modes), on global routes (9) and on extracted wires (2,344). The
+script found 3,939 buffers (308.0 um2) that no scene needed.
+
+The placement estimate was not the cause. The hold slack of every register
+and macro input at FF, on the placement estimate of the hold stage and on the
+extracted wires of the routed design, differed little where the input kept its
+driver (19,842 inputs with under 40 ps of slack in the functional mode):
+
+==========  =====  =====  =====  ======  =====  =====  =====
+Percentile  1      5      25     50      75     95     99
+==========  =====  =====  =====  ======  =====  =====  =====
+Routed less
+estimate,   -4.4   -1.7   -0.3   +0.3    +1.0   +5.1   +11.6
+ps
+==========  =====  =====  =====  ======  =====  =====  =====
+
+The shift mode gave the same spread. The flow's hold margin of 5 ps therefore
+covers the estimate's error at 99% of the inputs, and a repair before routing
+at that margin is sound. The buffers came from the repair itself. By default
+it also keeps slack in hand at ends that meet the margin narrowly, and the
+clock tree stage and the hold stage each repaired so.
+Measured per buffer on the routed ``grid-5.4`` design, 4,312 buffers could go
+with every scene still 7 ps above zero, 2,500 of them from the clock tree
+stage, 275 from the hold stage and 1,537 from the repair on extracted wires.
+
+Changes
+-------
+
+The flow (commit 5ef2bca) now repairs hold once before routing, at the hold
+stage, in both modes at SS and FF, with ``-hold_missed_only`` and no aim past
+the 5 ps margin. The clock tree stage repairs setup only. The routing stage
+repairs with the same options on global routes and on extracted wires.
+
+A new trim stage then works on the routed database. It measures every hold
+buffer in six sessions (each mode at SS, TT and FF): its driver, its delay and
+the worst hold slack through its output. Going from the head of each chain to
+its tail, it removes a buffer if every scene's slack, less the delays of the
+buffers already removed ahead of it and its own, stays at least 7 ps above
+zero (the 5 ps margin and 2 ps for the new wire from the driver). It joins
+the loads to the drivers, routes the touched nets again, and repairs on
+extracted wires any end that fell under the margin::
+
+  trim: 1520 of 5474 hold buffers removed
+  trim: 1252 nets routed again
+  [INFO RSZ-0032] Inserted 1 hold buffers.
+
+The detailed route of the trim ended with no violation in six passes.
+
 Result
 ------
 
-Area in um2, with the share of the standard-cell area:
+Area in um2 by mode, corner and cause, with the share of the standard-cell
+area. ``grid-5.4`` is the layout before the change, ``route`` the new flow's
+routing stage, ``trim`` the new flow's last stage, which is the design that is
+signed off. The new flow also changed the clock trees (run record Clock tree
+buffers), so the step from ``grid-5.4`` to ``route`` is not the repair
+options' alone.
 
-=====  ======  =======  =================  ==========  ================  =======  =====
-Mode   Corner  Buffers  Shift domain hops  Macro pins  Functional paths  Total    Share
-=====  ======  =======  =================  ==========  ================  =======  =====
-func   SS      1,084    0.0                1.0         96.1              97.1     0.77%
-func   TT      1,641    0.0                22.3        121.0             143.3    1.13%
-func   FF      5,734    0.0                93.7        404.7             498.4    3.93%
-shift  SS      1,086    0.0                1.0         96.3              97.2     0.77%
-shift  TT      1,646    0.0                22.3        121.4             143.7    1.13%
-shift  FF      5,749    0.0                93.7        405.8             499.5    3.94%
-all            9,688    0.0                127.7       679.9             807.6    6.37%
-=====  ======  =======  =================  ==========  ================  =======  =====
+=====  ======  ========  =======  =================  ==========  ================  =======  =====
+Mode   Corner  Layout    Buffers  Shift domain hops  Macro pins  Functional paths  Total    Share
+=====  ======  ========  =======  =================  ==========  ================  =======  =====
+func   SS      grid-5.4  1,084    0.0                1.0         96.1              97.1     0.77%
+func   SS      route     388      0.0                0.0         33.2              33.2     0.28%
+func   SS      trim      386      0.0                0.0         33.1              33.1     0.28%
+func   TT      grid-5.4  1,641    0.0                22.3        121.0             143.3    1.13%
+func   TT      route     817      0.0                4.8         62.5              67.3     0.56%
+func   TT      trim      793      0.0                3.3         62.1              65.4     0.55%
+func   FF      grid-5.4  5,734    0.0                93.7        404.7             498.4    3.93%
+func   FF      route     3,876    0.0                44.8        276.8             321.5    2.67%
+func   FF      trim      2,805    0.0                22.3        213.8             236.1    1.98%
+shift  SS      grid-5.4  1,086    0.0                1.0         96.3              97.2     0.77%
+shift  SS      route     672      0.0                0.0         55.4              55.4     0.46%
+shift  SS      trim      668      0.0                0.0         55.1              55.1     0.46%
+shift  TT      grid-5.4  1,646    0.0                22.3        121.4             143.7    1.13%
+shift  TT      route     820      0.0                4.8         62.8              67.6     0.56%
+shift  TT      trim      795      0.0                3.3         62.3              65.6     0.55%
+shift  FF      grid-5.4  5,749    0.0                93.7        405.8             499.5    3.94%
+shift  FF      route     3,947    0.0                44.8        282.5             327.3    2.72%
+shift  FF      trim      2,838    0.0                22.3        216.4             238.7    2.00%
+all            grid-5.4  9,688    0.0                127.7       679.9             807.6    6.37%
+all            route     5,474    0.0                57.6        385.5             443.1    3.68%
+all            trim      3,955    0.0                27.2        294.9             322.1    2.70%
+=====  ======  ========  =======  =================  ==========  ================  =======  =====
 
-The report also gave these lines::
+The report gave these lines for the three layouts:
 
-  Functional-path buffers that feed a scan input from its own domain: 2596, 206.3 um2
-  Functional-path buffers that feed a register of another domain than the one that launches: 330, 27.6 um2
-  Buffers that no scene needs: 3939, 308.0 um2
-  Worst hold slack, ps: func SS 25.1, func TT 17.7, func FF 7.4, shift SS 25.1, shift TT 12.3, shift FF 4.9
+==================================================  ==============  ==============  ==============
+Line                                                grid-5.4        route           trim
+==================================================  ==============  ==============  ==============
+Functional-path buffers into a scan input of the
+register's own domain                               2,596, 206.3    1,618, 125.0    1,493, 114.8
+Functional-path buffers into another domain         330, 27.6       187, 15.1       45, 3.8
+Buffers that no scene needs                         3,939, 308.0    1,527, 115.8    1,117, 83.4
+Worst hold slack, ps, func SS, TT, FF               25.1, 17.7,     21.9, 13.7,     22.0, 13.7,
+                                                    7.4             5.1             5.1
+Worst hold slack, ps, shift SS, TT, FF              25.1, 12.3,     21.9, 13.1,     22.0, 13.6,
+                                                    4.9             5.1             5.1
+==================================================  ==============  ==============  ==============
 
-The fast corner asks for most of the buffers in both modes, and the shift
-mode at FF needs slightly more than the functional mode. No buffer drives a
-domain hop of a scan chain. The chains cross domains at three places, each
-with a lockup latch (``scan_lockup_14_983``, ``scan_lockup_15_467`` and
-``scan_lockup_15_997``), and with the trees delayed to arrive together the
-hops need no delay. Scan inputs fed from their own domain take about a quarter
-of the hold area. The macro inputs need 127.7 um2 (1.0%).
+The fast corner asks for most of the buffers in both modes. No buffer drives a
+domain hop of a scan chain: the chains cross domains at three places, each
+with a lockup latch, and the trees are delayed to arrive together. The
+functional paths include the scan inputs fed from their own domain, about a
+third of the area, and the macro inputs need 27.2 um2.
 
-The other 3,939 buffers (308.0 um2) are needed in no scene: their pins would
-meet hold without them. The flow repairs hold on placement estimates at the
-clock tree and hold stages and on global routes before it repairs on
-extracted wires, and a buffer that an earlier estimate asked for stays when
-the extracted wires no longer need it. This was not traced buffer by buffer,
-and the design meets the specification's 10% with them.
-
-The first layout of the frozen RTL (``rtl-freeze``, with the coarser M8 and
-M9 grid) held 9,574 buffers in 796.6 um2 (6.30%), and the first routed layout
-(``balanced-trees``, older RTL) 11,432 in 949.4 um2 (7.61%), by the same
-count.
-
-On a copy of the routed database with its three M7 blockages removed
-(``tests/cases/targets_bad.sh``), the script reported the M7 target alone as
-missed, 0 of 4,723 tracks kept on the earlier outline, and exited 1.
+The 1,117 buffers that the count above still finds needed in no scene are
+needed for the flow's margin. Their chains would meet hold without them, by
+less than the 7 ps that the trim keeps in every scene. The count judges
+against zero, the trim against the margin. The worst hold slack fell from
+7.4 ps to 5.1 ps at FF in the functional mode, as the trim intends.
 
 Not checked
 -----------
@@ -87,7 +156,14 @@ Not checked
 Every corner was timed with the same extracted parasitics, since the kit
 gives one set of extraction rules. The SRAM views are typical only, so the
 macro-pin figures are estimates. The attribution charges a whole chain to a
-scene that needs part of it, and it does not judge whether a smaller chain
-would have served. The sign-off command's own timing of this layout (run
-record Second whole sign-off run) found hold met in every scene, at +5.6 ps
-worst (shift, FF).
+scene that needs part of it. The trim judges each buffer by the slack through
+its own output and assumes that removing it lowers every later arrival by its
+own delay. The new wire from the driver is covered only by the 2 ps guard and
+by the repair on extracted wires that follows, which added one buffer. The
+first layout with these changes (``trees-hold-1``, flow at 5ef2bca) gave
+4,398 buffers (3.06%) by the same count. It failed the sign-off slew check on
+the scan enable tree (run record Scan enable slew), and the placement's fix
+changed the layout that followed. The
+estimate's error was measured on the ``grid-5.4`` layout only, at FF. The
+sign-off command's own timing of the ``trees-hold`` layout is in the run
+record of the release run.
