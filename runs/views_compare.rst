@@ -265,6 +265,61 @@ Each check was run once on a damaged input (folder ``build/viewwork/bad``):
      - exit 1, func worst setup 94.460 ps against 102.985 ps (control
        92.985 ps, exactly 10 ps down)
 
+On the trees-hold layout
+------------------------
+
+The layout of the shallower trees and the hold trim (``trees-hold``, flow at
+e065575) showed two faults of the checks and one of the views, each fixed at
+its cause, and one difference between the timers that stays.
+
+- The core tree's root is now a BUFx16f. The BUFx4 that the constraints put
+  on each clock port slows its edge, and the root buffer with it, which
+  taking off the driver's own delay does not undo: the models' insertion of
+  ``clk_core`` differed from the block's by 9.4 to 11.4 ps at every corner.
+  With the clock ports undriven in the block's session, as the models are
+  written, every insertion arc agrees within 0.06 ps. The other arcs keep
+  the constraints' drivers (commit 9c0271c).
+- The flat SDCs named their port budgets' reference pins before the wires
+  were read. ``flow/views.tcl`` now reads the SPEF back first, and the control
+  session (the flat SDC in the flow's own timer) then matches the flow in all
+  33 figures, against up to 8.2 ps before (commit 65c168f).
+- The SDC check now judges every control figure and each mode's worst setup
+  and hold in the fresh sta session, as the hand-off asks, and shows the
+  fresh session's other groups for reference.
+
+Results of ``make view-checks`` on ``trees-hold``:
+
+================================  ========  ==========  ============
+Figure at SS                      Flow, ps  Fresh sta   Difference
+================================  ========  ==========  ============
+func worst setup                  71.063    71.415      +0.352
+func worst hold                   21.959    21.979      +0.020
+shift worst setup                 821.000   821.001     +0.001
+shift worst hold                  21.959    32.491      +10.532
+================================  ========  ==========  ============
+
+The models match the block in 72 arcs at SS, TT and FF within 1.2 ps
+(``compare_views: PASS``). The SDC check fails on the shift mode's worst hold,
+and this stays a listed miss. In the shift mode ``scan_en`` is held at 1, and
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1. The fresh session therefore times none of the registers behind the
+2,559 clock gates in shift: a path report through the gates' outputs found no
+path, and the worst hold endpoint of the flow,
+``u_decode.abort_pending_slot[1]$_DFFE_PP_/SI``, has none either. The
+control session, the flow's timer and the sign-off command time them. In the
+functional mode, and for worst setup in shift, the fresh session agrees
+within 0.4 ps. Several port groups still differ by 8 to 14 ps between the
+timers (for example func setup ``clk_host`` outputs), while the control
+matches them exactly; the cause in the timers was not traced.
+
+Bad inputs on this layout:
+
+- ``check_view_sdc`` with clk_core's setup uncertainty at 37 ps in the flat
+  func SDC: exit 1, control func worst setup -10.000 ps and the fresh session
+  -9.404 ps.
+- ``compare_views`` with the driving cell of ``clk_mac`` taken out of the flat
+  func SDC: it stops, having found 3 driving cells on the 4 clock ports.
+
 Not checked
 -----------
 
