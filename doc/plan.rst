@@ -904,18 +904,25 @@ Every domain's tree is held to 80 ps of skew and 350 ps of insertion delay.
 The core tree is the largest and spans the whole south band and the payload
 row. The MAC tree serves the east column and the four output stages, and the
 host tree the west column and strip. All four trees are built in one pass with
-the same rules: SLVT buffers (BUFx4, BUFx8 and BUFx12, with BUFx12 at the
-root), routed on M4 to M7 and estimated with M5 wires, under a skew target of
-60 ps. The SRAM clock pins are sinks
-of their domain's tree like the registers, and hold at the macro inputs is
-left to the hold repair.
+the same rules: SLVT buffers (BUFx4, BUFx8, BUFx12 and BUFx16f, with BUFx16f
+at the root), routed on M4 to M7 and estimated with M5 wires, under a skew
+target of 60 ps. Sinks are clustered in groups of up to 16 within 30 um under
+a BUFx12. The SRAM clock pins are sinks of their domain's tree like the
+registers, and hold at the macro inputs is left to the hold repair.
+
+Most core registers sit behind one of about 2,600 clock gates that
+synthesis infers, each clocking 3 to 7 flops. The gates are swapped to the
+SLVT gate of the same size at placement, before the scan enable tree and the
+clock tree are built, because the RVT gate
+cannot drive its flops at the tree's slew and would need a buffer behind it.
+This keeps the core tree at 7 levels.
 
 In the shift mode one clock drives all four trees, so every path between a
 short tree and the core tree becomes a hold path that the functional mode
 never shows, including the chain hops between domains (taken by lockup
 latches) and the two sides of each two-clock macro. The clocking plan
 therefore delays the host, MAC and AHB trees at their roots with SLVT BUFx4
-cells (8, 7 and 10 of them) until each tree's mean insertion is within 10 ps
+cells (7, 5 and 8 of them) until each tree's mean insertion is within 10 ps
 of the core tree's, so that all four arrive together in the shift mode. The
 functional crossings are bounded without clock latency and the port budgets
 count from each tree's mean arrival, so the later trees cost no functional
@@ -923,32 +930,43 @@ margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 14 18 18 17 17
 
    * - Tree
      - Registers
-     - Insertion, ps
-     - Skew, ps
+     - Insertion SS, ps
+     - Insertion FF, ps
+     - Skew SS, ps
+     - Skew FF, ps
    * - ``clk_core``
-     - 15,941
-     - 292.0 to 317.2
-     - 25.1
+     - 16,150
+     - 268.3
+     - 177.7
+     - 27.7
+     - 24.8
    * - ``clk_host``
      - 568
-     - 293.6 to 306.1
-     - 12.5
+     - 259.1
+     - 166.8
+     - 11.5
+     - 9.5
    * - ``clk_mac``
-     - 535
-     - 290.5 to 300.4
-     - 10.0
+     - 531
+     - 237.8
+     - 156.6
+     - 13.0
+     - 12.2
    * - ``clk_ahb``
      - 87
-     - 311.7 to 313.9
-     - 2.2
+     - 256.8
+     - 163.8
+     - 5.7
+     - 6.0
 
-The table is the clock tree stage's own measure at the registers, at the slow
-corner without derates, on the ``balanced-trees`` run (flow at 0aed402). The
-trees have not been measured after routing.
+The table gives the latest arrival and the spread at the registers of the
+routed ``trees-hold`` layout (flow at e065575), measured by
+``scripts/targets`` without derates. The run record Clock tree buffers gives
+the trees before and after the gates were swapped.
 
 Hold buffers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -959,13 +977,21 @@ about 15,000 HB1xp67 cells of 0.058 um2. The estimate by cause is about
 3,200 buffers at macro inputs, about 3,300 on scan hops within a domain in
 shift (a third of 10,000), about 50 at domain hops, and about 1,000 on short
 functional paths: about 7,500 buffers, 440 um2 or 5%. These were estimates.
-After routing, the design with the delayed roots holds 11,432 hold cells, 7.6%
-of the standard-cell area, against 14,379 (9.5%) with the trees apart
-(``balanced-trees`` and ``routed-repair`` runs, built from the same netlist).
+
+Hold is repaired once before routing, in both modes at SS and FF, only where
+an end misses the 5 ps margin, because the placement estimate of hold slack
+lies within 4.4 ps of the extracted figure at 99% of the ends. Routing
+repairs again on extracted wires, and a last stage removes every hold buffer
+that no mode at SS, TT or FF needs to keep 7 ps of slack. The ``trees-hold``
+layout holds 3,955 hold buffers, 322.1 um2 or 2.70% of the standard-cell
+area, with at most 238.7 um2 (2.00%) needed in one mode at one corner (shift
+at FF) (run record Hold
+buffers by corner and cause).
 
 SLVT cells may be at most 35% of cells. Synthesis maps to the regular
 threshold and leaves lower thresholds to timing repair on the core domain's
-critical paths. Logic depth is held to about 12 to 15 gates between flops at
+critical paths. The clock trees, their root delays and the clock gates are
+SLVT. Logic depth is held to about 12 to 15 gates between flops at
 the 889 ps core period, and a path that needs SLVT beyond the share is
 pipelined instead.
 
@@ -994,10 +1020,11 @@ with the model's counts.
      - one inline doorbell and one bulk frame a port, ``ID`` read
      - frames, FCS, gap
    * - ``inline_latency``
-     - uncontended inline doorbells of 60 to 256 bytes, behind 40 bulk
-       doorbells in the host crossing and with beats arriving back to back
-     - 12 cycles, 33 ns on the wire plus the wait behind bulk doorbells,
-       ``FIGURE inline_cycles`` from ``INLINE_LATENCY``
+     - uncontended inline doorbells of 60 to 256 bytes, alone, behind 40 bulk
+       doorbells in the host crossing and behind six one-beat completions,
+       with beats arriving back to back
+     - exactly 9 cycles at the crossing, 33 ns on the wire plus the wait
+       behind bulk doorbells, ``FIGURE inline_cycles`` from ``INLINE_LATENCY``
    * - ``bulk``
      - frames of 60 to 1,518 bytes across the 512-byte read boundaries, one
        queue alone, minimum frames on four ports, two queues of one port
@@ -1050,13 +1077,27 @@ with the model's counts.
        release
      - register contents kept, handshake back to idle
 
+The crossing figure of an uncontended doorbell is checked exactly, against
+the 9 cycles of the budget in Inline latency. Both of its edges are core
+edges, so the phase of the crossings cannot move it. A frame whose age
+saturates must read exactly 255. The wire figures are checked against bounds
+only, because the host side, the egress side and the wait in the host
+crossing are given as bounds (6.4 ns on the host side, 15.4 ns on the egress
+side, and one core cycle for each completion or inline beat ahead).
+
 Each reset run puts the crossing pointers mid-range before the reset and
 makes an access on the reset domain's port in the first cycle after release.
 The kit's simulation models of the fake SRAMs do not behave as memories, so
 every run uses the project's own model of each of the five macro types, and
 gate-level runs start with random memory contents. Beyond the bench, the flow
 runs the bench on the synthesized and routed netlists, a scan shift simulation through every chain, and a four-state
-simulation in which no control output is unknown after reset.
+simulation in which no control output is unknown after reset. The RTL view of that
+check also requires each domain's reset to reach its synchronizer and checks
+the flush controls and state registers of each domain by name. It finds a
+register that misses its reset only if the register is one of those, if the
+unknown reaches an output, or if a whole domain's reset never arrives,
+because an ``if`` or ``case`` on an unknown value takes a known branch in RTL
+simulation. Only the netlist view finds any other such register.
 
 The simulator's coverage build compiles a null test of a class handle wrongly
 when it is joined to another term by ``&&``: the host model's
@@ -1065,16 +1106,50 @@ cut after its first beat. The host model therefore tests the handle in an
 ``if`` of its own. No other place in the testbench joins a null test so, and
 no other construct was checked for this fault.
 
-Ten mutants of the sign-off draw survive the bench, four of 30 over all
-modules and six of 20 in control logic, which is exactly at both bars. Each
-changes only what the specification leaves free or what no input reaches:
-``tkeep`` of the inbound stream, which the block ignores, a first beat taken
-a cycle later after a completion, one wasted fetch on an idle queue, a
-redundant pointer test in the request crossing, the start order of port 1's
-ready queues, ``INLINE_LATENCY`` one cycle low (below the bench's 2.4 ns
-resolution of crossing phase), a saturated age one lower for one cycle, a
-reset that every pop also clears, a cut term that a drain never reads, and a
-byte count that every frame of 60 bytes or more has already cleared.
+The ``completion_wait`` run is in the testbench but not among the sign-off
+runs, which already number twelve, the most that the sign-off takes. Ahead of
+each of 12 uncontended inline doorbells it queues 24 one-beat completions that
+answer no request, first alone and then behind 40 empty bulk doorbells. It
+checks the wire latency against 33 ns plus the wait that one core cycle a
+completion beat and the bulk doorbell term give. At one cycle a beat the core
+outpaces the host's beat a nanosecond, so behind the completions alone the
+bound stays 33 ns. The block fails the run, which stays in as a listed miss.
+Behind the completions alone the first data word reached the wire 40.3 to
+42.6 ns after the first beat, against 33 ns, and behind the bulk doorbells as
+well 131.4 to 134.3 ns, against 119.2 ns, while ``INLINE_LATENCY`` read 9 for
+every frame (``completion_wait`` on the bench build of sign-off run
+``tbmut/mut2``). Probe runs with unasked completions of 1 to 16 beats, which
+are not kept, put the block's time for a completion at its beats plus 2 core
+cycles, and at 2 for a single beat. Inline latency and Buffers and queues
+count one cycle a beat, and the run can join the sign-off set only once they
+give the block's own term.
+
+Eight mutants of the sign-off draw survive the bench in sign-off run
+``tbmut/mut2``, which catches 27 of 30 over all modules and 15 of 20 in
+control logic, against bars of 26 and 14. ``INLINE_LATENCY`` one cycle low is
+caught by the exact figure in ``inline_latency``. A first beat taken a cycle
+later after a completion is caught by that run's round behind six one-beat
+completions, which checks a bound only. The round passes without the mutant
+because the host side and the egress side leave room for the block's own
+extra wait behind completions. The wire latency outside the crossing figure
+and the modelled wait reached 20.48 ns, against the 22.69 ns that 6.4 ns,
+15.4 ns and one core cycle allow (``tbmut/mut2``). With the mutant, probe runs
+of that round on five seeds broke the bound in 2 to 4 of the 12 frames each.
+
+One survivor changes a figure that the specification gives, a saturated age
+one lower for one cycle as a segment is staged. The staged age reaches
+``INLINE_LATENCY`` only through one more saturating step, which gives 255
+from 254 as from 255, so no output changes. The ``config`` run checks the
+saturated figure of 255 exactly. The sign-off's proof did not decide this
+mutant within its time limit.
+
+The other seven change only what the specification leaves free or what no
+input reaches: ``tkeep`` of the inbound stream, which the block ignores, one
+wasted fetch on an idle queue, a redundant pointer test in the request
+crossing, the start order of port 1's ready queues, a reset that every pop
+also clears, a cut term that a drain never reads, and a byte count that every
+frame of 60 bytes or more has already cleared. These seven reasons are those
+of the earlier draw's analysis and were not examined again.
 
 Protocol models
 ~~~~~~~~~~~~~~~
