@@ -88,7 +88,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/mo
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log | sed -n '/^route:/p;/^wns/p;/^tns/p;/^worst/p'
 
-# Hold trim: each hold buffer's slack in one session a mode and corner, then an ECO on the routed design
+# Trim: each hold buffer's slack in one session a mode and corner, the scan enable tree's slew,
+# then an ECO on the routed design
 TRIM_SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 $(BUILD)/trim/slack.%.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_measure.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
@@ -96,7 +97,11 @@ $(BUILD)/trim/slack.%.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_measure.tcl fl
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DIR=$(<D) OUT_DIR=$(@D) \
 	  $(PNR) flow/trim_measure.tcl 2>&1 | tee $(@D)/measure.$*.log | sed -n '/^trim_measure:/p'
 
-$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) flow/trim.tcl flow/modes.tcl flow/settings.tcl
+$(BUILD)/trim/slew.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_slew.tcl flow/settings.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim_slew.tcl 2>&1 | tee $(@D)/slew.log | sed -n '/^trim_slew:/p'
+
+$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) $(BUILD)/trim/slew.txt flow/trim.tcl flow/modes.tcl flow/settings.tcl
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim.tcl 2>&1 | tee $(@D)/trim.log | sed -n '/^trim:/p;/^wns/p;/^tns/p;/VIOLATED/p'
 
 # The last stage of the layout, which the GDS, the views and the checks read

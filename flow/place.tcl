@@ -48,6 +48,37 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Mend slew once more on the legal placement, with the scan enable tree seen as before
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Keep the scan enable tree as it stands
+# Later repairs time scan_en as a constant, so they would load the tree's nets without seeing their slew.
+set tree_nets 0
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  $net setDoNotTouch 1
+  incr tree_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "place: scan enable tree of $tree_nets nets kept"
+
+# Mirror cells toward their nets and check the placement
 optimize_mirroring
 check_placement -verbose
 

@@ -139,3 +139,8 @@ set hold_options {-hold_missed_only -hold_beyond 0}
 
 # Hold trim: a removed buffer's loads take a new wire from its driver, which may move their slack by a few ps
 set trim_guard 2.0
+
+# Scan enable trim: drivers whose routed net comes within 10% of the SS Liberty's 320 ps
+# slew limit are doubled in drive
+set slew_limit 320.0
+set trim_slew_margin 10.0

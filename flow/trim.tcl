@@ -1,4 +1,4 @@
-# Hold trim on the routed design
+# Hold and scan enable trim on the routed design
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -95,6 +95,12 @@ foreach name $order {
 }
 puts "trim: [llength $removed] of [llength $order] hold buffers removed"
 
+# Note where every cell stands, to find the nets that the change touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 # Remove them and join their loads to the drivers
 remove_fillers
 global_route -start_incremental
@@ -111,8 +117,50 @@ if {[llength $removed]} {
   remove_buffers {*}$removed
 }
 
-# Take the wires off every joined net, so that the router joins it again
+# Double the drive of the scan enable tree's drivers that come near the slew limit
+set channel [open $::env(OUT_DIR)/slew.txt]
+set resized 0
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name ratio]} {
+    error "trim: unparsed line in slew.txt: $line"
+  }
+  set inst [$block findInst $name]
+  if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind drive flavour]} {
+    error "trim: $name is a [[$inst getMaster] getName], not a buffer or inverter"
+  }
+  set choice ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" [$master getName] -> size]
+          && $size >= 2 * $drive && ($choice eq "" || $size < [lindex $choice 0])} {
+        set choice [list $size $master]
+      }
+    }
+  }
+  if {$choice eq ""} {
+    error "trim: no $kind of twice the drive of [[$inst getMaster] getName] for $name"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [lindex $choice 1]
+  $inst setDoNotTouch 1
+  incr resized
+}
+close $channel
+puts "trim: $resized scan enable drivers resized"
+detailed_placement
+
+# Take the wires off every joined net and every net of a cell that moved or changed
 set nets [dict create]
+foreach inst [$block getInsts] {
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 foreach pin $joined {
   set inst [$block findInst [lindex $pin 0]]
   if {$inst eq "NULL"} continue

@@ -38,8 +38,30 @@ repair then found 164 slew violations where it had found 70, resized 126
 cells and inserted 161 buffers, with the placed cell area unchanged at
 30,452 um2.
 
-The layout built with the fix is ``trees-hold``. Its sign-off result is in
-the run record of the release run.
+The layout built with that fix (``trees-hold-2``, flow at e065575) failed
+the same check again on 10 pins (run ``layout-2``)::
+
+  fail slew/func/SS: 10 pins over; worst rebuffer13588/A 0.3437 ns (at most 0.32)
+
+These lie on the scan enable tree too, on a net that the clock tree stage's
+setup repair had given three more inverters (``rebuffer13588`` to
+``rebuffer13590``), again without seeing its slew. The placement stage now
+marks every net and buffer of the scan enable tree, from ``scan_en`` to the
+``SE`` pins (921 nets), as not to be touched, so the tree stays as the
+placement repaired it, and repairs the slew a second time on the legal
+placement before marking the tree.
+
+The flow's own timer, with the case analysis lifted on the routed database of
+that build, still read ten pins of the tree over 320 ps, the worst
+``u_regs.lat_cycles_q[1]$_DFF_P_/SE`` at 331.8 ps, although the placement
+had kept 20% in hand. On these long nets the routed slew exceeds the
+placement estimate by more than the margin. The trim stage therefore
+measures the tree on the extracted wires of the routed design, with the case
+analysis lifted, and doubles the drive of every driver whose net comes within
+10% of the 320 ps limit of the SS Liberty (4 drivers on that build), then
+routes their nets again with the rest of the trim. The layout built with all
+three fixes is ``trees-hold``. Its sign-off result is in the run record of the
+release run.
 
 Not checked
 -----------
