@@ -940,31 +940,31 @@ margin.
      - Skew FF, ps
    * - ``clk_core``
      - 16,150
-     - 268.3
-     - 177.7
-     - 27.7
-     - 24.8
+     - 266.0
+     - 173.9
+     - 26.9
+     - 21.6
    * - ``clk_host``
      - 568
      - 259.1
-     - 166.8
-     - 11.5
-     - 9.5
+     - 166.6
+     - 11.6
+     - 9.4
    * - ``clk_mac``
      - 531
-     - 237.8
+     - 237.9
      - 156.6
      - 13.0
      - 12.2
    * - ``clk_ahb``
      - 87
-     - 256.8
-     - 163.8
-     - 5.7
+     - 257.0
+     - 163.9
+     - 5.8
      - 6.0
 
 The table gives the latest arrival and the spread at the registers of the
-routed ``trees-hold`` layout (flow at e065575), measured by
+routed ``trees-hold`` layout (flow at 134e8b6), measured by
 ``scripts/targets`` without derates. The run record Clock tree buffers gives
 the trees before and after the gates were swapped.
 
@@ -983,8 +983,8 @@ an end misses the 5 ps margin, because the placement estimate of hold slack
 lies within 4.4 ps of the extracted figure at 99% of the ends. Routing
 repairs again on extracted wires, and a last stage removes every hold buffer
 that no mode at SS, TT or FF needs to keep 7 ps of slack. The ``trees-hold``
-layout holds 3,955 hold buffers, 322.1 um2 or 2.70% of the standard-cell
-area, with at most 238.7 um2 (2.00%) needed in one mode at one corner (shift
+layout holds 3,964 hold buffers, 323.5 um2 or 2.71% of the standard-cell
+area, with at most 238.2 um2 (1.99%) needed in one mode at one corner (shift
 at FF) (run record Hold
 buffers by corner and cause).
 

@@ -106,9 +106,9 @@ within 30 um under BUFx12, with BUFx16f in the list and at the root. The
 delay loop at the roots stops at the cell that lands nearest the target,
 rather than at the first one past it::
 
-  cts: clk_host delayed by 7 cells, mean insertion 114.4 to 264.0 ps against 264.9
-  cts: clk_mac delayed by 5 cells, mean insertion 153.8 to 254.5 ps against 264.9
-  cts: clk_ahb delayed by 8 cells, mean insertion 100.0 to 268.7 ps against 264.9
+  cts: clk_host delayed by 7 cells, mean insertion 114.4 to 264.0 ps against 264.8
+  cts: clk_mac delayed by 5 cells, mean insertion 153.8 to 254.5 ps against 264.8
+  cts: clk_ahb delayed by 8 cells, mean insertion 100.0 to 268.7 ps against 264.8
 
 A root chain of fewer, slower cells was not tried. The chains use the trees'
 own SLVT buffer so that they track the core tree from SS to FF, which keeps
@@ -118,35 +118,37 @@ The table gives each tree as built (levels and buffers from the clock tree
 stage, root cells from its delay loop) and after routing (insertion and skew
 at the registers from ``scripts/targets`` on the routed database of the last
 stage, without derates). The before column is the ``grid-5.4`` layout (flow
-at ea7b005), the after column the ``trees-hold`` layout (flow at e065575),
+at ea7b005), the after column the ``trees-hold`` layout (flow at 134e8b6),
 both from the same netlist.
 
 ========  ====================  ==================  ==================  ==================
 Tree      Figure                Before              After               Change
 ========  ====================  ==================  ==================  ==================
 clk_core  levels, buffers       9, 2,745            7, 1,485            -2, -1,260
-clk_core  insertion, skew SS    328.8, 26.8 ps      268.3, 27.7 ps      -60.5 ps
-clk_core  insertion, skew FF    214.6, 29.8 ps      177.7, 24.8 ps      -36.9 ps
+clk_core  insertion, skew SS    328.8, 26.8 ps      266.0, 26.9 ps      -62.8 ps
+clk_core  insertion, skew FF    214.6, 29.8 ps      173.9, 21.6 ps      -40.7 ps
 clk_host  levels, buffers       4, 70 + 10 root     4, 69 + 7 root      -4 cells
-clk_host  insertion, skew SS    336.7, 10.0 ps      259.1, 11.5 ps      -77.6 ps
-clk_host  insertion, skew FF    213.8, 11.1 ps      166.8, 9.5 ps       -47.0 ps
+clk_host  insertion, skew SS    336.7, 10.0 ps      259.1, 11.6 ps      -77.6 ps
+clk_host  insertion, skew FF    213.8, 11.1 ps      166.6, 9.4 ps       -47.2 ps
 clk_mac   levels, buffers       5, 127 + 8 root     4, 43 + 5 root      -87 cells
-clk_mac   insertion, skew SS    316.2, 7.1 ps       237.8, 13.0 ps      -78.4 ps
+clk_mac   insertion, skew SS    316.2, 7.1 ps       237.9, 13.0 ps      -78.3 ps
 clk_mac   insertion, skew FF    202.2, 7.0 ps       156.6, 12.2 ps      -45.6 ps
 clk_ahb   levels, buffers       4, 25 + 10 root     4, 13 + 8 root      -14 cells
-clk_ahb   insertion, skew SS    323.6, 4.0 ps       256.8, 5.7 ps       -66.8 ps
-clk_ahb   insertion, skew FF    203.5, 3.2 ps       163.8, 6.0 ps       -39.7 ps
+clk_ahb   insertion, skew SS    323.6, 4.0 ps       257.0, 5.8 ps       -66.6 ps
+clk_ahb   insertion, skew FF    203.5, 3.2 ps       163.9, 6.0 ps       -39.6 ps
 ========  ====================  ==================  ==================  ==================
 
 Every domain now stands at least 81 ps under the 350 ps insertion limit at SS,
-and skew stays under 28 ps against 80 ps. The MAC tree arrives 20 to 30 ps
-ahead of the others, because its fifth root cell would have overshot by
-more than half a step. The setup slack of the core clock fell on the flow's
-extracted timing from +103.0 to +71.1 ps. On the first layout with the new
-trees (``trees-hold-1``) the worst path ran from a gated flop, whose clock
-passed the SLVT gate at 288 ps, to a free flop clocked at 240 ps, so the
-builder's balance of gated against free branches cost that path about 48 ps
-of skew against the tree's 31 ps overall. Functional hold margins and the
-hold buffers are in the run record Hold buffers by corner and cause. SLVT
-cells rose from 7.5% to 9.2% of the cells, against 35%, with the gates
+and skew stays under 27 ps against 80 ps. The MAC tree arrives 20 to 30 ps
+ahead of the others, because a sixth root cell would have overshot the
+target by more than half a step. The setup slack of the core clock on the
+flow's extracted timing moved from +103.0 to +100.1 ps. On the first layout
+with the new trees (``trees-hold-1``) it stood at +65.0 ps: the worst path ran
+from a gated flop, whose clock passed the SLVT gate at 288 ps, to a free flop
+clocked at 240 ps, so the builder's balance of gated against free branches
+cost that path about 48 ps of skew against the tree's 31 ps overall. The
+placement of the final layout differs from that one by the second slew
+repair, and its worst path no longer has that pair. Functional hold margins
+and the hold buffers are in the run record Hold buffers by corner and cause.
+SLVT cells rose from 7.5% to 9.8% of the cells, against 35%, with the gates
 counted.

@@ -2,8 +2,8 @@ Hold buffers by corner and cause
 ================================
 
 The routed design of the ``trees-hold`` layout (RTL at b83f25b, whose netlist
-equals the freeze's, flow at e065575) holds 3,955 hold buffers in 322.1 um2,
-which is 2.70% of the standard-cell area. The specification allows 10% in every mode at every
+equals the freeze's, flow at 134e8b6) holds 3,964 hold buffers in 323.5 um2,
+which is 2.71% of the standard-cell area. The specification allows 10% in every mode at every
 corner. The ``grid-5.4`` layout before it held 9,688 buffers in 807.6 um2
 (6.37%), from the same netlist. ``scripts/targets`` split both by mode, corner
 and cause on the routed database.
@@ -81,11 +81,11 @@ zero (the 5 ps margin and 2 ps for the new wire from the driver). It joins
 the loads to the drivers, routes the touched nets again, and repairs on
 extracted wires any end that fell under the margin::
 
-  trim: 1520 of 5474 hold buffers removed
-  trim: 1252 nets routed again
-  [INFO RSZ-0032] Inserted 1 hold buffers.
+  trim: 1464 of 5428 hold buffers removed
+  trim: 4 scan enable drivers resized
+  trim: 1237 nets routed again
 
-The detailed route of the trim ended with no violation in six passes.
+The detailed route of the trim ended with no violation.
 
 Result
 ------
@@ -101,26 +101,26 @@ options' alone.
 Mode   Corner  Layout    Buffers  Shift domain hops  Macro pins  Functional paths  Total    Share
 =====  ======  ========  =======  =================  ==========  ================  =======  =====
 func   SS      grid-5.4  1,084    0.0                1.0         96.1              97.1     0.77%
-func   SS      route     388      0.0                0.0         33.2              33.2     0.28%
-func   SS      trim      386      0.0                0.0         33.1              33.1     0.28%
+func   SS      route     377      0.0                0.0         32.5              32.5     0.27%
+func   SS      trim      376      0.0                0.0         32.4              32.4     0.27%
 func   TT      grid-5.4  1,641    0.0                22.3        121.0             143.3    1.13%
-func   TT      route     817      0.0                4.8         62.5              67.3     0.56%
-func   TT      trim      793      0.0                3.3         62.1              65.4     0.55%
+func   TT      route     832      0.0                4.5         64.1              68.6     0.57%
+func   TT      trim      802      0.0                3.1         63.3              66.4     0.56%
 func   FF      grid-5.4  5,734    0.0                93.7        404.7             498.4    3.93%
-func   FF      route     3,876    0.0                44.8        276.8             321.5    2.67%
-func   FF      trim      2,805    0.0                22.3        213.8             236.1    1.98%
+func   FF      route     3,840    0.0                43.2        275.6             318.9    2.64%
+func   FF      trim      2,792    0.0                21.7        213.9             235.6    1.97%
 shift  SS      grid-5.4  1,086    0.0                1.0         96.3              97.2     0.77%
-shift  SS      route     672      0.0                0.0         55.4              55.4     0.46%
-shift  SS      trim      668      0.0                0.0         55.1              55.1     0.46%
+shift  SS      route     734      0.0                0.0         60.9              60.9     0.50%
+shift  SS      trim      741      0.0                0.0         61.6              61.6     0.52%
 shift  TT      grid-5.4  1,646    0.0                22.3        121.4             143.7    1.13%
-shift  TT      route     820      0.0                4.8         62.8              67.6     0.56%
-shift  TT      trim      795      0.0                3.3         62.3              65.6     0.55%
+shift  TT      route     834      0.0                4.5         64.3              68.8     0.57%
+shift  TT      trim      804      0.0                3.1         63.4              66.6     0.56%
 shift  FF      grid-5.4  5,749    0.0                93.7        405.8             499.5    3.94%
-shift  FF      route     3,947    0.0                44.8        282.5             327.3    2.72%
-shift  FF      trim      2,838    0.0                22.3        216.4             238.7    2.00%
+shift  FF      route     3,904    0.0                43.2        280.8             324.1    2.69%
+shift  FF      trim      2,824    0.0                21.7        216.5             238.2    1.99%
 all            grid-5.4  9,688    0.0                127.7       679.9             807.6    6.37%
-all            route     5,474    0.0                57.6        385.5             443.1    3.68%
-all            trim      3,955    0.0                27.2        294.9             322.1    2.70%
+all            route     5,428    0.0                56.5        383.6             440.1    3.65%
+all            trim      3,964    0.0                26.5        297.1             323.5    2.71%
 =====  ======  ========  =======  =================  ==========  ================  =======  =====
 
 The report gave these lines for the three layouts:
@@ -129,12 +129,12 @@ The report gave these lines for the three layouts:
 Line                                                grid-5.4        route           trim
 ==================================================  ==============  ==============  ==============
 Functional-path buffers into a scan input of the
-register's own domain                               2,596, 206.3    1,618, 125.0    1,493, 114.8
-Functional-path buffers into another domain         330, 27.6       187, 15.1       45, 3.8
-Buffers that no scene needs                         3,939, 308.0    1,527, 115.8    1,117, 83.4
-Worst hold slack, ps, func SS, TT, FF               25.1, 17.7,     21.9, 13.7,     22.0, 13.7,
+register's own domain                               2,596, 206.3    1,593, 123.2    1,481, 114.4
+Functional-path buffers into another domain         330, 27.6       178, 14.3       42, 3.5
+Buffers that no scene needs                         3,939, 308.0    1,524, 116.0    1,140, 85.4
+Worst hold slack, ps, func SS, TT, FF               25.1, 17.7,     21.7, 12.4,     21.7, 12.4,
                                                     7.4             5.1             5.1
-Worst hold slack, ps, shift SS, TT, FF              25.1, 12.3,     21.9, 13.1,     22.0, 13.6,
+Worst hold slack, ps, shift SS, TT, FF              25.1, 12.3,     21.7, 12.4,     21.7, 12.4,
                                                     4.9             5.1             5.1
 ==================================================  ==============  ==============  ==============
 
@@ -142,9 +142,9 @@ The fast corner asks for most of the buffers in both modes. No buffer drives a
 domain hop of a scan chain: the chains cross domains at three places, each
 with a lockup latch, and the trees are delayed to arrive together. The
 functional paths include the scan inputs fed from their own domain, about a
-third of the area, and the macro inputs need 27.2 um2.
+third of the area, and the macro inputs need 26.5 um2.
 
-The 1,117 buffers that the count above still finds needed in no scene are
+The 1,140 buffers that the count above still finds needed in no scene are
 needed for the flow's margin. Their chains would meet hold without them, by
 less than the 7 ps that the trim keeps in every scene. The count judges
 against zero, the trim against the margin. The worst hold slack fell from
@@ -159,11 +159,11 @@ macro-pin figures are estimates. The attribution charges a whole chain to a
 scene that needs part of it. The trim judges each buffer by the slack through
 its own output and assumes that removing it lowers every later arrival by its
 own delay. The new wire from the driver is covered only by the 2 ps guard and
-by the repair on extracted wires that follows, which added one buffer. The
-first layout with these changes (``trees-hold-1``, flow at 5ef2bca) gave
-4,398 buffers (3.06%) by the same count. It failed the sign-off slew check on
-the scan enable tree (run record Scan enable slew), and the placement's fix
-changed the layout that followed. The
+by the repair on extracted wires that follows. The first two layouts with
+these changes (``trees-hold-1`` at 5ef2bca and ``trees-hold-2`` at e065575)
+gave 4,398 buffers (3.06%) and 3,955 (2.70%) by the same count. Both failed
+the sign-off slew check on the scan enable tree (run record Scan enable
+slew), and the fixes changed the placement that followed. The
 estimate's error was measured on the ``grid-5.4`` layout only, at FF. The
 sign-off command's own timing of the ``trees-hold`` layout is in the run
 record of the release run.
