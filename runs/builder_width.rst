@@ -26,4 +26,11 @@ nearer. The RTL's own default sets the width that synthesis and the sign-off
 command both read, so the build does not override it; the figures above were
 not repeated on the later RTL, which grew to 55,539 synthesized cells.
 
-The rate of the builder at 16 bytes was not simulated here.
+The rate of the builder at 16 bytes was not simulated in this run. A later
+simulation of the testbench's ``bulk`` run with ``BUILDER_BYTES`` at 16, whose
+log was not kept, showed idle words inside express frames: with minimum
+inline frames on four ports, an express frame started from its forwarded
+first beat ran out of words. No fix was found that kept the 12-cycle bound,
+so the block keeps 32 bytes (specification, Builder width, since commit
+40338e7). The 16-byte build is therefore a known faulty build, not an
+accepted one.
