@@ -1,16 +1,16 @@
 name,figure,value
 txp,bench_egress_gbps,97.37
 txp,bench_inline_cycles,9
-txp,cell_area_um2,12703.4
+txp,cell_area_um2,11977.2
 txp,core_area_um2,57685.5
 txp,die_area_um2,59836.3
 txp,excepted_endpoints,744
 txp,exceptions,26
-txp,hold_slack_ns,0.005573
+txp,hold_slack_ns,0.002877
 txp,max_delays_ns,2.8889
 txp,period_ns,0.8889
-txp,power_mw,164.594
-txp,setup_slack_ns,0.107014
+txp,power_mw,167.259
+txp,setup_slack_ns,0.113541
 txp,synth_cells,57030
 txp,timed_endpoints,80318
-txp,wire_length_um,770823
+txp,wire_length_um,753280
