@@ -106,3 +106,37 @@ that it is added outside the timer.
 Note that the macros take 87% of the total, and two thirds of the macro
 figure is the limits' stated power, not a model. The split is an estimate
 until real macro views replace the kit's fake ones.
+
+On the trees-hold layout
+------------------------
+
+The whole sign-off run ``signoff-whole-3`` (folder ``build/signoff/whole3``)
+put the ``trees-hold`` layout at 167.3 mW, on the same workload and corner.
+Its ``report.json`` splits it so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Power, mW
+     - Share
+   * - Clock trees (buffers and clock gates, with their nets)
+     - 14.74
+     - 8.8%
+   * - Registers
+     - 7.00
+     - 4.2%
+   * - Other logic
+     - 3.01
+     - 1.8%
+   * - SRAM macros
+     - 142.51
+     - 85.2%
+   * - Total
+     - 167.26
+     - 100%
+
+The clock trees rose by 3.0 mW. The core tree has 1,260 fewer buffers, but
+its 2,559 clock gates are now SLVT, which the tree's slew needs, and they
+switch every cycle. The split by power type and the cross-check run of
+``report_power`` were not repeated on this layout.
