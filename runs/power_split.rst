@@ -137,6 +137,7 @@ Its ``report.json`` splits it so:
      - 100%
 
 The clock trees rose by 3.0 mW. The core tree has 1,260 fewer buffers, but
-its 2,559 clock gates are now SLVT, which the tree's slew needs, and they
-switch every cycle. The split by power type and the cross-check run of
-``report_power`` were not repeated on this layout.
+its 2,559 clock gates are now SLVT and drive their flops without a buffer
+behind them. Which part of the rise each change gives was not traced. The
+split by power type and the cross-check run of ``report_power`` were not
+repeated on this layout.
