@@ -123,14 +123,47 @@ is a set of vertical M9 straps, 1.6 um wide, from y = 2.151 to 192.249 um:
      - 4.86 and 301.86
      - 5.4
 
-The sign-off drop analysis (run record Second whole sign-off run) fed each
-rail from its own bump array at a pitch of 50 um in both directions, VDD from
-(12.5, 12.5) um and VSS from (37.5, 37.5) um, which is 24 bumps a rail on this
-die. Each bump fed a 16 um length of its nearest M9 strap as a pad would. It
-dropped 2.49% on VDD and 2.72% on VSS at 164.6 mW. Your grid must deliver at
-least that feed. The block's analysis took the whole 3% static drop limit for
-itself, so any drop in the chip's grid above the M9 pins adds to it, and the
-limit must be shared out between the two levels.
+The sign-off drop analysis (run ``signoff-whole-3``, run record Third whole
+sign-off run) fed each rail from its own bump array at a pitch of 50 um in
+both directions, VDD from (12.5, 12.5) um and VSS from (37.5, 37.5) um,
+which is 24 bumps a rail on this die. Each bump fed a 16 um length of its
+nearest M9 strap as a pad would. The block dropped 2.50% (17.5 mV) on VDD and
+2.64% (18.5 mV) on VSS at 167.3 mW, against the specification's 3% a rail.
+Your grid must deliver at least that feed. The block's analysis took its
+drop from the bumps, so the block takes up to 2.50% of the VDD budget and
+2.64% of the VSS budget, and any drop in your grid between the bumps and the
+M9 pins must stay within the remaining 0.50% on VDD and 0.36% on VSS.
+
+The power of that run, at TT on the activity of the workload test, splits
+as follows (run record Power split of the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Power, mW
+     - Share
+   * - Clock trees and clock gates
+     - 14.74
+     - 8.8%
+   * - Registers
+     - 7.00
+     - 4.2%
+   * - Other logic
+     - 3.01
+     - 1.8%
+   * - SRAM macros
+     - 142.51
+     - 85.2%
+   * - Total
+     - 167.26
+     -
+
+Of the macro figure, 55.0 mW is the fixed power per macro that the
+specification assumes for the drop analysis. The rest comes from the fake
+macros' Liberty views, so the macro power, the total and the drop are
+estimates until real macro views replace them.
 
 Clocks
 ------
@@ -162,22 +195,89 @@ Clocks
 
 No phase or frequency relation between the four clocks is needed, and the
 block has no clock mux. Every crossing between them lies inside the block,
-with its bounds in the block's own constraints. Each tree
-reaches its registers at most 337 ps after its clock port at the slow corner
-(core 329 ps, host 337 ps, MAC 316 ps and AHB-Lite 324 ps, ``grid-5.4`` run),
-and the port budgets below count from that arrival.
+with its bounds in the block's own constraints. Your clock tree must deliver
+each clock to its port. Inside the block each tree reaches its registers as
+below, measured from the clock port without derates on the ``trees-hold``
+layout (``scripts/targets``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock port
+     - Insertion SS, ps
+     - Skew SS, ps
+     - Insertion FF, ps
+     - Skew FF, ps
+   * - ``clk_core``
+     - 266.0
+     - 26.9
+     - 173.9
+     - 21.6
+   * - ``clk_host``
+     - 259.1
+     - 11.6
+     - 166.6
+     - 9.4
+   * - ``clk_mac``
+     - 237.9
+     - 13.0
+     - 156.6
+     - 12.2
+   * - ``clk_ahb``
+     - 257.0
+     - 5.8
+     - 163.9
+     - 6.0
+
+These figures include the edge that a BUFx4 gives each clock port, as the
+block's constraints assume. ``clk_core`` enters a BUFx16f, which a weak
+driver slows, so balance your tree to the timing models' insertion, which
+holds for a sharp edge. The port budgets below count from each tree's mean
+arrival at the block's port registers.
 
 Scan shift mode
 ~~~~~~~~~~~~~~~
 
-With ``scan_en`` high the block shifts 16 chains from ``scan_in`` to
-``scan_out``, and a single 200 MHz clock must drive all four clock ports. The
-host, MAC and AHB trees are delayed at their roots so that all four trees
-reach their registers together with the core tree, which keeps the hold paths
-between trees short. The block's shift-mode timing assumes that the one clock
+With ``scan_en`` high the block shifts 16 chains from ``scan_in[N]`` to
+``scan_out[N]``, and a single 200 MHz clock must drive all four clock ports.
+``scan_en`` is low in the functional mode. Every scan flop's ``SE`` and every
+clock gate's test enable come from ``scan_en``, so shift opens all clock
+gates. ``make views`` writes ``txp.scan.rst``, which lists each chain traced
+in the routed netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Chains
+     - Flops each
+     - Domains
+     - Hops
+   * - 0 to 13
+     - 1,083 or 1,084
+     - ``clk_core``
+     - none
+   * - 14
+     - 1,083
+     - ``clk_core`` 983, ``clk_host`` 100
+     - ``scan_lockup_14_983``, clocked by ``clk_core``
+   * - 15
+     - 1,084
+     - ``clk_host`` 467, ``clk_mac`` 530, ``clk_ahb`` 87
+     - ``scan_lockup_15_467`` (``clk_host``) and ``scan_lockup_15_997``
+       (``clk_mac``)
+
+The chains hold all 17,333 flops. Each hop between domains passes a lockup
+latch that is transparent while its launching clock is low. The host, MAC
+and AHB trees are delayed at their roots so that all four trees reach their
+registers together with the core tree, which keeps the hold paths between
+trees short. The block's shift-mode timing assumes that the one clock
 arrives at the four clock ports at the same time, so route it to them with
 matched delay. Any skew between the four ports is taken from the hold margin
 of the paths between trees, which the block's own timing does not cover.
+The tester's budgets in shift are 0 to 1.0 ns at every port, a fifth of the
+scan period.
 
 Port budgets
 ------------
@@ -232,7 +332,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view of the routed design into
-``build/txp/views/``.
+``build/txp/views/``. None of them is committed, and each is built again from
+the routed database of the trim stage.
 
 .. list-table::
    :header-rows: 1
@@ -243,24 +344,70 @@ Hand-off views
    * - ``txp.gds``
      - the routed design with the kit's cell layouts merged in
    * - ``txp.lef``
-     - abstract with the pins and the M7 bands, every other used layer
-       blocked over the die
+     - abstract with the pins, M7 open in the three bands, every other used
+       layer blocked over the die
    * - ``txp.v``
      - routed netlist without power pins
    * - ``txp.spef``
-     - extracted wires of the routed design, one rule set
+     - wires of the routed design, extracted once with the kit's one set of
+       rules, which serve every corner
    * - ``txp.func.sdc``, ``txp.shift.sdc``
      - each mode's constraints written out flat, with the port budgets as
        numbers, so they stand without the sign-off installation
    * - ``txp_ss.lib``, ``txp_tt.lib``, ``txp_ff.lib``
-     - timing model of the functional mode, one corner a file
+     - timing model of the functional mode, one corner a file, on the wires
+       of ``txp.spef``
+   * - ``txp.scan.rst``
+     - the 16 scan chains traced in the routed netlist, with the shift mode's
+       clock and ``scan_en`` setting
+
+The abstract blocks M7 only outside the three bands of the table in Routing
+resources kept for the chip. Its M7 obstruction is four full-height
+rectangles between the bands, so your router can use every M7 track inside a
+band. Every other layer that the block uses, M1 to M6, M8 and M9, is blocked
+over the whole die, and VDD and VSS are pins on M9. The band positions come
+from the layout's own M7 blockages each time the views are written, and the
+floorplan and scan check (``make floorplan-check ABSTRACT=...``) fails if an
+obstruction covers a band, a pin lies off its side or the size differs from
+the die. The M9 obstruction also covers the M9 supply pins, as the writer
+gives them, so your router must take a pin's own shapes as open.
 
 Each timing model is written in a session of its own that loads only its
 corner's libraries, so the fast model cannot carry slow clock-to-output
 delays. The models are written from the functional constraints without the
-driving cell at the inputs, so that your driver is not counted twice. They
+driving cell at the inputs, so that your driver is not counted twice. A weak
+driver on a clock port also slows the root buffer (BUFx16f on ``clk_core``),
+so the insertion that a model gives holds for a sharp clock edge. The models
 leave out the path exceptions that use ``-through`` or ``-to``, which makes
-them tighter than the block's own timing on those paths. The SRAM macros are
-the kit's fake macros, with typical timing views only, so every timing figure
-of the block, and of these models, is an estimate until real macro views
-replace them.
+them tighter than the block's own timing on those paths. The shift mode has
+no timing model. On the ``trees-hold`` layout the models gave the block's own
+timing of the same corner within 1.2 ps at SS, TT and FF, for setup and hold
+at ``host_rx_tdata[0]`` and ``ahb_hwdata[0]``, clock to ``eth0_txd[0]`` and
+``host_rx_tready``, and each clock's insertion (``make view-checks``, run
+record Hand-off views against the block's own timing).
+
+The flat SDCs are written once the extracted wires are read back, so their
+port budgets count from the routed trees' arrivals. If you time the shift
+mode in OpenSTA, note that it passes no clock edge through a clock gate whose
+test enable is held at 1, so the registers behind the 2,559 clock gates go
+untimed there. The router's timer and the sign-off command time them. Read
+into the router's timer, each flat SDC gives the flow's own figures exactly.
+Read into a fresh OpenSTA session with the views and the kit's Liberty alone,
+the functional mode's worst setup came out 4.9 ps better than the flow's
+(100.1 ps) and its worst hold within 0.1 ps, and the shift mode's worst hold
+13.6 ps better, for the reason above.
+
+The SRAM macros are the kit's fake macros, with typical timing views only, so
+every timing figure of the block, and of these models, that touches an SRAM
+is an estimate until real macro views replace them.
+
+What was run
+------------
+
+Every figure in these notes comes from the ``trees-hold`` layout (RTL at
+commit b83f25b, flow at commit 134e8b6): the sign-off command's whole run
+``signoff-whole-3`` (both modes, SS, TT and FF), ``scripts/targets`` for the
+clock trees, ``make view-checks`` for the views, and ``make views`` for the
+scan chains. A chip-level route over the abstract, a chip-level drop analysis
+and timing of the block inside a chip were not run. The shift mode was timed
+only inside the block, with the one scan clock at all four ports at once.
