@@ -18,3 +18,8 @@ rtl-freeze,2026-12-21,761bab8,place,32,63823,11539.4,53,0.0,0.0,,,,RTL frozen; c
 rtl-freeze,2026-12-21,761bab8,route,32,75818,12667.0,55,0.0,0.0,8.3,0,0,whole sign-off signoff-whole-1: setup +79.3 ps; drop 5.49% VDD and 6.50% VSS against 3%
 grid-5.4,2026-12-21,ea7b005,place,32,63860,11541.4,53,0.0,0.0,,,,M8 and M9 straps every 5.4 um; placed drop 1.98% VDD and 1.75% VSS
 grid-5.4,2026-12-21,ea7b005,route,32,76189,12703.4,55,0.0,0.0,5.6,0,0,whole sign-off signoff-whole-2: SIGNOFF PASS; setup +107.0 ps; drop 2.49% VDD and 2.72% VSS
+trees-hold-1,2026-12-21,5ef2bca,trim,32,,12302.4,54,0.0,0.0,5.1,0,0,"clusters of 16 under BUFx12, gates SLVT, hold repaired where it misses and trimmed; 4,398 hold buffers (3.06%); setup +65.0 ps (flow); sign-off layout-1 failed slew on 28 scan enable pins"
+trees-hold-2,2026-12-21,e065575,trim,32,,12232.4,54,0.0,0.0,5.1,0,0,"placement repairs slew with scan_en free and 20% margin; 3,955 hold buffers (2.70%); setup +71.1 ps (flow); sign-off layout-2 failed slew on 10 scan enable pins"
+trees-hold,2026-12-21,134e8b6,place,32,,11539.4,53,0.0,0.0,,,,"second slew repair on the legal placement, scan enable tree kept; ideal clocks"
+trees-hold,2026-12-21,134e8b6,route,32,,12381.4,54,0.0,0.0,5.1,0,0,"5,428 hold buffers (3.65%) before the trim"
+trees-hold,2026-12-21,134e8b6,trim,32,68684,11977.2,54,0.0,0.0,2.9,0,0,"whole sign-off signoff-whole-3: SIGNOFF PASS; setup +113.5 ps; hold +2.9 ps; 3,964 hold buffers (2.71%); drop 2.50% VDD and 2.64% VSS; cells and area as the sign-off counts them"
