@@ -103,8 +103,8 @@ that it is planned.
        and the grid sized from a drop analysis of the first placed design.
        The first routed grid still dropped 5.49% and 6.50% at sign-off, so
        the M8 and M9 straps moved from a 21.6 um to a 5.4 um pitch.
-     - sign-off drop check of the routed layout: 2.49% on VDD and 2.72% on
-       VSS (run record Second whole sign-off run)
+     - sign-off drop check of the routed layout: 2.50% on VDD and 2.64% on
+       VSS (run record Third whole sign-off run)
    * - R11
      - The unit estimates summed to 42,700 cells at 32 bytes and left out
        placement's buffers, so no setting of the sizing parameter reached
