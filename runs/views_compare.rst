@@ -287,30 +287,34 @@ its cause, and one difference between the timers that stays.
   and hold in the fresh sta session, as the hand-off asks, and shows the
   fresh session's other groups for reference.
 
-Results of ``make view-checks`` on ``trees-hold``:
+Results of ``make view-checks`` on ``trees-hold`` (flow at 134e8b6), the
+same in the working copy and in ``make signoff`` from a clean checkout:
 
 ================================  ========  ==========  ============
 Figure at SS                      Flow, ps  Fresh sta   Difference
 ================================  ========  ==========  ============
-func worst setup                  71.063    71.415      +0.352
-func worst hold                   21.959    21.979      +0.020
-shift worst setup                 821.000   821.001     +0.001
-shift worst hold                  21.959    32.491      +10.532
+func worst setup                  100.058   104.945     +4.887
+func worst hold                   21.721    21.756      +0.036
+shift worst setup                 819.043   819.040     -0.003
+shift worst hold                  21.721    35.369      +13.649
 ================================  ========  ==========  ============
 
-The models match the block in 72 arcs at SS, TT and FF within 1.2 ps
-(``compare_views: PASS``). The SDC check fails on the shift mode's worst hold,
-and this stays a listed miss. In the shift mode ``scan_en`` is held at 1, and
-OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1. The fresh session therefore times none of the registers behind the
-2,559 clock gates in shift: a path report through the gates' outputs found no
-path, and the worst hold endpoint of the flow,
-``u_decode.abort_pending_slot[1]$_DFFE_PP_/SI``, has none either. The
-control session, the flow's timer and the sign-off command time them. In the
-functional mode, and for worst setup in shift, the fresh session agrees
-within 0.4 ps. Several port groups still differ by 8 to 14 ps between the
-timers (for example func setup ``clk_host`` outputs), while the control
-matches them exactly; the cause in the timers was not traced.
+The models match the block in 72 arcs at SS, TT and FF within 1.13 ps
+(``compare_views: PASS``). The control session gives the flow's figure in
+every one of the 33 rows. The SDC check fails on the functional mode's worst
+setup and on the shift mode's worst hold, and this stays a listed miss. In
+the shift mode ``scan_en`` is held at 1, and OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1. The fresh session
+therefore times none of the registers behind the 2,559 clock gates in shift:
+a path report through the gates' outputs found no path, and a gated flop's
+scan input on the flow's worst hold path, ``u_decode.abort_pending_slot[1]``
+on the ``trees-hold-2`` layout, had none either. The control session, the
+flow's timer and the sign-off command time them. The functional mode's worst
+setup path (``clk_core``) comes out 4.9 ps better in the fresh session, and
+several port groups differ by 8 to 17 ps between the timers (for example func
+hold ``clk_mac`` outputs, +16.5 ps), while the control matches them exactly.
+The cause in the timers was not traced. On the ``trees-hold-2`` layout the
+functional worst setup had agreed within 0.4 ps.
 
 Bad inputs on this layout:
 
