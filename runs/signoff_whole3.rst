@@ -66,7 +66,7 @@ reset check            RTL and netlist views pass              MAC reset held of
 layout targets         35 of 35 met                            M7 bands removed: 34 met, 1 missed
 view checks            models within 1.2 ps in 72 arcs; SDC    clk_core uncertainty changed in the
                        control equal to the flow; fresh sta    flat SDC: fails (run on the
-                       4.9 ps off on func setup and 13.6 ps    ``trees-hold-2`` views)
+                       4.9 ps off on func setup and 13.6 ps    ``trees-hold-1`` views)
                        on shift hold: fail, a listed miss
 =====================  ======================================  ======================================
 

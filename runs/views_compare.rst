@@ -316,7 +316,7 @@ hold ``clk_mac`` outputs, +16.5 ps), while the control matches them exactly.
 The cause in the timers was not traced. On the ``trees-hold-2`` layout the
 functional worst setup had agreed within 0.4 ps.
 
-Bad inputs, made from the views of the ``trees-hold-2`` layout:
+Bad inputs, made from the views of the ``trees-hold-1`` layout:
 
 - ``check_view_sdc`` with clk_core's setup uncertainty at 37 ps in the flat
   func SDC: exit 1, control func worst setup -10.000 ps and the fresh session
