@@ -268,9 +268,10 @@ Each check was run once on a damaged input (folder ``build/viewwork/bad``):
 On the trees-hold layout
 ------------------------
 
-The layout of the shallower trees and the hold trim (``trees-hold``, flow at
-e065575) showed two faults of the checks and one of the views, each fixed at
-its cause, and one difference between the timers that stays.
+The first layout of the shallower trees and the hold trim (``trees-hold-1``,
+flow at 5ef2bca) showed two faults of the checks and one of the views, each
+fixed at its cause, and differences between the timers that stay on the
+final ``trees-hold`` layout.
 
 - The core tree's root is now a BUFx16f. The BUFx4 that the constraints put
   on each clock port slows its edge, and the root buffer with it, which
