@@ -73,7 +73,8 @@ Abstract's M7                    one obstruction over    open in the three
 What was not checked
 --------------------
 
-The DRC deck ran on the 124 of 620 windows that the command draws. ASAP7 has
+The DRC deck ran on the 124 of 620 windows that the command draws, and a
+second draw (``--seed 2``) on the same layout was clean too. ASAP7 has
 no LVS deck, so LVS traced metal and vias to the cells' pins. The SRAMs are
 black boxes with typical timing views and assumed powers. The fresh-session
 check of the flat SDC fails on the shift mode's hold and the functional

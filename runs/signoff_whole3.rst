@@ -79,7 +79,10 @@ Not checked
 
 The DRC deck ran on 124 of the die's 620 windows, as the command draws them,
 and 89,078 markers lie in 15 rules that stock blocks break too, which the
-command does not judge. No other draw of windows was run on this layout.
+command does not judge. A second draw of windows on the same layout
+(``signoff run --only drc --seed 2``) also found no violation in its 124
+windows, with 83,982 markers in the same 15 rules. Which windows the two draws
+share was not worked out.
 ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells'
 pins and extracted no device (0 opens in 72,678 nets, 0 shorts). The SRAMs
 are black boxes in both, with typical timing views and assumed powers, so

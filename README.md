@@ -145,7 +145,8 @@ installation.
   the trim (run record Scan enable slew). Other nets that both modes hold
   constant were not looked for.
 - The DRC deck runs on 124 of the die's 620 windows, as the sign-off command
-  draws them; windows that the draw left out were not checked on this layout.
+  draws them. Two draws on this layout (the whole run and `--seed 2`) found no
+  violation; windows that neither drew were not checked.
 - The SRAMs are the kit's fake macros with typical timing views only and
   assumed powers, so timing, power and drop figures that touch them are
   estimates. The VSS drop (2.64%) has 0.36 points of margin.
