@@ -150,6 +150,43 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/modes
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log | sed -n '/^eco:/p;/VIOLATED/p'
 
+# Functional ECO 1 on the routed release 1.0 database
+# The patch of eco/ applies to a copy of the RTL and testbench, which the
+# ECO's design description names; rtl/ and tb/ stay as released.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco1-src eco1-synth
+eco1-synth: $(ECO1)/synth/$(DESIGN).v
+
+# Files are copied over only where their content changed, so that a testbench
+# change leaves synthesis and layout as they are.
+eco1-src:
+	rm -rf $(ECO1_SRC)/new
+	mkdir -p $(ECO1_SRC)/new
+	cp -r rtl tb $(ECO1_SRC)/new
+	patch -s -p1 -d $(ECO1_SRC)/new --no-backup-if-mismatch < eco/eco1.patch
+	rsync -rc --delete $(ECO1_SRC)/new/rtl $(ECO1_SRC)/new/tb $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC)/new
+
+# Decoder probe: completion beats one a core cycle on the patched decoder, and
+# the release 1.0 decoder seen to fail the same probe
+.PHONY: eco1-probe
+eco1-probe: eco1-src tests/cases/decoder_probe.sv
+	mkdir -p $(ECO1)/probe
+	cd $(ECO1)/probe && $(SIMULATE) $(CURDIR)/$(ECO1_SRC)/rtl/doorbell_decode.sv $(CURDIR)/tests/cases/decoder_probe.sv \
+	  --top decoder_probe 2>&1 | tee patched.log | grep '^probe:'
+	cd $(ECO1)/probe && ! $(SIMULATE) $(CURDIR)/rtl/doorbell_decode.sv $(CURDIR)/tests/cases/decoder_probe.sv \
+	  --top decoder_probe > release.log 2>&1
+	grep -c 'one a cycle gives' $(ECO1)/probe/release.log | sed 's/^/eco1-probe: release 1.0 decoder fails, misses: /'
+
+# The patched RTL goes through the same synthesis rule, with its own build folder.
+ifneq ($(BUILD),$(ECO1))
+$(ECO1)/synth/$(DESIGN).v: eco1-src constraints/func.sdc tools/synth.tcl
+	$(MAKE) synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)"
+endif
+
 # Static drop of the placed grid, with the bump feeds for the sign-off configuration
 drop: $(BUILD)/drop/sources.toml
 

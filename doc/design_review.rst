@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to find
 faults they could show. Findings R1 to R17 came from that review, and cases C1
 to C6 from a second pass over the plan. P1 came from the pipeline model of the
-frame builder. Every fix below is now part of the specification. The last
+frame builder. E1 to E3 came from the review of ECO 1 (Completion queue in the
+specification), given the requirements, the specification and the change
+before its RTL was written. Every fix below is now part of the specification. The last
 column names the testbench run, model or check that covers each row, or says
 that it is planned.
 
@@ -212,3 +214,30 @@ that it is planned.
        cycles at the crossing and 163 ns on the wire at 32 bytes, 118 and 170
        at 16.
      - pipeline model's wait bound, ``preempt`` case MC9
+   * - E1
+     - The fetch refuses an owed completion's first beat in the cycle after it
+       took the previous completion's last beat, and a descriptor completion
+       waits for the arrival step. Behind 16 owed one-beat completions an
+       inline doorbell is taken in cycle 29, not 16, so the claim that every
+       completion beat ahead adds one cycle holds only for completions that
+       the fetch takes at once.
+     - fault (specification)
+     - The RTL stays as changed. The specification gives the fetch's own terms
+       for owed completions in Completion queue and Inline latency.
+     - decoder probe cases with the owed fetch (29 and 16 cycles exactly)
+   * - E2
+     - Read as "the tag loads with every first beat", the change overwrites
+       the waiting head's tag when a first beat is pushed into the held entry,
+       and the fetch takes completion A with the tag of B.
+     - remark
+     - The head takes its tag from the held entry when a held first beat
+       moves up, and from the decode register only when the beat goes
+       straight into the head.
+     - decoder probe checks first, last, tag and data of every beat; ``bulk``
+   * - E3
+     - The Verification section still said that the block fails
+       ``completion_wait``. With the change the frames behind the 24
+       completions reach the wire in 21.5 to 23.4 ns, under 33 ns.
+     - remark
+     - The run joins the sign-off runs, and the text gives its figures.
+     - ``inline_latency`` with ``completion_wait`` folded in

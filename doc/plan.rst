@@ -175,6 +175,68 @@ The second rule keeps a frame whose second read returns 500 ns after its first
 from being cut off on the wire: the frame waits until the last completion is
 streaming, and a completion arrives at 256 Gb/s against the port's 25 Gb/s.
 
+Completion queue (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the decoder by ECO 1. In release 1.0 the decoder hands
+each completion beat to the fetch through one output register, and it takes
+an entry that may start a packet only while at most one completion beat is
+owed, counting that register, a beat in the decode or spare register and the
+beat being taken. The decoder's ready toward the host crossing is
+registered, so this count is made a cycle ahead and still holds the head when
+the fetch is about to take it. Each packet start behind a completion
+therefore waits 2 core cycles.
+
+ECO 1 makes the completion output a queue of two entries. The head
+(``cpl_valid``, ``cpl_first``, ``cpl_last``, ``cpl_tag`` and ``cpl_data``) is
+what the fetch sees, and a held entry (``held_valid``, ``held_first``,
+``held_last``, ``held_tag`` and ``held_data``) stands behind it. A completion
+beat leaves the decode register whenever the held entry is free or the fetch
+takes the head in that cycle. The count credits the head when the fetch takes
+it in the same cycle, and a packet start is taken while at most two
+completion beats are owed, the depth of the queue. Every completion beat ahead
+of a packet start still finds room in the queue, so an inline beat never waits
+in the decoder behind a completion that the fetch cannot take. Host reset and
+core reset clear both entries, and the host crossing's count of owed beats is
+unchanged.
+
+With the fetch taking every beat, a completion beat taken from the host
+crossing in cycle t leaves the decoder in cycle t + 2, and the beats of a
+burst leave in consecutive cycles. The table gives the cycle, counted from the
+first completion beat's, in which the decoder takes an inline doorbell's first
+beat queued right behind the completions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ahead of the inline doorbell
+     - Release 1.0
+     - ECO 1
+   * - N one-beat completions, N = 1, 2, 16
+     - 1, 4, 32
+     - 1, 2, 16
+   * - one completion of N beats, N = 1, 2, 16
+     - 1, 4, 18
+     - 1, 2, 16
+
+The figures come from the decoder probe (``make eco1-probe``), which fails on
+the release 1.0 decoder and passes on the patched one. In general release 1.0
+takes 2 cycles a completion in a burst and N + 2 for a completion of N beats,
+and ECO 1 takes one cycle a beat. The decoder reads 1.125 beats a ns against
+at most one a ns from the host, so completions that the fetch takes at once
+(those that answer no request, and payload beats inside a completion) no
+longer back up in the host crossing.
+
+The fetch takes owed completions more slowly. It refuses a first beat in the
+cycle after it took a completion's last beat, while its list of owed reads
+moves on, and a descriptor completion waits for its arrival step. An owed
+one-beat completion therefore still takes 2 cycles in a burst (an inline
+doorbell behind 16 of them is taken in cycle 29, where release 1.0 takes it in
+cycle 32), a payload completion of N beats takes N + 1 where release 1.0 took
+N + 2, and a descriptor completion takes 5 to 6 cycles (seen in a probe run
+on the whole block, which is not kept).
+
 Arbitration and building
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -558,7 +620,12 @@ and the workload uses 16.
 
 The host crossing's core side reads one entry a core cycle (1.125 G/s)
 against at most one beat a ns from the host, so it fills only while the core
-stalls (the walker, or a decoder write held for a collision). Requests are
+stalls (the walker, or a decoder write held for a collision). In release 1.0
+completions stalled it too, at 2 core cycles a completion in a burst. Since
+ECO 1 the decoder's completion output is a queue of two entries, and the
+decoder passes completion beats at one a core cycle whenever the fetch takes
+them that fast. The fetch's own rate for owed completions is given in
+Completion queue. Requests are
 needed at about 25 million a second (100 Gb/s in reads of 512 bytes), far
 below what the request crossing's 4 entries carry across a synchronizer round
 trip of a few host cycles.
@@ -668,7 +735,12 @@ crossing behind other entries, because the decoder takes bulk doorbells only
 at the fetch's doorbell rate (Fetch rate). Each bulk doorbell ahead beyond the
 first 4 adds 4 core cycles, and each completion or inline beat ahead adds 1.
 The crossing bounds are not affected, since they start when the doorbell's
-first beat leaves the host crossing.
+first beat leaves the host crossing. Release 1.0 keeps to this term for inline
+beats only, because a completion ahead adds 2 cycles in a burst. ECO 1 keeps
+to it for completions that the fetch takes at once. An owed completion ahead
+adds the fetch's time instead: 2 cycles for a one-beat completion, N + 1 for a
+payload completion of N beats and up to 6 for a descriptor completion
+(Completion queue).
 
 Two cases lie outside these bounds and add to them. Each express frame of L
 bytes of the same port ahead adds ceil((L + 5)/8) + 3 words. A bulk frame in
