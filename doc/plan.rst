@@ -1178,7 +1178,7 @@ cut after its first beat. The host model therefore tests the handle in an
 ``if`` of its own. No other place in the testbench joins a null test so, and
 no other construct was checked for this fault.
 
-The ``completion_wait`` run is in the testbench but not among the sign-off
+In the release 1.0 testbench the ``completion_wait`` run is not among the sign-off
 runs, which already number twelve, the most that the sign-off takes. Ahead of
 each of 12 uncontended inline doorbells it queues 24 one-beat completions that
 answer no request, first alone and then behind 40 empty bulk doorbells. It
@@ -1195,6 +1195,94 @@ are not kept, put the block's time for a completion at its beats plus 2 core
 cycles, and at 2 for a single beat. Inline latency and Buffers and queues
 count one cycle a beat, and the run can join the sign-off set only once they
 give the block's own term.
+
+ECO 1 testbench
+~~~~~~~~~~~~~~~
+
+The patched testbench of ECO 1 (``eco/eco1.patch``, applied by make to a copy
+under ``build/eco1/src``) folds ``completion_wait`` into ``inline_latency``,
+with the same checks and bound, and keeps ``+test=completion_wait`` as another
+name for that run. ``inline_latency`` also checks the exact cycles that
+completions spend in the decoder. For this case ``clk_host`` follows
+``clk_core`` at its period, a quarter period later, and ``clk_mac`` follows
+every third core edge, so that every crossing has a fixed latency. An
+uncontended inline doorbell is sent alone, behind N one-beat completions and
+behind one completion of N beats, for N = 1, 2 and 16, each at three phases of
+the MAC clock. The testbench counts the core cycles from the host edge that
+takes the first beat to the MAC edge that launches the doorbell's first data
+word, and keeps the smallest count of the three phases, which removes the MAC
+clock's rounding. Each burst must add exactly N cycles to the doorbell alone
+(25 cycles), and ``INLINE_LATENCY`` must read 9 for every frame. The real
+periods are restored afterwards.
+
+``FIGURE completion_cycles`` is the total of the cycles that the six bursts
+add, 38 at one cycle a beat. Release 1.0 adds 1, 4 and 32 behind one-beat
+completions and 1, 4 and 18 behind one completion, 60 in all, and fails the
+run.
+
+``bulk`` adds 16 descriptor completions that return together and back up
+behind the fetch, with an inline doorbell sent behind the first 12. With
+frames of 60 to 600 bytes the doorbell is held to the contended bounds. With
+out-of-range descriptors it is uncontended, ``INLINE_LATENCY`` must read 9, and
+the wire bound adds 6 core cycles for each descriptor completion (Completion
+queue). ``reset_core`` and ``reset_host`` each add a reset that meets the same
+backlog. Faults planted in copies of the patched decoder, run outside the
+sign-off, showed what these cases catch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Planted fault
+     - Release 1.0 testbench
+     - ECO 1 testbench
+   * - packet start ignores the held entry
+     - passes
+     - ``bulk`` fails, 13 cycles at the crossing against 9
+   * - host reset keeps the held entry
+     - passes
+     - ``reset_host`` fails, ``CPL_STALE`` one off
+   * - core reset keeps the held entry
+     - passes
+     - ``reset_core`` fails, ``CPL_TAG_ERRORS`` one off
+   * - head counted even as it leaves
+     - passes
+     - ``inline_latency`` fails, 21 and 17 cycles added for N = 16
+   * - held tag never loaded
+     - fails
+     - fails
+
+The ECO's own sign-off configuration (``signoff/txp_eco1.toml``) sets goals
+from the size of the patch. The patched RTL synthesizes to 58,279 cells
+against release 1.0's 57,052. The cone comparison of ECO 1 finds about 900
+gates, 267 registers and 45 clock gates to add, 374 gates left driving
+nothing, 663 pins to move and 1,214 new nets, and the goals leave room for
+the buffers that repair adds on the new paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``bench_completion_cycles``
+     - 38
+     - 1 + 2 + 16, twice, at one cycle a beat
+   * - ``cells_added``
+     - 1,800
+     - about 1,210 cells of the patch's cones, registers and clock gates,
+       and up to half as many again for hold, slew and setup buffers
+   * - ``cells_removed``
+     - 500
+     - about 374 gates of the old cones
+   * - ``cells_moved``
+     - 0
+     - every cell of release 1.0 is locked while the new cells are placed
+   * - ``nets_rerouted``
+     - 3,000
+     - about 1,214 new nets and the nets of 663 moved pins, the new
+       registers' clock and scan nets, and the nets of resized cells
 
 Eight mutants of the sign-off draw survive the bench in sign-off run
 ``tbmut/mut2``, which catches 27 of 30 over all modules and 15 of 20 in
