@@ -187,6 +187,62 @@ $(ECO1)/synth/$(DESIGN).v: eco1-src constraints/func.sdc tools/synth.tcl
 	$(MAKE) synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)"
 endif
 
+# The cone edits: the patched netlist's changed cones copied onto the routed release
+ECO1_FROM := build/$(DESIGN)/trim
+ECO1_CHAINS := build/$(DESIGN)/stitch/scan_chains.txt
+
+.PHONY: eco1-cones
+eco1-cones: $(ECO1)/cones/edits.tcl
+
+$(ECO1)/cones/edits.tcl: $(ECO1)/synth/$(DESIGN).v $(ECO1_FROM)/$(DESIGN).v scripts/eco_cones
+	mkdir -p $(@D)
+	scripts/eco_cones --new $< --routed $(ECO1_FROM)/$(DESIGN).v --liberty "$(LIBERTY_FILES)" --out $(@D)
+
+# Layout of ECO 1, a folder a step, each from the database of the step before
+# The steps name the release by its netlist, which no rule makes: through its database they would
+# remake the release whenever flow/settings.tcl changes. ECO1_EDITS and ECO1_LAYOUT let a trial
+# run other edits into another folder.
+ECO1_EDITS ?= $(ECO1)/cones/edits.tcl
+ECO1_LAYOUT ?= $(ECO1)
+ECO1_STEP = IN_DIR=$(<D) OUT_DIR=$(@D) RELEASE_NOTES=$(ECO1_LAYOUT)/edit
+ECO1_TIMED := flow/modes.tcl flow/settings.tcl flow/eco1_settings.tcl flow/eco1_changes.tcl constraints/func.sdc constraints/shift.sdc
+
+# Under BUILD=$(ECO1), as in the synthesis call, the release's stage rules own these folders.
+ifneq ($(BUILD),$(ECO1))
+.PHONY: eco1 eco1-edit eco1-place eco1-route eco1-repair eco1-fill
+eco1: $(ECO1_LAYOUT)/finish/$(DESIGN).gds
+eco1-edit: $(ECO1_LAYOUT)/edit/$(DESIGN).odb
+eco1-place: $(ECO1_LAYOUT)/place/$(DESIGN).odb
+eco1-route: $(ECO1_LAYOUT)/route/$(DESIGN).odb
+eco1-repair: $(ECO1_LAYOUT)/repair/$(DESIGN).odb
+eco1-fill: $(ECO1_LAYOUT)/fill/$(DESIGN).odb
+
+$(ECO1_LAYOUT)/edit/$(DESIGN).odb: $(ECO1_FROM)/$(DESIGN).v $(ECO1_EDITS) flow/eco1_edit.tcl flow/eco1_changes.tcl flow/settings.tcl flow/eco1_settings.tcl
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) RELEASE_NOTES=$(@D) ECO1_EDITS=$(ECO1_EDITS) \
+	  $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(@D)/edit.log | sed -n '/^eco1_edit:/p'
+
+$(ECO1_LAYOUT)/place/$(DESIGN).odb: $(ECO1_LAYOUT)/edit/$(DESIGN).odb $(ECO1_CHAINS) flow/eco1_place.tcl $(ECO1_TIMED)
+	mkdir -p $(@D)
+	$(ECO1_STEP) SCAN_CHAINS=$(ECO1_CHAINS) $(PNR) flow/eco1_place.tcl 2>&1 | tee $(@D)/place.log | sed -n '/^eco1_place:/p'
+
+$(ECO1_LAYOUT)/route/$(DESIGN).odb: $(ECO1_LAYOUT)/place/$(DESIGN).odb flow/eco1_route.tcl $(ECO1_TIMED)
+	mkdir -p $(@D)
+	$(ECO1_STEP) $(PNR) flow/eco1_route.tcl 2>&1 | tee $(@D)/route.log | sed -n '/^eco1_route:/p;/DRT-1231/p'
+
+$(ECO1_LAYOUT)/repair/$(DESIGN).odb: $(ECO1_LAYOUT)/route/$(DESIGN).odb flow/eco1_repair.tcl $(ECO1_TIMED)
+	mkdir -p $(@D)
+	$(ECO1_STEP) $(PNR) flow/eco1_repair.tcl 2>&1 | tee $(@D)/repair.log | sed -n '/^eco1_repair:/p;/RCX-091/p'
+
+$(ECO1_LAYOUT)/fill/$(DESIGN).odb: $(ECO1_LAYOUT)/repair/$(DESIGN).odb flow/eco1_fill.tcl $(ECO1_TIMED)
+	mkdir -p $(@D)
+	$(ECO1_STEP) $(PNR) flow/eco1_fill.tcl 2>&1 | tee $(@D)/fill.log | sed -n '/^eco1_fill:/p'
+
+$(ECO1_LAYOUT)/finish/$(DESIGN).gds: $(ECO1_LAYOUT)/fill/$(DESIGN).odb flow/gds_merge.py
+	mkdir -p $(@D)
+	$(GDS_MERGE) -rd def_file=$(<D)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
+endif
+
 # Static drop of the placed grid, with the bump feeds for the sign-off configuration
 drop: $(BUILD)/drop/sources.toml
 
@@ -239,12 +295,15 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/stitch/scan_chains.txt $(if $(ABSTRACT),--lef $(ABSTRACT))
 
 # Continuous integration
-# The sign-off command's source checks, coverage and mutants come first, then
-# the flow through global placement with its checks, equivalence, the early
-# sign-off of the placed design and the floorplan and scan check.
+# The sign-off command's source checks, coverage and mutants come first, with
+# the source checks of ECO 1 on its patched copy, then the flow through global
+# placement with its checks, equivalence, the early sign-off of the placed
+# design and the floorplan and scan check.
 .PHONY: ci
 ci:
 	signoff run signoff/txp.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-src
+	signoff run signoff/txp_eco1.toml --only lock,design,bench --out build/signoff/txp_eco1
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early

@@ -1,0 +1,8 @@
+# ECO 1 settings
+
+# New registers join the core tree and the release's scan chains
+set eco_clock clk_core
+set eco_chain_balance_pct 10
+
+# New scan flops share a scan enable buffer at most this many to one
+set eco_scan_enable_group 48
