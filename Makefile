@@ -107,6 +107,9 @@ $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM
 # The last stage of the layout, which the GDS, the views and the checks read
 FINAL := $(BUILD)/trim
 
+# Chain list of the stitch, which the scan description and the scan checks read
+CHAINS := $(BUILD)/stitch/scan_chains.txt
+
 $(BUILD)/finish/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds_merge.py
 	mkdir -p $(@D)
 	$(GDS_MERGE) -rd def_file=$(FINAL)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
@@ -133,7 +136,7 @@ $(BUILD)/views/$(DESIGN).gds: $(BUILD)/finish/$(DESIGN).gds
 
 # Scan chains traced in the routed netlist, with the shift mode's clock and scan enable
 $(BUILD)/views/$(DESIGN).scan.rst: $(FINAL)/$(DESIGN).odb $(BUILD)/views/$(DESIGN).spef scripts/describe_scan
-	scripts/describe_scan --netlist $(FINAL)/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt \
+	scripts/describe_scan --netlist $(FINAL)/$(DESIGN).v --chains $(CHAINS) \
 	  --shift-sdc $(@D)/$(DESIGN).shift.sdc --func-sdc $(@D)/$(DESIGN).func.sdc --out $@ 2>&1 | tee $(@D)/scan.log | grep -v '^describe_scan: chain'
 
 # Checks of the views: each corner's timing model and each mode's constraints against the block's own timing
@@ -236,7 +239,7 @@ $(ECO1_LAYOUT)/repair/$(DESIGN).odb: $(ECO1_LAYOUT)/route/$(DESIGN).odb flow/eco
 
 $(ECO1_LAYOUT)/fill/$(DESIGN).odb: $(ECO1_LAYOUT)/repair/$(DESIGN).odb flow/eco1_fill.tcl $(ECO1_TIMED)
 	mkdir -p $(@D)
-	$(ECO1_STEP) $(PNR) flow/eco1_fill.tcl 2>&1 | tee $(@D)/fill.log | sed -n '/^eco1_fill:/p'
+	$(ECO1_STEP) NEW_CELLS=$(ECO1_LAYOUT)/route/new_cells.txt $(PNR) flow/eco1_fill.tcl 2>&1 | tee $(@D)/fill.log | sed -n '/^eco1_fill:/p'
 
 $(ECO1_LAYOUT)/finish/$(DESIGN).gds: $(ECO1_LAYOUT)/fill/$(DESIGN).odb flow/gds_merge.py
 	mkdir -p $(@D)
@@ -292,7 +295,7 @@ model:
 ABSTRACT ?=
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
-	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/stitch/scan_chains.txt $(if $(ABSTRACT),--lef $(ABSTRACT))
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(CHAINS) $(if $(ABSTRACT),--lef $(ABSTRACT))
 
 # Continuous integration
 # The sign-off command's source checks, coverage and mutants come first, with
@@ -320,18 +323,76 @@ targets: $(BUILD)/floorplan/$(DESIGN).odb $(FINAL)/$(DESIGN).odb
 # Scan shift simulation of the routed netlist through every chain
 .PHONY: scan-sim
 scan-sim: $(FINAL)/$(DESIGN).odb
-	scripts/scan_shift_sim --netlist $(FINAL)/$(DESIGN).v --chains $(BUILD)/stitch/scan_chains.txt --work $(BUILD)/scan_sim
+	scripts/scan_shift_sim --netlist $(FINAL)/$(DESIGN).v --chains $(CHAINS) --work $(BUILD)/scan_sim
 
-# Sign-off: the whole layout to GDS, the sign-off command at the release bars, then the project's own checks
+# Views and checks of ECO 1, on its filled layout
+# The views, the view checks and the equivalence to the RTL run the release's
+# rules in a make of their own with the ECO's folder as BUILD. Ask that make
+# only for targets that read fill/ or write views/: one under floorplan/,
+# place/ or route/ would start the release's stages on the ECO netlist.
+ifneq ($(BUILD),$(ECO1))
+ECO1_FINAL := $(ECO1)/fill
+ECO1_SCAN_CHAINS := $(ECO1)/place/scan_chains.txt
+ECO1_AS_BUILD = BUILD=$(ECO1) FINAL=$(ECO1_FINAL) CHAINS=$(ECO1_SCAN_CHAINS)
+
+.PHONY: eco1-views eco1-view-checks eco1-equiv eco1-equiv-rtl eco1-equiv-synth eco1-floorplan-check eco1-scan-sim \
+  eco1-xprop eco1-targets
+views: eco1-views
+
+eco1-views: $(ECO1)/finish/$(DESIGN).gds
+	$(MAKE) views $(ECO1_AS_BUILD)
+
+eco1-view-checks: eco1-views
+	$(MAKE) view-checks $(ECO1_AS_BUILD)
+
+# Equivalence of the routed netlist against the patched RTL and against its synthesized netlist
+eco1-equiv: eco1-equiv-rtl eco1-equiv-synth
+
+eco1-equiv-rtl: $(ECO1_FINAL)/$(DESIGN).odb
+	$(MAKE) equiv $(ECO1_AS_BUILD) EQUIV_STAGE=fill RTL_FILES="$(ECO1_RTL)"
+
+eco1-equiv-synth: $(ECO1_FINAL)/$(DESIGN).odb $(ECO1)/synth/$(DESIGN).v
+	DESIGN_TOP=$(DESIGN) $(EQUIVALENCE) $(ECO1_FINAL)/$(DESIGN).v $(ECO1)/synth $(ECO1)/equiv_synth $(ECO1)/synth/$(DESIGN).v
+
+eco1-floorplan-check: $(ECO1_FINAL)/$(DESIGN).odb eco1-views
+	python3 scripts/check_floorplan.py $(ECO1_FINAL)/$(DESIGN).def --chains $(ECO1_SCAN_CHAINS) --lef $(ECO1)/views/$(DESIGN).lef
+
+eco1-scan-sim: $(ECO1_FINAL)/$(DESIGN).odb
+	scripts/scan_shift_sim --netlist $(ECO1_FINAL)/$(DESIGN).v --chains $(ECO1_SCAN_CHAINS) --models $(ECO1_SRC)/rtl/models \
+	  --work $(ECO1)/scan_sim
+
+eco1-xprop: $(ECO1)/synth/$(DESIGN).v
+	scripts/xprop_sim --design eco/design.json --netlist $< --bench $(ECO1_SRC)/tb/xprop_tb.sv --models $(ECO1_SRC)/rtl/models \
+	  --work $(ECO1)/xprop
+
+# The release's floorplan is read as it lies, since a rule for it would remake the release.
+eco1-targets: $(ECO1_FINAL)/$(DESIGN).odb
+	PNR="$(PNR)" scripts/targets --floorplan build/$(DESIGN)/floorplan/$(DESIGN).odb --routed $< --work $(ECO1)/targets
+endif
+
+# Sign-off of release 1.0 and ECO 1: both layouts to GDS with their views, the
+# sign-off command at the release bars on each, then the project's own checks
+# Every step runs even after one fails, and the target fails if any did. The
+# steps are recipe lines of their own, because make -n runs a whole line that
+# holds a sub-make, which would start the sign-off command.
+SIGNOFF_MISSES := build/signoff/misses.txt
 .PHONY: signoff
-# Every step runs even after one fails, and the target fails if any did.
-signoff: finish views
-	fail=0; \
-	signoff run signoff/txp.toml --release || fail=1; \
-	$(MAKE) equiv EQUIV_STAGE=trim || fail=1; \
-	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || fail=1; \
-	$(MAKE) scan-sim || fail=1; \
-	$(MAKE) xprop || fail=1; \
-	$(MAKE) targets || fail=1; \
-	$(MAKE) view-checks || fail=1; \
-	exit $$fail
+signoff: finish views eco1
+	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/txp.toml --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES)
+	signoff run signoff/txp_eco1.toml --release --out build/signoff/txp_eco1 || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) equiv EQUIV_STAGE=trim || echo "release 1.0: equiv" >> $(SIGNOFF_MISSES)
+	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || echo "release 1.0: floorplan-check" >> $(SIGNOFF_MISSES)
+	$(MAKE) scan-sim || echo "release 1.0: scan-sim" >> $(SIGNOFF_MISSES)
+	$(MAKE) xprop || echo "release 1.0: xprop" >> $(SIGNOFF_MISSES)
+	$(MAKE) targets || echo "release 1.0: targets" >> $(SIGNOFF_MISSES)
+	$(MAKE) view-checks || echo "release 1.0: view-checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-equiv-rtl || echo "ECO 1: eco1-equiv-rtl" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-equiv-synth || echo "ECO 1: eco1-equiv-synth" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-floorplan-check || echo "ECO 1: eco1-floorplan-check" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-scan-sim || echo "ECO 1: eco1-scan-sim" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-xprop || echo "ECO 1: eco1-xprop" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-targets || echo "ECO 1: eco1-targets" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-view-checks || echo "ECO 1: eco1-view-checks" >> $(SIGNOFF_MISSES)
+	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_MISSES); exit 1; fi
+	echo "signoff: every step passed"

@@ -55,6 +55,40 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 }
 report_design_area
 
+# Measure the slew at the new scan enable pins, with the case analysis on scan_en lifted
+# The timer gives a constant net no slew, and the new enable buffers are sized here only.
+set_scene shift_slow
+unset_case_analysis [get_ports scan_en]
+set worst 0
+foreach name [eco1_read_names $::env(NEW_CELLS)] {
+  set pin [get_pins -quiet $name/SE]
+  if {[llength $pin] && [get_property $pin slew_max] > $worst} {
+    set worst [get_property $pin slew_max]
+    set worst_pin [get_full_name $pin]
+  }
+}
+set_case_analysis 1 [get_ports scan_en]
+lappend others [format "scan enable slew at new pins at most %.1f ps (%s), limit %.1f ps" $worst $worst_pin $slew_limit]
+puts "eco1_fill: [lindex $others end]"
+if {$worst > $slew_limit - $trim_slew_margin} {
+  error "eco1_fill: scan enable slew of $worst ps at $worst_pin is within $trim_slew_margin ps of the limit"
+}
+
+# Measure the clock slew at the new registers and clock gates
+foreach scene {func_slow func_fast} {
+  set_scene $scene
+  set worst 0
+  foreach name [eco1_read_names $::env(NEW_CELLS)] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] && [get_property $pin slew_max] > $worst} {
+      set worst [get_property $pin slew_max]
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend others [format "%s: clock slew at new sinks at most %.1f ps (%s)" $scene $worst $worst_pin]
+  puts "eco1_fill: [lindex $others end]"
+}
+
 # Measure the core tree at its registers without the derates, as the tree stage does
 set_scene func_slow
 set_timing_derate -early 1.0

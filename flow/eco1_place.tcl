@@ -87,17 +87,19 @@ foreach name $new {
 }
 note "$swapped new registers swapped for scan flops"
 
-# Give the new clock gates the flavour of the tree's gates
+# Give the new clock gates the flavour of the tree's gates and a drive for their spread groups
+# Their registers sit wherever legalization found room, up to 20 um apart, where the release's gates
+# drive groups that global placement kept together.
 set gates {}
 foreach name $new {
   set inst [$block findInst $name]
-  if {![regexp {^(ICG\w*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base flavour]} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
   lappend gates $inst
-  if {$flavour ne $clock_gate_flavour && ![$inst swapMaster [$db findMaster ${base}_ASAP7_75t_$clock_gate_flavour]]} {
-    error "eco1_place: $name takes no ${base}_ASAP7_75t_$clock_gate_flavour"
+  if {![$inst swapMaster [$db findMaster ${eco_clock_gate}_ASAP7_75t_$clock_gate_flavour]]} {
+    error "eco1_place: $name takes no ${eco_clock_gate}_ASAP7_75t_$clock_gate_flavour"
   }
 }
-note "[llength $gates] new clock gates in the $clock_gate_flavour flavour"
+note "[llength $gates] new clock gates as ${eco_clock_gate} in the $clock_gate_flavour flavour"
 
 # Start each new cell at the centre of the cells it connects to
 # A cell whose neighbours are all new waits for a later round.
@@ -319,16 +321,23 @@ while {[llength $pending]} {
   }
 }
 
-# Give the open new scan enable pins buffers of their own, a compact group each
+# Give the new scan enable pins buffers of their own, a compact group each
 # Each buffer taps the nearest net of the tree that has no new load yet. The tree is dont_touch and
 # later repairs time scan_en as a constant, so the groups are sized here for the enable's slew.
+# The new clock gates' test enables come from the edits on nets of the tree, and join them too.
 set open {}
 foreach name $new {
   set inst [$block findInst $name]
   set pin [$inst findITerm SE]
-  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
-    lappend open [list $inst {*}[centre $inst]]
+  if {$pin eq "NULL"} continue
+  if {[$pin getNet] ne "NULL"} {
+    set old [$pin getNet]
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $pin disconnect
+    $old setDoNotTouch $held
   }
+  lappend open [list $inst {*}[centre $inst]]
 }
 set count [expr {([llength $open] + $eco_scan_enable_group - 1) / $eco_scan_enable_group}]
 set sizes {}

@@ -3,6 +3,7 @@
 # New registers join the core tree and the release's scan chains
 set eco_clock clk_core
 set eco_chain_balance_pct 10
+set eco_clock_gate ICGx2
 
 # New scan flops share a scan enable buffer at most this many to one
-set eco_scan_enable_group 48
+set eco_scan_enable_group 16
