@@ -1067,6 +1067,48 @@ SLVT. Logic depth is held to about 12 to 15 gates between flops at
 the 889 ps core period, and a path that needs SLVT beyond the share is
 pipelined instead.
 
+ECO 1 layout
+~~~~~~~~~~~~
+
+Release 1.1 is the routed release 1.0 database with the change of ECO 1 laid
+into it (``make eco1``, one script a step, each step saving its database
+under ``build/eco1``). The patched RTL goes through the same synthesis
+script. Registers keep their names from synthesis to layout, so the cone
+comparison (``scripts/eco_cones``) finds the registers whose next state
+changed by name, copies their fan-in cones from the patched netlist into the
+routed database, reusing every routed net whose value it matches on random
+vectors, and removes the gates that then drive nothing. It checks the edited
+netlist against the patched netlist on fresh vectors at every register and
+output before it writes the edits.
+
+Only new cells are placed. Each starts at the middle of the cells it
+connects to and is legalized with every cell of release 1.0 locked. New
+registers are swapped for scan flops of the same drive and threshold, and new
+clock gates take the tree's SLVT flavour. The held entry's registers are
+clocked through the 45 new clock gates, as the patched decoder's clock gate
+wrappers give, and the registers of gates with one enable are regrouped by
+location, so that each gate drives a compact group. Each new clock gate
+hangs on the nearest leaf buffer of the core tree that drives sinks of the
+same kind and has fewer than 16 sinks, the tree's cluster size. The tree
+itself is not rebuilt, so its skew may grow by the new leaf loads, within
+the 80 ps target.
+
+Every new register is a scan flop and joins the release's chains. Each goes
+ahead of the nearest flop of its own clock domain in one of the chains,
+shortest chains first, and the chain list of the ECO replaces the release's
+for the hand-off views and the scan checks. The new scan enable pins get
+buffers of their own (BUFx4, at most 16 pins each), and each buffer taps its
+own net of the release's scan enable tree, because the timer treats
+``scan_en`` as a constant and no repair would see the slew of a loaded tree
+net.
+
+Slew and load repair on the placement touches only nets of the change. A
+kept cell that it sizes up keeps its new size only where that overlaps no
+other kept cell, and threshold swaps keep a cell's footprint. Routing then
+takes the wires off every net whose pins changed and routes them again
+incrementally. Timing repair on extracted wires follows, with kept cells
+locked, then fill and the GDS.
+
 Verification
 ------------
 
@@ -1220,6 +1262,28 @@ add, 38 at one cycle a beat. Release 1.0 adds 1, 4 and 32 behind one-beat
 completions and 1, 4 and 18 behind one completion, 60 in all, and fails the
 run.
 
+The same case then holds the first two reads of a 1,518-byte bulk frame on
+port 1 at the host and returns them together, 16 beats each, with an inline
+doorbell on port 0 queued behind the second. The third read returns 400 ns
+later, so the frame cannot start and no builder read meets the completion
+writes. The fetch takes every beat but refuses the second read's first beat
+for one cycle (Completion queue), so the beats leave the decoder in cycles 2
+to 17 and 19 to 34. A packet start is taken while at most two completion
+beats are owed, so the doorbell must be taken in cycle 33, and the smallest
+count of the three phases must be exactly 33 cycles above the doorbell alone.
+
+``smoke`` ends with 64 inline frames sent back to back on each port in turn.
+Their lengths put the Terminate in an order of lanes in which every lane from
+0 to 7 meets every deficit idle count from 0 to 3, and in which a wrong count
+after any one lane and count changes a later gap. Slot credits come from
+``INLINE_FREED``, so the port's egress crossing never runs empty, and every
+gap but the first must be exactly the one that the deficit idle count gives
+(Winterset-TXP interface description, Inter-packet gap). In every run the gap
+monitor also follows each port's deficit idle count from the Terminate lanes
+on the wire and fails a gap shorter than the count gives. After a core or MAC
+reset the count is unknown until a Terminate in lane 0 or 1 or an error word
+clears it, because a reset may flush frames that have already moved it.
+
 ``bulk`` adds 16 descriptor completions that return together and back up
 behind the fetch, with an inline doorbell sent behind the first 12. With
 frames of 60 to 600 bytes the doorbell is held to the contended bounds. With
@@ -1251,6 +1315,29 @@ sign-off, showed what these cases catch:
    * - held tag never loaded
      - fails
      - fails
+
+The checks of the owed reads and of the gaps were seen to fail as follows.
+The sign-off mutants are from the draw of run ``mut0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Result
+   * - sign-off mutant 1, an owed count that adds a completion beat being
+       taken in every cycle
+     - ``inline_latency`` fails, doorbell taken 34 cycles after the first
+       beat against 33
+   * - sign-off mutant 23, bit 1 of the Terminate lane inverted in port 1's
+       deficit comparison
+     - ``smoke`` fails, a gap of 18 lanes in back-to-back frames against 10.
+       ``random`` fails, a gap of 9 lanes against at least 17
+   * - deficit idle count cleared after a Terminate in lanes 0 to 3, planted
+       in a copy of the RTL
+     - ``smoke`` fails, a gap of 9 lanes in back-to-back frames against 17.
+       ``preempt`` and ``random`` fail, gaps of 9 and 10 lanes against at
+       least 17 and 18
 
 The ECO's own sign-off configuration (``signoff/txp_eco1.toml``) sets goals
 from the size of the patch. The patched RTL synthesizes to 58,279 cells
@@ -1284,17 +1371,21 @@ the buffers that repair adds on the new paths.
      - about 1,214 new nets and the nets of 663 moved pins, the new
        registers' clock and scan nets, and the nets of resized cells
 
-Eight mutants of the sign-off draw survive the bench in sign-off run
-``tbmut/mut2``, which catches 27 of 30 over all modules and 15 of 20 in
-control logic, against bars of 26 and 14. ``INLINE_LATENCY`` one cycle low is
-caught by the exact figure in ``inline_latency``. A first beat taken a cycle
-later after a completion is caught by that run's round behind six one-beat
-completions, which checks a bound only. The round passes without the mutant
-because the host side and the egress side leave room for the block's own
-extra wait behind completions. The wire latency outside the crossing figure
-and the modelled wait reached 20.48 ns, against the 22.69 ns that 6.4 ns,
-15.4 ns and one core cycle allow (``tbmut/mut2``). With the mutant, probe runs
-of that round on five seeds broke the bound in 2 to 4 of the 12 frames each.
+The goals were written before the first layout of the ECO and stand as
+written. The sign-off command's ``nets_rerouted`` also counts the nets that
+the removed gates leave (418) and every kept net whose wiring the router
+moved aside, which the derivation of 3,000 left out. The layout misses that
+goal, and the run record ECO 1 gives the count, its parts and what was tried.
+
+Seven mutants of the sign-off draw survive the bench in sign-off run
+``mut2``, which catches 27 of 30 over all modules and 16 of 20 in control
+logic, against bars of 26 and 14. Before the owed reads and the gap cases the
+bench caught 25 of 30 and 16 of 20 (run ``mut0``). Mutant 1 of the draw, an
+owed count that adds a completion beat being taken in every cycle, is caught
+by the doorbell behind two owed reads. Mutant 23, a Terminate lane bit
+inverted in port 1's deficit logic, is caught by the gap cases. Release 1.0's
+random traffic caught it, and the patched testbench lost it when its random
+streams moved.
 
 One survivor changes a figure that the specification gives, a saturated age
 one lower for one cycle as a segment is staged. The staged age reaches
@@ -1303,13 +1394,27 @@ from 254 as from 255, so no output changes. The ``config`` run checks the
 saturated figure of 255 exactly. The sign-off's proof did not decide this
 mutant within its time limit.
 
-The other seven change only what the specification leaves free or what no
+The other six change only what the specification leaves free or what no
 input reaches: ``tkeep`` of the inbound stream, which the block ignores, one
 wasted fetch on an idle queue, a redundant pointer test in the request
-crossing, the start order of port 1's ready queues, a reset that every pop
-also clears, a cut term that a drain never reads, and a byte count that every
-frame of 60 bytes or more has already cleared. These seven reasons are those
-of the earlier draw's analysis and were not examined again.
+crossing, the start order of port 1's ready queues, a cut term that a drain
+never reads, and a byte count that every frame of 60 bytes or more has
+already cleared.
+
+The first three were examined again on this draw. The host crossing stores
+``tkeep`` with each beat, but nothing reads it on the core side. With a group
+of the descriptor picker made to look busy on every search in a copy of the
+RTL, all twelve runs pass while the fetch takes thousands of picks of queues
+that owe no descriptor. The host model fails any descriptor read ahead of its
+doorbell, so none of these picks issued a read. The mutant therefore only
+delays the fetch, and the specification gives no cycle figure for the bulk
+path. In the request crossing the reader clears its pointer before it leaves
+its flush, the pointer and the flush flag cross in one synchronizer, and the
+reader cannot move its pointer while the writer still flushes. The writer
+therefore never sees the reader out of its flush with a pointer other than
+zero, and a copy of the RTL that reports such a cycle found none at the 17
+leaves of the twelve runs. The other three reasons are those of the earlier
+draw's analysis and were not examined again.
 
 Protocol models
 ~~~~~~~~~~~~~~~
