@@ -1387,34 +1387,59 @@ inverted in port 1's deficit logic, is caught by the gap cases. Release 1.0's
 random traffic caught it, and the patched testbench lost it when its random
 streams moved.
 
-One survivor changes a figure that the specification gives, a saturated age
-one lower for one cycle as a segment is staged. The staged age reaches
-``INLINE_LATENCY`` only through one more saturating step, which gives 255
-from 254 as from 255, so no output changes. The ``config`` run checks the
-saturated figure of 255 exactly. The sign-off's proof did not decide this
-mutant within its time limit.
+Every survivor of this draw was examined again on the patched RTL. None
+changes what the specification fixes at the ports for the inputs that it
+allows.
 
-The other six change only what the specification leaves free or what no
-input reaches: ``tkeep`` of the inbound stream, which the block ignores, one
-wasted fetch on an idle queue, a redundant pointer test in the request
-crossing, the start order of port 1's ready queues, a cut term that a drain
-never reads, and a byte count that every frame of 60 bytes or more has
-already cleared.
+* ``tkeep`` bit 0 of the inbound stream stuck. The host crossing stores
+  ``tkeep`` with each beat, but nothing on the core side reads it, and the
+  interface description says the block ignores it.
+* A group of the descriptor picker that looks busy. With the group made busy
+  on every search in a copy of the RTL, all twelve runs pass while the fetch
+  takes thousands of picks of queues that owe no descriptor. The host model
+  fails any descriptor read ahead of its doorbell, so none of these picks
+  issued a read. The mutant only delays the fetch, and the specification
+  gives no cycle figure for the bulk path.
+* ``peer_zero`` stuck in the request crossing. The reader clears its pointer
+  before it leaves its flush, the pointer and the flush flag cross in one
+  synchronizer, and the reader cannot move its pointer while the writer
+  still flushes. A copy of the RTL that reports any cycle in which only this
+  term would hold the writer found none at the 17 flush ends of the twelve
+  runs. This rests on simulation, not on a proof.
+* The ``started`` term of a cut in port 0's staging buffer stuck at 1. A cut
+  chunk is planned only while the port's preemptable frame is sending, so
+  that frame's first chunk is ahead of it in the staging buffer and has set
+  ``started``, and nothing clears it in between. A MAC reset clears it only
+  in the drain, where the term changes neither the drop of a start nor the
+  data, because a cut chunk is always a first chunk. A shadow of the term in
+  a copy of the RTL never differed where it is read, over 35 to 71 cut
+  closings a port.
+* A staged age one lower at a push with the builder's age at 255 (port 2).
+  Both readers of the staged age pass it through the saturating step, which
+  gives 255 from 254 as from 255. A k-induction proof on the staging module,
+  with a shadow copy of the ages under the mutant, shows that the reported
+  latency is always equal, and the proof fails as it should when the shadow
+  leaves out the saturating step. The ``config`` run checks the saturated
+  figure of 255 exactly.
+* Port 1's ready picker with a group pointer that never moves. The first
+  group that holds a ready queue then always wins, and 72 of port 1's 478
+  frame starts in the twelve runs went to another queue than without the
+  mutant. A start is still offered whenever any queue of the port is ready,
+  so throughput and each queue's order stay, and the specification leaves
+  the order between queues of one port free, with no wait bound for bulk
+  frames.
+* Port 1's byte count cleared on every data word but a fragment's last. It
+  differs only where a fragment's last data word is also its only one. Every
+  fragment holds at least 60 data bytes, because descriptors take 60 to 1,518
+  bytes and inline doorbells 60 to 256, a frame is cut only at a multiple of
+  64 bytes with at least 60 left, and a short doorbell ends in the error
+  word. The count is therefore already 0 at the last word of every fragment.
+  In the twelve runs 456 fragments ended on a whole word, none with a count
+  other than 0.
 
-The first three were examined again on this draw. The host crossing stores
-``tkeep`` with each beat, but nothing reads it on the core side. With a group
-of the descriptor picker made to look busy on every search in a copy of the
-RTL, all twelve runs pass while the fetch takes thousands of picks of queues
-that owe no descriptor. The host model fails any descriptor read ahead of its
-doorbell, so none of these picks issued a read. The mutant therefore only
-delays the fetch, and the specification gives no cycle figure for the bulk
-path. In the request crossing the reader clears its pointer before it leaves
-its flush, the pointer and the flush flag cross in one synchronizer, and the
-reader cannot move its pointer while the writer still flushes. The writer
-therefore never sees the reader out of its flush with a pointer other than
-zero, and a copy of the RTL that reports such a cycle found none at the 17
-leaves of the twelve runs. The other three reasons are those of the earlier
-draw's analysis and were not examined again.
+The shadows and probe copies ran outside the sign-off, in Verilator as the
+sign-off command builds the bench, on copies of the patched RTL, and are not
+kept.
 
 Protocol models
 ~~~~~~~~~~~~~~~
