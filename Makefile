@@ -335,7 +335,7 @@ ECO1_FINAL := $(ECO1)/fill
 ECO1_SCAN_CHAINS := $(ECO1)/place/scan_chains.txt
 ECO1_AS_BUILD = BUILD=$(ECO1) FINAL=$(ECO1_FINAL) CHAINS=$(ECO1_SCAN_CHAINS)
 
-.PHONY: eco1-views eco1-view-checks eco1-equiv eco1-equiv-rtl eco1-equiv-synth eco1-floorplan-check eco1-scan-sim \
+.PHONY: eco1-views eco1-view-checks eco1-equiv eco1-equiv-rtl eco1-equiv-synth eco1-equiv-synthesis eco1-floorplan-check eco1-scan-sim \
   eco1-xprop eco1-targets
 views: eco1-views
 
@@ -345,8 +345,13 @@ eco1-views: $(ECO1)/finish/$(DESIGN).gds
 eco1-view-checks: eco1-views
 	$(MAKE) view-checks $(ECO1_AS_BUILD)
 
-# Equivalence of the routed netlist against the patched RTL and against its synthesized netlist
-eco1-equiv: eco1-equiv-rtl eco1-equiv-synth
+# Equivalence of the routed netlist against the patched RTL and against its synthesized netlist, and of
+# that netlist against the patched RTL
+eco1-equiv: eco1-equiv-rtl eco1-equiv-synth eco1-equiv-synthesis
+
+eco1-equiv-synthesis: $(ECO1)/synth/$(DESIGN).v
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(addprefix $(ECO1)/synth/rtl/,$(ECO1_RTL))" \
+	  $(EQUIVALENCE) $< $(ECO1)/synth $(ECO1)/equiv_synthesis
 
 eco1-equiv-rtl: $(ECO1_FINAL)/$(DESIGN).odb
 	$(MAKE) equiv $(ECO1_AS_BUILD) EQUIV_STAGE=fill RTL_FILES="$(ECO1_RTL)"
@@ -365,6 +370,13 @@ eco1-xprop: $(ECO1)/synth/$(DESIGN).v
 	scripts/xprop_sim --design eco/design.json --netlist $< --bench $(ECO1_SRC)/tb/xprop_tb.sv --models $(ECO1_SRC)/rtl/models \
 	  --work $(ECO1)/xprop
 
+# Picture of the routed ECO
+.PHONY: eco1-picture
+eco1-picture: doc/layout_eco1.png
+
+doc/layout_eco1.png: $(ECO1_FINAL)/$(DESIGN).odb flow/picture.tcl
+	DEF=$(ECO1_FINAL)/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
+
 # The release's floorplan is read as it lies, since a rule for it would remake the release.
 eco1-targets: $(ECO1_FINAL)/$(DESIGN).odb
 	PNR="$(PNR)" scripts/targets --floorplan build/$(DESIGN)/floorplan/$(DESIGN).odb --routed $< --work $(ECO1)/targets
@@ -379,8 +391,10 @@ SIGNOFF_MISSES := build/signoff/misses.txt
 .PHONY: signoff
 signoff: finish views eco1
 	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/txp.toml --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES)
-	signoff run signoff/txp_eco1.toml --release --out build/signoff/txp_eco1 || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)
+	(signoff run signoff/txp_eco1.toml -j 6 --release --out build/signoff/txp_eco1 > build/signoff/txp_eco1.log 2>&1 \
+	  || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)) & \
+	signoff run signoff/txp.toml -j 8 --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES); \
+	wait; cat build/signoff/txp_eco1.log
 	$(MAKE) equiv EQUIV_STAGE=trim || echo "release 1.0: equiv" >> $(SIGNOFF_MISSES)
 	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || echo "release 1.0: floorplan-check" >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-sim || echo "release 1.0: scan-sim" >> $(SIGNOFF_MISSES)
@@ -389,6 +403,7 @@ signoff: finish views eco1
 	$(MAKE) view-checks || echo "release 1.0: view-checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-equiv-rtl || echo "ECO 1: eco1-equiv-rtl" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-equiv-synth || echo "ECO 1: eco1-equiv-synth" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco1-equiv-synthesis || echo "ECO 1: eco1-equiv-synthesis" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-floorplan-check || echo "ECO 1: eco1-floorplan-check" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-scan-sim || echo "ECO 1: eco1-scan-sim" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-xprop || echo "ECO 1: eco1-xprop" >> $(SIGNOFF_MISSES)
