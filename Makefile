@@ -299,14 +299,18 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 
 # Continuous integration
 # The sign-off command's source checks, coverage and mutants come first, with
-# the source checks of ECO 1 on its patched copy, then the flow through global
-# placement with its checks, equivalence, the early sign-off of the placed
-# design and the floorplan and scan check.
+# the source checks of ECO 1 on its patched copy beside them on cores of their
+# own, then the flow through global placement with its checks, equivalence,
+# the early sign-off of the placed design and the floorplan and scan check.
 .PHONY: ci
 ci:
-	signoff run signoff/txp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco1-src
-	signoff run signoff/txp_eco1.toml --only lock,design,bench --out build/signoff/txp_eco1
+	mkdir -p build/signoff
+	(signoff run signoff/txp_eco1.toml -j 4 --only lock,design,bench --out build/signoff/txp_eco1 \
+	  > build/signoff/txp_eco1.ci.log 2>&1; echo $$? > build/signoff/txp_eco1.ci.status) & \
+	signoff run signoff/txp.toml -j 11 --only lock,design,bench,coverage,mutants; status=$$?; \
+	wait; cat build/signoff/txp_eco1.ci.log; \
+	test $$status -eq 0 && test "$$(cat build/signoff/txp_eco1.ci.status)" = 0
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early

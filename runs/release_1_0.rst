@@ -1,8 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is the code and flow of commit 55610db, tagged ``v1.0`` with the
-documents that describe it. Its layout is ``trees-hold``.
+Release 1.0 is the code and flow of commit 55610db. The repository holds no
+tags, so releases are named by commit; the documents of release 1.0 are
+those of commit dbc742a, whose code and flow equal 55610db's. Its layout is
+``trees-hold``.
 
 Release run
 -----------
