@@ -26,15 +26,22 @@ eco1_save $cells $::env(OUT_DIR)/release_cells.txt
 eco1_save $wires $::env(OUT_DIR)/release_wires.txt
 
 # Apply the cone edits to the rows without fill
+# A kept cell that the edits rename keeps its place and counts as kept.
 remove_fillers
 puts "eco1_edit: edits from $::env(ECO1_EDITS)"
+set eco_renamed {}
 source $::env(ECO1_EDITS)
+set renamed [dict create {*}$eco_renamed]
+set kept_as [dict create]
+dict for {old new} $renamed {
+  dict set kept_as $new $old
+}
 
 # List the new cells by kind
 set new {}
 set kinds [dict create registers 0 {clock gates} 0 {other cells} 0]
 foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]]} continue
+  if {[dict exists $cells [$inst getName]] || [dict exists $kept_as [$inst getName]]} continue
   lappend new [$inst getName]
   set master [$inst getMaster]
   if {[string match ICG* [$master getName]]} {
@@ -51,7 +58,7 @@ eco1_write_names $new $::env(OUT_DIR)/new_cells.txt
 set removed 0
 set reconnected 0
 dict for {name list} $pins {
-  set inst [$block findInst $name]
+  set inst [$block findInst [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]]
   if {$inst eq "NULL"} {
     incr removed
     continue
@@ -69,9 +76,17 @@ dict for {name list} $pins {
     }
   }
 }
-set touched [eco1_touched_nets $cells $pins]
+set kept_cells $cells
+set kept_pins $pins
+dict for {old new} $renamed {
+  dict set kept_cells $new [dict get $cells $old]
+  dict unset kept_cells $old
+  dict set kept_pins $new [dict get $pins $old]
+  dict unset kept_pins $old
+}
+set touched [eco1_touched_nets $kept_cells $kept_pins]
 eco1_write_names $touched $::env(OUT_DIR)/touched_nets.txt
-set others [list "[llength $new] new cells ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }])" \
+set others [list "[llength $new] new cells ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]), [dict size $renamed] kept cells renamed" \
   "$removed cells removed, $reconnected pins of kept cells reconnected, [llength $touched] nets touched"]
 foreach line $others {
   puts "eco1_edit: $line"

@@ -438,6 +438,12 @@ except = [
   "remap9885",
   "remap9886",
   "remap9887",
+  # the 1 kept clock gates whose enable the change gave and that also clock a scan
+  # lockup latch: the patched synthesis gives their names to other gates, so they take new
+  # names, and the unchanged root buffers of their trees, which the clock tree notes by their driver
+  "clockgate$_1319",
+  "eco1_kept_clockgate_1",
+  "clkbuf_0__020988_",
 ]
 # End of the written exceptions
 reason = "ECO 1 adds the decoder's held completion entry with its clock gates and the cones of the decoder registers whose next state changed, and removes the gates of the old cones that drive nothing"
