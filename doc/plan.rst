@@ -1079,7 +1079,11 @@ changed by name, copies their fan-in cones from the patched netlist into the
 routed database, reusing every routed net whose value it matches on random
 vectors, and removes the gates that then drive nothing. It checks the edited
 netlist against the patched netlist on fresh vectors at every register and
-output before it writes the edits.
+output before it writes the edits. Synthesis numbers its clock gates afresh,
+so a kept clock gate whose enable the change replaced, and which also clocks
+a scan lockup latch that only the layout has, is renamed where the patched
+netlist gives its name to a gate with another enable. Equivalence would
+otherwise pair it with that gate (one gate, ``clockgate$_1319``).
 
 Only new cells are placed. Each starts at the middle of the cells it
 connects to and is legalized with every cell of release 1.0 locked. New
@@ -1386,6 +1390,10 @@ by the doorbell behind two owed reads. Mutant 23, a Terminate lane bit
 inverted in port 1's deficit logic, is caught by the gap cases. Release 1.0's
 random traffic caught it, and the patched testbench lost it when its random
 streams moved.
+
+The whole sign-off run ``eco1-whole-4`` on the ECO layout caught the same
+27 of 30 and 16 of 20, and its seven survivors (mutants 6, 8, 11, 91, 98, 107
+and 109) are the mutants at the seven sites below.
 
 Every survivor of this draw was examined again on the patched RTL. None
 changes what the specification fixes at the ports for the inputs that it

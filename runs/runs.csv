@@ -23,3 +23,8 @@ trees-hold-2,2026-12-21,e065575,trim,32,,12232.4,54,0.0,0.0,5.1,0,0,"placement r
 trees-hold,2026-12-21,134e8b6,place,32,,11539.4,53,0.0,0.0,,,,"second slew repair on the legal placement, scan enable tree kept; ideal clocks"
 trees-hold,2026-12-21,134e8b6,route,32,,12381.4,54,0.0,0.0,5.1,0,0,"5,428 hold buffers (3.65%) before the trim"
 trees-hold,2026-12-21,134e8b6,trim,32,68684,11977.2,54,0.0,0.0,2.9,0,0,"whole sign-off signoff-whole-3: SIGNOFF PASS; setup +113.5 ps; hold +2.9 ps; 3,964 hold buffers (2.71%); drop 2.50% VDD and 2.64% VSS; cells and area as the sign-off counts them"
+eco1-whole-1,2026-12-22,137eb1d,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"ECO 1 layout before the clock gate rename, whole sign-off: SIGNOFF FAIL on equiv alone (a kept clock gate paired with an unrelated namesake), 46 minutes"
+eco1-whole-2,2026-12-22,a4a5337,fill,32,,,,,,,,,"whole sign-off of the ECO 1 layout stopped by the out-of-memory killer 30 minutes in, with three sign-off runs at once; no verdict"
+eco1-whole-3,2026-12-22,8748c0a,fill,32,,,,,,,,,"whole sign-off of the ECO 1 layout stopped by a machine shutdown; no verdict"
+eco1-whole-4,2026-12-22,8748c0a,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"whole sign-off of the ECO 1 layout: SIGNOFF OPEN on the nets_rerouted goal alone (4,616 against 3,000), 28 passed; setup +46.6 ps; hold +2.9 ps; 168.4 mW; cells added 1,735, removed 418, resized 181, moved 0; 60 minutes"
+eco1-checks,2026-12-22,8748c0a,fill,32,,,,,,,,,"own scripts on the ECO 1 layout: views, eco1-equiv-synth and eco1-equiv-synthesis EQUIVALENT, floorplan 93 of 93, scan shift 16 of 16, xprop 2 of 2, targets 35 met, compare_views PASS, check_view_sdc FAIL (+2.4 and +11.5 ps)"
