@@ -256,11 +256,11 @@ and trimmed DEF equal byte for byte to the working copy's (sha256
   SIGNOFF FAIL txp_eco1: 29 passed; failed: goals (ECO 1, --release)
 
 At the release bars nothing may be open, so the open ``nets_rerouted`` goal
-fails the ECO configuration there. Release 1.0's own scripts passed but for
-``check_view_sdc`` (equivalence, floorplan 93 of 93, scan shift, reset
-check, targets 35 met, ``compare_views``). The machine was shut down before
-the ECO's own scripts of that run had ended, and its log was lost with the
-machine, so the run is not counted here.
+fails the ECO configuration there. Of release 1.0's own scripts, the
+targets (35 met) and ``compare_views`` passed and ``check_view_sdc`` failed
+as before. The machine was shut down before the ECO's own scripts of that
+run had ended, and its log was lost with the machine, so the run's other
+results are not given here and the run is repeated below.
 
 Not checked
 -----------
