@@ -236,7 +236,7 @@ Step                             Result
 ===============================  =============================================
 
 ``make eco1-equiv-rtl`` was not run in ``eco1-checks``; it ran in the clean
-checkout's ``make signoff`` below.
+checkout's ``make signoff`` below (``eco1-clean-2``).
 
 Layout targets of the ECO layout (``eco1-checks``): clock skew at SS
 36.8 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite; insertion at SS 278.7 ps
@@ -261,6 +261,29 @@ targets (35 met) and ``compare_views`` passed and ``check_view_sdc`` failed
 as before. The machine was shut down before the ECO's own scripts of that
 run had ended, and its log was lost with the machine, so the run's other
 results are not given here and the run is repeated below.
+
+The run was repeated as ``eco1-clean-2``: ``make signoff`` from a clean
+checkout of commit f6ce0ad (code and flow of 8748c0a) with an empty build
+folder, 95 minutes. Both DEFs equalled the working copy's byte for byte
+(release 1.0 sha256 95146e0d...aa772, ECO 1 1c082ced...4ddd1), and so did
+both synthesized netlists. It ended::
+
+  SIGNOFF PASS txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL txp_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+  signoff: FAIL ECO 1: sign-off
+  signoff: FAIL release 1.0: view-checks
+  signoff: FAIL ECO 1: eco1-equiv-rtl
+  signoff: FAIL ECO 1: eco1-view-checks
+
+The record checks passed 17 of 17 and 18 of 18 items. Release 1.0's own
+scripts: equivalence EQUIVALENT, floorplan 93 of 93, scan shift 16 of 16,
+reset check 2 of 2, targets 35 met, ``compare_views`` PASS,
+``check_view_sdc`` FAIL (+4.887 and +13.649 ps). ECO 1's: ``eco1-equiv-rtl``
+INCONCLUSIVE (exit 2, no relation between the registers found),
+``eco1-equiv-synth`` and ``eco1-equiv-synthesis`` EQUIVALENT, floorplan 93 of
+93, scan shift 16 of 16, reset check 2 of 2, targets 35 met,
+``compare_views`` PASS, ``check_view_sdc`` FAIL (+2.402 and +11.456 ps).
+These are the verdicts and figures that the README states.
 
 Not checked
 -----------

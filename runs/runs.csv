@@ -28,3 +28,5 @@ eco1-whole-2,2026-12-22,a4a5337,fill,32,,,,,,,,,"whole sign-off of the ECO 1 lay
 eco1-whole-3,2026-12-22,8748c0a,fill,32,,,,,,,,,"whole sign-off of the ECO 1 layout stopped by a machine shutdown; no verdict"
 eco1-whole-4,2026-12-22,8748c0a,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"whole sign-off of the ECO 1 layout: SIGNOFF OPEN on the nets_rerouted goal alone (4,616 against 3,000), 28 passed; setup +46.6 ps; hold +2.9 ps; 168.4 mW; cells added 1,735, removed 418, resized 181, moved 0; 60 minutes"
 eco1-checks,2026-12-22,8748c0a,fill,32,,,,,,,,,"own scripts on the ECO 1 layout: views, eco1-equiv-synth and eco1-equiv-synthesis EQUIVALENT, floorplan 93 of 93, scan shift 16 of 16, xprop 2 of 2, targets 35 met, compare_views PASS, check_view_sdc FAIL (+2.4 and +11.5 ps)"
+ci-clone,2026-12-22,8748c0a,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 12 minutes 30 seconds; release 1.0 lock, design, bench, coverage and mutants, ECO 1 lock, design and bench, the flow to placement, equivalence and the early sign-off"
+eco1-clean-2,2026-12-22,f6ce0ad,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"make signoff from a clean checkout, 95 minutes: both DEFs byte for byte as the working copy; release 1.0 SIGNOFF PASS (29 passed), ECO 1 SIGNOFF FAIL at the release bars on the nets_rerouted goal alone; own-script misses check_view_sdc on both and eco1-equiv-rtl"

@@ -10,146 +10,244 @@ for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 22 SRAM macros, four asynchronous clocks (core 1.125 GHz, host 1.0 GHz, MAC
 390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1](doc/layout_eco1.png)
 
-**Release 1.0: SIGNOFF PASS.** Release 1.0 is tag `v1.0`, whose code and
-flow are those of commit 55610db. The whole sign-off run `signoff-whole-3`
-(`signoff run signoff/txp.toml --record`, both modes, every corner) on its
-layout `trees-hold` ended SIGNOFF PASS with 28 checks, with no
-`[[retimed]]` entry and nothing in `signoff/pending` (run record Third whole
-sign-off run). `make signoff` from a clean checkout of commit 55610db, which
-runs the command at the release bars (`--release`), rebuilt the synthesized
-netlist and the routed DEF byte for byte in 53 minutes and ended SIGNOFF PASS
-with 28 checks, the record check's 17 figures included (run record Release
-1.0). Of the project's own scripts, all pass on that layout except the
-fresh-session check of the flat SDC, a listed miss below, so `make signoff`
-exits 1 for that step alone.
+The picture is the routed layout of release 1.1 (`make eco1-picture`); that of
+release 1.0 is `doc/layout.png`.
 
-The table gives each target of the specification against the result on the
-`trees-hold` layout (RTL at commit b83f25b, whose netlist equals that of the
-freeze at 761bab8, flow at commit 134e8b6). "Sign-off" results come from run
-`signoff-whole-3`. The layout figures of the project's own scripts come from
-the same layout (`scripts/targets`, `scripts/check_floorplan.py`,
-`scripts/scan_shift_sim`, `scripts/xprop_sim`, `scripts/compare_views`,
-`scripts/check_view_sdc`). The design is flat, one level, so flat timing
-across a hierarchy does not apply. Every figure that touches an SRAM is an
-estimate, because the kit's fake SRAMs have typical timing views only and
-assumed powers.
+## Releases
 
-| Target | Limit | Result | Source | State |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | sign-off | closed |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | sign-off | closed |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | sign-off | closed |
-| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | sign-off | closed |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | sign-off | closed |
-| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | `scripts/targets` | closed |
-| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | `scripts/targets`, `runs/clock_tree.rst` | closed |
-| Clock slew at the registers | 60 ps | 31.9 ps (TT) | sign-off | closed |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | `scripts/targets`, `runs/hold_buffers.rst` | closed |
-| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | `scripts/targets` | closed |
-| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | `scripts/targets`, sign-off | closed |
-| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 82 of 82 checks; with the abstract, 93 of 93 | `scripts/check_floorplan.py` | closed |
-| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | sign-off | closed |
-| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | `scripts/targets`, `scripts/check_floorplan.py` | closed |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | sign-off | closed |
-| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | sign-off | closed |
-| Placed size | about 50,000 cells (estimate) | 56,984 synthesized cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | sign-off, `runs/builder_width.rst` | closed |
-| SRAM macros | 22 | 22 placed, 0 supply faults | sign-off | closed |
-| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | sign-off (bench) | closed |
-| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | sign-off (bench) | closed |
-| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | sign-off | closed |
-| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | sign-off | closed |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | sign-off | closed |
-| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; the routed netlist proved equal to the RTL by `make equiv EQUIV_STAGE=trim` | sign-off, `tools/equiv.sh` | closed |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | sign-off | closed |
-| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | `scripts/scan_shift_sim` | closed |
-| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL, every domain's reset seen at its synchronizer | `scripts/xprop_sim` | closed |
-| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | `scripts/compare_views` | closed |
-| Flat SDC in a fresh timing session | (own check) | equal to the flow in the flow's timer; in a fresh OpenSTA session func worst setup +4.9 ps and shift worst hold +13.6 ps off | `scripts/check_view_sdc` | open (listed miss) |
+The repository holds no tags, so releases are named by commit.
 
-RTL: the RTL was frozen at commit 761bab8. It changed once since, at commit
-b83f25b, where the register block assigns each element of its event counter
-arrays on its own, because the sign-off command's register comparison read
-the old construct's arrays in reverse order (run record Register
-comparison). Synthesis gives the same netlist, byte for byte, from both. The
-die outline that the 52% start gives is 307.800 by 194.400 um (59,836 um2),
-with a core of 303.480 by 190.080 um, and the locked limits hold it.
+**Release 1.1: not signed off (SIGNOFF OPEN on one goal of the ECO).**
+Release 1.1 is release 1.0 with functional ECO 1, which lets completion beats
+pass the doorbell decoder at one core cycle a beat (specification, Completion
+queue and ECO 1 layout). Its code and flow are those of commit 8748c0a; the
+RTL and testbench change is the patch `eco/eco1.patch`, which make applies to
+a copy under `build/eco1/src`, and its layout starts from the routed release
+1.0 database (`make eco1`). The whole sign-off run `eco1-whole-4`
+(`signoff run signoff/txp_eco1.toml -j 6 --record`, both modes, SS, TT and FF,
+with its `[frozen]` table) ended:
+
+    SIGNOFF OPEN txp_eco1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed except `goals`, whose `nets_rerouted` reads 4,616 against
+the goal of 3,000 that the specification set from the patch's size before the
+first ECO run. The derivation of that goal left out the nets of the removed
+gates and the kept nets that the router moves aside; the goal stands as
+written, so the item is listed in `signoff/pending` and is not a `tool:` row,
+and release 1.1 is not signed off (run record ECO 1, Rerouted nets). The
+`completion_wait` miss of release 1.0 is closed in the ECO's bench at the
+one-cycle-a-beat bound.
+
+**Release 1.0: SIGNOFF PASS.** Release 1.0 is the code and flow of commit
+55610db, and its documents are those of commit dbc742a (run record Release
+1.0). The whole sign-off run `signoff-whole-3` (`signoff run
+signoff/txp.toml --record`) on its layout `trees-hold` ended SIGNOFF PASS
+with 28 checks, with no `[[retimed]]` entry and nothing pending. `make finish`
+still rebuilds its routed DEF byte for byte.
+
+**Both from a clean checkout.** `make signoff` ran once from a clean checkout
+of commit f6ce0ad, whose code and flow are those of 8748c0a, with an empty
+build folder (run `eco1-clean-2`, 95 minutes). It
+rebuilt release 1.0 (routed DEF byte for byte equal to the working copy's,
+sha256 95146e0d...aa772) and ECO 1 on it (its DEF also equal to the working
+copy's, sha256 1c082ced...4ddd1), ran the command at the release bars
+on both configurations and then the project's own scripts on both layouts:
+
+| Configuration | Verdict at the release bars | Own scripts |
+|---|---|---|
+| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 29 passed, record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+4.887 and +13.649 ps), a listed miss |
+| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF FAIL txp_eco1: 29 passed; failed: goals (`nets_rerouted`, open), record 18 of 18 | `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; `eco1-equiv-rtl` INCONCLUSIVE (no proof), a listed miss; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+2.402 and +11.456 ps), a listed miss |
+
+The record checks compared each run's main figures with `runs/signoff.csv`,
+which the whole runs `signoff-whole-3` and `eco1-whole-4` wrote, and found
+all equal, so the figures of the table below hold for the clean build too.
+`make signoff` therefore exits 1, and lists its misses as shown. Its verdicts are those that this README
+states: release 1.0 passes, and release 1.1 fails at the release bars, where
+nothing may be open, on the `nets_rerouted` goal alone.
+
+## Targets against results
+
+Each target of the specification against the result of each release. Release
+1.0's figures come from run `signoff-whole-3` and the project's own scripts on
+the `trees-hold` layout (RTL at commit b83f25b, flow at commit 134e8b6).
+Release 1.1's come from run `eco1-whole-4` and the project's own scripts, run
+on the ECO layout of commit 8748c0a in the working copy (run `eco1-checks`),
+and again in `eco1-clean-2` with the same results. The scripts are `scripts/targets`,
+`scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
+`scripts/compare_views` and `scripts/check_view_sdc`. The design is flat, one
+level, so flat timing across a hierarchy does not apply. Every figure that
+touches an SRAM is an estimate, because the kit's fake SRAMs have typical
+timing views only and assumed powers.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Source | State |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +46.6 ps (func, SS, a path of the change into the decoder); +284.8 ps at TT, +367.2 ps at FF | sign-off | closed in both |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +277.1 ps | sign-off | closed in both |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +14.6 ps at TT, +24.6 ps at SS | sign-off | closed in both |
+| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | sign-off | closed in both |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.2, 3.5 and 3.9 ps (SS) | sign-off | closed in both |
+| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 36.8 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 29.0 ps at TT and FF | `scripts/targets` | closed in both |
+| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 278.7 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 180.5 ps at most at FF | `scripts/targets` | closed in both |
+| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 37.9 ps (TT, at a register of the held entry) | sign-off | closed in both |
+| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.99% at the worst scene (shift, FF); 2.70% for all 4,025 together | `scripts/targets` | closed in both |
+| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.9% (6,875 of 69,300) | `scripts/targets` | closed in both |
+| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | `scripts/targets`, sign-off | closed in both |
+| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | `scripts/check_floorplan.py`, sign-off | closed in both |
+| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | sign-off | closed in both |
+| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | `scripts/targets`, `scripts/check_floorplan.py` | closed in both |
+| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.65% (estimate, 168.4 mW at TT) | sign-off | closed in both |
+| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 97,438 markers in the same 15 rules; LVS 0 opens in 73,996 nets and 0 shorts | sign-off | closed in both |
+| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 70,001 placed | sign-off, `runs/builder_width.rst` | closed in both |
+| SRAM macros | 22 | 22 placed, 0 supply faults | the same | sign-off | closed in both |
+| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | sign-off (bench) | closed in both |
+| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 |
+| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | sign-off (bench) | closed in both |
+| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | sign-off | closed in both |
+| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in both |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors examined on the patched RTL | sign-off | closed in both |
+| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | sign-off, `tools/equiv.sh` | closed in both by sign-off; the direct 1.1 run open (listed miss) |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | sign-off | closed |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | sign-off | closed in both |
+| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | `scripts/scan_shift_sim` | closed in both |
+| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | `scripts/xprop_sim` | closed in both |
+| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs within 1.2 ps | `scripts/compare_views` | closed in both |
+| Flat SDC in a fresh timing session | (own check) | func worst setup +4.9 ps and shift worst hold +13.6 ps off the flow | +2.4 ps and +11.5 ps off | `scripts/check_view_sdc` | open in both (listed miss) |
+
+How the cell counts differ. The synthesis log counts every cell of the
+synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
+for 1.1. The sign-off command's `synth_cells` counts the same netlist without
+the macros: 57,030 and 58,257. Its `logic_cells` (the "synthesized cells" of
+release 1.0's earlier table, 56,984, and 58,193 for 1.1) counts the same netlist's cells with its buffers and tie cells aside, as the command's size check does.
+`placed_cells` counts every placed cell of the layout with the clock trees,
+scan buffers and hold buffers, without fill, decap and taps: 68,684 and
+70,001.
+
+### ECO 1 goals
+
+Goals that the specification set from the patch's size before the first ECO
+run (specification, Verification), judged by run `eco1-whole-4`:
+
+| Goal | At most | Result | State |
+|---|---|---|---|
+| `bench_completion_cycles` | 38 | 38 | closed |
+| `cells_added` | 1,800 | 1,735 | closed |
+| `cells_removed` | 500 | 418 | closed |
+| `cells_moved` | 0 | 0 | closed |
+| `nets_rerouted` | 3,000 | 4,616 | open, in `signoff/pending` (not a `tool:` row) |
+
+The command also counts 181 resized cells (threshold flavour swaps in place),
+for which the specification set no goal.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the data flow, clocking, floorplan,
-  sizes and margins, and the verification plan.
+  sizes and margins, the verification plan, and ECO 1 (Completion queue,
+  ECO 1 layout, ECO 1 testbench).
 - `doc/interface.rst`: ports, formats, register map and reset sequences.
 - `doc/integration.rst`: outline, pins, kept M7 bands, supplies, clocks,
-  scan chains, power and the hand-off views for the chip.
-- `doc/design_review.rst`: the review of the plan, with the test or run that
-  covers each finding.
-- `runs/`: the table of runs and a record of each run that decided something.
+  scan chains, power and the hand-off views for the chip, and what release
+  1.1 changes for the chip.
+- `doc/design_review.rst`: the review of the plan and of ECO 1, with the test
+  or run that covers each finding.
+- `runs/`: the table of runs and a record of each run that decided
+  something; `runs/eco1.rst` is the record of ECO 1 and
+  `runs/release_1_0.rst` that of release 1.0.
 - `model/README.rst`: the two Murphi models of the preemption protocol and the
   segment pipeline.
 
 ## Building
 
 The flow is the project's own Tcl, one script per stage, driven by make. Every
-stage writes its checkpoint under `build/txp/STAGE/`.
+stage writes its checkpoint under `build/txp/STAGE/`, and each step of ECO 1
+under `build/eco1/STEP/`. `tools/README.rst` names the synthesis,
+place-and-route, simulation and equivalence tools, their versions and which
+tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (16 minutes on 15 cores) |
-| `make finish` | synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
-| `make signoff` | `make finish` and `make views`, then the sign-off command at the release bars, equivalence of the routed netlist to the RTL and the project's own checks (floorplan, scan and abstract, scan shift simulation, reset check, layout targets, view checks) |
-| `make views` | the hand-off views: GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
-| `make view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
+| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 on the patched copy, side by side; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (12.5 minutes on 15 cores with an empty `HOME`, run `ci-clone` in a fresh clone of commit 8748c0a) |
+| `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
+| `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
+| `make signoff` | both layouts with their views, the sign-off command at the release bars on both configurations, then the project's own checks on both layouts; misses are listed in `build/signoff/misses.txt` |
+| `make views` | the hand-off views of both layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
+| `make view-checks`, `make eco1-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
+| `make eco1-equiv` | equivalence of the routed ECO netlist with the patched RTL (`eco1-equiv-rtl`) and with the patched synthesized netlist (`eco1-equiv-synth`), and of that netlist with the patched RTL (`eco1-equiv-synthesis`) |
 | `make eco` | a repair round or a scripted edit on the routed database |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD with `sta`, KLayout,
-Verilator and the synthesis, place-and-route, simulation and equivalence tools
-named in `tools/README.rst`, which also says which tool runs each step.
-`.ci/run` installs nothing, because every tool it uses is part of that
-installation.
+Verilator and the tools named in `tools/README.rst`. `.ci/run` installs
+nothing, because every tool it uses is part of that installation.
 
 ## Weaknesses and open items
 
-- The check of the flat SDC in a fresh OpenSTA session fails (`make
-  view-checks`, so `make signoff` exits 1 although every other step passes).
-  OpenSTA passes no clock edge through a clock gate whose test enable is held
-  at 1, so in the shift mode it times none of the registers behind the 2,559
-  clock gates, and its worst hold is 13.6 ps above the flow's. In the
-  functional mode its worst setup is 4.9 ps above the flow's; the cause in the
-  two timers was not traced. Read into the flow's own timer, the flat SDC
-  gives the flow's figures exactly (run record Hand-off views against the
-  block's own timing).
-- The testbench's `completion_wait` run fails and stays in as a listed miss,
-  outside the sign-off runs. The block takes a completion's beats plus 2 core
-  cycles to pass it on, where the specification's Inline latency and Buffers
-  and queues sections count one cycle a beat, so an inline doorbell behind 24
-  one-beat completions reached the wire 40.3 to 42.6 ns after its first beat,
-  against 33 ns (specification, Verification). The uncontended bound of 12
-  cycles is not affected (9 cycles).
+- Release 1.1 misses the ECO goal `nets_rerouted`: 4,616 nets against 3,000
+  (above, and run record ECO 1, Rerouted nets). The derivation of the goal
+  counted the new nets and the nets of moved pins, but not the 418 nets of
+  the removed gates nor about 1,250 kept nets with unchanged pins whose
+  wiring the router moved aside. The new nets, the removed gates' nets and
+  the kept nets whose pins changed come to about 3,360 on their own. A trial
+  that held every other net's wiring routed fewer nets but ended with worse
+  timing and still above the goal (4,513). The goal stands as written and the
+  item stays open, so release 1.1 is not signed off.
+- The direct equivalence run of the routed ECO netlist against the patched
+  RTL (`make eco1-equiv-rtl`) ends without a proof and is a listed miss of
+  `make signoff`. The two steps that it spans are proved: the routed netlist
+  equals the patched synthesized netlist (`make eco1-equiv-synth`), and that
+  netlist equals the patched RTL (`make eco1-equiv-synthesis`); the sign-off
+  command's `equiv` and `rtl` checks pass.
+- The check of the flat SDC in a fresh OpenSTA session fails on both
+  layouts (`make view-checks` and `make eco1-view-checks`). OpenSTA passes no
+  clock edge through a clock gate whose test enable is held at 1, so in the
+  shift mode it times none of the registers behind the clock gates, and its
+  worst hold is 13.6 ps (1.0) and 11.5 ps (1.1) above the flow's. In the
+  functional mode its worst setup is 4.9 ps (1.0) and 2.4 ps (1.1) above the
+  flow's; the cause in the two timers was not traced. Read into the flow's own
+  timer, the flat SDC gives the flow's figures exactly (run record Hand-off
+  views against the block's own timing).
+- Release 1.0's testbench still fails its `completion_wait` run, which stays
+  in as a listed miss outside its sign-off runs (`tb/pending`): an inline
+  doorbell behind 24 one-beat completions reached the wire 40.3 to 42.6 ns
+  after its first beat, against 33 ns. Release 1.1 closes it.
+- The fetch takes owed completions more slowly than the patched decoder
+  passes them (2 cycles a one-beat completion, N + 1 for a payload completion
+  of N beats, up to 6 for a descriptor). These terms and the decoder probe's
+  cycle lists come from probe runs outside the sign-off, which are not kept
+  (specification, Completion queue).
+- The ECO layout's wiring is 16% longer than release 1.0's (878,900 against
+  754,088 um in the router's count), mostly on the new nets and on nets of
+  the old decoder that gained a load in the new cones. Timing closes with it;
+  a placement of the new cones nearer their loads was not tried.
+- Two whole sign-off runs of the ECO layout did not finish: `eco1-whole-2`
+  was stopped by the machine's out-of-memory killer with three sign-off runs
+  at once, and `eco1-whole-3` by a machine shutdown. `eco1-whole-1` failed
+  `equiv` on one clock gate, which led to the rename in the cone comparison
+  (run record ECO 1).
 - At `BUILDER_BYTES` = 16, inside the accepted range of 16 to 32, the
   testbench's `bulk` run showed idle words inside express frames with minimum
   inline frames on four ports. The block keeps 32 bytes, and the 16-byte build
   is a known faulty build (run record Builder width and the placed cell
   count).
 - Hold at the fast corner stands at +2.9 ps on an egress SRAM data pin in the
-  sign-off command's timing, where the flow's own timing reads 5.1 ps and the
-  trim keeps 7 ps, so the two extractions differ by about 2 ps there.
-- Eight mutants survive (27 of 30 and 15 of 20). The reasons for seven of
-  them are those of the earlier draw's analysis and were not examined again
+  sign-off command's timing of both releases, where the flow's own timing
+  reads 5.1 ps, so the two extractions differ by about 2 ps there.
+- Release 1.0's eight surviving mutants (27 of 30 and 15 of 20): the reasons
+  for seven of them are those of an earlier draw's analysis and were not
+  examined again. The survivors of ECO 1's run were each examined afresh
   (specification, Verification).
 - The scan enable tree's slew was missed twice by the flow's own timer, which
-  gives a constant net no slew, and is now corrected on the routed design by
-  the trim (run record Scan enable slew). Other nets that both modes hold
-  constant were not looked for.
-- The DRC deck runs on 124 of the die's 620 windows, as the sign-off command
-  draws them. Two draws on this layout (the whole run and `--seed 2`) found no
-  violation; windows that neither drew were not checked.
+  gives a constant net no slew, and is corrected on the routed design by the
+  trim and, for the ECO's new pins, by buffers of their own, measured with
+  the case analysis lifted (run records Scan enable slew and ECO 1). Other
+  nets that both modes hold constant were not looked for.
+- The DRC deck runs on the windows that the sign-off command draws (124 of
+  the die's 620 for release 1.0). Windows that no run drew were not checked.
 - The SRAMs are the kit's fake macros with typical timing views only and
   assumed powers, so timing, power and drop figures that touch them are
-  estimates. The VSS drop (2.64%) has 0.36 points of margin.
+  estimates. The VSS drop of release 1.1 (2.65%) has 0.35 points of margin.
 - The reset check's RTL view finds a missed reset only in the registers that
   it names, at the outputs, or for a whole domain; only the netlist view sees
   the rest.
