@@ -474,23 +474,66 @@ foreach flop $flops {
   dict incr quota $shortest
 }
 
-# Pair each new flop with the nearest flop of its domain in each chain
-set pairs {}
-for {set k 0} {$k < [llength $flops]} {incr k} {
-  lassign [lindex $flops $k] inst domain flop_x flop_y
+# ECO1_SCAN_ANCHORS=chain (a trial, not the released flow) gives each chain one anchor; by default
+# each new flop pairs with the nearest flop of its domain in each chain.
+if {[info exists ::env(ECO1_SCAN_ANCHORS)] && $::env(ECO1_SCAN_ANCHORS) eq "chain"} {
+  # One anchor a chain: the flop of the new flops' domain nearest their centre. Each chain takes its
+  # new flops as one group ahead of its anchor, so the change touches one kept scan link a chain.
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    set sum_x [expr {$sum_x + [lindex $flop 2]}]
+    set sum_y [expr {$sum_y + [lindex $flop 3]}]
+  }
+  set centre_xy [list [expr {$sum_x / max(1, [llength $flops])}] [expr {$sum_y / max(1, [llength $flops])}]]
+  set domains [lsort -unique [lmap flop $flops {lindex $flop 1}]]
+  set anchors [dict create]
   dict for {chain members} $chains {
-    set best ""
-    foreach member $members {
-      lassign $member member_inst member_domain x y
-      if {$member_domain ne $domain} continue
-      set reach [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-      if {$best eq "" || $reach < $best_reach} {
-        set best $member_inst
-        set best_reach $reach
+    foreach domain $domains {
+      set best ""
+      foreach member $members {
+        lassign $member member_inst member_domain x y
+        if {$member_domain ne $domain} continue
+        set reach [distance $centre_xy [list $x $y]]
+        if {$best eq "" || $reach < $best_reach} {
+          set best $member
+          set best_reach $reach
+        }
+      }
+      if {$best ne ""} {
+        dict set anchors $chain $domain $best
       }
     }
-    if {$best ne ""} {
-      lappend pairs [list $best_reach $k $chain $best]
+  }
+  set pairs {}
+  for {set k 0} {$k < [llength $flops]} {incr k} {
+    lassign [lindex $flops $k] inst domain flop_x flop_y
+    dict for {chain by_domain} $anchors {
+      if {![dict exists $by_domain $domain]} continue
+      set anchor [dict get $by_domain $domain]
+      set reach [distance [list $flop_x $flop_y] [lrange $anchor 2 3]]
+      lappend pairs [list $reach $k $chain [lindex $anchor 0]]
+    }
+  }
+} else {
+  # Pair each new flop with the nearest flop of its domain in each chain
+  set pairs {}
+  for {set k 0} {$k < [llength $flops]} {incr k} {
+    lassign [lindex $flops $k] inst domain flop_x flop_y
+    dict for {chain members} $chains {
+      set best ""
+      foreach member $members {
+        lassign $member member_inst member_domain x y
+        if {$member_domain ne $domain} continue
+        set reach [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq "" || $reach < $best_reach} {
+          set best $member_inst
+          set best_reach $reach
+        }
+      }
+      if {$best ne ""} {
+        lappend pairs [list $best_reach $k $chain $best]
+      }
     }
   }
 }

@@ -146,6 +146,59 @@ the pins of 1,625 nets, and the layout ended at -37.9 ps with 2,006 cells
 added and 4,513 nets in the flow's count. The flow keeps the incremental
 route, whose repair also meets ``cells_added``.
 
+Trial of a smaller layout (run ``eco1-trial-1``, not released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the patch's cone gates were copies of logic that had not changed.
+The decode registers (``beat_*``) keep their data in the patched RTL, but
+the patched synthesis builds their data multiplexers on a new select, so the
+cone comparison copied 256 AO32 gates and removed the old AO22 gates with
+their select buffers, touching the data nets on both sides. The rewiring
+trial (``scripts/eco_cones --rewire``) instead gives a changed register's
+old data gate new input connections where some choice of the new gate's
+input nets makes it compute the new data net, with the fewest changed pins,
+when the register alone loads that gate through buffers that nothing else
+loads. The second trial change (``ECO1_SCAN_ANCHORS=chain`` in
+``flow/eco1_place.tcl``) gives each scan chain one anchor, the flop of the
+new flops' domain nearest their centre, so that each chain takes its new
+flops as one group and only one kept scan link a chain changes. ``make
+eco1-trial`` runs both into ``build/eco1t`` up to the route step, and
+``ECO1_SCAN_ANCHORS=chain make eco1-fill ECO1_EDITS=build/eco1t/cones/edits.tcl
+ECO1_LAYOUT=build/eco1t`` finishes it. The released flow
+is unchanged: without the two settings ``scripts/eco_cones`` wrote the same
+``edits.tcl`` byte for byte, and the place step the same chain list.
+
+================================  =============  ===============
+Figure                            Release 1.1    eco1-trial-1
+================================  =============  ===============
+cone gates added                  918            617
+gates removed                     417            95
+new nets (cone comparison)        1,232          931
+nets removed                      418            96
+kept nets touched by the edits    980            396
+old data gates given new inputs   0              307
+new chain hops                    6,214 um       2,161 um
+nets touched after placement      2,676          1,596
+cells added / removed / resized   1,735 / 418 /  1,241 / 96 /
+                                  181            100
+nets rerouted, flow's count       3,998          2,787
+setup / hold, func, flow's timer  +28.4 / +5.1   +13.9 / +5.1 ps
+                                  ps
+``nets_rerouted``, sign-off       4,616          3,018
+================================  =============  ===============
+
+The cone comparison checked the trial's edits against the patched netlist
+on two fresh vector sets after two rounds of counterexamples (the first
+rewiring of ``beat_user`` was told apart). The sign-off figure is from a
+``--only frozen`` run on a scratch copy of the configuration that names the
+trial's DEF; that run failed ``placement`` and ``listed`` because the
+``[frozen]`` exceptions still name release 1.1's removed gates, and it gave
+``nets_rerouted`` 3,018, 18 over the goal. No other check was run on the
+trial: not equivalence, timing at sign-off, the bench, scan shift or the
+views. The repair step added 121 cells and rerouted 752 nets of the trial,
+and the 20 new scan enable buffers each tap a net of their own; both are
+where the next trial looks for the last nets.
+
 Sign-off
 --------
 

@@ -30,3 +30,4 @@ eco1-whole-4,2026-12-22,8748c0a,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"whole 
 eco1-checks,2026-12-22,8748c0a,fill,32,,,,,,,,,"own scripts on the ECO 1 layout: views, eco1-equiv-synth and eco1-equiv-synthesis EQUIVALENT, floorplan 93 of 93, scan shift 16 of 16, xprop 2 of 2, targets 35 met, compare_views PASS, check_view_sdc FAIL (+2.4 and +11.5 ps)"
 ci-clone,2026-12-22,8748c0a,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 12 minutes 30 seconds; release 1.0 lock, design, bench, coverage and mutants, ECO 1 lock, design and bench, the flow to placement, equivalence and the early sign-off"
 eco1-clean-2,2026-12-22,f6ce0ad,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"make signoff from a clean checkout, 95 minutes: both DEFs byte for byte as the working copy; release 1.0 SIGNOFF PASS (29 passed), ECO 1 SIGNOFF FAIL at the release bars on the nets_rerouted goal alone; own-script misses check_view_sdc on both and eco1-equiv-rtl"
+eco1-trial-1,2026-12-22,f660630+trial,fill,32,,,,,,,,,"trial ECO 1 layout, not released (eco_cones --rewire, one scan anchor a chain): cells added 1,241, removed 96, resized 100, moved 0; flow count 2,787 nets; signoff --only frozen on a scratch configuration: nets_rerouted 3,018 against 3,000, placement and listed failed on the release exceptions; func setup +13.9 ps in the flow timer; no other check run"

@@ -192,7 +192,13 @@ nothing, because every tool it uses is part of that installation.
   the kept nets whose pins changed come to about 3,360 on their own. A trial
   that held every other net's wiring routed fewer nets but ended with worse
   timing and still above the goal (4,513). The goal stands as written and the
-  item stays open, so release 1.1 is not signed off.
+  item stays open, so release 1.1 is not signed off. A later trial layout
+  (run `eco1-trial-1`, `make eco1-trial`, not released) gave the old data
+  gates of the decode registers new inputs instead of copying their cones and
+  gave each scan chain one group of new flops: 1,241 cells added, 96 removed,
+  and `nets_rerouted` 3,018 in a `--only frozen` run on a scratch copy of the
+  configuration, 18 over the goal. Nothing else was checked on it, and the
+  released flow does not use it (run record ECO 1, Rerouted nets).
 - The direct equivalence run of the routed ECO netlist against the patched
   RTL (`make eco1-equiv-rtl`) ends without a proof and is a listed miss of
   `make signoff`. The two steps that it spans are proved: the routed netlist
