@@ -199,21 +199,7 @@ eco1-cones: $(ECO1)/cones/edits.tcl
 
 $(ECO1)/cones/edits.tcl: $(ECO1)/synth/$(DESIGN).v $(ECO1_FROM)/$(DESIGN).v scripts/eco_cones
 	mkdir -p $(@D)
-	scripts/eco_cones --new $< --routed $(ECO1_FROM)/$(DESIGN).v --liberty "$(LIBERTY_FILES)" --out $(@D)
-
-# Trial of a smaller ECO 1 layout, not the released flow: old data gates take new inputs where that
-# computes the new data, and each scan chain takes its new flops as one group (run record ECO 1,
-# Rerouted nets). It lays out up to the route step in its own folder.
-ECO1_TRIAL := build/eco1t
-.PHONY: eco1-trial eco1-trial-cones
-eco1-trial-cones: $(ECO1_TRIAL)/cones/edits.tcl
-
-$(ECO1_TRIAL)/cones/edits.tcl: $(ECO1)/synth/$(DESIGN).v $(ECO1_FROM)/$(DESIGN).v scripts/eco_cones
-	mkdir -p $(@D)
 	scripts/eco_cones --rewire --new $< --routed $(ECO1_FROM)/$(DESIGN).v --liberty "$(LIBERTY_FILES)" --out $(@D)
-
-eco1-trial: eco1-trial-cones
-	ECO1_SCAN_ANCHORS=chain $(MAKE) eco1-route ECO1_EDITS=$(ECO1_TRIAL)/cones/edits.tcl ECO1_LAYOUT=$(ECO1_TRIAL)
 
 # Layout of ECO 1, a folder a step, each from the database of the step before
 # The steps name the release by its netlist, which no rule makes: through its database they would

@@ -102,7 +102,10 @@ foreach name $new {
 note "[llength $gates] new clock gates as ${eco_clock_gate} in the $clock_gate_flavour flavour"
 
 # Start each new cell at the centre of the cells it connects to
-# A cell whose neighbours are all new waits for a later round.
+# A cell whose neighbours are all new waits for a later round. Nets of more than
+# eco_start_fanout pins, such as a multiplexer's select, pull no cell that has other nets: each of
+# their pins counted alike, they drew a data gate off to its select's driver, 56 um from the
+# register that it feeds.
 set start [dict create]
 for {set round 0} {$round < 4} {incr round} {
   foreach name $new {
@@ -110,9 +113,17 @@ for {set round 0} {$round < 4} {incr round} {
     set sum_x 0
     set sum_y 0
     set count 0
+    set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend nets $net
+    }
+    set small [lmap net $nets {expr {[llength [$net getITerms]] <= $eco_start_fanout ? $net : [continue]}}]
+    if {[llength $small]} {
+      set nets $small
+    }
+    foreach net $nets {
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         set neighbour_name [$neighbour getName]
@@ -474,67 +485,44 @@ foreach flop $flops {
   dict incr quota $shortest
 }
 
-# ECO1_SCAN_ANCHORS=chain (a trial, not the released flow) gives each chain one anchor; by default
-# each new flop pairs with the nearest flop of its domain in each chain.
-if {[info exists ::env(ECO1_SCAN_ANCHORS)] && $::env(ECO1_SCAN_ANCHORS) eq "chain"} {
-  # One anchor a chain: the flop of the new flops' domain nearest their centre. Each chain takes its
-  # new flops as one group ahead of its anchor, so the change touches one kept scan link a chain.
-  set sum_x 0
-  set sum_y 0
-  foreach flop $flops {
-    set sum_x [expr {$sum_x + [lindex $flop 2]}]
-    set sum_y [expr {$sum_y + [lindex $flop 3]}]
-  }
-  set centre_xy [list [expr {$sum_x / max(1, [llength $flops])}] [expr {$sum_y / max(1, [llength $flops])}]]
-  set domains [lsort -unique [lmap flop $flops {lindex $flop 1}]]
-  set anchors [dict create]
-  dict for {chain members} $chains {
-    foreach domain $domains {
-      set best ""
-      foreach member $members {
-        lassign $member member_inst member_domain x y
-        if {$member_domain ne $domain} continue
-        set reach [distance $centre_xy [list $x $y]]
-        if {$best eq "" || $reach < $best_reach} {
-          set best $member
-          set best_reach $reach
-        }
-      }
-      if {$best ne ""} {
-        dict set anchors $chain $domain $best
+# One anchor a chain: the flop of the new flops' domain nearest their centre. Each chain takes its
+# new flops as one group ahead of its anchor, so the change touches one kept scan link a chain.
+# (Pairing each new flop with the nearest flop of its domain broke 267 kept links and laid
+# 6,214 um of new hops; run record ECO 1, Rerouted nets.)
+set sum_x 0
+set sum_y 0
+foreach flop $flops {
+  set sum_x [expr {$sum_x + [lindex $flop 2]}]
+  set sum_y [expr {$sum_y + [lindex $flop 3]}]
+}
+set centre_xy [list [expr {$sum_x / max(1, [llength $flops])}] [expr {$sum_y / max(1, [llength $flops])}]]
+set domains [lsort -unique [lmap flop $flops {lindex $flop 1}]]
+set anchors [dict create]
+dict for {chain members} $chains {
+  foreach domain $domains {
+    set best ""
+    foreach member $members {
+      lassign $member member_inst member_domain x y
+      if {$member_domain ne $domain} continue
+      set reach [distance $centre_xy [list $x $y]]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $member
+        set best_reach $reach
       }
     }
-  }
-  set pairs {}
-  for {set k 0} {$k < [llength $flops]} {incr k} {
-    lassign [lindex $flops $k] inst domain flop_x flop_y
-    dict for {chain by_domain} $anchors {
-      if {![dict exists $by_domain $domain]} continue
-      set anchor [dict get $by_domain $domain]
-      set reach [distance [list $flop_x $flop_y] [lrange $anchor 2 3]]
-      lappend pairs [list $reach $k $chain [lindex $anchor 0]]
+    if {$best ne ""} {
+      dict set anchors $chain $domain $best
     }
   }
-} else {
-  # Pair each new flop with the nearest flop of its domain in each chain
-  set pairs {}
-  for {set k 0} {$k < [llength $flops]} {incr k} {
-    lassign [lindex $flops $k] inst domain flop_x flop_y
-    dict for {chain members} $chains {
-      set best ""
-      foreach member $members {
-        lassign $member member_inst member_domain x y
-        if {$member_domain ne $domain} continue
-        set reach [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$best eq "" || $reach < $best_reach} {
-          set best $member_inst
-          set best_reach $reach
-        }
-      }
-      if {$best ne ""} {
-        lappend pairs [list $best_reach $k $chain $best]
-      }
-    }
+}
+set pairs {}
+for {set k 0} {$k < [llength $flops]} {incr k} {
+  lassign [lindex $flops $k] inst domain flop_x flop_y
+  dict for {chain by_domain} $anchors {
+    if {![dict exists $by_domain $domain]} continue
+    set anchor [dict get $by_domain $domain]
+    set reach [distance [list $flop_x $flop_y] [lrange $anchor 2 3]]
+    lappend pairs [list $reach $k $chain [lindex $anchor 0]]
   }
 }
 

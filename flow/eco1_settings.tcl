@@ -7,3 +7,6 @@ set eco_clock_gate ICGx2
 
 # New scan flops share a scan enable buffer at most this many to one
 set eco_scan_enable_group 16
+
+# A new cell starts at the centre of its neighbours on nets of at most this many pins
+set eco_start_fanout 16

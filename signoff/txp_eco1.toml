@@ -20,24 +20,12 @@ except = [
   # the 267 registers of the held completion entry (held_valid, held_first, held_last,
   # held_tag, held_data), clocked from the nearest leaf of the core tree or through those gates
   "u_decode.held_*",
-  # the 417 gates of the decoder's old cones that drive nothing after the change
+  # the 95 gates of the decoder's old cones that drive nothing after the change
   "_066572_",
-  "_066573_",
-  "_066574_",
   "_067391_",
   "_067400_",
-  "_078606_",
-  "_078607_",
-  "_078611_",
-  "_078612_",
-  "_078613_",
-  "_078614_",
   "_078615_",
-  "_078616_",
   "_080030_",
-  "_080123_",
-  "_080124_",
-  "_080144_",
   "_080316_",
   "_080319_",
   "_080320_",
@@ -46,88 +34,29 @@ except = [
   "_080331_",
   "_080335_",
   "_080336_",
-  "_080337_",
   "_080350_",
-  "_083043_",
-  "_083940_",
-  "_083942_",
-  "_087327_",
-  "_087329_",
-  "_087341_",
-  "_087345_",
-  "_087347_",
-  "_087351_",
-  "_087353_",
-  "_087355_",
-  "_087357_",
-  "_087361_",
-  "_087363_",
-  "_087365_",
-  "_087367_",
-  "_087371_",
-  "_087373_",
-  "_087387_",
-  "_087389_",
-  "_087391_",
-  "_087393_",
-  "_087395_",
-  "_087397_",
-  "_087591_",
-  "_087593_",
-  "_087595_",
-  "_087597_",
-  "_087599_",
-  "_087601_",
-  "_087603_",
-  "_087605_",
-  "_087607_",
-  "_087609_",
-  "_087611_",
-  "_087613_",
-  "_087615_",
-  "_087617_",
-  "_087619_",
-  "_087621_",
-  "_087625_",
-  "_087627_",
-  "_087635_",
-  "_087675_",
-  "_087677_",
-  "_087679_",
-  "_087681_",
-  "_087683_",
-  "_087685_",
-  "_087691_",
-  "_087693_",
-  "_087697_",
-  "_087701_",
-  "_087703_",
-  "_087705_",
-  "_087707_",
+  "_086857_",
   "_095292_",
   "_095293_",
   "_095296_",
   "_095298_",
   "_095299_",
   "_095302_",
-  "_095303_",
   "_095305_",
   "_095306_",
   "_095308_",
   "_095309_",
   "_095312_",
-  "_095313_",
   "_095314_",
-  "_095315_",
   "_095316_",
-  "_095317_",
-  "_095318_",
-  "_095319_",
-  "_095320_",
-  "_095321_",
-  "_095322_",
-  "_095323_",
-  "_095324_",
+  "_096650_",
+  "_096651_",
+  "_096652_",
+  "_096653_",
+  "_096654_",
+  "_096655_",
+  "_096656_",
+  "_096657_",
   "hold20034",
   "hold20038",
   "hold20041",
@@ -153,9 +82,7 @@ except = [
   "rebuffer5313",
   "rebuffer5336",
   "rebuffer5337",
-  "rebuffer5346",
   "rebuffer5350",
-  "rebuffer5359",
   "rebuffer5373",
   "rebuffer5390",
   "rebuffer5393",
@@ -165,15 +92,11 @@ except = [
   "rebuffer5406",
   "rebuffer5411",
   "rebuffer5413",
-  "rebuffer5419",
   "rebuffer5422",
   "rebuffer5425",
   "rebuffer5427",
-  "rebuffer5431",
   "rebuffer5432",
   "rebuffer5436",
-  "rebuffer5438",
-  "rebuffer5439",
   "rebuffer5440",
   "rebuffer5443",
   "rebuffer6081",
@@ -181,262 +104,17 @@ except = [
   "rebuffer6083",
   "rebuffer6195",
   "rebuffer6196",
-  "rebuffer6199",
   "rebuffer6200",
   "remap10277",
-  "remap11078",
   "remap11706",
   "remap11707",
   "remap11708",
-  "remap11926",
-  "remap11927",
-  "remap11928",
-  "remap11929",
-  "remap11930",
-  "remap11931",
-  "remap11932",
-  "remap11933",
-  "remap11934",
-  "remap11935",
-  "remap11936",
-  "remap11992",
-  "remap11993",
-  "remap11997",
-  "remap11998",
-  "remap11999",
-  "remap12000",
-  "remap12001",
-  "remap12002",
-  "remap12003",
-  "remap12004",
-  "remap12005",
-  "remap12006",
-  "remap12007",
-  "remap12008",
-  "remap12009",
-  "remap12010",
-  "remap12011",
-  "remap12012",
-  "remap12013",
-  "remap12014",
-  "remap12015",
-  "remap12016",
-  "remap12017",
-  "remap12018",
-  "remap12019",
-  "remap12020",
-  "remap12021",
-  "remap12022",
-  "remap12023",
-  "remap12024",
-  "remap12025",
-  "remap12026",
-  "remap12027",
-  "remap12028",
-  "remap12029",
-  "remap12030",
-  "remap12031",
-  "remap12032",
-  "remap12033",
-  "remap12034",
-  "remap12035",
-  "remap12036",
-  "remap12037",
-  "remap12038",
-  "remap12039",
-  "remap12040",
-  "remap12041",
-  "remap12042",
-  "remap12043",
-  "remap12044",
-  "remap12045",
-  "remap12046",
-  "remap12047",
-  "remap12048",
-  "remap12049",
-  "remap12050",
-  "remap12051",
-  "remap12052",
-  "remap12053",
-  "remap12054",
-  "remap12055",
-  "remap12056",
-  "remap12057",
-  "remap12058",
-  "remap12059",
-  "remap12060",
-  "remap12061",
-  "remap12062",
-  "remap12063",
-  "remap12064",
-  "remap12065",
-  "remap12066",
-  "remap12067",
-  "remap12068",
-  "remap12069",
-  "remap12070",
-  "remap12071",
-  "remap12072",
-  "remap12073",
-  "remap12074",
-  "remap12075",
-  "remap12076",
-  "remap12077",
-  "remap12078",
-  "remap12079",
-  "remap12080",
-  "remap12081",
-  "remap12082",
-  "remap12083",
-  "remap12084",
-  "remap12085",
-  "remap12086",
-  "remap12087",
-  "remap12095",
-  "remap12097",
-  "remap12098",
-  "remap12099",
-  "remap12100",
-  "remap12101",
-  "remap12102",
-  "remap12103",
-  "remap12104",
-  "remap12105",
-  "remap12107",
-  "remap12108",
-  "remap12109",
-  "remap12144",
-  "remap12145",
-  "remap12146",
-  "remap12147",
-  "remap12148",
-  "remap12149",
-  "remap12150",
-  "remap12151",
-  "remap12152",
-  "remap12153",
-  "remap12154",
-  "remap12155",
-  "remap12156",
-  "remap12157",
-  "remap12158",
-  "remap12159",
-  "remap12160",
-  "remap12161",
-  "remap12162",
-  "remap12163",
-  "remap12164",
-  "remap12165",
-  "remap12166",
-  "remap12167",
-  "remap12168",
-  "remap12169",
-  "remap12170",
-  "remap12171",
-  "remap12172",
-  "remap12173",
-  "remap12174",
-  "remap12175",
-  "remap12176",
-  "remap12177",
-  "remap12178",
-  "remap12179",
-  "remap12180",
-  "remap12181",
-  "remap12182",
-  "remap12183",
-  "remap12184",
-  "remap12185",
-  "remap12186",
-  "remap12187",
-  "remap12188",
-  "remap12189",
-  "remap12190",
-  "remap12191",
-  "remap12192",
-  "remap12193",
-  "remap12194",
-  "remap12195",
-  "remap12196",
-  "remap12197",
-  "remap12198",
-  "remap12199",
-  "remap12200",
-  "remap12201",
-  "remap12202",
-  "remap12203",
-  "remap12204",
-  "remap12205",
-  "remap12206",
-  "remap12207",
-  "remap12208",
-  "remap12209",
-  "remap12210",
-  "remap12211",
-  "remap12212",
-  "remap12213",
-  "remap12214",
-  "remap12215",
-  "remap12216",
-  "remap12217",
-  "remap12218",
-  "remap12219",
-  "remap12220",
-  "remap12221",
-  "remap12222",
-  "remap12223",
-  "remap12224",
-  "remap12225",
-  "remap12226",
-  "remap12227",
-  "remap12228",
-  "remap12229",
-  "remap12230",
-  "remap12231",
-  "remap12232",
-  "remap12233",
-  "remap12234",
-  "remap12235",
-  "remap12236",
-  "remap12288",
-  "remap12289",
-  "remap12290",
-  "remap12291",
-  "remap12292",
-  "remap12293",
-  "remap12294",
-  "remap12295",
-  "remap12296",
-  "remap12297",
-  "remap12298",
-  "remap12299",
-  "remap12300",
-  "remap12301",
-  "remap12302",
-  "remap12303",
-  "remap12304",
-  "remap12305",
-  "remap12306",
-  "remap12307",
-  "remap12308",
-  "remap12309",
-  "remap12310",
-  "remap12311",
-  "remap12312",
-  "remap12313",
-  "remap12525",
-  "remap12526",
   "remap12740",
   "remap12742",
   "remap12743",
   "remap13080",
-  "remap13083",
-  "remap13523",
-  "remap13524",
   "remap13545",
-  "remap9874",
   "remap9885",
-  "remap9886",
   "remap9887",
   # the 1 kept clock gates whose enable the change gave and that also clock a scan
   # lockup latch: the patched synthesis gives their names to other gates, so they take new
