@@ -20,10 +20,15 @@ except = [
   # the 267 registers of the held completion entry (held_valid, held_first, held_last,
   # held_tag, held_data), clocked from the nearest leaf of the core tree or through those gates
   "u_decode.held_*",
-  # the 95 gates of the decoder's old cones that drive nothing after the change
+  # the 110 gates of the decoder's old cones that drive nothing after the change
   "_066572_",
   "_067391_",
   "_067400_",
+  "_078607_",
+  "_078611_",
+  "_078612_",
+  "_078613_",
+  "_078614_",
   "_078615_",
   "_080030_",
   "_080316_",
@@ -48,7 +53,12 @@ except = [
   "_095309_",
   "_095312_",
   "_095314_",
+  "_095315_",
   "_095316_",
+  "_095318_",
+  "_095319_",
+  "_095322_",
+  "_095324_",
   "_096650_",
   "_096651_",
   "_096652_",
@@ -82,7 +92,9 @@ except = [
   "rebuffer5313",
   "rebuffer5336",
   "rebuffer5337",
+  "rebuffer5346",
   "rebuffer5350",
+  "rebuffer5359",
   "rebuffer5373",
   "rebuffer5390",
   "rebuffer5393",
@@ -104,6 +116,7 @@ except = [
   "rebuffer6083",
   "rebuffer6195",
   "rebuffer6196",
+  "rebuffer6199",
   "rebuffer6200",
   "remap10277",
   "remap11706",
@@ -113,8 +126,10 @@ except = [
   "remap12742",
   "remap12743",
   "remap13080",
+  "remap13083",
   "remap13545",
   "remap9885",
+  "remap9886",
   "remap9887",
   # the 1 kept clock gates whose enable the change gave and that also clock a scan
   # lockup latch: the patched synthesis gives their names to other gates, so they take new
