@@ -78,11 +78,11 @@ dict for {name list} $pins {
 }
 set kept_cells $cells
 set kept_pins $pins
-dict for {old new} $renamed {
-  dict set kept_cells $new [dict get $cells $old]
-  dict unset kept_cells $old
-  dict set kept_pins $new [dict get $pins $old]
-  dict unset kept_pins $old
+dict for {old_name new_name} $renamed {
+  dict set kept_cells $new_name [dict get $cells $old_name]
+  dict unset kept_cells $old_name
+  dict set kept_pins $new_name [dict get $pins $old_name]
+  dict unset kept_pins $old_name
 }
 set touched [eco1_touched_nets $kept_cells $kept_pins]
 eco1_write_names $touched $::env(OUT_DIR)/touched_nets.txt
