@@ -17,7 +17,7 @@ txp,wire_length_um,753280
 txp_eco1,bench_completion_cycles,38
 txp_eco1,bench_egress_gbps,97.52
 txp_eco1,bench_inline_cycles,9
-txp_eco1,cell_area_um2,12164.9
+txp_eco1,cell_area_um2,12139.1
 txp_eco1,core_area_um2,57685.5
 txp_eco1,die_area_um2,59836.3
 txp_eco1,excepted_endpoints,744
@@ -25,8 +25,8 @@ txp_eco1,exceptions,26
 txp_eco1,hold_slack_ns,0.002877
 txp_eco1,max_delays_ns,2.8889
 txp_eco1,period_ns,0.8889
-txp_eco1,power_mw,168.45
-txp_eco1,setup_slack_ns,0.04656
+txp_eco1,power_mw,167.695
+txp_eco1,setup_slack_ns,0.049505
 txp_eco1,synth_cells,58257
 txp_eco1,timed_endpoints,81476
-txp_eco1,wire_length_um,877933
+txp_eco1,wire_length_um,766384
