@@ -1077,7 +1077,12 @@ script. Registers keep their names from synthesis to layout, so the cone
 comparison (``scripts/eco_cones``) finds the registers whose next state
 changed by name, copies their fan-in cones from the patched netlist into the
 routed database, reusing every routed net whose value it matches on random
-vectors, and removes the gates that then drive nothing. It checks the edited
+vectors, and removes the gates that then drive nothing. Where a changed
+register alone loads its old data gate, through buffers that nothing else
+loads, that gate instead takes new input connections that make it compute
+the new data, with the fewest changed pins; a net that depends on the new
+registers is never stood in for by an old net, neither in a copied cone nor
+in a rewired gate. It checks the edited
 netlist against the patched netlist on fresh vectors at every register and
 output before it writes the edits. Synthesis numbers its clock gates afresh,
 so a kept clock gate whose enable the change replaced, and which also clocks
@@ -1086,7 +1091,9 @@ netlist gives its name to a gate with another enable. Equivalence would
 otherwise pair it with that gate (one gate, ``clockgate$_1319``).
 
 Only new cells are placed. Each starts at the middle of the cells it
-connects to and is legalized with every cell of release 1.0 locked. New
+connects to on nets of at most 16 pins (on all its nets where it has no
+such net), so that a multiplexer starts near its data and its register and
+not near its select's driver, and is legalized with every cell of release 1.0 locked. New
 registers are swapped for scan flops of the same drive and threshold, and new
 clock gates take the tree's SLVT flavour. The held entry's registers are
 clocked through the 45 new clock gates, as the patched decoder's clock gate
@@ -1097,9 +1104,10 @@ same kind and has fewer than 16 sinks, the tree's cluster size. The tree
 itself is not rebuilt, so its skew may grow by the new leaf loads, within
 the 80 ps target.
 
-Every new register is a scan flop and joins the release's chains. Each goes
-ahead of the nearest flop of its own clock domain in one of the chains,
-shortest chains first, and the chain list of the ECO replaces the release's
+Every new register is a scan flop and joins the release's chains. Each
+chain takes its share of the new flops, shortest chains first, as one group
+ahead of its flop of the new flops' clock domain nearest their centre, so
+that the change breaks one kept scan link a chain, and the chain list of the ECO replaces the release's
 for the hand-off views and the scan checks. The new scan enable pins get
 buffers of their own (BUFx4, at most 16 pins each), and each buffer taps its
 own net of the release's scan enable tree, because the timer treats
@@ -1377,9 +1385,13 @@ the buffers that repair adds on the new paths.
 
 The goals were written before the first layout of the ECO and stand as
 written. The sign-off command's ``nets_rerouted`` also counts the nets that
-the removed gates leave (418) and every kept net whose wiring the router
-moved aside, which the derivation of 3,000 left out. The layout misses that
-goal, and the run record ECO 1 gives the count, its parts and what was tried.
+the removed gates leave and every kept net whose wiring the router moved
+aside, which the derivation of 3,000 left out. The first release candidate
+(commit 8748c0a) missed that goal with 4,616. The flow now rewires old data
+gates instead of copying their cones, takes the new scan flops into each
+chain as one group and starts new cells away from their select nets (ECO 1
+layout), and the run record ECO 1 (Rerouted nets) gives the counts before
+and after.
 
 Seven mutants of the sign-off draw survive the bench in sign-off run
 ``mut2``, which catches 27 of 30 over all modules and 16 of 20 in control

@@ -57,44 +57,51 @@ Layout
 ``make eco1`` starts from the routed release 1.0 database that ``make
 finish`` builds (``build/txp/trim``) and runs one script a step, each saving
 its database and a ``figures.txt`` under ``build/eco1``. The figures below
-are those of the final run of the ECO layout on commit 8748c0a
-(``make finish`` and ``make eco1`` on an empty build folder, 2026-12-22).
+are those of the layout of commit e3ebfe8 (``make finish`` and ``make eco1``
+on an empty build folder, 2026-12-22); the flow of the first release
+candidate, commit 8748c0a, is described under Rerouted nets.
 
 =========  ======  ==========================================================
 Step       Time    What it did
 =========  ======  ==========================================================
 synthesis  13 s    the patched RTL with the same synthesis script: 58,279
                    cells, 17,600 registers (release 1.0: 57,052 and 17,333)
-cones      12 s    918 cone gates, 267 registers and 45 clock gates to add,
-                   417 gates to remove, 728 pins to reconnect; the edited
-                   netlist equals the patched one at every register and
-                   output on two fresh vector sets
-edit       3 s     the edits on the routed database, fill removed
-place      30 s    1,230 new cells legalized with every kept cell locked,
-                   4.4 um from their starts on average and 22.9 um at most;
-                   267 scan flops stitched into the 16 chains (lengths 1,084
-                   to 1,102, 1.6% spread, 6,214 um of new hops); 45 clock
-                   gates on 45 leaf nets of the core tree, 24.4 um from their
-                   leaves at most; 312 scan enable pins on 20 new buffers;
-                   repair of slew and load on the nets of the change, 227
-                   buffers
-route      52 s    the wires of 2,676 nets whose pins changed taken off and
-                   routed again, 0 violations
-repair     70 s    setup, hold, slew and load on extracted wires with kept
-                   cells locked: 257 buffers, 0 violations
-fill       23 s    fill cells, reports
+cones      16 s    623 cone gates, 267 registers and 45 clock gates to add,
+                   110 gates to remove, 1,021 pins to reconnect, 302 old data
+                   gates given new inputs; the edited netlist equals the
+                   patched one at every register and output on two fresh
+                   vector sets, after one round of counterexamples
+edit       2 s     the edits on the routed database, fill removed
+place      16 s    935 new cells legalized with every kept cell locked,
+                   1.9 um from their starts on average and 13.9 um at most;
+                   267 scan flops stitched into the 16 chains as one group a
+                   chain (lengths 1,084 to 1,102, 1.6% spread, 3,287 um of
+                   new hops); 45 clock gates on the leaf nets of the core
+                   tree, 27.0 um from their leaves at most; 312 scan enable
+                   pins on 20 new buffers; repair of slew and load on the
+                   nets of the change, 66 buffers in 22 nets
+route      17 s    the wires of 1,490 nets whose pins changed taken off and
+                   routed again, 0 violations; 2,107 nets rerouted in the
+                   flow's count
+repair     17 s    setup, hold, slew and load on extracted wires with kept
+                   cells locked: from -6.3 ps of hold, 26 hold buffers,
+                   0 violations
+fill       16 s    fill cells, reports: func setup +32.3 ps and hold +5.1 ps
+                   in the flow's timer, core skew 33.1 ps
 =========  ======  ==========================================================
 
 The times are the steps' own. Each step also spends about 10 s reading the
-design, and ``make eco1`` takes about three minutes from the synthesized
-netlist to the GDS.
+design, and ``make eco1`` takes about two minutes from the synthesized
+netlist to the GDS. Against release 1.0 the flow counts 1,048 cells added,
+111 removed, 1 resized and none moved, and 2,154 rerouted nets.
 
 A new register is clocked through one of the 45 new clock gates, as the
 patched decoder's clock gate wrappers give, and each gate hangs on the
 nearest leaf buffer of the core tree that clocks sinks of the same kind and
 has room below the tree's cluster size of 16. Each new register is a scan
-flop in the release's chains, ahead of the nearest flop of its own clock
-domain.
+flop in the release's chains. Each chain takes its share of the new flops
+as one group, ahead of the chain's flop of the core domain nearest the new
+flops' centre, so the change breaks one kept scan link a chain.
 
 Two faults of the first partial sign-off of this layout were mended in the
 flow. With 48 scan enable pins to a buffer and the new clock gates' test
@@ -102,7 +109,7 @@ enables left on the release's scan enable nets, the slew at 82 new pins was
 0.404 ns against 0.32. The timer treats ``scan_en`` as a constant, so no
 repair saw it. Every new scan enable pin now hangs on one of 20 buffers of
 its own, 16 pins at most, and the fill step measures the slew with the case
-analysis lifted (158.8 ps at most). Behind the new ICGx1 gates the clock slew
+analysis lifted (145.3 ps at most). Behind the new ICGx1 gates the clock slew
 at TT was 65.2 ps against 60 at 13 pins. The new gates are now ICGx2, and the
 core tree's skew in the flow's timer fell from 56.8 to 38.6 ps. In an earlier
 version the placement's slew repair sized up 10 kept drivers and pushed 6
@@ -128,76 +135,86 @@ configuration lists its old and new names under ``[frozen]``.
 Rerouted nets
 -------------
 
-The sign-off command counts 4,616 rerouted nets against the goal of 3,000
-that the specification set from the patch's size before the first layout.
-A comparison of the two DEFs gives the parts: 1,736 new nets, 418 nets that
-the removed gates leave, 1,207 kept nets whose pins changed and about 1,250
-kept nets with their pins unchanged whose wiring the router moved aside. The
-derivation of the goal left out the second and the last part. The goal
-stands as written and is listed as open (``signoff/pending``).
+The first release candidate (flow of commit 8748c0a) missed the goal
+``nets_rerouted``: the sign-off command counted 4,616 rerouted nets against
+the goal of 3,000 that the specification set from the patch's size before
+the first layout. A comparison of the two DEFs gave the parts: 1,736 new
+nets, 418 nets that the removed gates leave, 1,207 kept nets whose pins
+changed and about 1,250 kept nets with their pins unchanged whose wiring the
+router moved aside. The goal stands as written. Three causes were found and
+mended in the flow.
 
-One trial routed only the nets whose pins changed and held every other
-net's wiring as special wires in a session of its own, splicing the new
-wiring into the design. On the same placement the route step then counted
-3,433 nets in the flow's own count, against 3,893 with the incremental
-route. The held wiring made the new nets detour, so the repair started at
--208 ps of setup slack against -83 ps, added 543 cells against 350, changed
-the pins of 1,625 nets, and the layout ended at -37.9 ps with 2,006 cells
-added and 4,513 nets in the flow's count. The flow keeps the incremental
-route, whose repair also meets ``cells_added``.
+* Most of the patch's cone gates were copies of logic that had not changed.
+  The decode registers (``beat_*``) keep their data in the patched RTL, but
+  the patched synthesis builds their data multiplexers on a new select, so
+  the cone comparison copied 256 AO32 gates and removed the old AO22 gates
+  with their select buffers, touching the data nets on both sides. The cone
+  comparison now gives a changed register's old data gate new input
+  connections where some choice of the new gate's input nets makes it
+  compute the new data net, with the fewest changed pins, when the register
+  alone loads that gate through buffers that nothing else loads
+  (``scripts/eco_cones --rewire``, in ``make eco1``).
+* Each of the 267 new scan flops was paired with the nearest flop of its
+  domain and broke a kept scan link of its own. Each chain now takes its new
+  flops as one group ahead of one anchor (``flow/eco1_place.tcl``).
+* A new cell started at the centre of every pin of its nets, so a data
+  multiplexer whose select net has 65 loads started near the select's
+  driver, up to 56 um from the register that it feeds. After routing, 87
+  slew misses and -67.2 ps of setup (at ``u_decode.cpl_data[173]``) took 121
+  repair cells and rerouted 752 more nets. Nets of more than 16 pins now pull
+  no new cell that has other nets (``eco_start_fanout`` in
+  ``flow/eco1_settings.tcl``). The placement's repair then added 66 buffers
+  (was 170), and the routed layout met setup before the repair, which added
+  26 hold buffers.
 
-Trial of a smaller layout (run ``eco1-trial-1``, not released)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+One earlier trial routed only the nets whose pins changed and held every
+other net's wiring as special wires in a session of its own, splicing the
+new wiring into the design. On the same placement the route step then
+counted 3,433 nets in the flow's own count, against 3,893 with the
+incremental route. The held wiring made the new nets detour, and the layout
+ended at -37.9 ps with 2,006 cells added and 4,513 nets in the flow's count,
+so the flow keeps the incremental route.
 
-Most of the patch's cone gates were copies of logic that had not changed.
-The decode registers (``beat_*``) keep their data in the patched RTL, but
-the patched synthesis builds their data multiplexers on a new select, so the
-cone comparison copied 256 AO32 gates and removed the old AO22 gates with
-their select buffers, touching the data nets on both sides. The rewiring
-trial (``scripts/eco_cones --rewire``) instead gives a changed register's
-old data gate new input connections where some choice of the new gate's
-input nets makes it compute the new data net, with the fewest changed pins,
-when the register alone loads that gate through buffers that nothing else
-loads. The second trial change (``ECO1_SCAN_ANCHORS=chain`` in
-``flow/eco1_place.tcl``) gives each scan chain one anchor, the flop of the
-new flops' domain nearest their centre, so that each chain takes its new
-flops as one group and only one kept scan link a chain changes. ``make
-eco1-trial`` runs both into ``build/eco1t`` up to the route step, and
-``ECO1_SCAN_ANCHORS=chain make eco1-fill ECO1_EDITS=build/eco1t/cones/edits.tcl
-ECO1_LAYOUT=build/eco1t`` finishes it. The released flow
-is unchanged: without the two settings ``scripts/eco_cones`` wrote the same
-``edits.tcl`` byte for byte, and the place step the same chain list.
+The first layout with the rewiring failed the sign-off's ``equiv`` and
+``rtl`` checks (run ``eco1-whole-5``, stopped after 38 minutes): the next
+states of the eight ``u_decode.spare_age`` registers differed from the
+patched synthesis and RTL. The rewiring had let an old input net stand in
+for a new input with the same signature on the comparison's vectors, where
+the new input depends on the new registers and differs only while the held
+entry is full, which the vectors missed; the cone copy never reuses such a
+net. ``make eco1-equiv-synth`` on that layout also ended without a proof
+(exit 2), while the same placement without the rewiring was proved
+equivalent. The cone comparison's own check on fresh vectors passed. A
+rewired gate must now use each new input that depends on the new registers,
+and the equivalence run proves the routed netlist equal to the patched
+synthesis (below).
 
-================================  =============  ===============
-Figure                            Release 1.1    eco1-trial-1
-================================  =============  ===============
-cone gates added                  918            617
-gates removed                     417            95
-new nets (cone comparison)        1,232          931
-nets removed                      418            96
-kept nets touched by the edits    980            396
-old data gates given new inputs   0              307
-new chain hops                    6,214 um       2,161 um
-nets touched after placement      2,676          1,596
-cells added / removed / resized   1,735 / 418 /  1,241 / 96 /
-                                  181            100
-nets rerouted, flow's count       3,998          2,787
-setup / hold, func, flow's timer  +28.4 / +5.1   +13.9 / +5.1 ps
-                                  ps
-``nets_rerouted``, sign-off       4,616          3,018
-================================  =============  ===============
+==================================  =============  ============  ============
+Figure                              8748c0a        eco1-trial-1  e3ebfe8
+==================================  =============  ============  ============
+cone gates added                    918            617           623
+gates removed                       417            95            110
+old data gates given new inputs     0              307           302
+new chain hops                      6,214 um       2,161 um      3,287 um
+nets touched after placement        2,676          1,596         1,490
+buffers of the placement's repair   227            170           66
+cells added by the repair step      257            121           26
+cells added / removed / resized     1,735 / 418 /  1,241 / 96 /  1,048 / 111
+                                    181            100           / 1
+nets rerouted, flow's count         3,998          2,787         2,154
+nets rerouted, DEF comparison       (not run)      3,021         2,345
+setup / hold, func, flow's timer    +28.4 / +5.1   +13.9 / +5.1  +32.3 / +5.1
+                                    ps             ps            ps
+``nets_rerouted``, sign-off         4,616          3,018         see below
+==================================  =============  ============  ============
 
-The cone comparison checked the trial's edits against the patched netlist
-on two fresh vector sets after two rounds of counterexamples (the first
-rewiring of ``beat_user`` was told apart). The sign-off figure is from a
-``--only frozen`` run on a scratch copy of the configuration that names the
-trial's DEF; that run failed ``placement`` and ``listed`` because the
-``[frozen]`` exceptions still name release 1.1's removed gates, and it gave
-``nets_rerouted`` 3,018, 18 over the goal. No other check was run on the
-trial: not equivalence, timing at sign-off, the bench, scan shift or the
-views. The repair step added 121 cells and rerouted 752 nets of the trial,
-and the 20 new scan enable buffers each tap a net of their own; both are
-where the next trial looks for the last nets.
+The trial ``eco1-trial-1`` had the rewiring and one scan group a chain but
+the old starts; its sign-off figure is from a ``--only frozen`` run on a
+scratch copy of the configuration. The DEF comparison counts the nets of
+the ECO DEF that are new, whose pins changed or whose wiring changed, and
+the nets of release 1.0 that are gone (3,021 against the command's 3,018 on
+the trial); it was run from a scratch script outside the project, so it is
+a guide, not a check.
 
 Sign-off
 --------
