@@ -407,16 +407,17 @@ Release 1.1
 Release 1.1 is release 1.0 with ECO 1, which lets completion beats pass the
 doorbell decoder at one core cycle a beat (Winterset-TXP specification,
 Completion queue). The change is inside the block: in the sign-off
-command's count 1,735 cells were added, 418 removed and none moved (one
-added and one removed cell are a kept clock gate under a new name), and the routed release 1.0 database is the start
-of its layout (specification, ECO 1 layout).
+command's count 1,048 cells were added, 111 removed, 1 resized and none
+moved (one added and one removed cell are a kept clock gate under a new
+name), and 2,342 nets were rerouted. The routed release 1.0 database is the
+start of its layout (specification, ECO 1 layout).
 
 What stays as in release 1.0:
 
 * the die and core outline, the ports, every pin's shape and layer, and the
   pin order on each edge, which the sign-off command's frozen check compared
   with the routed release 1.0 database and found unchanged (run
-  ``eco1-whole-4``);
+  ``eco1-whole-7``);
 * the supply straps and the kept M7 bands, so the abstract has the same
   outline, pins, obstructions and open bands (the floorplan and scan check
   with the 1.1 abstract passed 93 of 93);
@@ -428,28 +429,28 @@ What changes for you:
 * the routed netlist, the SPEF, the GDS and the three timing models, which
   ``make views`` writes again from the 1.1 layout into
   ``build/eco1/views/``. Against the release 1.0 models, every arc at the
-  functional ports stays within 3 ps at SS, TT and FF (2.7 ps at most, the
-  setup of ``rst_core_n`` at SS). The core clock's insertion grows by
-  12.6 ps at SS (235.9 to 248.4 ps), 9.1 ps at TT and 6.6 ps at FF, from the
-  new sinks on the core tree's leaves, so rebalance a chip tree that you
-  matched to the release 1.0 figure. The arcs at the scan ports move by up
-  to 36 ps at SS, because the chains now hold the new flops. The models'
-  internal minimum period of ``clk_core`` rises from 788.9 to 860.5 ps at
-  SS, within the 888.9 ps period. These figures compare the views that
-  ``make signoff`` built from a clean checkout of commit 8748c0a.
+  functional ports stays within 0.3 ps at SS, TT and FF (the setup of
+  ``rst_core_n`` at SS moves most). The core clock's longest tree path grows
+  by 3.9 ps at SS (289.3 to 293.2 ps), 3.9 ps at TT and 1.9 ps at FF, from
+  the new sinks on the core tree's leaves. The arcs at the scan ports move
+  by up to 40.4 ps at SS, because the chains now hold the new flops. The
+  models' internal minimum period of ``clk_core`` rises from 788.9 to
+  856.6 ps at SS, within the 888.9 ps period. These figures compare the
+  views that ``make signoff`` built from a clean checkout (run
+  ``eco1-clean-3``), by a comparison of the Liberty tables outside the
+  project's scripts.
 * the scan chains. The 267 new registers are scan flops in chains 0 to 14,
-  which now hold 1,101 or 1,102 flops each (chain 14: 1,001 ``clk_core``
-  and 100 ``clk_host``), and chain 15 is unchanged. ``txp.scan.rst`` of the
-  1.1 views lists them, and a pattern flushes through all 16 chains of the
-  routed 1.1 netlist. Test patterns made for release 1.0 do not apply.
+  which now hold 1,101 or 1,102 flops each, each chain's new flops as one
+  group, and chain 15 is unchanged. ``txp.scan.rst`` of the 1.1 views lists
+  them, and a pattern flushes through all 16 chains of the routed 1.1
+  netlist. Test patterns made for release 1.0 do not apply.
 * power. The total power at TT on the workload run rises from 167.3 to
-  168.4 mW (sign-off runs ``signoff-whole-3`` and ``eco1-whole-4``), and
-  the static drop stays within 3%: VDD 2.50% and VSS 2.65%, against 2.50%
-  and 2.64%. The supply pins and straps are unchanged.
+  167.7 mW (sign-off runs ``signoff-whole-3`` and ``eco1-whole-7``), and
+  the static drop stays within 3%: VDD 2.50% and VSS 2.64% in both. The
+  supply pins and straps are unchanged.
 
-Release 1.1 is not signed off: its whole sign-off run ``eco1-whole-4``
-ended SIGNOFF OPEN on the ECO's ``nets_rerouted`` goal, a count of the
-change's size that the chip does not see (README, Releases).
+Release 1.1 is signed off: its whole sign-off run ``eco1-whole-7`` ended
+SIGNOFF PASS (README, Releases).
 
 What was run
 ------------

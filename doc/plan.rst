@@ -1403,63 +1403,72 @@ inverted in port 1's deficit logic, is caught by the gap cases. Release 1.0's
 random traffic caught it, and the patched testbench lost it when its random
 streams moved.
 
-The whole sign-off run ``eco1-whole-4`` on the ECO layout caught the same
-27 of 30 and 16 of 20, and its seven survivors (mutants 6, 8, 11, 91, 98, 107
-and 109) are the mutants at the seven sites below.
+The whole sign-off run ``eco1-whole-7`` on the ECO layout of commit e3ebfe8
+caught the same 27 of 30 and 16 of 20, and its seven survivors (mutants 6,
+8, 11, 91, 98, 107 and 109) are the mutants at the seven sites below. One
+more control mutant (108, the core reset stuck in port 0's ``cut_closed``)
+the command proved equivalent.
 
-Every survivor of this draw was examined again on the patched RTL. None
-changes what the specification fixes at the ports for the inputs that it
-allows.
+Each survivor of ``eco1-whole-7`` was examined afresh on the patched RTL of
+that run, by reading the code at its site and at every reader of the signal
+it changes; the answers below are those readings. The shadow copies and
+probe runs of earlier examinations were not repeated for this run. None of
+the seven changes what the specification fixes at the ports for the inputs
+that it allows.
 
-* ``tkeep`` bit 0 of the inbound stream stuck. The host crossing stores
-  ``tkeep`` with each beat, but nothing on the core side reads it, and the
-  interface description says the block ignores it.
-* A group of the descriptor picker that looks busy. With the group made busy
-  on every search in a copy of the RTL, all twelve runs pass while the fetch
-  takes thousands of picks of queues that owe no descriptor. The host model
-  fails any descriptor read ahead of its doorbell, so none of these picks
-  issued a read. The mutant only delays the fetch, and the specification
-  gives no cycle figure for the bulk path.
-* ``peer_zero`` stuck in the request crossing. The reader clears its pointer
-  before it leaves its flush, the pointer and the flush flag cross in one
-  synchronizer, and the reader cannot move its pointer while the writer
-  still flushes. A copy of the RTL that reports any cycle in which only this
-  term would hold the writer found none at the 17 flush ends of the twelve
-  runs. This rests on simulation, not on a proof.
-* The ``started`` term of a cut in port 0's staging buffer stuck at 1. A cut
-  chunk is planned only while the port's preemptable frame is sending, so
-  that frame's first chunk is ahead of it in the staging buffer and has set
-  ``started``, and nothing clears it in between. A MAC reset clears it only
-  in the drain, where the term changes neither the drop of a start nor the
-  data, because a cut chunk is always a first chunk. A shadow of the term in
-  a copy of the RTL never differed where it is read, over 35 to 71 cut
-  closings a port.
-* A staged age one lower at a push with the builder's age at 255 (port 2).
-  Both readers of the staged age pass it through the saturating step, which
-  gives 255 from 254 as from 255. A k-induction proof on the staging module,
-  with a shadow copy of the ages under the mutant, shows that the reported
-  latency is always equal, and the proof fails as it should when the shadow
-  leaves out the saturating step. The ``config`` run checks the saturated
-  figure of 255 exactly.
-* Port 1's ready picker with a group pointer that never moves. The first
-  group that holds a ready queue then always wins, and 72 of port 1's 478
-  frame starts in the twelve runs went to another queue than without the
-  mutant. A start is still offered whenever any queue of the port is ready,
-  so throughput and each queue's order stay, and the specification leaves
-  the order between queues of one port free, with no wait bound for bulk
-  frames.
-* Port 1's byte count cleared on every data word but a fragment's last. It
-  differs only where a fragment's last data word is also its only one. Every
-  fragment holds at least 60 data bytes, because descriptors take 60 to 1,518
-  bytes and inline doorbells 60 to 256, a frame is cut only at a multiple of
-  64 bytes with at least 60 left, and a short doorbell ends in the error
-  word. The count is therefore already 0 at the last word of every fragment.
-  In the twelve runs 456 fragments ended on a whole word, none with a count
-  other than 0.
-
-The shadows and probe copies ran outside the sign-off, in Verilator as the
-sign-off command builds the bench, on copies of the patched RTL, and are not
-kept.
+* Mutant 6, ``tkeep`` bit 0 of the inbound stream stuck at 0 in the host
+  crossing's input register. The crossing carries ``tkeep`` to its output
+  ``rx_keep``, and the top level connects that output to a wire that nothing
+  reads. The interface description says the block ignores ``tkeep``.
+* Mutant 8, group 6 of the descriptor picker counted as holding a request in
+  the search for the first group. The picker then offers a pick on every
+  cycle, at worst of a queue that needs no descriptor. The fetch takes such
+  a pick as an operation of four cycles that issues a read only where the
+  queue has descriptors owed and none is outstanding
+  (``issue_descriptor``), so a false pick issues nothing. Start picks still
+  alternate with descriptor picks (``prefer_start``). The mutant only
+  delays the fetch, and the specification gives no cycle figure for the
+  bulk path.
+* Mutant 11, ``peer_zero`` stuck at 1 in the request crossing's write
+  control. The writer then leaves its flush on its hold count, its own zero
+  pointer and the reader's flush flag alone. The reader clears its pointer
+  from its own hold count on, leaves its flush one cycle later, and cannot
+  move the pointer while it waits for the writer, and the flag and the
+  pointer cross in one synchronizer. After a core reset the writer counts
+  17 core cycles before it may leave, longer than the writer's flag takes to
+  reach the reader and the reader's flag to come back (about 6 core cycles),
+  so the writer still waits for the reader. The term is a second guard on
+  the same condition. This is a reading of the code, not a proof, and the
+  one-cycle margin between the pointer and the flag at the synchronizer
+  rests on the clock periods.
+* Mutant 91, ``started`` stuck at 1 in port 0's ``cut_pending``. It differs
+  only when a cut chunk is at the head with no fragment started. A cut is
+  planned only for an express start while the preemptable frame is sending
+  (``plan_cut`` in the builder context), so that frame's first chunk was
+  pushed ahead of the cut chunk and set ``started`` at the head, and only a
+  fragment's end, an error word, a cut or a reset clears it. The fragment
+  stays open until the cut chunk, because the frame's later chunks are
+  pushed after it. A MAC reset clears ``started`` with the drain, in which
+  the term changes neither a start's drop nor the data.
+* Mutant 98, the staged age one lower (254) at a push when the builder's age
+  is 255 (port 2). The staged age is read only through the saturating step:
+  each cycle's own step, and the latency figure at the head
+  (``lat_cycles <= age_step(chunk_age[head])``), and the step gives 255 from
+  254 as from 255, so every reported latency is equal.
+* Mutant 107, port 1's ready picker with a group pointer that never moves.
+  The first group that holds a ready queue then always wins, while each
+  group's own pointer still rotates inside it. A start is still offered
+  whenever a queue of the port is ready, so throughput and each queue's
+  order stay; the specification leaves the order between queues of one port
+  free and sets no wait bound for bulk frames.
+* Mutant 109, port 1's byte count cleared on every full data word but a
+  fragment's last. At a fragment's last full word the count then keeps the
+  value of the word before, which this branch cleared, unless that last word
+  is the fragment's only data word. Every fragment holds at least 60 data
+  bytes (descriptors take 60 to 1,518 bytes and inline doorbells 60 to 256,
+  a frame is cut only at a multiple of 64 bytes with at least 60 left, and a
+  short doorbell ends in the error word), so a fragment has at least eight
+  data words and the count is 0 there either way.
 
 Protocol models
 ~~~~~~~~~~~~~~~

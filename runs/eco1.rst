@@ -219,81 +219,98 @@ a guide, not a check.
 Sign-off
 --------
 
-Four whole runs of the ECO configuration were started. ``eco1-whole-1``, on
-the layout before the clock gate rename, failed ``equiv`` alone (46 minutes).
-``eco1-whole-2`` was stopped by the machine's out-of-memory killer 30 minutes
-in, with three sign-off runs at once, and ``eco1-whole-3`` by a machine
-shutdown; neither gave a verdict. The whole run ``eco1-whole-4`` (``signoff
-run signoff/txp_eco1.toml -j 6 --record``, both modes, SS, TT and FF, on the
-layout of commit 8748c0a) took 60 minutes and ended::
+Seven whole runs of the ECO configuration were started
+(``signoff run signoff/txp_eco1.toml -j 6 --record``, both modes, SS, TT and
+FF).
 
-  OPEN  goals        7 of 8 items passed, 0 s
-          fail nets_rerouted: 4616 (at most 3000) [open: ...]
-  SIGNOFF OPEN txp_eco1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+* ``eco1-whole-1``, on the first candidate's layout before the clock gate
+  rename, failed ``equiv`` alone (46 minutes).
+* ``eco1-whole-2`` was stopped by the machine's out-of-memory killer 30
+  minutes in, with three sign-off runs at once, and ``eco1-whole-3`` by a
+  machine shutdown; neither gave a verdict.
+* ``eco1-whole-4``, on the first candidate's layout (commit 8748c0a), ended
+  SIGNOFF OPEN on the ``nets_rerouted`` goal alone (4,616 against 3,000),
+  28 passed, 60 minutes.
+* ``eco1-whole-5``, on the first rewired layout (commit f377414), failed
+  ``equiv`` and ``rtl`` on the eight ``u_decode.spare_age`` registers
+  (Rerouted nets, above) and was stopped after 38 minutes.
+* ``eco1-whole-6``, on the layout of commit e3ebfe8, passed every check but
+  ``goals``, which failed only because ``signoff/pending`` still listed
+  ``nets_rerouted``, which now passed (2,342); 42 minutes.
+* ``eco1-whole-7``, on the same layout (commit d0967eb, the pending row
+  removed; DEF sha256 3f251e60...30ed1), took 44 minutes and ended::
 
-Its record check wrote the 16 main figures to ``runs/signoff.csv``, equal to
-those of ``eco1-whole-1``. The one open item is the ``nets_rerouted`` goal
-(above), which is not a fault of the command, so release 1.1 is not signed
-off.
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS txp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals: ``bench_completion_cycles`` 38 (at most 38), ``cells_added``
+1,048 (at most 1,800), ``cells_removed`` 111 (at most 500), ``cells_moved``
+0 (at most 0), ``nets_rerouted`` 2,342 (at most 3,000); the command also
+counts 1 resized cell. Its record wrote the 16 main figures to
+``runs/signoff.csv``, equal to those of ``eco1-whole-6``.
 
 The ``[frozen]`` table starts from the routed release 1.0 DEF and keeps
-ports, pins, pin order, outline, clock tree and placement, and all six
-passed with 0 changes, and no ``except`` name matched no change. Its
-exceptions are the patch's cells: the 45 new clock gates
-(``eco1_clockgate_*``), the 267 registers of the held entry
-(``u_decode.held_*``), the 417 removed gates by name, and the renamed kept
-gate with its old name and the root buffer of its tree, whose note names its
-driver. Every other cell of release 1.0 is where it was, with its master or a
-threshold flavour of it.
+ports, pins, pin order, outline, clock tree and placement; all six passed
+with 0 changes, and no ``except`` name matched no change. Its exceptions are
+the patch's cells: the 45 new clock gates (``eco1_clockgate_*``), the 267
+registers of the held entry (``u_decode.held_*``), the 110 removed gates by
+name, and the renamed kept gate with its old name. Every other cell of
+release 1.0 is where it was, with its master or a threshold flavour of it.
 
-Figures of ``eco1-whole-4`` against release 1.0's whole run
+Figures of ``eco1-whole-7`` against release 1.0's whole run
 ``signoff-whole-3``:
 
 ================================  ==================  ==================
 Figure                            1.0                 1.1
 ================================  ==================  ==================
-Verdict                           PASS, 28 checks     OPEN on one goal,
-                                                      28 passed
-Setup, func SS / TT / FF          +113.5 / +325.5 /   +46.6 / +284.8 /
-                                  +368.3 ps           +367.2 ps
-Hold, func SS / TT / FF           +22.8 / +13.0 /     +24.6 / +14.6 /
+Verdict                           PASS, 28 checks     PASS, 29 checks
+Setup, func SS / TT / FF          +113.5 / +325.5 /   +49.5 / +299.6 /
+                                  +368.3 ps           +368.3 ps
+Hold, func SS / TT / FF           +22.8 / +13.0 /     +22.2 / +12.6 /
                                   +2.9 ps             +2.9 ps
-Port skew host / MAC / AHB (SS)   6.1 / 3.5 / 3.9 ps  6.2 / 3.5 / 3.9 ps
-Clock slew (TT)                   31.9 ps             37.9 ps
-IR drop VDD / VSS                 2.50% / 2.64%       2.50% / 2.65%
-Power (TT, workload)              167.3 mW            168.4 mW
-Cell area                         11,977.2 um2        12,164.9 um2
+Port skew host / MAC / AHB (SS)   6.1 / 3.5 / 3.9 ps  6.1 / 3.5 / 3.9 ps
+Clock slew (TT)                   31.9 ps             32.2 ps
+IR drop VDD / VSS                 2.50% / 2.64%       2.50% / 2.64%
+Power (TT, workload)              167.3 mW            167.7 mW
+Cell area                         11,977.2 um2        12,139.1 um2
 Synthesized cells (synth_cells)   57,030              58,257
-Placed cells                      68,684              70,001
-LVS                               0 opens in 72,678   0 opens in 73,996
+Placed cells                      68,684              69,621
+LVS                               0 opens in 72,678   0 opens in 73,616
                                   nets                nets
 Equivalence to synthesis          17,335 registers    17,601 registers
 RTL: proved / random              17,202 / 131        17,470 / 130
 Coverage, lines / branches        99.17% / 98.15%     98.74% / 97.94%
 Mutants, all / control            27/30, 15/20        27/30, 16/20
-Wire length                       753,280 um          877,933 um
+Wire length                       753,280 um          766,384 um
 ``bench_completion_cycles``       (not measured)      38
 ================================  ==================  ==================
 
-The worst setup path of 1.1 runs from the fetch's ``out_payload`` register
-to the decoder's ``beat_data[204]``, a path of the change, with 46.6 ps to
-spare. Wire lengths are the sign-off command's ``wire_length_um`` (the
-router's own count gives 754,088 and 878,900 um).
+The worst setup path of 1.1 runs from the decoder's ``mode[1]`` register to
+``beat_user[13]``, a path of the change, with 49.5 ps to spare. The worst
+hold is release 1.0's, at an egress SRAM data pin at FF. Wire lengths are
+the sign-off command's ``wire_length_um``; the layout's wiring is 1.7% longer
+than release 1.0's (the first candidate's was 16.5% longer).
 
-The survivors of ``eco1-whole-4``'s mutant draw are mutants 6, 8, 11, 91,
-98, 107 and 109, the same seven as in the earlier draw on the patched RTL
-(run ``mut2``), and the specification (Verification) gives a reason for
-each, found on the patched RTL.
+The survivors of ``eco1-whole-7``'s mutant draw are mutants 6, 8, 11, 91,
+98, 107 and 109, and the specification (Verification) gives the reason for
+each, from a reading of the patched RTL made for this run.
 
-The project's own scripts on the same layout (run ``eco1-checks``, the
-working copy at commit 8748c0a):
+The project's own scripts on the same layout (run ``eco1-checks-2``, the
+working copy at commit e3ebfe8, whose layout the later commits leave as it
+is):
 
 ===============================  =============================================
 Step                             Result
 ===============================  =============================================
 ``make eco1-views``              views written; ``describe_scan: PASS``
-``make eco1-equiv-synthesis``    EQUIVALENT (exit 0), 24 s
-``make eco1-equiv-synth``        EQUIVALENT (exit 0), 101 s
+``make eco1-equiv-synthesis``    EQUIVALENT (exit 0), 18 s
+``make eco1-equiv-synth``        EQUIVALENT (exit 0), 72 s
+``make eco1-equiv-rtl``          INCONCLUSIVE (exit 2, no relation between
+                                 the registers found), a listed miss
 ``make eco1-floorplan-check``    93 passed, 0 failed
 ``make eco1-scan-sim``           16 passed, 0 failed (chains of 1,084 to
                                  1,102 flops)
@@ -301,18 +318,16 @@ Step                             Result
 ``make eco1-targets``            35 met, 0 missed
 ``make eco1-view-checks``        ``compare_views: PASS`` (72 arcs, none over
                                  3 ps); ``check_view_sdc: FAIL`` (func worst
-                                 setup +2.402 ps, shift worst hold +11.456 ps
-                                 in the fresh session), a listed miss
+                                 setup +8.264 ps, shift worst hold +14.180
+                                 ps in the fresh session), a listed miss
 ===============================  =============================================
 
-``make eco1-equiv-rtl`` was not run in ``eco1-checks``; it ran in the clean
-checkout's ``make signoff`` below (``eco1-clean-2``).
-
-Layout targets of the ECO layout (``eco1-checks``): clock skew at SS
-36.8 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite; insertion at SS 278.7 ps
-core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite; hold buffers 1.99% at the worst
-scene (shift, FF) and 2.70% for all 4,025 together, from functional paths
-and macro pins; SLVT 9.9% (6,875 of 69,300).
+Layout targets of the ECO layout (``eco1-checks-2``): clock skew at SS
+31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite, and at most 25.7 ps at TT
+and FF; insertion at SS 271.6 ps core, 259.1 host, 237.9 MAC, 257.0
+AHB-Lite, and at most 176.2 ps at FF; hold buffers 1.98% at the worst scene
+(shift, FF) and 2.69% for all 3,986 together, from functional paths and
+macro pins; SLVT 9.7% (6,716 of 68,920).
 
 Release run
 -----------
@@ -364,13 +379,16 @@ Not checked
   netlist (``make eco1-equiv-synth``), and that netlist equals the patched
   RTL (``make eco1-equiv-synthesis``). The sign-off command's ``equiv`` and
   ``rtl`` checks pass.
-* The ``nets_rerouted`` goal is missed (above).
-* The wiring of the ECO layout is 16% longer than the release's (878,900
-  against 754,088 um in the router's count): 100,543 um on the 1,736 new
-  nets and 29,074 um more on kept nets, mostly nets of the old decoder that
-  gained a load in the new cones, some 140 um away. Timing closes with it,
-  and a placement of the new cones nearer their loads was not tried.
+* The cone comparison's own check on fresh random vectors passed on the
+  first rewired edits, which the sign-off then found wrong at eight
+  registers (Rerouted nets). That check is a guide for the comparison, not
+  a proof; the equivalence runs of the routed netlist are the check of the
+  edits, and the ECO flow does not run them itself.
+* The count of rerouted nets by DEF comparison in the Rerouted nets table
+  came from a scratch script, not kept.
 * The decoder probe and the fetch terms for owed completions (2 cycles a
   one-beat completion, N + 1 for a payload completion of N beats, up to 6
   for a descriptor) come from probe runs outside the sign-off, which are
   not kept.
+* The mutant survivors of ``eco1-whole-7`` were answered by reading the
+  RTL; no shadow copy or probe run was made for them in this run.

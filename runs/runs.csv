@@ -31,3 +31,7 @@ eco1-checks,2026-12-22,8748c0a,fill,32,,,,,,,,,"own scripts on the ECO 1 layout:
 ci-clone,2026-12-22,8748c0a,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 12 minutes 30 seconds; release 1.0 lock, design, bench, coverage and mutants, ECO 1 lock, design and bench, the flow to placement, equivalence and the early sign-off"
 eco1-clean-2,2026-12-22,f6ce0ad,fill,32,70001,12164.9,54,0.0,0.0,2.9,0,0,"make signoff from a clean checkout, 95 minutes: both DEFs byte for byte as the working copy; release 1.0 SIGNOFF PASS (29 passed), ECO 1 SIGNOFF FAIL at the release bars on the nets_rerouted goal alone; own-script misses check_view_sdc on both and eco1-equiv-rtl"
 eco1-trial-1,2026-12-22,f660630+trial,fill,32,,,,,,,,,"trial ECO 1 layout, not released (eco_cones --rewire, one scan anchor a chain): cells added 1,241, removed 96, resized 100, moved 0; flow count 2,787 nets; signoff --only frozen on a scratch configuration: nets_rerouted 3,018 against 3,000, placement and listed failed on the release exceptions; func setup +13.9 ps in the flow timer; no other check run"
+eco1-whole-5,2026-12-22,f377414,fill,32,,,,,,,,,"whole sign-off of the first rewired ECO 1 layout, stopped after 38 minutes: equiv and rtl FAIL, 8 u_decode.spare_age registers' next states differ (the rewiring let an old net stand in for a new one that depends on the new registers); all checks before them passed; eco1-equiv-synth INCONCLUSIVE on the same layout"
+eco1-whole-6,2026-12-22,e3ebfe8,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"whole sign-off of the ECO 1 layout: SIGNOFF FAIL on goals alone, because signoff/pending still listed nets_rerouted, which passed at 2,342; 28 passed; setup +49.5 ps; hold +2.9 ps; 167.7 mW; cells added 1,048, removed 111, resized 1, moved 0; 42 minutes"
+eco1-whole-7,2026-12-22,d0967eb,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"whole sign-off of the ECO 1 layout with --record: SIGNOFF PASS, 29 passed; goals nets_rerouted 2,342 of 3,000, cells added 1,048 of 1,800, removed 111 of 500, moved 0; setup +49.5 ps SS; hold +2.9 ps FF; mutants 27/30 and 16/20, survivors 6, 8, 11, 91, 98, 107, 109; 44 minutes"
+eco1-checks-2,2026-12-22,e3ebfe8,fill,32,,,,,,,,,"own scripts on the ECO 1 layout: eco1-equiv-synth and eco1-equiv-synthesis EQUIVALENT, eco1-equiv-rtl INCONCLUSIVE (listed miss), floorplan 93 of 93, scan shift 16 of 16, xprop 2 of 2, targets 35 met, compare_views PASS, check_view_sdc FAIL (+8.264 and +14.180 ps, listed miss)"

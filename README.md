@@ -19,26 +19,26 @@ release 1.0 is `doc/layout.png`.
 
 The repository holds no tags, so releases are named by commit.
 
-**Release 1.1: not signed off (SIGNOFF OPEN on one goal of the ECO).**
-Release 1.1 is release 1.0 with functional ECO 1, which lets completion beats
-pass the doorbell decoder at one core cycle a beat (specification, Completion
-queue and ECO 1 layout). Its code and flow are those of commit 8748c0a; the
-RTL and testbench change is the patch `eco/eco1.patch`, which make applies to
-a copy under `build/eco1/src`, and its layout starts from the routed release
-1.0 database (`make eco1`). The whole sign-off run `eco1-whole-4`
-(`signoff run signoff/txp_eco1.toml -j 6 --record`, both modes, SS, TT and FF,
-with its `[frozen]` table) ended:
+**Release 1.1: SIGNOFF PASS.** Release 1.1 is release 1.0 with functional
+ECO 1, which lets completion beats pass the doorbell decoder at one core
+cycle a beat (specification, Completion queue and ECO 1 layout). Its code
+and flow are those of commit 8520b3a (layout as at commit e3ebfe8), and its
+documents those of the commit that this README names in the table below.
+The RTL and testbench change is the patch `eco/eco1.patch`, which make
+applies to a copy under `build/eco1/src`, and its layout starts from the
+routed release 1.0 database (`make eco1`). The whole sign-off run
+`eco1-whole-7` (`signoff run signoff/txp_eco1.toml -j 6 --record`, both
+modes, SS, TT and FF, with its `[frozen]` table) ended:
 
-    SIGNOFF OPEN txp_eco1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Every check passed except `goals`, whose `nets_rerouted` reads 4,616 against
-the goal of 3,000 that the specification set from the patch's size before the
-first ECO run. The derivation of that goal left out the nets of the removed
-gates and the kept nets that the router moves aside; the goal stands as
-written, so the item is listed in `signoff/pending` and is not a `tool:` row,
-and release 1.1 is not signed off (run record ECO 1, Rerouted nets). The
-`completion_wait` miss of release 1.0 is closed in the ECO's bench at the
-one-cycle-a-beat bound.
+Every goal of the ECO passed, `nets_rerouted` at 2,342 against 3,000, and
+`signoff/pending` is empty. The `completion_wait` miss of release 1.0 is
+closed in the ECO's bench at the one-cycle-a-beat bound. The first release
+candidate of 1.1 (commit 8748c0a) missed `nets_rerouted` with 4,616; the
+flow was changed to rewire old data gates, take the new scan flops into
+each chain as one group and start new cells away from their select nets
+(run record ECO 1, Rerouted nets).
 
 **Release 1.0: SIGNOFF PASS.** Release 1.0 is the code and flow of commit
 55610db, and its documents are those of commit dbc742a (run record Release
@@ -72,9 +72,10 @@ nothing may be open, on the `nets_rerouted` goal alone.
 Each target of the specification against the result of each release. Release
 1.0's figures come from run `signoff-whole-3` and the project's own scripts on
 the `trees-hold` layout (RTL at commit b83f25b, flow at commit 134e8b6).
-Release 1.1's come from run `eco1-whole-4` and the project's own scripts, run
-on the ECO layout of commit 8748c0a in the working copy (run `eco1-checks`),
-and again in `eco1-clean-2` with the same results. The scripts are `scripts/targets`,
+Release 1.1's come from run `eco1-whole-7` (commit d0967eb) and the
+project's own scripts, run on the ECO layout of commit e3ebfe8 in the
+working copy (run `eco1-checks-2`); later commits leave that layout byte for
+byte as it is. The scripts are `scripts/targets`,
 `scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
 `scripts/compare_views` and `scripts/check_view_sdc`. The design is flat, one
 level, so flat timing across a hierarchy does not apply. Every figure that
@@ -83,37 +84,37 @@ timing views only and assumed powers.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +46.6 ps (func, SS, a path of the change into the decoder); +284.8 ps at TT, +367.2 ps at FF | sign-off | closed in both |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +277.1 ps | sign-off | closed in both |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +14.6 ps at TT, +24.6 ps at SS | sign-off | closed in both |
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | sign-off | closed in both |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | sign-off | closed in both |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | sign-off | closed in both |
 | Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | sign-off | closed in both |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.2, 3.5 and 3.9 ps (SS) | sign-off | closed in both |
-| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 36.8 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 29.0 ps at TT and FF | `scripts/targets` | closed in both |
-| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 278.7 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 180.5 ps at most at FF | `scripts/targets` | closed in both |
-| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 37.9 ps (TT, at a register of the held entry) | sign-off | closed in both |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.99% at the worst scene (shift, FF); 2.70% for all 4,025 together | `scripts/targets` | closed in both |
-| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.9% (6,875 of 69,300) | `scripts/targets` | closed in both |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | sign-off | closed in both |
+| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | `scripts/targets` | closed in both |
+| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | `scripts/targets` | closed in both |
+| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | sign-off | closed in both |
+| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | `scripts/targets` | closed in both |
+| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | `scripts/targets` | closed in both |
 | Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | `scripts/targets`, sign-off | closed in both |
 | Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | `scripts/check_floorplan.py`, sign-off | closed in both |
 | Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | sign-off | closed in both |
 | M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | `scripts/targets`, `scripts/check_floorplan.py` | closed in both |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.65% (estimate, 168.4 mW at TT) | sign-off | closed in both |
-| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 97,438 markers in the same 15 rules; LVS 0 opens in 73,996 nets and 0 shorts | sign-off | closed in both |
-| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 70,001 placed | sign-off, `runs/builder_width.rst` | closed in both |
+| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | sign-off | closed in both |
+| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | sign-off | closed in both |
+| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | sign-off, `runs/builder_width.rst` | closed in both |
 | SRAM macros | 22 | 22 placed, 0 supply faults | the same | sign-off | closed in both |
 | Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | sign-off (bench) | closed in both |
 | Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 |
 | Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | sign-off (bench) | closed in both |
 | Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | sign-off | closed in both |
 | Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in both |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors examined on the patched RTL | sign-off | closed in both |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | sign-off | closed in both |
 | Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | sign-off, `tools/equiv.sh` | closed in both by sign-off; the direct 1.1 run open (listed miss) |
 | Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | sign-off | closed |
 | Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | sign-off | closed in both |
 | Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | `scripts/scan_shift_sim` | closed in both |
 | No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | `scripts/xprop_sim` | closed in both |
-| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs within 1.2 ps | `scripts/compare_views` | closed in both |
-| Flat SDC in a fresh timing session | (own check) | func worst setup +4.9 ps and shift worst hold +13.6 ps off the flow | +2.4 ps and +11.5 ps off | `scripts/check_view_sdc` | open in both (listed miss) |
+| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in both |
+| Flat SDC in a fresh timing session | (own check) | func worst setup +4.9 ps and shift worst hold +13.6 ps off the flow | +8.3 ps and +14.2 ps off | `scripts/check_view_sdc` | open in both (listed miss) |
 
 How the cell counts differ. The synthesis log counts every cell of the
 synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
@@ -122,23 +123,23 @@ the macros: 57,030 and 58,257. Its `logic_cells` (the "synthesized cells" of
 release 1.0's earlier table, 56,984, and 58,193 for 1.1) counts the same netlist's cells with its buffers and tie cells aside, as the command's size check does.
 `placed_cells` counts every placed cell of the layout with the clock trees,
 scan buffers and hold buffers, without fill, decap and taps: 68,684 and
-70,001.
+69,621.
 
 ### ECO 1 goals
 
 Goals that the specification set from the patch's size before the first ECO
-run (specification, Verification), judged by run `eco1-whole-4`:
+run (specification, Verification), judged by run `eco1-whole-7`:
 
-| Goal | At most | Result | State |
-|---|---|---|---|
-| `bench_completion_cycles` | 38 | 38 | closed |
-| `cells_added` | 1,800 | 1,735 | closed |
-| `cells_removed` | 500 | 418 | closed |
-| `cells_moved` | 0 | 0 | closed |
-| `nets_rerouted` | 3,000 | 4,616 | open, in `signoff/pending` (not a `tool:` row) |
+| Goal | At most | First candidate (`eco1-whole-4`, 8748c0a) | Release 1.1 (`eco1-whole-7`) | State |
+|---|---|---|---|---|
+| `bench_completion_cycles` | 38 | 38 | 38 | closed |
+| `cells_added` | 1,800 | 1,735 | 1,048 | closed |
+| `cells_removed` | 500 | 418 | 111 | closed |
+| `cells_moved` | 0 | 0 | 0 | closed |
+| `nets_rerouted` | 3,000 | 4,616 | 2,342 | closed |
 
-The command also counts 181 resized cells (threshold flavour swaps in place),
-for which the specification set no goal.
+The command also counts 1 resized cell (181 in the first candidate), for
+which the specification set no goal.
 
 ## Documents
 
@@ -184,21 +185,19 @@ nothing, because every tool it uses is part of that installation.
 
 ## Weaknesses and open items
 
-- Release 1.1 misses the ECO goal `nets_rerouted`: 4,616 nets against 3,000
-  (above, and run record ECO 1, Rerouted nets). The derivation of the goal
-  counted the new nets and the nets of moved pins, but not the 418 nets of
-  the removed gates nor about 1,250 kept nets with unchanged pins whose
-  wiring the router moved aside. The new nets, the removed gates' nets and
-  the kept nets whose pins changed come to about 3,360 on their own. A trial
-  that held every other net's wiring routed fewer nets but ended with worse
-  timing and still above the goal (4,513). The goal stands as written and the
-  item stays open, so release 1.1 is not signed off. A later trial layout
-  (run `eco1-trial-1`, `make eco1-trial`, not released) gave the old data
-  gates of the decode registers new inputs instead of copying their cones and
-  gave each scan chain one group of new flops: 1,241 cells added, 96 removed,
-  and `nets_rerouted` 3,018 in a `--only frozen` run on a scratch copy of the
-  configuration, 18 over the goal. Nothing else was checked on it, and the
-  released flow does not use it (run record ECO 1, Rerouted nets).
+- The first release candidate of 1.1 (commit 8748c0a) missed the ECO goal
+  `nets_rerouted` (4,616 against 3,000). The derivation of the goal had left
+  out the nets of the removed gates and the kept nets whose wiring the
+  router moves aside. The goal stands as written; the flow now meets it
+  with 2,342 (run record ECO 1, Rerouted nets).
+- The cone comparison's own check on fresh random vectors passed on the
+  first rewired edits, which left the eight `u_decode.spare_age` registers
+  on their old load condition; the sign-off's `equiv` and `rtl` checks
+  found it (run `eco1-whole-5`), and `make eco1-equiv-synth` ended without
+  a proof on that layout. The comparison now never lets an old net stand in
+  for a new net that depends on the new registers. Its random check is a
+  guide, not a proof, and `make eco1` does not run the equivalence checks
+  itself: run `make eco1-equiv` after it.
 - The direct equivalence run of the routed ECO netlist against the patched
   RTL (`make eco1-equiv-rtl`) ends without a proof and is a listed miss of
   `make signoff`. The two steps that it spans are proved: the routed netlist
@@ -209,8 +208,8 @@ nothing, because every tool it uses is part of that installation.
   layouts (`make view-checks` and `make eco1-view-checks`). OpenSTA passes no
   clock edge through a clock gate whose test enable is held at 1, so in the
   shift mode it times none of the registers behind the clock gates, and its
-  worst hold is 13.6 ps (1.0) and 11.5 ps (1.1) above the flow's. In the
-  functional mode its worst setup is 4.9 ps (1.0) and 2.4 ps (1.1) above the
+  worst hold is 13.6 ps (1.0) and 14.2 ps (1.1) above the flow's. In the
+  functional mode its worst setup is 4.9 ps (1.0) and 8.3 ps (1.1) above the
   flow's; the cause in the two timers was not traced. Read into the flow's own
   timer, the flat SDC gives the flow's figures exactly (run record Hand-off
   views against the block's own timing).
@@ -223,15 +222,13 @@ nothing, because every tool it uses is part of that installation.
   of N beats, up to 6 for a descriptor). These terms and the decoder probe's
   cycle lists come from probe runs outside the sign-off, which are not kept
   (specification, Completion queue).
-- The ECO layout's wiring is 16% longer than release 1.0's (878,900 against
-  754,088 um in the router's count), mostly on the new nets and on nets of
-  the old decoder that gained a load in the new cones. Timing closes with it;
-  a placement of the new cones nearer their loads was not tried.
-- Two whole sign-off runs of the ECO layout did not finish: `eco1-whole-2`
+- Of the seven whole sign-off runs of the ECO configuration, `eco1-whole-2`
   was stopped by the machine's out-of-memory killer with three sign-off runs
-  at once, and `eco1-whole-3` by a machine shutdown. `eco1-whole-1` failed
-  `equiv` on one clock gate, which led to the rename in the cone comparison
-  (run record ECO 1).
+  at once, `eco1-whole-3` by a machine shutdown, and `eco1-whole-5` by hand
+  after its `equiv` and `rtl` checks had failed. `eco1-whole-1` failed
+  `equiv` on one clock gate, which led to the rename in the cone comparison,
+  and `eco1-whole-6` failed only on the stale pending row (run record ECO 1,
+  Sign-off).
 - At `BUILDER_BYTES` = 16, inside the accepted range of 16 to 32, the
   testbench's `bulk` run showed idle words inside express frames with minimum
   inline frames on four ports. The block keeps 32 bytes, and the 16-byte build
@@ -242,8 +239,10 @@ nothing, because every tool it uses is part of that installation.
   reads 5.1 ps, so the two extractions differ by about 2 ps there.
 - Release 1.0's eight surviving mutants (27 of 30 and 15 of 20): the reasons
   for seven of them are those of an earlier draw's analysis and were not
-  examined again. The survivors of ECO 1's run were each examined afresh
-  (specification, Verification).
+  examined again. The seven survivors of `eco1-whole-7` were each answered
+  afresh by reading the patched RTL; no shadow simulation was run for them,
+  and the answer for the request crossing's `peer_zero` rests on the clock
+  periods, not on a proof (specification, Verification).
 - The scan enable tree's slew was missed twice by the flow's own timer, which
   gives a constant net no slew, and is corrected on the routed design by the
   trim and, for the ECO's new pins, by buffers of their own, measured with
@@ -253,7 +252,7 @@ nothing, because every tool it uses is part of that installation.
   the die's 620 for release 1.0). Windows that no run drew were not checked.
 - The SRAMs are the kit's fake macros with typical timing views only and
   assumed powers, so timing, power and drop figures that touch them are
-  estimates. The VSS drop of release 1.1 (2.65%) has 0.35 points of margin.
+  estimates. The VSS drop of release 1.1 (2.64%) has 0.36 points of margin.
 - The reset check's RTL view finds a missed reset only in the registers that
   it names, at the outputs, or for a whole domain; only the netlist view sees
   the rest.
