@@ -332,7 +332,7 @@ macro pins; SLVT 9.7% (6,716 of 68,920).
 Release run
 -----------
 
-``make signoff`` ran from a clean checkout of commit 8748c0a with an empty
+The first two clean runs were of the first release candidate. ``make signoff`` ran from a clean checkout of commit 8748c0a with an empty
 build folder (run ``eco1-clean-1``). It rebuilt release 1.0 with the routed
 and trimmed DEF equal byte for byte to the working copy's (sha256
 95146e0d...aa772) and the same synthesized netlist, and ended::
@@ -368,7 +368,32 @@ INCONCLUSIVE (exit 2, no relation between the registers found),
 ``eco1-equiv-synth`` and ``eco1-equiv-synthesis`` EQUIVALENT, floorplan 93 of
 93, scan shift 16 of 16, reset check 2 of 2, targets 35 met,
 ``compare_views`` PASS, ``check_view_sdc`` FAIL (+2.402 and +11.456 ps).
-These are the verdicts and figures that the README states.
+
+The run was made again for the release as ``eco1-clean-3``: ``make
+signoff`` from a clean checkout of commit 3b0e6fa (code, flow and configuration of
+d0967eb) with an empty build folder, 71 minutes. Both DEFs equalled the
+working copy's byte for byte (release 1.0 sha256 95146e0d...aa772, ECO 1
+3f251e60...30ed1, the DEF that ``eco1-whole-7`` signed off), and so did both
+synthesized netlists. It ended::
+
+  SIGNOFF PASS txp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS txp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  signoff: FAIL release 1.0: view-checks
+  signoff: FAIL ECO 1: eco1-equiv-rtl
+  signoff: FAIL ECO 1: eco1-view-checks
+
+The record checks passed 17 of 17 and 18 of 18 items. The ``lock`` check was
+not applicable, because that checkout lay where no copy of the
+specification's lock is beside it; in a second clean checkout beside the
+lock (commit a26880e, the same locked files) ``signoff run --only lock``
+passed 3 of 3 items for release 1.0 and 2 of 2 for the ECO. Release 1.0's
+own scripts: equivalence EQUIVALENT, floorplan 93 of 93, scan shift 16 of
+16, reset check 2 of 2, targets 35 met, ``compare_views`` PASS,
+``check_view_sdc`` FAIL (+4.887 and +13.649 ps). ECO 1's: ``eco1-equiv-rtl``
+INCONCLUSIVE (exit 2), ``eco1-equiv-synth`` and ``eco1-equiv-synthesis``
+EQUIVALENT, floorplan 93 of 93, scan shift 16 of 16, reset check 2 of 2,
+targets 35 met, ``compare_views`` PASS, ``check_view_sdc`` FAIL (+8.264 and
++14.180 ps). These are the verdicts and figures that the README states.
 
 Not checked
 -----------

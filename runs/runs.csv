@@ -35,3 +35,5 @@ eco1-whole-5,2026-12-22,f377414,fill,32,,,,,,,,,"whole sign-off of the first rew
 eco1-whole-6,2026-12-22,e3ebfe8,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"whole sign-off of the ECO 1 layout: SIGNOFF FAIL on goals alone, because signoff/pending still listed nets_rerouted, which passed at 2,342; 28 passed; setup +49.5 ps; hold +2.9 ps; 167.7 mW; cells added 1,048, removed 111, resized 1, moved 0; 42 minutes"
 eco1-whole-7,2026-12-22,d0967eb,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"whole sign-off of the ECO 1 layout with --record: SIGNOFF PASS, 29 passed; goals nets_rerouted 2,342 of 3,000, cells added 1,048 of 1,800, removed 111 of 500, moved 0; setup +49.5 ps SS; hold +2.9 ps FF; mutants 27/30 and 16/20, survivors 6, 8, 11, 91, 98, 107, 109; 44 minutes"
 eco1-checks-2,2026-12-22,e3ebfe8,fill,32,,,,,,,,,"own scripts on the ECO 1 layout: eco1-equiv-synth and eco1-equiv-synthesis EQUIVALENT, eco1-equiv-rtl INCONCLUSIVE (listed miss), floorplan 93 of 93, scan shift 16 of 16, xprop 2 of 2, targets 35 met, compare_views PASS, check_view_sdc FAIL (+8.264 and +14.180 ps, listed miss)"
+eco1-clean-3,2026-12-22,3b0e6fa,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"make signoff from a clean checkout, 71 minutes: both DEFs and synthesized netlists byte for byte as the working copy; release 1.0 SIGNOFF PASS (28 passed) and ECO 1 SIGNOFF PASS (29 passed) at the release bars, lock not applicable in that folder (passed in a second clean checkout beside the lock, a26880e); own-script misses check_view_sdc on both and eco1-equiv-rtl"
+ci-clone-2,2026-12-22,a26880e,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 8 minutes 53 seconds; release 1.0 design, bench, coverage and mutants, ECO 1 design and bench, the flow to placement, equivalence and the early sign-off; lock not applicable in that folder"

@@ -21,10 +21,10 @@ The repository holds no tags, so releases are named by commit.
 
 **Release 1.1: SIGNOFF PASS.** Release 1.1 is release 1.0 with functional
 ECO 1, which lets completion beats pass the doorbell decoder at one core
-cycle a beat (specification, Completion queue and ECO 1 layout). Its code
-and flow are those of commit 8520b3a (layout as at commit e3ebfe8), and its
-documents those of the commit that this README names in the table below.
-The RTL and testbench change is the patch `eco/eco1.patch`, which make
+cycle a beat (specification, Completion queue and ECO 1 layout). Release
+1.1 is the code, flow and sign-off configuration of commit d0967eb; its
+layout is byte for byte that of commit e3ebfe8, and later commits change
+documents only. The RTL and testbench change is the patch `eco/eco1.patch`, which make
 applies to a copy under `build/eco1/src`, and its layout starts from the
 routed release 1.0 database (`make eco1`). The whole sign-off run
 `eco1-whole-7` (`signoff run signoff/txp_eco1.toml -j 6 --record`, both
@@ -48,24 +48,32 @@ with 28 checks, with no `[[retimed]]` entry and nothing pending. `make finish`
 still rebuilds its routed DEF byte for byte.
 
 **Both from a clean checkout.** `make signoff` ran once from a clean checkout
-of commit f6ce0ad, whose code and flow are those of 8748c0a, with an empty
-build folder (run `eco1-clean-2`, 95 minutes). It
-rebuilt release 1.0 (routed DEF byte for byte equal to the working copy's,
-sha256 95146e0d...aa772) and ECO 1 on it (its DEF also equal to the working
-copy's, sha256 1c082ced...4ddd1), ran the command at the release bars
-on both configurations and then the project's own scripts on both layouts:
+of commit 3b0e6fa, whose code, flow and configuration are those of d0967eb, with an empty
+build folder (run `eco1-clean-3`, 71 minutes). It rebuilt release 1.0
+(routed DEF byte for byte equal to the working copy's, sha256
+95146e0d...aa772) and ECO 1 on it (its DEF also equal to the working
+copy's and to the one that `eco1-whole-7` signed off, sha256
+3f251e60...30ed1), with both synthesized netlists equal too, ran the
+command at the release bars on both configurations and then the project's
+own scripts on both layouts:
 
 | Configuration | Verdict at the release bars | Own scripts |
 |---|---|---|
-| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 29 passed, record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+4.887 and +13.649 ps), a listed miss |
-| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF FAIL txp_eco1: 29 passed; failed: goals (`nets_rerouted`, open), record 18 of 18 | `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; `eco1-equiv-rtl` INCONCLUSIVE (no proof), a listed miss; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+2.402 and +11.456 ps), a listed miss |
+| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults; record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+4.887 and +13.649 ps), a listed miss |
+| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF PASS txp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults; record 18 of 18 | `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; `eco1-equiv-rtl` INCONCLUSIVE (no proof), a listed miss; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+8.264 and +14.180 ps), a listed miss |
 
-The record checks compared each run's main figures with `runs/signoff.csv`,
-which the whole runs `signoff-whole-3` and `eco1-whole-4` wrote, and found
-all equal, so the figures of the table below hold for the clean build too.
-`make signoff` therefore exits 1, and lists its misses as shown. Its verdicts are those that this README
-states: release 1.0 passes, and release 1.1 fails at the release bars, where
-nothing may be open, on the `nets_rerouted` goal alone.
+The command's `lock` check was not applicable in that run, because the
+clean checkout lay in a folder beside which there is no copy of the
+specification's lock. The lock check passed for both configurations in a
+second clean checkout beside the lock (commit a26880e, whose locked files
+are those of 3b0e6fa: 3 of 3 and 2 of 2 items), and in `eco1-whole-7`. The
+record checks compared each run's main figures with `runs/signoff.csv`,
+which the whole runs `signoff-whole-3` and `eco1-whole-6` wrote (equal to
+`eco1-whole-7`'s), and found all equal, so the figures of the table below
+hold for the clean build too. `make signoff` exits 1 on the own-script
+misses listed above (`view-checks` of release 1.0, `eco1-equiv-rtl` and
+`eco1-view-checks` of 1.1). Its verdicts are those that this README states:
+both releases pass at the release bars.
 
 ## Targets against results
 
@@ -168,7 +176,7 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 on the patched copy, side by side; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (12.5 minutes on 15 cores with an empty `HOME`, run `ci-clone` in a fresh clone of commit 8748c0a) |
+| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 on the patched copy, side by side; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (9 minutes on 15 cores with an empty `HOME`, run `ci-clone-2` in a fresh clone of commit a26880e; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
 | `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
 | `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
 | `make signoff` | both layouts with their views, the sign-off command at the release bars on both configurations, then the project's own checks on both layouts; misses are listed in `build/signoff/misses.txt` |
