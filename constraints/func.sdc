@@ -1,13 +1,32 @@
 # Winterset-TXP functional mode
 
+# Core clock of the grade
+# The core period in ps is the one setting of a speed grade: CORE_PERIOD_PS in the environment
+# (signoff's mode vars, or the make rules of the grade). Unset, it is 888.9 (1.125 GHz), as in
+# releases 1.0 and 1.1, and every figure below is what those releases were built with.
+# The setup uncertainty is 3% of the period, rounded up to half a picosecond.
+# A crossing's flush flag leads the pointer's clear by one core cycle. A grade's crossing bounds
+# are three quarters of its period, so the flag arrives at least a quarter period (187.5 ps at
+# 0.750 ns) ahead of the cleared pointer, more than the 80 ps skew limit, the setup uncertainty
+# and the synchronizer's capture window together. Releases 1.0 and 1.1 were built with a bound
+# of one period, which leaves the flag no margin by the constraint alone.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period [expr {double($::env(CORE_PERIOD_PS))}]
+  set crossing_bound [expr {0.75 * $core_period}]
+} else {
+  set core_period 888.9
+  set crossing_bound $core_period
+}
+set core_setup_uncertainty [expr {ceil(0.06 * $core_period - 1e-6) / 2.0}]
+
 # Clocks
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_host -period 1000.0 [get_ports clk_host]
 create_clock -name clk_mac -period 2560.0 [get_ports clk_mac]
 create_clock -name clk_ahb -period 2000.0 [get_ports clk_ahb]
 
 # Uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 27.0 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 30.0 [get_clocks clk_host]
 set_clock_uncertainty -setup 77.0 [get_clocks clk_mac]
 set_clock_uncertainty -setup 60.0 [get_clocks clk_ahb]
@@ -62,7 +81,7 @@ set_output_delay {*}[at_mean_arrival clk_ahb] -min 0.0 $ahb_outputs
 # Resets
 # Each reset port is asynchronous and only enters the first stage of its own two-flop synchronizer.
 # Its wire is bounded by one core period, and its hold check is cut because no edge relation exists.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
 
 # Scan ports
@@ -85,37 +104,37 @@ set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_ahb]
 # Host crossing, host to core
 # Inbound beats pass through the two-clock macros. Only Gray pointers (host crossing write side,
 # request crossing read side) and reset status reach clk_core flops, each through a two-flop
-# synchronizer. The bound of one core period keeps the pointer bits within one Gray step of each
+# synchronizer. The crossing bound keeps the pointer bits within one Gray step of each
 # other. Hold is cut because the clocks have no edge relation.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
 
 # Request crossing and host crossing, core to host
 # Gray pointers and reset status enter synchronizers, and the request entries are read from flops
-# that hold still until the synchronized write pointer has passed them. One core period bounds the skew.
+# that hold still until the synchronized write pointer has passed them. The crossing bound limits the skew.
 # The scan chains' hop from the core domain into the host domain falls under this bound too.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 
 # Egress crossings, core to MAC
 # The write pointer goes through synchronizers, and the control bits in flops are read only
-# behind it, so they are stable when sampled. One core period bounds the skew.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mac]
+# behind it, so they are stable when sampled. The crossing bound limits the skew.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mac]
 
 # Egress crossings, MAC to core
-# Read pointers and MAC reset status enter two-flop synchronizers. One core period bounds the skew.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_core]
+# Read pointers and MAC reset status enter two-flop synchronizers. The crossing bound limits the skew.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_core]
 
 # Register crossing, AHB to core
 # The request level is synchronized, and address and write data stay stable while it is up
-# (four-phase handshake). One core period bounds their arrival against the request.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+# (four-phase handshake). The crossing bound limits their arrival against the request.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 
 # Register crossing, core to AHB
 # The acknowledge level is synchronized, and the read data stay stable while it is up.
-# One core period bounds their arrival against the acknowledge.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+# The crossing bound limits their arrival against the acknowledge.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]

@@ -50,5 +50,11 @@ set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 $data_outputs
 # Resets
 # Each reset port is asynchronous and only enters the first stage of its own two-flop synchronizer.
 # Its wire is bounded by one core period, and its hold check is cut because no edge relation exists.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
+# The core period is the grade's setting, as in the functional mode: CORE_PERIOD_PS, 888.9 where unset.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period [expr {double($::env(CORE_PERIOD_PS))}]
+} else {
+  set core_period 888.9
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_host_n rst_mac_n rst_ahb_n}]
