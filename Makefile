@@ -20,7 +20,14 @@ GDS_MERGE = klayout -zz
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+# A speed grade: its core period in ps, its stage settings and the release whose outline and pins it takes.
+# All three are empty for releases 1.0 and 1.1.
+CORE_PERIOD_PS ?=
+FLOW_GRADE ?=
+OUTLINE_DEF ?=
+SETTINGS = flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
 export FLOW_HOME PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIBERTY_FILES IGNORED_CELLS BUDGET_WALL_S
+export CORE_PERIOD_PS FLOW_GRADE OUTLINE_DEF
 
 include tools/tools.mk
 
@@ -52,39 +59,39 @@ trim: $(BUILD)/trim/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).gds
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc | $(OUTLINE_DEF)
 	mkdir -p $(@D)
 	NETLIST=$< OUT_DIR=$(@D) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log | sed -n '/^floorplan:/p'
 
-$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl flow/settings.tcl
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl $(SETTINGS)
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log | sed -n '/^pdn:/p'
 
-$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl $(SCAN_REPLACE) flow/settings.tcl
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl $(SCAN_REPLACE) $(SETTINGS)
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/scan.tcl 2>&1 | tee $(@D)/scan.log | sed -n '/^scan/p'
 
-$(BUILD)/place_global/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/place_global.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/place_global/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb flow/place_global.tcl $(SETTINGS) constraints/func.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/place_global.tcl 2>&1 | tee $(@D)/place_global.log | sed -n '/^place_global:/p'
 
-$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/place_global/$(DESIGN).odb flow/stitch.tcl $(SCAN_STITCH) flow/settings.tcl
+$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/place_global/$(DESIGN).odb flow/stitch.tcl $(SCAN_STITCH) $(SETTINGS)
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log | sed -n '/^stitch/p;/^scan/p'
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/place.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stitch/$(DESIGN).odb flow/place.tcl $(SETTINGS) constraints/func.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log | sed -n '/^place:/p;/^wns/p;/^tns/p'
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl $(SETTINGS) constraints/func.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log | sed -n '/^cts:/p;/^wns/p;/^tns/p;/^worst/p'
 
-$(BUILD)/hold/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl flow/modes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+$(BUILD)/hold/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/hold.tcl flow/modes.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/hold.tcl 2>&1 | tee $(@D)/hold.log | sed -n '/^hold:/p;/VIOLATED/p'
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/modes.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/modes.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log | sed -n '/^route:/p;/^wns/p;/^tns/p;/^worst/p'
 
@@ -92,16 +99,16 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/hold/$(DESIGN).odb flow/route.tcl flow/mo
 # then an ECO on the routed design
 TRIM_SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
-$(BUILD)/trim/slack.%.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_measure.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+$(BUILD)/trim/slack.%.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_measure.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DIR=$(<D) OUT_DIR=$(@D) \
 	  $(PNR) flow/trim_measure.tcl 2>&1 | tee $(@D)/measure.$*.log | sed -n '/^trim_measure:/p'
 
-$(BUILD)/trim/slew.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_slew.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/trim/slew.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_slew.tcl $(SETTINGS) constraints/func.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim_slew.tcl 2>&1 | tee $(@D)/slew.log | sed -n '/^trim_slew:/p'
 
-$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) $(BUILD)/trim/slew.txt flow/trim.tcl flow/modes.tcl flow/settings.tcl
+$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) $(BUILD)/trim/slew.txt flow/trim.tcl flow/modes.tcl $(SETTINGS)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim.tcl 2>&1 | tee $(@D)/trim.log | sed -n '/^trim:/p;/^wns/p;/^tns/p;/VIOLATED/p'
 
 # The last stage of the layout, which the GDS, the views and the checks read
@@ -119,7 +126,7 @@ $(BUILD)/finish/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds_merge.py
 views: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN).gds \
   $(BUILD)/views/$(DESIGN).scan.rst
 
-$(BUILD)/views/$(DESIGN).spef: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+$(BUILD)/views/$(DESIGN).spef: $(FINAL)/$(DESIGN).odb flow/views.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	VIEW=abstract IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/views.tcl 2>&1 | tee $(@D)/abstract.log | sed -n '/^views:/p'
 	cp $(<D)/$(DESIGN).v $(@D)/$(DESIGN).v
@@ -149,7 +156,7 @@ view-checks: $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_tt.lib $(B
 	exit $$fail
 
 # Engineering change on the routed design: ECO_EDITS names an edit script, else a repair round runs
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/modes.tcl flow/settings.tcl $(ECO_EDITS)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/modes.tcl $(SETTINGS) $(ECO_EDITS)
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log | sed -n '/^eco:/p;/VIOLATED/p'
 
@@ -172,6 +179,20 @@ eco1-src:
 	patch -s -p1 -d $(ECO1_SRC)/new --no-backup-if-mismatch < eco/eco1.patch
 	rsync -rc --delete $(ECO1_SRC)/new/rtl $(ECO1_SRC)/new/tb $(ECO1_SRC)/
 	rm -rf $(ECO1_SRC)/new
+
+# Testbench of the fast grade: ECO 1's copy, with the figures that follow the
+# core period taken from the run's period
+FAST_SRC := build/fast/src
+
+.PHONY: fast-src
+fast-src:
+	rm -rf $(FAST_SRC)/new
+	mkdir -p $(FAST_SRC)/new
+	cp -r rtl tb $(FAST_SRC)/new
+	patch -s -p1 -d $(FAST_SRC)/new --no-backup-if-mismatch < eco/eco1.patch
+	patch -s -p1 -d $(FAST_SRC)/new --no-backup-if-mismatch < fast/bench.patch
+	rsync -rc --delete $(FAST_SRC)/new/rtl $(FAST_SRC)/new/tb $(FAST_SRC)/
+	rm -rf $(FAST_SRC)/new
 
 # Decoder probe: completion beats one a core cycle on the patched decoder, and
 # the release 1.0 decoder seen to fail the same probe
@@ -246,12 +267,14 @@ $(ECO1_LAYOUT)/finish/$(DESIGN).gds: $(ECO1_LAYOUT)/fill/$(DESIGN).odb flow/gds_
 	$(GDS_MERGE) -rd def_file=$(<D)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
 endif
 
-# Static drop of the placed grid, with the bump feeds for the sign-off configuration
+# Static drop of the placed grid, with the bump feeds for the sign-off configuration and the
+# macro powers of the limits in use
+LIMITS ?= signoff/txp.limits.toml
 drop: $(BUILD)/drop/sources.toml
 
-$(BUILD)/drop/sources.toml: $(BUILD)/place/$(DESIGN).odb flow/drop.tcl flow/settings.tcl
+$(BUILD)/drop/sources.toml: $(BUILD)/place/$(DESIGN).odb flow/drop.tcl $(SETTINGS) $(LIMITS)
 	mkdir -p $(@D)
-	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) $(PNR) flow/drop.tcl 2>&1 | tee $(@D)/drop.log | sed -n '/^drop:/p;/^Percentage/p;/^Worstcase IR/p;/^Net /p'
+	IN_DIR=$(BUILD)/place OUT_DIR=$(@D) LIMITS=$(LIMITS) $(PNR) flow/drop.tcl 2>&1 | tee $(@D)/drop.log | sed -n '/^drop:/p;/^Percentage/p;/^Worstcase IR/p;/^Net /p'
 
 # Checks of the global placement in both modes
 check: $(BUILD)/check/passed
@@ -384,6 +407,37 @@ doc/layout_eco1.png: $(ECO1_FINAL)/$(DESIGN).odb flow/picture.tcl
 # The release's floorplan is read as it lies, since a rule for it would remake the release.
 eco1-targets: $(ECO1_FINAL)/$(DESIGN).odb
 	PNR="$(PNR)" scripts/targets --floorplan build/$(DESIGN)/floorplan/$(DESIGN).odb --routed $< --work $(ECO1)/targets
+endif
+
+# Fast grade, release 1.2: release 1.1's source, with the bench's period patch, laid out afresh by
+# the release's stage rules in a folder of its own at the grade's core period, on release 1.1's
+# outline and pins. The core period comes from the grade's design description.
+FAST := build/fast
+FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("fast/design.json"))["files"]))')
+FAST_PERIOD_PS = $(shell python3 -c 'import json; print(1000 * [c["period_ns"] for c in json.load(open("fast/design.json"))["clocks"] if c["port"] == "clk_core"][0])')
+FAST_AS_BUILD = BUILD=$(FAST) RTL_FILES="$(FAST_RTL)" CORE_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_GRADE=fast \
+  OUTLINE_DEF=$(ECO1)/fill/$(DESIGN).def LIMITS=signoff/txp_fast.limits.toml
+
+# Under BUILD=$(FAST) the release's rules own the stage folders.
+ifneq ($(BUILD),$(FAST))
+.PHONY: fast fast-synth fast-place fast-route fast-drop fast-check
+fast: fast-src
+	$(MAKE) finish $(FAST_AS_BUILD)
+
+fast-synth: fast-src
+	$(MAKE) synth $(FAST_AS_BUILD)
+
+fast-place: fast-src
+	$(MAKE) place $(FAST_AS_BUILD)
+
+fast-route: fast-src
+	$(MAKE) route $(FAST_AS_BUILD)
+
+fast-drop: fast-src
+	$(MAKE) drop $(FAST_AS_BUILD)
+
+fast-check: fast-src
+	$(MAKE) check $(FAST_AS_BUILD)
 endif
 
 # Sign-off of release 1.0 and ECO 1: both layouts to GDS with their views, the

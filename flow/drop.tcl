@@ -22,7 +22,22 @@ set_layer_rc -layer M8 -resistance 0.035
 set_layer_rc -layer M9 -resistance 0.035
 estimate_parasitics -placement
 
-# Logic power from a uniform activity, macros at the specification's figures
+# Take the macro powers of the limits in use, in mW
+set limits [open $::env(LIMITS)]
+set macro_power {}
+while {[gets $limits line] >= 0} {
+  if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
+    dict set macro_power $master [expr {$milliwatts / 1000.0}]
+  }
+}
+close $limits
+foreach master $macro_masters {
+  if {![dict exists $macro_power $master]} {
+    error "drop: no power for $master in $::env(LIMITS)"
+  }
+}
+
+# Logic power from a uniform activity, macros at the limits' figures
 set_power_activity -global -activity $logic_activity
 report_power > $out_dir/power.rpt
 set block [ord::get_db_block]
@@ -35,7 +50,7 @@ foreach inst [$block getInsts] {
     set macro_total [expr {$macro_total + $power}]
   }
 }
-puts [format "drop: macros %.1f mW" [expr {$macro_total * 1000}]]
+puts [format "drop: macros %.1f mW, from %s" [expr {$macro_total * 1000}] $::env(LIMITS)]
 
 # Bumps: each feeds the nearest M9 strap of its net over 16 um
 set dbu [$block getDefUnits]

@@ -18,6 +18,7 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDefUnits]} }
 
 # Measure the synthesized area, with every flop at the scan flop's area
@@ -67,6 +68,21 @@ if {$core_height < $column} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+
+# Take a release's die where a grade drops into its place
+if {$outline_def ne ""} {
+  set outline [open $outline_def]
+  while {[gets $outline line] >= 0} {
+    if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $line -> width height]} break
+  }
+  close $outline
+  if {![info exists width]} {
+    error "floorplan: no DIEAREA in $outline_def"
+  }
+  set core_width [expr {[microns $width] - 2 * $die_margin}]
+  set core_height [expr {[microns $height] - 2 * $die_margin}]
+  puts "floorplan: outline of $outline_def"
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
@@ -192,6 +208,28 @@ for {set port 0} {$port < 4} {incr port} {
 set_io_pin_constraint -region bottom:[expr {$ahb_middle - 30}]-[expr {$ahb_middle + 30}] -pin_names [get_ports {ahb_*}]
 set_io_pin_constraint -region bottom:[expr {$middle_x + 10}]-[expr {$middle_x + 60}] -pin_names [get_ports {scan_*}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Move each pin to its place in the release whose outline the grade takes
+if {$outline_def ne ""} {
+  set pins [exec sed -n {/^PINS /,/^END PINS/p} $outline_def]
+  set moved 0
+  foreach {-> name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)[^;]*?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) \S+ ;} $pins] {
+    set name [string map {\\ {}} $name]
+    set width [microns [expr {$x2 - $x1}]]
+    set height [microns [expr {$y2 - $y1}]]
+    place_pin -pin_name $name -layer $layer -location [list [microns $x] [microns $y]] -pin_size [list $width $height]
+    foreach pin [[$block findBTerm $name] getBPins] {
+      $pin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
+    incr moved
+  }
+  set ports [llength [lsearch -all -inline -not [lmap term [$block getBTerms] { $term getSigType }] {[PG]*}]]
+  if {$moved != $ports} {
+    error "floorplan: $moved pins read from $outline_def for $ports signal ports"
+  }
+  puts "floorplan: $moved pins placed as in $outline_def"
+}
 
 # M7 bands kept for the receive path's buses
 set m7_pitch 0.064

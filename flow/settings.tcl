@@ -87,7 +87,6 @@ set bump_pitch 50.0
 set bump_feed 16.0
 set supply_volts 0.7
 set logic_activity 0.1
-set macro_power {fakeram_256x128 0.003 fakeram7_64x256 0.003 fakeram_256x64 0.002 fakeram7_256x32 0.002 fakeregfile_64x64 0.002}
 
 # Placement repair: slew kept 20% under each limit, since the routed scan enable tree read
 # up to 343 ps at SS where the placement estimate read 285 ps, against a limit of 320 ps
@@ -144,3 +143,8 @@ set trim_guard 2.0
 # slew limit are doubled in drive
 set slew_limit 320.0
 set trim_slew_margin 10.0
+
+# Settings of a speed grade over the release's, named by FLOW_GRADE
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/grade_$::env(FLOW_GRADE).tcl
+}
