@@ -205,8 +205,13 @@ eco1-probe: eco1-src tests/cases/decoder_probe.sv
 	  --top decoder_probe > release.log 2>&1
 	grep -c 'one a cycle gives' $(ECO1)/probe/release.log | sed 's/^/eco1-probe: release 1.0 decoder fails, misses: /'
 
+# The ECO's rules stand only in a make of the release's own: under BUILD=$(ECO1) the release's
+# stage rules own those folders, and a grade's make, which exports the grade's period and
+# settings, must never build the ECO.
+ECO1_RULES := $(if $(filter $(ECO1),$(BUILD))$(FLOW_GRADE),,yes)
+
 # The patched RTL goes through the same synthesis rule, with its own build folder.
-ifneq ($(BUILD),$(ECO1))
+ifeq ($(ECO1_RULES),yes)
 $(ECO1)/synth/$(DESIGN).v: eco1-src constraints/func.sdc tools/synth.tcl
 	$(MAKE) synth BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)"
 endif
@@ -232,7 +237,7 @@ ECO1_STEP = IN_DIR=$(<D) OUT_DIR=$(@D) RELEASE_NOTES=$(ECO1_LAYOUT)/edit
 ECO1_TIMED := flow/modes.tcl flow/settings.tcl flow/eco1_settings.tcl flow/eco1_changes.tcl constraints/func.sdc constraints/shift.sdc
 
 # Under BUILD=$(ECO1), as in the synthesis call, the release's stage rules own these folders.
-ifneq ($(BUILD),$(ECO1))
+ifeq ($(ECO1_RULES),yes)
 .PHONY: eco1 eco1-edit eco1-place eco1-route eco1-repair eco1-fill
 eco1: $(ECO1_LAYOUT)/finish/$(DESIGN).gds
 eco1-edit: $(ECO1_LAYOUT)/edit/$(DESIGN).odb
@@ -322,18 +327,22 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 
 # Continuous integration
 # The sign-off command's source checks, coverage and mutants come first, with
-# the source checks of ECO 1 on its patched copy beside them on cores of their
-# own, then the flow through global placement with its checks, equivalence,
-# the early sign-off of the placed design and the floorplan and scan check.
+# the source checks of ECO 1 and of the fast grade on their patched copies
+# beside them, one after the other on cores of their own, then the flow
+# through global placement with its checks, equivalence, the early sign-off of
+# the placed design and the floorplan and scan check.
 .PHONY: ci
 ci:
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src fast-src
 	mkdir -p build/signoff
 	(signoff run signoff/txp_eco1.toml -j 4 --only lock,design,bench --out build/signoff/txp_eco1 \
-	  > build/signoff/txp_eco1.ci.log 2>&1; echo $$? > build/signoff/txp_eco1.ci.status) & \
+	  > build/signoff/txp_eco1.ci.log 2>&1; echo $$? > build/signoff/txp_eco1.ci.status; \
+	  signoff run signoff/txp_fast.toml -j 4 --only lock,design,bench --out build/signoff/txp_fast \
+	  > build/signoff/txp_fast.ci.log 2>&1; echo $$? > build/signoff/txp_fast.ci.status) & \
 	signoff run signoff/txp.toml -j 11 --only lock,design,bench,coverage,mutants; status=$$?; \
-	wait; cat build/signoff/txp_eco1.ci.log; \
-	test $$status -eq 0 && test "$$(cat build/signoff/txp_eco1.ci.status)" = 0
+	wait; cat build/signoff/txp_eco1.ci.log build/signoff/txp_fast.ci.log; \
+	test $$status -eq 0 && test "$$(cat build/signoff/txp_eco1.ci.status)" = 0 && \
+	  test "$$(cat build/signoff/txp_fast.ci.status)" = 0
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -357,7 +366,7 @@ scan-sim: $(FINAL)/$(DESIGN).odb
 # rules in a make of their own with the ECO's folder as BUILD. Ask that make
 # only for targets that read fill/ or write views/: one under floorplan/,
 # place/ or route/ would start the release's stages on the ECO netlist.
-ifneq ($(BUILD),$(ECO1))
+ifeq ($(ECO1_RULES),yes)
 ECO1_FINAL := $(ECO1)/fill
 ECO1_SCAN_CHAINS := $(ECO1)/place/scan_chains.txt
 ECO1_AS_BUILD = BUILD=$(ECO1) FINAL=$(ECO1_FINAL) CHAINS=$(ECO1_SCAN_CHAINS)
