@@ -358,8 +358,9 @@ targets: $(BUILD)/floorplan/$(DESIGN).odb $(FINAL)/$(DESIGN).odb
 
 # Scan shift simulation of the routed netlist through every chain
 .PHONY: scan-sim
+MODELS ?= rtl/models
 scan-sim: $(FINAL)/$(DESIGN).odb
-	scripts/scan_shift_sim --netlist $(FINAL)/$(DESIGN).v --chains $(CHAINS) --work $(BUILD)/scan_sim
+	scripts/scan_shift_sim --netlist $(FINAL)/$(DESIGN).v --chains $(CHAINS) --models $(MODELS) --work $(BUILD)/scan_sim
 
 # Views and checks of ECO 1, on its filled layout
 # The views, the view checks and the equivalence to the RTL run the release's
@@ -430,23 +431,55 @@ FAST_AS_BUILD = BUILD=$(FAST) RTL_FILES="$(FAST_RTL)" CORE_PERIOD_PS=$(FAST_PERI
 # Under BUILD=$(FAST) the release's rules own the stage folders.
 ifneq ($(BUILD),$(FAST))
 .PHONY: fast fast-synth fast-place fast-route fast-drop fast-check
-fast: fast-src
+fast: fast-src | $(ECO1)/fill/$(DESIGN).def
 	$(MAKE) finish $(FAST_AS_BUILD)
 
-fast-synth: fast-src
+fast-synth: fast-src | $(ECO1)/fill/$(DESIGN).def
 	$(MAKE) synth $(FAST_AS_BUILD)
 
-fast-place: fast-src
+fast-place: fast-src | $(ECO1)/fill/$(DESIGN).def
 	$(MAKE) place $(FAST_AS_BUILD)
 
-fast-route: fast-src
+fast-route: fast-src | $(ECO1)/fill/$(DESIGN).def
 	$(MAKE) route $(FAST_AS_BUILD)
 
-fast-drop: fast-src
+fast-drop: fast-src | $(ECO1)/fill/$(DESIGN).def
 	$(MAKE) drop $(FAST_AS_BUILD)
 
-fast-check: fast-src
+fast-check: fast-src | $(ECO1)/fill/$(DESIGN).def
 	$(MAKE) check $(FAST_AS_BUILD)
+
+# Views and the project's own checks of the grade, by the release's rules in the grade's make
+.PHONY: fast-views fast-view-checks fast-equiv fast-floorplan-check fast-scan-sim fast-xprop fast-targets fast-picture
+views: fast-views
+
+fast-views: fast
+	$(MAKE) views $(FAST_AS_BUILD)
+
+fast-view-checks: fast-views
+	$(MAKE) view-checks $(FAST_AS_BUILD)
+
+fast-equiv: fast
+	$(MAKE) equiv EQUIV_STAGE=trim $(FAST_AS_BUILD)
+
+fast-floorplan-check: fast-views
+	$(MAKE) floorplan-check ABSTRACT=$(FAST)/views/$(DESIGN).lef $(FAST_AS_BUILD)
+
+fast-scan-sim: fast
+	$(MAKE) scan-sim MODELS=$(FAST_SRC)/rtl/models $(FAST_AS_BUILD)
+
+fast-xprop: fast-synth
+	scripts/xprop_sim --design fast/design.json --netlist $(FAST)/synth/$(DESIGN).v --bench $(FAST_SRC)/tb/xprop_tb.sv \
+	  --models $(FAST_SRC)/rtl/models --work $(FAST)/xprop
+
+fast-targets: fast
+	$(MAKE) targets $(FAST_AS_BUILD)
+
+# Picture of the routed grade
+fast-picture: doc/layout_fast.png
+
+doc/layout_fast.png: $(FAST)/trim/$(DESIGN).odb flow/picture.tcl
+	DEF=$(FAST)/trim/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 endif
 
 # Sign-off of release 1.0 and ECO 1: both layouts to GDS with their views, the
