@@ -92,6 +92,65 @@ if {$view eq "abstract"} {
   define_scene shift_slow -mode shift -liberty $slow_libs
   write_sdc -mode func $out_dir/$design.func.sdc
   write_sdc -mode shift $out_dir/$design.shift.sdc
+
+  # Find the shift view's scan_en setting
+  # OpenSTA disables a clock gate's CLK to GCLK arcs while its SE pin is a constant 1, so a view that holds
+  # the port leaves every register behind a gate without a clock. The view holds the value on the pins
+  # that scan_en reaches through its buffers instead, and leaves the clock gates' test enables free.
+  set stream [open $out_dir/$design.shift.sdc]
+  set lines [split [read $stream] \n]
+  close $stream
+  set port_case [lsearch -all -regexp $lines {^set_case_analysis\s+[01]\s+\[get_ports\s+\{?scan_en\}?\]\s*$}]
+  if {[llength $port_case] != 1} {
+    error "views: the shift constraints hold scan_en [llength $port_case] times, not once"
+  }
+  regexp {^set_case_analysis\s+([01])} [lindex $lines $port_case] -> value
+
+  # Trace scan_en through buffers and inverters to the pins it selects
+  set held {}
+  set free_gates 0
+  set pending [list [list [get_nets scan_en] $value]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net level
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend pending [list [get_nets -of_objects $output] [expr {[get_property $master is_inverter] ? 1 - $level : $level}]]
+        continue
+      }
+      # A clock gate is the one kind of cell with a clock input that is no register's clock.
+      set gate 0
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $input is_clock] && ![get_property $input is_register_clock]} {
+          set gate 1
+        }
+      }
+      if {$gate} {
+        incr free_gates
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[regexp {[{}\\]} $name]} {
+        error "views: pin $name cannot be written in braces"
+      }
+      lappend held "set_case_analysis $level \[get_pins {$name}\]"
+    }
+  }
+  if {[llength $held] == 0 || $free_gates == 0} {
+    error "views: scan_en reaches [llength $held] pins to hold and $free_gates clock gates"
+  }
+
+  # Write the shift view with the pins held in place of the port
+  set lines [lreplace $lines $port_case $port_case \
+    "# scan_en = $value is held on the pins that it selects, not on the clock gates' test enables" {*}[lsort $held]]
+  set stream [open $out_dir/$design.shift.sdc w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+  puts "views: shift constraints hold scan_en on [llength $held] pins and leave $free_gates clock gates free"
   puts "views: abstract, wires and constraints written"
 } else {
   # One corner a session, so the model holds only this corner's delays.
