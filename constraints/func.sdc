@@ -5,14 +5,15 @@
 # (signoff's mode vars, or the make rules of the grade). Unset, it is 888.9 (1.125 GHz), as in
 # releases 1.0 and 1.1, and every figure below is what those releases were built with.
 # The setup uncertainty is 3% of the period, rounded up to half a picosecond.
-# A crossing's flush flag leads the pointer's clear by one core cycle. A grade's crossing bounds
-# are three quarters of its period, so the flag arrives at least a quarter period (187.5 ps at
-# 0.750 ns) ahead of the cleared pointer, more than the 80 ps skew limit, the setup uncertainty
-# and the synchronizer's capture window together. Releases 1.0 and 1.1 were built with a bound
-# of one period, which leaves the flag no margin by the constraint alone.
+# A crossing's flush flag leads the pointer's clear by one core cycle, and a Gray pointer moves at
+# most once a cycle. A grade's crossing bounds are half its period, which leaves the other half
+# (375 ps at 0.750 ns) for the skew of the launching and of the capturing tree (80 ps each at
+# most) and the synchronizer's capture window, so the flag arrives first and the pointer's bits
+# stay within one step. Releases 1.0 and 1.1 were built with a bound of one period, which leaves
+# the flag no margin by the constraint alone.
 if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
   set core_period [expr {double($::env(CORE_PERIOD_PS))}]
-  set crossing_bound [expr {0.75 * $core_period}]
+  set crossing_bound [expr {0.5 * $core_period}]
 } else {
   set core_period 888.9
   set crossing_bound $core_period

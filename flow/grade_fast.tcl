@@ -7,3 +7,6 @@
 # carry the current under the bands.
 set m7_pitch 5.4
 set m6_width 0.416
+
+# Synchronizers: SLVT flops, whose metastability resolves fastest
+set sync_flavour SL

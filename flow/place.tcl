@@ -28,6 +28,22 @@ foreach inst [$block getInsts] {
 }
 puts "place: $swapped clock gates swapped to ${clock_gate_flavour}VT"
 
+# Swap the synchronizers' flops to the grade's flavour, and keep repair off them
+# Metastability resolves faster in a lower threshold flavour, and each synchronizer's mean time
+# between failures grows exponentially with that speed.
+if {$sync_flavour ne ""} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|\.)(u_sync_[a-z_]+|u_rst_[a-z]+)\.stage[12]_q} [$inst getName]]} continue
+    if {[regexp {^(SDFHx[0-9]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size]} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$sync_flavour]
+      $inst setDoNotTouch 1
+      incr swapped
+    }
+  }
+  puts "place: $swapped synchronizer flops swapped to ${sync_flavour}VT"
+}
+
 # Buffer the ports and mend slew, capacitance and fanout
 # The case analysis on scan_en is lifted meanwhile, since the timer gives a constant net no
 # slew, and the scan enable tree would otherwise be sized for its load alone.

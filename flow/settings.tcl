@@ -116,6 +116,9 @@ set clock_cluster_diameter 30.0
 set clock_cluster_buffer BUFx12_ASAP7_75t_SL
 set clock_gate_flavour SL
 
+# Synchronizer flops keep the flavour that placement gives them
+set sync_flavour ""
+
 # The shift mode drives all four trees from one clock, so the host, MAC and AHB trees are
 # delayed at their roots to arrive with the core tree, which spares hold cells between trees.
 set clock_balance_reference clk_core

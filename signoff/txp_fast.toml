@@ -9,12 +9,13 @@ synth = "build/fast/synth/txp.v"
 def = "build/fast/trim/txp.def"
 gds = "build/fast/finish/txp.gds"
 
-# The routed release 1.0 database is the start, and only the patch's cells may differ
-# Drop-in proof: the ports, pins, pin order and outline of the routed release 1.1
+# Drop-in proof against the routed release 1.1: ports, pins, pin order, outline, and the M9
+# supply straps, which hold the supply pins and the bumps' feed points
 [frozen]
 start = "build/eco1/fill/txp.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade takes release 1.1's place on the chip, so its outline, ports and pins stay as in 1.1"
+layers = ["M9"]
+reason = "the grade takes release 1.1's place on the chip, so its outline, ports, pins and M9 supply straps stay as in 1.1"
 
 # Modes, at the grade's core period in ps (the clk_core period of fast/design.json)
 [[mode]]
