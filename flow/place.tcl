@@ -28,7 +28,20 @@ foreach inst [$block getInsts] {
 }
 puts "place: $swapped clock gates swapped to ${clock_gate_flavour}VT"
 
+# Buffer the ports and mend slew, capacitance and fanout
+# The case analysis on scan_en is lifted meanwhile, since the timer gives a constant net no
+# slew, and the scan enable tree would otherwise be sized for its load alone.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $buffer_cell
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+global_connect
+
 # Swap the synchronizers' flops to the grade's flavour, and keep repair off them
+# The swap comes after the ports are buffered, which a flop that repair must not touch would stop.
 # Metastability resolves faster in a lower threshold flavour, and each synchronizer's mean time
 # between failures grows exponentially with that speed.
 if {$sync_flavour ne ""} {
@@ -43,18 +56,6 @@ if {$sync_flavour ne ""} {
   }
   puts "place: $swapped synchronizer flops swapped to ${sync_flavour}VT"
 }
-
-# Buffer the ports and mend slew, capacitance and fanout
-# The case analysis on scan_en is lifted meanwhile, since the timer gives a constant net no
-# slew, and the scan enable tree would otherwise be sized for its load alone.
-estimate_parasitics -placement
-buffer_ports -buffer_cell $buffer_cell
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $repair_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
-repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
-global_connect
 
 # Legalize
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
