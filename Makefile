@@ -205,6 +205,23 @@ eco1-probe: eco1-src tests/cases/decoder_probe.sv
 	  --top decoder_probe > release.log 2>&1
 	grep -c 'one a cycle gives' $(ECO1)/probe/release.log | sed 's/^/eco1-probe: release 1.0 decoder fails, misses: /'
 
+# Arbiter probe: a request that waits behind its port's head past 255 cycles
+# reads 255 once it is popped. The same arbiter with slot 12's saturation
+# removed, as in sign-off mutant 5 of the grade's draw, is seen to fail.
+FAST_PROBE := build/fastprobe
+
+.PHONY: fast-probe
+fast-probe: fast-src tests/cases/arbiter_age_probe.sv
+	mkdir -p $(FAST_PROBE)
+	cd $(FAST_PROBE) && $(SIMULATE) $(CURDIR)/$(FAST_SRC)/rtl/latency_arbiter.sv $(CURDIR)/tests/cases/arbiter_age_probe.sv \
+	  --top arbiter_age_probe 2>&1 | tee grade.log | grep '^probe: [A-Z]'
+	sed "s/entry_age_next\[s\] = age_step(entry_age\[s\]);/entry_age_next[s] = s == 12 ? entry_age[s] + 8'd1 : age_step(entry_age[s]);/" \
+	  $(FAST_SRC)/rtl/latency_arbiter.sv > $(FAST_PROBE)/latency_arbiter_mutant.sv
+	! cmp -s $(FAST_SRC)/rtl/latency_arbiter.sv $(FAST_PROBE)/latency_arbiter_mutant.sv
+	cd $(FAST_PROBE) && ! $(SIMULATE) latency_arbiter_mutant.sv $(CURDIR)/tests/cases/arbiter_age_probe.sv \
+	  --top arbiter_age_probe > mutant.log 2>&1
+	grep '^probe: FAIL' $(FAST_PROBE)/mutant.log | sed 's/^probe:/fast-probe: slot 12 without saturation:/'
+
 # The ECO's rules stand only in a make of the release's own: under BUILD=$(ECO1) the release's
 # stage rules own those folders, and a grade's make, which exports the grade's period and
 # settings, must never build the ECO.
@@ -482,19 +499,31 @@ doc/layout_fast.png: $(FAST)/trim/$(DESIGN).odb flow/picture.tcl
 	DEF=$(FAST)/trim/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 endif
 
-# Sign-off of release 1.0 and ECO 1: both layouts to GDS with their views, the
-# sign-off command at the release bars on each, then the project's own checks
-# Every step runs even after one fails, and the target fails if any did. The
-# steps are recipe lines of their own, because make -n runs a whole line that
-# holds a sub-make, which would start the sign-off command.
+# Crossing bounds of both modes' constraints: the releases' at one core period,
+# and the grade's at half its period (reset ports at one period)
+.PHONY: crossing-bounds
+crossing-bounds:
+	env -u CORE_PERIOD_PS scripts/check_crossing_bounds --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	  --period-ps 888.9 --release --work build/crossings
+	CORE_PERIOD_PS=$(FAST_PERIOD_PS) scripts/check_crossing_bounds --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	  --period-ps $(FAST_PERIOD_PS) --grade --work build/crossings
+
+# Sign-off of release 1.0, ECO 1 (release 1.1) and the fast grade (release 1.2): the three layouts
+# to GDS with their views, the sign-off command at the release bars on each, then the project's own
+# checks. Two sign-off runs at most go side by side, for memory. The grade's run records its
+# figures. Every step runs even after one fails, and the target fails if any did. The steps are
+# recipe lines of their own, because make -n runs a whole line that holds a sub-make, which would
+# start the sign-off command.
 SIGNOFF_MISSES := build/signoff/misses.txt
 .PHONY: signoff
-signoff: finish views eco1
+signoff: finish views eco1 fast
 	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	(signoff run signoff/txp_eco1.toml -j 6 --release --out build/signoff/txp_eco1 > build/signoff/txp_eco1.log 2>&1 \
+	(signoff run signoff/txp_eco1.toml -j 7 --release --out build/signoff/txp_eco1 > build/signoff/txp_eco1.log 2>&1 \
 	  || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)) & \
-	signoff run signoff/txp.toml -j 8 --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES); \
+	signoff run signoff/txp.toml -j 7 --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES); \
 	wait; cat build/signoff/txp_eco1.log
+	signoff run signoff/txp_fast.toml -j 14 --release --record --out build/signoff/txp_fast \
+	  || echo "fast grade: sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) equiv EQUIV_STAGE=trim || echo "release 1.0: equiv" >> $(SIGNOFF_MISSES)
 	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || echo "release 1.0: floorplan-check" >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-sim || echo "release 1.0: scan-sim" >> $(SIGNOFF_MISSES)
@@ -509,5 +538,13 @@ signoff: finish views eco1
 	$(MAKE) eco1-xprop || echo "ECO 1: eco1-xprop" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-targets || echo "ECO 1: eco1-targets" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco1-view-checks || echo "ECO 1: eco1-view-checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-equiv || echo "fast grade: fast-equiv" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-floorplan-check || echo "fast grade: fast-floorplan-check" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-scan-sim || echo "fast grade: fast-scan-sim" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-xprop || echo "fast grade: fast-xprop" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-targets || echo "fast grade: fast-targets" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-view-checks || echo "fast grade: fast-view-checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast-probe || echo "fast grade: fast-probe" >> $(SIGNOFF_MISSES)
+	$(MAKE) crossing-bounds || echo "fast grade: crossing-bounds" >> $(SIGNOFF_MISSES)
 	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_MISSES); exit 1; fi
 	echo "signoff: every step passed"
