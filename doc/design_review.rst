@@ -7,7 +7,12 @@ faults they could show. Findings R1 to R17 came from that review, and cases C1
 to C6 from a second pass over the plan. P1 came from the pipeline model of the
 frame builder. E1 to E3 came from the review of ECO 1 (Completion queue in the
 specification), given the requirements, the specification and the change
-before its RTL was written. Every fix below is now part of the specification. The last
+before its RTL was written. F1 to F5 came from the review of the fast grade's
+plan, and V1 to V9 from a second review of the grade, given only the
+requirements, the specification and the grade's plan, which worked concrete
+cases at 0.750 ns (hold at FF, SRAM reads, the crossings at the new clock
+ratio, scan shift, the register handshake and the reset of each domain in
+mid-traffic). Every fix below is now part of the specification. The last
 column names the testbench run, model or check that covers each row, or says
 that it is planned.
 
@@ -241,3 +246,132 @@ that it is planned.
      - remark
      - The run joins the sign-off runs, and the text gives its figures.
      - ``inline_latency`` with ``completion_wait`` folded in
+   * - F1
+     - The crossings' bounds of 888.9 ps at a 750 ps core clock let two Gray
+       steps of the egress write pointer be in flight (count 2 to 3 over an
+       880 ps path, 3 to 4 over a 20 ps path 750 ps later, read as Gray 5 with
+       4 words written), and the flush flag's one-cycle lead over the
+       pointer's clear falls from 0 to -138.9 ps.
+     - serious
+     - Every bound with ``clk_core`` at either end is derived from the
+       grade's period: half of it, 375 ps (Crossings at 0.750 ns).
+     - ``scripts/check_crossing_bounds``, seen to fail on the releases'
+       bounds at 0.750 ns; the reset runs at 0.750 ns
+   * - F2
+     - The locked testbench waits in cycles of the package's 0.8889 ns: in
+       ``inline_latency`` it expects 88.9 ns of wait where the RTL at
+       0.750 ns waits 68.75 ns, and every uncontended frame fails its 5.0 ns
+       floor. The word cycles, the contended bound and the preemption sweep
+       are fixed for 1.125 GHz.
+     - serious
+     - One period patch of the testbench, ``fast/bench.patch`` (Fast grade
+       testbench).
+     - the grade's bench; the same bench at 0.8889 ns on release 1.1, same
+       verdicts, figures and mutants
+   * - F3
+     - The plan's 21 ps gap came from release 1.0's worst path. Release 1.1's
+       worst, the ECO 1 decoder path at +49.5 ps, starts 85 ps short.
+     - remark
+     - Release 1.1's layout timed with the grade's constraints before any
+       grade run: -84.9 ps at 208 endpoints, 163 of them in the decoder.
+     - run ``fast-on-11`` and ``fast-gap`` (run record Fast grade and
+       release 1.2)
+   * - F4
+     - At about 193 mW the release's grid drops 3.04 to 3.07% on VSS, and
+       the drop script held the release's macro powers.
+     - serious
+     - The drop script reads the limits in use. The grade's grid puts M7 at
+       half pitch and widens M6 to 0.416 um, with the same feed points.
+     - ``make fast-drop``; the sign-off ``ir`` check (2.41% on VSS in
+       ``fast-whole-1``)
+   * - F5
+     - The egress register files' core pin draws 74% of their clock energy,
+       so 2.27 mW, not 2.2 mW.
+     - remark
+     - 2.3 mW in the grade's limits.
+     - ``signoff validate``; the ``ir`` check
+   * - V1
+     - The plan stated no synchronizer MTBF at 1.333 GHz. The grade takes
+       about 135 ps of resolution time from every synchronizer into the core
+       domain, and with the RVT scan flop's 21.5 ps time constant at SS a
+       synchronizer's MTBF falls into days.
+     - serious
+     - The grade's 196 synchronizer flops are SLVT (a time constant of about
+       10.5 ps at SS) and repair leaves them alone. The specification states
+       the MTBF with the figures it rests on (Synchronizers at 1.333 GHz).
+     - ``scripts/sync_tau``; ``scripts/crossing_lead`` on the routed grade
+   * - V2
+     - The SRAMs have typical views only, derated 10%. A real SS macro may be
+       57 to 80 ps slower than the model, and the plan gave no budget for
+       macro reads at 0.750 ns.
+     - remark
+     - The grade's worst paths at SS, as estimates: macro read +111.7 ps,
+       macro input setup +77.7 ps (run record Fast grade and release 1.2).
+       Real macro views must replace the fake ones before the figures stand.
+     - an own timing query on ``fast-whole-1``'s parasitics; open until real
+       macro views exist
+   * - V3
+     - A crossing's spread at the reader counts the capturing tree's skew as
+       well as the launching tree's. With a bound of three quarters of the
+       period, 562.5 - 45 + 80 + 80 + 35 = 712 ps of 750 at the limits.
+     - serious
+     - The grade's crossing bound is half its period, 375 ps.
+     - ``scripts/check_crossing_bounds``; ``scripts/crossing_lead`` on the
+       routed grade
+   * - V4
+     - The figures that the testbench derives from the period (3.42 core
+       cycles a MAC word, a contended bound of 126 cycles, wire bounds of 31
+       and 159 ns, a sweep of 93 cycles) were stated nowhere, and a cited
+       subsection was missing. The pipeline model ran at 2.875 core cycles a
+       MAC word.
+     - remark
+     - The specification's Fast grade section gives the figures and the
+       testbench subsection. The pipeline model was not run again at 3.42.
+     - the grade's bench; the model at the grade's ratio not run (listed)
+   * - V5
+     - The grid change had no predicted drop, and M7 at half pitch does
+       nothing under the kept M7 bands.
+     - remark
+     - The grid was judged by the sign-off ``ir`` check on trial layouts, and
+       the M6 straps were widened for the bands.
+     - the ``ir`` check: 2.41% on VSS
+   * - V6
+     - Wider M6 and denser M7 straps take signal tracks.
+     - remark
+     - The grade's layout routes with no violation; M6 and M7 wire lengths
+       are in the run record.
+     - the sign-off ``routing`` check
+   * - V7
+     - The ``bulk`` run's host round trip stays 40 to 50 ns (53 to 67 core
+       cycles at 0.750 ns), which makes its check stricter. The ``reset_core``
+       bound on ``host_rx_tready`` is about 34 ns looser than the interface
+       description's, in the locked testbench.
+     - remark
+     - Left as the locked testbench has them, because the period patch
+       changes nothing else.
+     - listed in the run record
+   * - V8
+     - The grade's configuration kept a stale comment, and its frozen table
+       left out the supply pins.
+     - remark
+     - The comment is corrected, and the table also keeps the M9 straps,
+       which hold the supply pins and feed points.
+     - the ``frozen`` check, 5 of 5 items
+   * - V9
+     - The mutant 11 answer gave the flag's round trip as about 6 core
+       cycles; at 0.750 ns it is about 8.5.
+     - remark
+     - The answer is corrected; the writer's 17-cycle hold still exceeds it.
+     - specification, Verification
+
+The second review of the grade also worked these cases and found no fault:
+hold at FF with a faster threshold mix (about 6 to 7% of cell area in hold
+buffers by its estimate, against 2.26% on the grade's layout), scan shift
+(only the reset bound follows the core period), reads of the two-clock
+register files (a read follows its write by at least 1.53 ns), the
+qualified data of the crossings, the register handshake (a request reaches
+the core within 7.4 ns of a reset edge, inside the 11.25 ns settle window),
+the reset of each domain in mid-traffic (the egress writer leaves at least
+25.5 ns after its flag against a round trip of at most 11.1 ns), the egress
+fill cap and levels, which count words and core cycles, and the rates of the
+builder, the fetch and the workload, which all gain margin at 0.750 ns.

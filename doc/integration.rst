@@ -387,15 +387,30 @@ at ``host_rx_tdata[0]`` and ``ahb_hwdata[0]``, clock to ``eth0_txd[0]`` and
 record Hand-off views against the block's own timing).
 
 The flat SDCs are written once the extracted wires are read back, so their
-port budgets count from the routed trees' arrivals. If you time the shift
-mode in OpenSTA, note that it passes no clock edge through a clock gate whose
-test enable is held at 1, so the registers behind the 2,559 clock gates go
-untimed there. The router's timer and the sign-off command time them. Read
-into the router's timer, each flat SDC gives the flow's own figures exactly.
-Read into a fresh OpenSTA session with the views and the kit's Liberty alone,
-the functional mode's worst setup came out 4.9 ps better than the flow's
-(100.1 ps) and its worst hold within 0.1 ps, and the shift mode's worst hold
-13.6 ps better, for the reason above.
+port budgets count from the routed trees' arrivals. The shift view holds
+``scan_en`` at 1 on the 17,600 scan flops' ``SE`` pins, not on the port. A
+timer such as OpenSTA passes no clock edge through a clock gate whose test
+enable is a constant 1, so a view that held the port would leave the
+registers behind the 2,604 clock gates untimed there. In the shift view the
+gates' test enables stay free and every register is timed. If your chip's own
+constraints hold your scan enable at 1 on a net that reaches the block's
+``scan_en``, the same happens to the block's gates in such a timer: hold the
+value on the scan flops' ``SE`` pins instead, as the view does.
+
+Read into the router's timer, each flat SDC gives the flow's own figures
+exactly. Read into a fresh OpenSTA session with the views and the kit's
+Liberty alone, the worst hold of both modes and the shift mode's worst setup
+agree within 0.1 ps. The functional mode's worst setup reads better in
+OpenSTA, by 8.3 ps on release 1.1 and 11.1 ps on the fast grade, because the
+router's timer times a gate whose inputs share one net as switching together
+and OpenSTA times each input on its own (``eco1_g_27``, an OA33x2 with three
+inputs on one net, adds 7.8 ps on release 1.1's worst path). There are 12,885
+such gates in release 1.1, so paths through them read optimistic in OpenSTA,
+for setup and for hold. ``make view-checks`` sets these steps apart and
+judges the rest within 1 ps (run record Hand-off constraints in a fresh
+sta). Output budgets set with a reference pin also read 11 to 17 ps
+looser in OpenSTA, which takes the reference pin's late arrival for setup and
+gives no common-path credit there.
 
 The SRAM macros are the kit's fake macros, with typical timing views only, so
 every timing figure of the block, and of these models, that touches an SRAM
@@ -452,13 +467,73 @@ What changes for you:
 Release 1.1 is signed off: its whole sign-off run ``eco1-whole-7`` ended
 SIGNOFF PASS (README, Releases).
 
+Release 1.2, the fast grade
+---------------------------
+
+Release 1.2 is release 1.1's function with ``clk_core`` at 1.333 GHz
+(0.750 ns), for the parts of the NIC family that need the shorter inline
+path: the nine-cycle path takes 6.75 ns in place of 8.0 ns. It is a new
+layout of release 1.1's source (Winterset-TXP specification, Fast grade),
+and it drops into release 1.1's place.
+
+What stays as in release 1.1:
+
+* the die and core outline, the ports, every pin's shape, layer and place,
+  and the pin order on each edge, and the M9 supply straps, which hold the
+  supply pins and the bumps' feed points. The sign-off command's frozen
+  check compared them with release 1.1's routed DEF and found them unchanged
+  (5 of 5 items, run ``fast-whole-2``). The floorplan gives the kept M7
+  bands the same places, and the floorplan and scan check with the grade's
+  abstract passed;
+* the host, MAC and AHB-Lite clocks, the port budgets, the resets, the scan
+  ports and the shift mode's clock;
+* the bump arrays and their feed points.
+
+What changes for you:
+
+* the core clock, 0.750 ns, with 22.5 ps of setup uncertainty, and every
+  constraint derived from it: the crossings' ``set_max_delay`` of 375 ps and
+  the reset ports' bound of 750 ps, in both modes' constraints;
+* the clock trees. The grade's trees are longer: the models' longest tree
+  path of ``clk_core`` grows from 260.0 to 330.8 ps at SS (203.4 to 271.5 ps
+  at TT, 174.3 to 237.7 ps at FF), and the other clocks' trees, which the
+  flow delays at their roots to arrive with the core tree in the shift mode,
+  grow alike (``clk_host`` 286.0 to 358.7 ps at SS). ``scripts/targets``
+  reads the insertion at the registers as 330.3 ps for ``clk_core`` and at
+  most 331.9 ps at SS, within the 350 ps target. The port budgets count from
+  the mean arrival at the registers, so every port arc moves with the
+  trees: at SS the clock-to-output arcs are 15 to 146 ps later (``host_*``
+  up to 146.0 ps, ``eth*`` up to 119.1 ps), the input setup arcs 48 to
+  95 ps smaller and the input hold arcs 24 to 99 ps larger. Balance the
+  chip's clock to the grade's models, not to release 1.1's;
+* the timing models' internal minimum period of ``clk_core``, 704.6 ps at
+  SS against the grade's 750 ps (856.6 ps in release 1.1);
+* power. The total power at TT on the workload run rises from 167.7 to
+  about 194 mW, most of it in the macros (165 mW by the sign-off command's
+  split), and the static drop stays within 3% on the grade's grid (run
+  record Fast grade and release 1.2);
+* the synchronizers, whose flops are SLVT in the grade, and the scan chains,
+  which hold the same 17,600 flops in new orders (16 chains of 1,100 flops,
+  in ``txp.scan.rst`` of the grade's views). Test patterns made for release
+  1.1 do not apply.
+
+``make views`` writes the grade's views into ``build/fast/views/``. These
+figures compare the working copy's grade views with release 1.1's by a
+comparison of the Liberty tables outside the project's scripts.
+
 What was run
 ------------
 
-Every figure in these notes comes from the ``trees-hold`` layout (RTL at
-commit b83f25b, flow at commit 134e8b6): the sign-off command's whole run
-``signoff-whole-3`` (both modes, SS, TT and FF), ``scripts/targets`` for the
-clock trees, ``make view-checks`` for the views, and ``make views`` for the
-scan chains. A chip-level route over the abstract, a chip-level drop analysis
+The figures of the sections before Release 1.1 come from the ``trees-hold``
+layout (RTL at commit b83f25b, flow at commit 134e8b6): the sign-off
+command's whole run ``signoff-whole-3`` (both modes, SS, TT and FF),
+``scripts/targets`` for the clock trees, ``make view-checks`` for the views,
+and ``make views`` for the scan chains. Those of Release 1.1 come from run
+``eco1-whole-7`` and the views of ``eco1-clean-3``, and those of Release 1.2
+from the grade's final layout (commit 4f9593b): the views and
+``scripts/targets`` in the working copy (``fast-checks-3``) and the sign-off
+run of ``make signoff`` from a clean checkout (``fast-clean-1``). The
+fresh-session figures for the views come from ``make view-checks`` on
+release 1.1's views and the grade's. A chip-level route over the abstract, a chip-level drop analysis
 and timing of the block inside a chip were not run. The shift mode was timed
 only inside the block, with the one scan clock at all four ports at once.

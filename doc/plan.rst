@@ -1470,6 +1470,371 @@ that it allows.
   short doorbell ends in the error word), so a fragment has at least eight
   data words and the count is 0 there either way.
 
+The whole sign-off runs ``fast-whole-1`` and ``fast-whole-2`` of the fast grade caught 26 of 30
+mutants over all modules and 16 of 20 in control logic, against bars of 26
+and 14. Its survivors are mutants 5, 6, 8 and 11 of the first draw and 91,
+98, 107 and 109 of the control draw. The grade's RTL is release 1.1's
+without change (the two patched copies of the sources are identical), so the
+sites are those of ``eco1-whole-7``, where ``config`` caught mutant 5. Only
+an answer that rests on a clock period or a cycle count can change with the
+grade, and each survivor was examined afresh on the grade's RTL by reading
+its site and every reader of the signal it changes. Where a run is named
+below, it was made with the bench built in Verilator as the sign-off builds
+it, on copies of the RTL with the mutant written in by hand and a trace
+added, or on the sign-off's own mutated build with the mutant selected.
+These scratch copies and their logs are not kept in the repository.
+
+* Mutant 5, bit 5 of entry 12's comparison with 255 stuck at 0 in the
+  arbiter's saturating age step, so that the age of a request waiting in
+  slot 12 wraps from 255 to 0. The slot's age is read only when the request
+  becomes its port's head, and the head's own step saturates again. The
+  latency figure therefore reads low only when the frame's age at its first
+  data word lies between 256 and about 510 core cycles and the wrap happened
+  in the slot. In ``config`` the high-slot case with six frames of other
+  ports puts the eighth frame of port 1 in slot 12, and that frame waits
+  about 431 to 435 ns at either period, because the MAC side drains port 1's
+  frames ahead of it at 2.56 ns a word. At 0.8889 ns the request spent 385
+  cycles in the slot, reached the head with age 132 instead of 255, and
+  ``INLINE_LATENCY`` read 234, so the run failed. At 0.750 ns it spent 448
+  cycles in the slot and reached the head with age 195, and the 127 cycles
+  at the head took the figure to 255, so the run passed. The sign-off's
+  mutated build gave the same two results for ``config``. The testbench is
+  locked and its period patch stays period-only, so the arbiter probe
+  (``make fast-probe``) answers the mutant instead. It queues a request
+  behind its port's head in each of the 16 slots, pops the head after 100,
+  300 and 700 cycles, and checks the new head's slot and its exact age,
+  capped at 255. It passes on the grade's arbiter and fails on a copy with
+  slot 12's saturation removed, as the table below shows. The probe is not a
+  sign-off bench, so the sign-off still counts mutant 5 as a survivor.
+* Mutant 6, ``tkeep`` bit 0 of the inbound stream stuck at 0 in the host
+  crossing's input register. The answer of ``eco1-whole-7`` holds at 0.750
+  ns. The crossing carries ``tkeep`` only to its output ``rx_keep``, which
+  the top level connects to a wire that nothing reads, and the interface
+  description says that the block ignores ``tkeep``. No clock period enters
+  the answer.
+* Mutant 8, group 6 of the descriptor picker counted as holding a request in
+  the search for the lowest group. The answer of ``eco1-whole-7`` read it as
+  a picker that offers a pick on every cycle, but the mutant acts only on
+  the group number of that search (``first_any``), so the pick is offered
+  exactly when it would be. The pick differs only when the search wraps with
+  every requesting group between group 7 and the pointer. It then names a
+  queue of group 6 that needs no descriptor. The fetch spends one descriptor
+  operation on it (5 cycles and 2 quiet cycles) that issues no read and
+  writes no macro, because ``issue_descriptor`` needs work with no
+  descriptor owed or held and no frame in progress, and it clears a
+  ``need_desc`` bit that is already clear. The pointer then moves to group 7
+  and the next search finds the real request. The mutant therefore costs at
+  most one such operation, 7 core cycles or 5.25 ns at 0.750 ns, for each
+  wrap of the pointer, and only while every queue asking for a descriptor is
+  above queue 111. Fetch rate estimates the fetch's cycles but sets no bound
+  that this breaks. A copy of the RTL with this change passed all 12 runs at
+  0.750 ns, made one such pick in the whole bench (queue 96 in ``config``),
+  and printed the same lines as the unchanged copy, rates and
+  ``FIGURE egress_gbps`` included. The sign-off's mutated build printed the
+  same lines with and without mutant 8 in ``bulk``, ``workload`` and
+  ``config``. A second copy that also offered a pick on every cycle made
+  thousands of such picks and changed the printed figures of all four runs
+  tried, which confirms the narrower reading.
+* Mutant 11, ``peer_zero`` stuck at 1 in the request crossing's write
+  control. The answer of ``eco1-whole-7`` holds at 0.750 ns, with a worst
+  case in place of its typical round trip of about 6 core cycles. After a
+  core reset the writer's flag rises at edge A+2 and its count starts at the
+  first normal edge, so even after the shortest reset it can leave at edge
+  A+20 at the earliest, 18 core cycles (13.5 ns) after its flag rose. The
+  flag reaches the reader after at most one crossing bound ``B`` and two
+  host periods, the reader raises its own flag one host period later, and
+  that flag reaches the writer after at most another ``B`` and two core
+  periods. With ``clk_host`` at 1.0 ns the round trip is at most 2B + 3 x
+  1.0 + 2 x 0.750 ns, which is 5.25 ns (7.0 core cycles) with the grade's
+  ``B`` of half a core period. The writer therefore sees the reader's flag at
+  least 10 core cycles before it may leave. Release 1.1 had at most 6.56 ns, 7.4 cycles at 0.8889 ns. In a
+  traced ``reset_core`` run, which has no wire delay, the reader's flag
+  reached the writer 3.0 ns (4 core cycles) after the writer's flag rose at
+  0.750 ns, and 4.4 ns (5 cycles) at 0.8889 ns. After a host reset the
+  writer follows the reader, which clears its pointer at least one host
+  cycle before its flag falls. Both pass through the same synchronizers, so
+  the zero pointer arrives first while the host period less ``B`` covers the
+  skew, 625 ps at the grade against 111.1 ps in release 1.1 (Crossings at
+  0.750 ns). The term remains a second guard. This is a reading and a
+  calculation, not a proof.
+* Mutant 91, ``started`` stuck at 1 in port 0's ``cut_pending``. The answer
+  of ``eco1-whole-7`` holds at 0.750 ns. A cut is planned only for an
+  express start while the preemptable context is in ``P_SEND``, so the
+  frame's first chunk was pushed ahead of the cut chunk and set ``started``
+  at the head, and only a fragment's end, an error word, a cut or a reset
+  clears it. A frame leaves ``P_SEND`` before any error chunk is pushed for
+  it, and a MAC reset halts the context and drains the staging buffer, in
+  which the term changes neither a start's drop nor the data. No clock
+  period enters the answer.
+* Mutant 98, the staged age one lower (254) at a push when the builder's age
+  is 255 (port 2). The answer of ``eco1-whole-7`` holds at 0.750 ns. The
+  staged age is read only through the saturating step, in each cycle's own
+  step and in the latency figure at the head, and the step gives 255 from
+  254 as from 255, so every reported latency is equal.
+* Mutant 107, port 1's ready picker with a group pointer that never moves.
+  The answer of ``eco1-whole-7`` holds at 0.750 ns. The first group that
+  holds a ready queue always wins, each group's own pointer still rotates,
+  and a start is offered whenever a queue of the port is ready. The
+  interface description leaves the order between queues of one port free
+  (Express, bulk and preemption, and Requests that meet) and sets no wait
+  bound for bulk frames. A copy of the RTL with this change passed all 12
+  runs at 0.750 ns, and port 1's frames started in a different queue order
+  in ``bulk``, ``preempt`` and ``workload``.
+* Mutant 109, port 1's byte count cleared on every full data word but a
+  fragment's last. The answer of ``eco1-whole-7`` holds at 0.750 ns. At a
+  fragment's last full word the count keeps the value of the word before,
+  which this branch cleared, unless that word is the fragment's only data
+  word. Every fragment holds at least 60 data bytes, so it has at least
+  eight data words and the count is 0 there either way. No clock period
+  enters the answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Arbiter under the probe
+     - Result
+     - Misses
+   * - grade's ``latency_arbiter``
+     - passes, 192 checks
+     - none
+   * - slot 12 without saturation, as mutant 5
+     - fails, 4 of 192 checks
+     - slot 12 behind slot 1 on port 0, ages 48 and 51 after a wait of 300
+       cycles and 192 and 195 after 700, against 255
+
+The probe's output from ``make fast-probe``:
+
+.. code-block:: text
+
+   probe: PASS, 192 checks
+   fast-probe: slot 12 without saturation: FAIL, 4 of 192 checks
+
+The failing copy's own lines:
+
+.. code-block:: text
+
+   probe: slot 12 behind slot 1, wait 300: port 0 head slot 12 age 48, slot 12 age 255 expected
+   probe: slot 12 behind slot 1, wait 300: port 0 head slot 12 age 51, slot 12 age 255 expected
+   probe: slot 12 behind slot 1, wait 700: port 0 head slot 12 age 192, slot 12 age 255 expected
+   probe: slot 12 behind slot 1, wait 700: port 0 head slot 12 age 195, slot 12 age 255 expected
+   probe: FAIL, 4 of 192 checks
+
+Fast grade
+~~~~~~~~~~
+
+Release 1.2 is the fast grade of release 1.1: the same function with
+``clk_core`` at 1.333 GHz (0.750 ns), so that the nine-cycle inline path takes
+6.75 ns instead of 8.0 ns. It takes release 1.1's place on the chip, with the
+same outline, ports, pin order, kept M7 bands, supply pins and bump feed
+points. It is a new layout of release 1.1's source, from synthesis to GDS
+(``make fast``, build folder ``build/fast``), and its sign-off configuration,
+``signoff/txp_fast.toml``, proves the drop-in against release 1.1's routed DEF
+by a ``[frozen]`` table on ports, pins, pin order and outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Fast grade
+   * - Source
+     - release 1.0's ``rtl/`` and ``tb/`` with ``eco/eco1.patch``, then
+       ``fast/bench.patch`` on the testbench only (Fast grade testbench), in a
+       copy under ``build/fast/src`` that ``fast/design.json`` names
+   * - Stays
+     - RTL and function, outline, ports and pin order, M7 bands, supply pins
+       and feed points, modes, scan chains' ports, clock and port names, and
+       every target of this specification, with the figures derived from the
+       core period taken at 0.750 ns (table below)
+   * - Changes
+     - the core period and every bound derived from it, synthesis and
+       placement targets, sizing and threshold mix, clock trees, hold repair
+       and the M7 straps of the grid
+   * - Limits
+     - ``signoff/txp_fast.limits.toml``: the specification's limits with
+       ``clk_core`` at 0.750 ns and 22.5 ps of setup uncertainty, and the macro
+       powers at the grade's clock
+
+Clocks and derived bounds
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core period is the one setting of a grade. The functional and shift
+constraints read it as ``CORE_PERIOD_PS`` and derive every figure below from
+it. Unset, it is 888.9 ps and the constraints are exactly those that
+releases 1.0 and 1.1 were built with. The make rules of the grade take the
+period from ``fast/design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - 1.0 and 1.1
+     - Fast grade
+     - Rule
+   * - ``clk_core`` period
+     - 888.9 ps
+     - 750.0 ps
+     - the setting
+   * - ``clk_core`` setup uncertainty
+     - 27.0 ps
+     - 22.5 ps
+     - 3% of the period, rounded up to 0.5 ps
+   * - crossing bound, every ``set_max_delay`` with ``clk_core`` at either end
+     - 888.9 ps
+     - 375.0 ps
+     - one period in 1.0 and 1.1, half the period in a grade
+   * - reset ports' bound
+     - 888.9 ps
+     - 750.0 ps
+     - one core period
+   * - host, MAC, AHB clocks, their uncertainty, hold uncertainty, shift clock
+     - unchanged
+     - unchanged
+     -
+
+Every core path needs 134.4 ps more than in release 1.1: the period is
+138.9 ps shorter and the uncertainty 4.5 ps smaller.
+
+The figures of this specification that count time in core cycles keep their
+cycle counts, and those that the testbench derives from a cycle count and
+a time on another clock move with the period. The inline bound stays 12
+cycles and the block gives 9, so the uncontended inline path takes 6.75 ns
+in place of 8.0 ns, and ``INLINE_LATENCY`` counts in cycles of 0.750 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (section that derives it)
+     - 1.0 and 1.1
+     - Fast grade
+     - Rule
+   * - core cycles a MAC word (Egress)
+     - 2.88
+     - 3.42
+     - 2,560 ps over the period, rounded up to 0.01
+   * - contended bound at the crossing (Inline latency)
+     - 110 cycles
+     - 126 cycles
+     - 12 + 8 + ceil(30 words x 2,560 ps / period) + 3
+   * - wire bound, uncontended and contended (Inline latency)
+     - 33 and 163 ns
+     - 31 and 159 ns
+     - the same sums in the grade's cycles
+   * - host side of the wire latency (Inline latency)
+     - 6.4 ns
+     - 5.8 ns
+     - two host cycles and 5 core cycles
+   * - fetch-rate floor in ``bulk`` (Fetch rate)
+     - 35.2% and 44.0%
+     - 41.7% and 52.1%
+     - the fetch's cycles a frame against the wire's time
+   * - length of the preemption wait sweep (Verification)
+     - 78 cycles
+     - 93 cycles
+     - ceil(27 words x 2,560 ps / period)
+
+Fast grade testbench
+^^^^^^^^^^^^^^^^^^^^
+
+The locked testbench takes the period from ``+period_ns`` for its clock, but
+its host model waits behind bulk doorbells in cycles of the package's
+0.8889 ns, and the figures above are written for 1.125 GHz, so at 0.750 ns
+it fails ``inline_latency`` on a correct design. ``fast/bench.patch``, which
+make applies after the ECO 1 patch to the grade's copy, derives each of them
+from the run's period and changes nothing else. At 0.8889 ns on release 1.1's
+RTL it gives the same verdict and the same ``FIGURE`` lines in all 12 runs as
+the locked testbench, and the mutant check of the same draw catches the same
+27 of 30 and 16 of 20 mutants with either. At 0.750 ns the locked testbench
+fails ``inline_latency`` and the patched one passes all 12 runs (run record
+Testbench of the fast grade).
+
+Release 1.1's routed layout, timed at SS with the grade's constraints and
+parasitics extracted by the sign-off command, misses setup by 84.9 ps at 208
+core endpoints, 7,029 ps in all. The ECO 1 decoder's select trees hold 163
+of them and 6,566 ps, worst from ``u_decode.mode`` to ``u_decode.beat_user``.
+Carry chains in the staging buffers and the fetch, the fetch's and the
+register block's select trees and 10 clock-gate enables hold the rest, none
+worse than 42.9 ps. No SRAM read path and no crossing path misses. The gap
+is therefore closed by synthesis and layout at the grade's period, and no RTL
+changes (run record Fast grade, Starting gap).
+
+Synthesis and threshold voltages
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade goes through the release's synthesis script, whose clock comes
+from the constraints, so it maps for 750 ps. It mixes the three threshold
+flavours as the release does, and timing repair after placement and after
+the clock tree swaps flavours on failing paths. The clock trees and clock
+gates are SLVT, as in the release, and so are the grade's 196 synchronizer
+flops (Synchronizers at 1.333 GHz), which repair leaves alone. SLVT cells may
+be at most 35% of cells.
+
+Power grid
+^^^^^^^^^^
+
+The macros' powers scale with the core clock (1.333 / 1.125), and the egress
+register files by their core pin's share of clock energy, 74%. At the
+grade's power of about 193 mW at TT, release 1.1's grid drops 3.07% on VSS,
+at the macro column on the west edge, the descriptor group and under the
+kept M7 bands, where no M7 strap comes down and the current runs sideways on
+M6. The bumps and their feed points stay as in the release. The grade's grid
+therefore puts its M7 straps at half the pitch (5.4 um a net), which feeds
+M6 twice as often, and widens the M6 straps one width step, from 0.288 to
+0.416 um, which carries the current under the bands. The drop script reads
+the macro powers of the limits in use.
+
+Crossings at 0.750 ns
+^^^^^^^^^^^^^^^^^^^^^
+
+Every crossing passes Gray pointers, flush flags and reset status through
+two-flop synchronizers, and data only from flops or macros that the
+synchronized pointer has passed. Two margins follow from a crossing bound
+``B`` and the writer's period ``T``. The Gray bits stay within one step at the
+reader while ``B`` is below ``T``, because the pointer moves at most once a
+writer cycle. The flush flag rises one writer cycle before the pointer is
+cleared (``rst && flush`` in the pointer's register), so the reader sees the
+flag first while ``T - B`` covers the skew of the launching tree, the skew of
+the capturing tree and the synchronizer's capture window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Writer's clock, ``T``
+     - 1.0 and 1.1, ``B`` = 888.9 ps
+     - Fast grade, ``B`` = 375 ps
+     - Fast grade with 888.9 ps
+   * - ``clk_core``, 888.9 or 750 ps
+     - 0 ps
+     - 375 ps
+     - -138.9 ps
+   * - ``clk_host``, 1,000 ps
+     - 111.1 ps
+     - 625 ps
+     - 111.1 ps
+   * - ``clk_ahb``, 2,000 ps
+     - 1,111.1 ps
+     - 1,625 ps
+     - 1,111.1 ps
+   * - ``clk_mac``, 2,560 ps
+     - 1,671.1 ps
+     - 2,185 ps
+     - 1,671.1 ps
+
+With the releases' bound of one core period, a grade at 0.750 ns would let
+two steps of a core-side pointer be in flight and the flag arrive after the
+cleared pointer. The grade's bound of half its period leaves 375 ps on both
+counts, against 80 ps of skew in each of the two trees, the 22.5 ps
+uncertainty and the synchronizer flop's setup and hold at SS (about 35 ps)
+together, 218 ps at the limits. ``scripts/check_crossing_bounds`` fails a
+constraint file whose bound exceeds this derivation. The qualified data
+(request entries, egress control bits, register address, data and read data)
+are read at least two reader cycles after they were written and take the
+same bound.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

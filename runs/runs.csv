@@ -37,3 +37,9 @@ eco1-whole-7,2026-12-22,d0967eb,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"whole 
 eco1-checks-2,2026-12-22,e3ebfe8,fill,32,,,,,,,,,"own scripts on the ECO 1 layout: eco1-equiv-synth and eco1-equiv-synthesis EQUIVALENT, eco1-equiv-rtl INCONCLUSIVE (listed miss), floorplan 93 of 93, scan shift 16 of 16, xprop 2 of 2, targets 35 met, compare_views PASS, check_view_sdc FAIL (+8.264 and +14.180 ps, listed miss)"
 eco1-clean-3,2026-12-22,3b0e6fa,fill,32,69621,12139.1,54,0.0,0.0,2.9,0,0,"make signoff from a clean checkout, 71 minutes: both DEFs and synthesized netlists byte for byte as the working copy; release 1.0 SIGNOFF PASS (28 passed) and ECO 1 SIGNOFF PASS (29 passed) at the release bars, lock not applicable in that folder (passed in a second clean checkout beside the lock, a26880e); own-script misses check_view_sdc on both and eco1-equiv-rtl"
 ci-clone-2,2026-12-22,a26880e,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 8 minutes 53 seconds; release 1.0 design, bench, coverage and mutants, ECO 1 design and bench, the flow to placement, equivalence and the early sign-off; lock not applicable in that folder"
+fast-on-11,2026-12-22,f37af8b+sdc,fill,32,69621,12139.1,54,-84.9,-7029.0,2.9,,,"release 1.1's routed layout timed with the grade's limits and constraints at CORE_PERIOD_PS = 750 (scratch configuration, timing, power and ir only): setup -84.9 ps at SS, 208 failing endpoints, 163 of them in the decoder's select trees (fast-gap); 193.2 mW; drop VSS 3.07%, VDD 2.84%"
+fast-p1,2026-12-22,f563615,trim,32,,12131,54,0.0,0.0,2.4,0,0,"first grade layout, release 1.1's grid: timing, layout and frozen groups; setup +25.2 ps SS, hold +2.4 ps; 193.5 mW; ir FAIL, VSS 3.07% at a clock leaf under the middle M7 band; frozen 4 of 4"
+fast-grid-m7,2026-12-22,f563615+trial,trim,32,,,,,,,0,0,"trial grid, M7 at 5.4 um a net, laid out at 3 threads: power and ir checks only, VSS 2.75%, VDD 2.28%, 194.2 mW; routed with no violation"
+fast-grid-m7m6,2026-12-22,f563615+trial,trim,32,,,,,,,0,0,"trial grid, M7 at 5.4 um and M6 at 0.416 um, laid out at 4 threads: power and ir checks only, VSS 2.41%, VDD 2.15%, 193.4 mW; routed with no violation; taken for the grade"
+fast-whole-1,2026-12-22,3503e70,trim,32,69451,12106.5,54,0.0,0.0,3.5,0,0,"whole sign-off of the grade with --record, crossing bounds at three quarters of the period, RVT synchronizers: SIGNOFF PASS, 29 passed; setup +47.5 ps SS; hold +3.5 ps FF; 193.4 mW; VSS 2.41%; mutants 26/30 and 16/20, survivors 5, 6, 8, 11, 91, 98, 107, 109; 34 minutes"
+fast-whole-2,2026-12-22,6e5999b,trim,32,,12260,,0.0,0.0,2.7,0,0,"whole sign-off of the grade with crossing bounds at half the period and SLVT synchronizers: SIGNOFF FAIL on electrical alone, the four reset ports met their synchronizers with no buffer because the swap came before the port buffering; 28 passed; setup +49.6 ps SS; 193.8 mW; frozen 5 of 5 with the M9 straps"
