@@ -510,8 +510,8 @@ crossing-bounds:
 
 # Sign-off of release 1.0, ECO 1 (release 1.1) and the fast grade (release 1.2): the three layouts
 # to GDS with their views, the sign-off command at the release bars on each, then the project's own
-# checks. Two sign-off runs at most go side by side, for memory. The grade's run records its
-# figures. Every step runs even after one fails, and the target fails if any did. The steps are
+# checks. Two sign-off runs at most go side by side, for memory. Every step runs even after one
+# fails, and the target fails if any did. The steps are
 # recipe lines of their own, because make -n runs a whole line that holds a sub-make, which would
 # start the sign-off command.
 SIGNOFF_MISSES := build/signoff/misses.txt
@@ -522,7 +522,7 @@ signoff: finish views eco1 fast
 	  || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)) & \
 	signoff run signoff/txp.toml -j 7 --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES); \
 	wait; cat build/signoff/txp_eco1.log
-	signoff run signoff/txp_fast.toml -j 14 --release --record --out build/signoff/txp_fast \
+	signoff run signoff/txp_fast.toml -j 14 --release --out build/signoff/txp_fast \
 	  || echo "fast grade: sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) equiv EQUIV_STAGE=trim || echo "release 1.0: equiv" >> $(SIGNOFF_MISSES)
 	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || echo "release 1.0: floorplan-check" >> $(SIGNOFF_MISSES)
