@@ -33,16 +33,16 @@ txp_eco1,wire_length_um,766384
 txp_fast,bench_completion_cycles,38
 txp_fast,bench_egress_gbps,97.52
 txp_fast,bench_inline_cycles,9
-txp_fast,cell_area_um2,12106.5
+txp_fast,cell_area_um2,12244.8
 txp_fast,core_area_um2,57685.5
 txp_fast,die_area_um2,59836.3
 txp_fast,excepted_endpoints,744
 txp_fast,exceptions,26
-txp_fast,hold_slack_ns,0.003521
-txp_fast,max_delays_ns,3.3125
+txp_fast,hold_slack_ns,0.002505
+txp_fast,max_delays_ns,3.125
 txp_fast,period_ns,0.75
-txp_fast,power_mw,193.392
-txp_fast,setup_slack_ns,0.047486
-txp_fast,synth_cells,58099
+txp_fast,power_mw,194.279
+txp_fast,setup_slack_ns,0.051149
+txp_fast,synth_cells,58289
 txp_fast,timed_endpoints,81482
-txp_fast,wire_length_um,754360
+txp_fast,wire_length_um,767059
