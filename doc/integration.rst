@@ -401,7 +401,7 @@ Read into the router's timer, each flat SDC gives the flow's own figures
 exactly. Read into a fresh OpenSTA session with the views and the kit's
 Liberty alone, the worst hold of both modes and the shift mode's worst setup
 agree within 0.1 ps. The functional mode's worst setup reads better in
-OpenSTA, by 8.3 ps on release 1.1 and 11.1 ps on the fast grade, because the
+OpenSTA, by 8.3 ps on release 1.1 and 5.6 ps on the fast grade, because the
 router's timer times a gate whose inputs share one net as switching together
 and OpenSTA times each input on its own (``eco1_g_27``, an OA33x2 with three
 inputs on one net, adds 7.8 ps on release 1.1's worst path). There are 12,885

@@ -1835,6 +1835,34 @@ constraint file whose bound exceeds this derivation. The qualified data
 are read at least two reader cycles after they were written and take the
 same bound.
 
+Synchronizers at 1.333 GHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both stages of every synchronizer in the grade (``u_sync_*`` and
+``u_rst_*``, 196 flops) are ``SDFHx1_ASAP7_75t_SL``. Placement swaps them to
+SLVT and keeps later repair off them, because a faster flop resolves
+metastability faster. A synchronizer's mean time between failures is
+exp(t_r / tau) / (T0 f_clock f_data). The resolution time t_r is the setup
+slack from the first stage to the second on the routed layout, and the data
+rate f_data is the writer's clock, an upper bound for a Gray pointer.
+
+The kit gives no tau or T0 for its flops, so they come from transient
+simulation of the cell's extracted netlist at the Liberty's corners: tau
+10.41 ps and T0 2.05 ps at SS (0.63 V, 100 C), tau 6.50 ps and T0 1.27 ps at
+TT (0.70 V, 25 C), runs ``sync-tau-sl-ss`` and ``sync-tau-sl-tt``. On the
+grade's routed layout the shortest t_r into ``clk_core`` is 576.1 ps at SS
+(``u_host_rx.u_sync_to_core``, sampled at 1.333 GHz, host data at 1.0 GHz).
+The seven synchronizers into ``clk_core`` together fail once in 3.1e17 s at
+SS, about 1e10 years, and once in 2.2e35 s at TT. The other domains last far
+longer (1.1e29 s into ``clk_host`` at SS). A tau 10% above the fit would
+still give 2.0e15 s. These figures come from runs ``crossings-mtbf-fast-ss``
+and ``crossings-mtbf-fast-tt`` (run record Crossings of the fast grade,
+Failure rates).
+
+Release 1.1's synchronizers are RVT (``SDFHx1_ASAP7_75t_R``, tau 21.63 ps
+and T0 6.66 ps at SS), and its synchronizers into ``clk_core`` at 1.125 GHz
+fail once in 3.9e5 s at SS, about 4.6 days (run ``crossings-mtbf-eco1-ss``).
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

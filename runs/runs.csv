@@ -43,3 +43,7 @@ fast-grid-m7,2026-12-22,f563615+trial,trim,32,,,,,,,0,0,"trial grid, M7 at 5.4 u
 fast-grid-m7m6,2026-12-22,f563615+trial,trim,32,,,,,,,0,0,"trial grid, M7 at 5.4 um and M6 at 0.416 um, laid out at 4 threads: power and ir checks only, VSS 2.41%, VDD 2.15%, 193.4 mW; routed with no violation; taken for the grade"
 fast-whole-1,2026-12-22,3503e70,trim,32,69451,12106.5,54,0.0,0.0,3.5,0,0,"whole sign-off of the grade with --record, crossing bounds at three quarters of the period, RVT synchronizers: SIGNOFF PASS, 29 passed; setup +47.5 ps SS; hold +3.5 ps FF; 193.4 mW; VSS 2.41%; mutants 26/30 and 16/20, survivors 5, 6, 8, 11, 91, 98, 107, 109; 34 minutes"
 fast-whole-2,2026-12-22,6e5999b,trim,32,,12260,,0.0,0.0,2.7,0,0,"whole sign-off of the grade with crossing bounds at half the period and SLVT synchronizers: SIGNOFF FAIL on electrical alone, the four reset ports met their synchronizers with no buffer because the swap came before the port buffering; 28 passed; setup +49.6 ps SS; 193.8 mW; frozen 5 of 5 with the M9 straps"
+fast-p3,2026-12-22,452650f,trim,32,,,,,,,,,"timing and frozen groups on the final grade layout: frozen 5 of 5, parasitics, electrical 13 of 13, corners and slack passed; stopped by hand after them"
+fast-checks-3,2026-12-23,4f9593b,trim,32,69381,12214.1,52,,,4.7,0,0,"own scripts on the final grade layout in the working copy: targets 35 met (hold buffers 2.26%, worst scene 1.77% shift FF; SLVT 12.3%; insertion at most 331.9 ps); views built; crossing margins and MTBF by scripts/crossing_lead (crossings-lead-fast)"
+fast-whole-3,2026-12-23,8d93b2f,trim,32,70082,12244.8,54,0.0,0.0,2.5,0,0,"whole sign-off of the final grade layout (DEF bee5dbd9) with --record: SIGNOFF PASS txp_fast, 29 passed; setup +51.1 ps SS; hold +2.5 ps FF; 194.3 mW; VSS 2.48%, VDD 2.15%; mutants 26/30 and 16/20; 36 minutes"
+fast-clean-1,2026-12-23,4f9593b,trim,32,,,,,,,,,"make signoff from a clean checkout beside the lock: all three DEFs and synthesized netlists byte for byte as the working copy; 1.0 SIGNOFF PASS (29 passed) and 1.1 SIGNOFF PASS (30 passed) at the release bars; the grade's step SIGNOFF ERROR (--release with --record refused); eco1-equiv-rtl INCONCLUSIVE; every other own check passed on the three layouts"

@@ -23,20 +23,15 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 
-# Clocks only, so that the crossings keep both setup and hold checks. The
-# periods do not enter the figures, which count from each launch edge.
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
-create_clock -name clk_host -period 1000.0 [get_ports clk_host]
-create_clock -name clk_mac -period 2560.0 [get_ports clk_mac]
-create_clock -name clk_ahb -period 2000.0 [get_ports clk_ahb]
+# Clocks only, so that the crossings keep both setup and hold checks, at the periods and setup
+# uncertainties that the layout was timed with. The crossing figures count from each launch edge,
+# and the synchronizers' resolution paths take the period and the uncertainty.
+foreach {clock period uncertainty} $::env(CLOCKS) {
+  create_clock -name $clock -period $period [get_ports $clock]
+  set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-
-# Setup uncertainty as in the functional mode, for the synchronizers' own resolution paths
-set_clock_uncertainty -setup 27.0 [get_clocks clk_core]
-set_clock_uncertainty -setup 30.0 [get_clocks clk_host]
-set_clock_uncertainty -setup 77.0 [get_clocks clk_mac]
-set_clock_uncertainty -setup 60.0 [get_clocks clk_ahb]
 
 # Derate as the functional mode does
 set_timing_derate -early 0.95 -cell_delay

@@ -8,16 +8,41 @@ and payload the block reads over a 128-bit request stream. One frame builder
 serves four 72-bit egress streams and cuts a bulk frame at a 64-byte boundary
 for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 22 SRAM macros, four asynchronous clocks (core 1.125 GHz, host 1.0 GHz, MAC
-390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode.
+390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.2 is its fast
+grade, with the core clock at 1.333 GHz on the same outline and pins.
 
-![Routed layout of release 1.1](doc/layout_eco1.png)
+![Routed layout of release 1.2](doc/layout_fast.png)
 
-The picture is the routed layout of release 1.1 (`make eco1-picture`); that of
-release 1.0 is `doc/layout.png`.
+The picture is the routed layout of release 1.2, the fast grade (`make
+fast-picture`); those of release 1.1 and 1.0 are `doc/layout_eco1.png` and
+`doc/layout.png`.
 
 ## Releases
 
 The repository holds no tags, so releases are named by commit.
+
+**Release 1.2, the fast grade: SIGNOFF PASS.** Release 1.2 is release 1.1's
+function with `clk_core` at 1.333 GHz (0.750 ns), so that the nine-cycle
+inline path takes 6.75 ns, laid out afresh from synthesis to GDS (`make
+fast`) on release 1.1's outline and pins (specification, Fast grade). Its
+code, flow, constraints and sign-off configuration are those of commit
+4f9593b; later commits change documents, the own checks' scripts and the
+`make signoff` recipe, and leave its layout byte for byte as it is. The grade's constraints derive the core clock, its
+uncertainty, the crossing bounds (half the period) and the reset bound from
+one setting, `CORE_PERIOD_PS`, which its make rules take from
+`fast/design.json`; the testbench takes one period patch,
+`fast/bench.patch`. The whole sign-off run `fast-whole-3` (`signoff run
+signoff/txp_fast.toml -j 8 --record`, both modes, SS, TT and FF, with its
+`[frozen]` drop-in table against release 1.1's routed DEF) on the final
+layout (DEF sha256 bee5dbd9...) ended:
+
+    SIGNOFF PASS txp_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The first whole run of the grade (`fast-whole-1`) had also passed, with
+crossing bounds of three quarters of the period and RVT synchronizers; both
+were then changed (run record Fast grade and release 1.2), and the run after
+that (`fast-whole-2`) failed the electrical check's port buffers, which
+commit 452650f mended.
 
 **Release 1.1: SIGNOFF PASS.** Release 1.1 is release 1.0 with functional
 ECO 1, which lets completion beats pass the doorbell decoder at one core
@@ -47,33 +72,22 @@ signoff/txp.toml --record`) on its layout `trees-hold` ended SIGNOFF PASS
 with 28 checks, with no `[[retimed]]` entry and nothing pending. `make finish`
 still rebuilds its routed DEF byte for byte.
 
-**Both from a clean checkout.** `make signoff` ran once from a clean checkout
-of commit 3b0e6fa, whose code, flow and configuration are those of d0967eb, with an empty
-build folder (run `eco1-clean-3`, 71 minutes). It rebuilt release 1.0
-(routed DEF byte for byte equal to the working copy's, sha256
-95146e0d...aa772) and ECO 1 on it (its DEF also equal to the working
-copy's and to the one that `eco1-whole-7` signed off, sha256
-3f251e60...30ed1), with both synthesized netlists equal too, ran the
-command at the release bars on both configurations and then the project's
-own scripts on both layouts:
+**All three from a clean checkout.** `make signoff` ran once from a clean
+checkout of commit 4f9593b beside the specification's lock, with an empty
+build folder (run `fast-clean-1`). It rebuilt all three layouts byte for
+byte as the working copy's, and their synthesized netlists too: release 1.0
+(routed DEF sha256 95146e0d...), release 1.1 (3f251e60..., the DEF that
+`eco1-whole-7` signed off) and the grade (bee5dbd9..., the DEF of
+`fast-whole-3`). It ran the command at the release bars and the project's own
+scripts:
 
 | Configuration | Verdict at the release bars | Own scripts |
 |---|---|---|
-| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults; record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+4.887 and +13.649 ps), a listed miss |
-| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF PASS txp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults; record 18 of 18 | `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; `eco1-equiv-rtl` INCONCLUSIVE (no proof), a listed miss; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` FAIL (+8.264 and +14.180 ps), a listed miss |
+| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; lock 3 of 3, record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
+| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF PASS txp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 2 of 2, record 18 of 18 | `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; `eco1-equiv-rtl` INCONCLUSIVE (no proof), a listed miss; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
+| Release 1.2 (`signoff/txp_fast.toml`) | SIGNOFF ERROR in `fast-clean-1`: the recipe asked for `--release --record`, which the command refuses, so no check ran (recipe fixed in 61cd8a4); the step was started again by hand in the same clean checkout at commit 4d6312e (`fast-clean-2`), see below | `fast-equiv` EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; `fast-probe` passes and fails on the mutant arbiter; `crossing-bounds` PASS |
 
-The command's `lock` check was not applicable in that run, because the
-clean checkout lay in a folder beside which there is no copy of the
-specification's lock. The lock check passed for both configurations in a
-second clean checkout beside the lock (commit a26880e, whose locked files
-are those of 3b0e6fa: 3 of 3 and 2 of 2 items), and in `eco1-whole-7`. The
-record checks compared each run's main figures with `runs/signoff.csv`,
-which the whole runs `signoff-whole-3` and `eco1-whole-6` wrote (equal to
-`eco1-whole-7`'s), and found all equal, so the figures of the table below
-hold for the clean build too. `make signoff` exits 1 on the own-script
-misses listed above (`view-checks` of release 1.0, `eco1-equiv-rtl` and
-`eco1-view-checks` of 1.1). Its verdicts are those that this README states:
-both releases pass at the release bars.
+`make signoff` exited 1 on two misses: the grade's sign-off step (the recipe fault above) and `eco1-equiv-rtl`, the known listed miss. The lock checks passed for 1.0 and 1.1, and their record checks found every main figure equal to `runs/signoff.csv`. FAST_CLEAN2
 
 ## Targets against results
 
@@ -90,39 +104,39 @@ level, so flat timing across a hierarchy does not apply. Every figure that
 touches an SRAM is an estimate, because the kit's fake SRAMs have typical
 timing views only and assumed powers.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source | State |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | sign-off | closed in both |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | sign-off | closed in both |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | sign-off | closed in both |
-| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | sign-off | closed in both |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | sign-off | closed in both |
-| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | `scripts/targets` | closed in both |
-| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | `scripts/targets` | closed in both |
-| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | sign-off | closed in both |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | `scripts/targets` | closed in both |
-| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | `scripts/targets` | closed in both |
-| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | `scripts/targets`, sign-off | closed in both |
-| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | `scripts/check_floorplan.py`, sign-off | closed in both |
-| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | sign-off | closed in both |
-| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | `scripts/targets`, `scripts/check_floorplan.py` | closed in both |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | sign-off | closed in both |
-| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | sign-off | closed in both |
-| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | sign-off, `runs/builder_width.rst` | closed in both |
-| SRAM macros | 22 | 22 placed, 0 supply faults | the same | sign-off | closed in both |
-| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | sign-off (bench) | closed in both |
-| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 |
-| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | sign-off (bench) | closed in both |
-| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | sign-off | closed in both |
-| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in both |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | sign-off | closed in both |
-| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | sign-off, `tools/equiv.sh` | closed in both by sign-off; the direct 1.1 run open (listed miss) |
-| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | sign-off | closed |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | sign-off | closed in both |
-| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | `scripts/scan_shift_sim` | closed in both |
-| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | `scripts/xprop_sim` | closed in both |
-| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in both |
-| Flat SDC in a fresh timing session | (own check) | func worst setup +4.9 ps and shift worst hold +13.6 ps off the flow | +8.3 ps and +14.2 ps off | `scripts/check_view_sdc` | open in both (listed miss) |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source | State |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | sign-off | closed in all three |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | sign-off | closed in all three |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | sign-off | closed in all three |
+| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | the same | sign-off | closed in all three |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | sign-off | closed in all three |
+| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | `scripts/targets` | closed in all three |
+| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | `scripts/targets` | closed in all three |
+| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | sign-off | closed in all three |
+| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | `scripts/targets` | closed in all three |
+| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | `scripts/targets` | closed in all three |
+| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | `scripts/targets`, sign-off | closed in all three |
+| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | `scripts/check_floorplan.py`, sign-off | closed in all three |
+| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all three |
+| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | `scripts/targets`, `scripts/check_floorplan.py` | closed in all three |
+| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all three |
+| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | sign-off | closed in all three |
+| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | sign-off, `runs/builder_width.rst` | closed in all three |
+| SRAM macros | 22 | 22 placed, 0 supply faults | the same | the same | sign-off | closed in all three |
+| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | sign-off (bench) | closed in all three |
+| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 and 1.2 |
+| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all three |
+| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | sign-off | closed in all three |
+| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | sign-off | closed in all three |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | sign-off | closed in all three |
+| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | sign-off, `tools/equiv.sh` | closed in all three by sign-off; the direct 1.1 run open (listed miss) |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | sign-off | closed |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | sign-off | closed in all three |
+| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all three |
+| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | `scripts/xprop_sim` | closed in all three |
+| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all three |
+| Flat SDC in a fresh timing session | (own check) | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | `scripts/check_view_sdc` | closed in all three (`fast-clean-1`) |
 
 How the cell counts differ. The synthesis log counts every cell of the
 synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
@@ -152,16 +166,19 @@ which the specification set no goal.
 ## Documents
 
 - `doc/plan.rst`: the specification, with the data flow, clocking, floorplan,
-  sizes and margins, the verification plan, and ECO 1 (Completion queue,
-  ECO 1 layout, ECO 1 testbench).
+  sizes and margins, the verification plan, ECO 1 (Completion queue,
+  ECO 1 layout, ECO 1 testbench) and the fast grade (Fast grade).
 - `doc/interface.rst`: ports, formats, register map and reset sequences.
 - `doc/integration.rst`: outline, pins, kept M7 bands, supplies, clocks,
-  scan chains, power and the hand-off views for the chip, and what release
-  1.1 changes for the chip.
-- `doc/design_review.rst`: the review of the plan and of ECO 1, with the test
-  or run that covers each finding.
+  scan chains, power and the hand-off views for the chip, and what releases
+  1.1 and 1.2 change for the chip.
+- `doc/design_review.rst`: the review of the plan, of ECO 1 and of the fast
+  grade, with the test or run that covers each finding.
 - `runs/`: the table of runs and a record of each run that decided
-  something; `runs/eco1.rst` is the record of ECO 1 and
+  something; `runs/fast.rst` is the record of the fast grade, with
+  `runs/fast_bench.rst` (its testbench patch), `runs/fast_crossings.rst` (its
+  crossings and synchronizers) and `runs/view_sdc.rst` (the hand-off SDC in a
+  fresh timing session); `runs/eco1.rst` is the record of ECO 1 and
   `runs/release_1_0.rst` that of release 1.0.
 - `model/README.rst`: the two Murphi models of the preemption protocol and the
   segment pipeline.
@@ -170,18 +187,21 @@ which the specification set no goal.
 
 The flow is the project's own Tcl, one script per stage, driven by make. Every
 stage writes its checkpoint under `build/txp/STAGE/`, and each step of ECO 1
-under `build/eco1/STEP/`. `tools/README.rst` names the synthesis,
+under `build/eco1/STEP/`, and the fast grade's stages under `build/fast/STAGE/`. `tools/README.rst` names the synthesis,
 place-and-route, simulation and equivalence tools, their versions and which
 tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 on the patched copy, side by side; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (9 minutes on 15 cores with an empty `HOME`, run `ci-clone-2` in a fresh clone of commit a26880e; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
+| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (CI_FIG) |
 | `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
 | `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
-| `make signoff` | both layouts with their views, the sign-off command at the release bars on both configurations, then the project's own checks on both layouts; misses are listed in `build/signoff/misses.txt` |
-| `make views` | the hand-off views of both layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
-| `make view-checks`, `make eco1-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
+| `make fast` | release 1.2, the fast grade: release 1.1's source with the bench's period patch (`make fast-src`), through the same stages as `make finish` in `build/fast`, at the core period of `fast/design.json`, on release 1.1's outline and pins |
+| `make signoff` | the three layouts with their views, the sign-off command at the release bars on the three configurations (two at a time), then the project's own checks on the three layouts; misses are listed in `build/signoff/misses.txt` |
+| `make views` | the hand-off views of the three layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`, 1.2 in `build/fast/views`): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
+| `make view-checks`, `make eco1-view-checks`, `make fast-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
+| `make fast-equiv`, `fast-floorplan-check`, `fast-scan-sim`, `fast-xprop`, `fast-targets`, `fast-picture` | the project's own checks on the grade's layout, by the release's rules |
+| `make crossing-bounds`, `make fast-probe` | the crossing bounds of both modes against their derivation for the releases and the grade, and the arbiter probe that answers the grade's surviving mutant 5 |
 | `make eco1-equiv` | equivalence of the routed ECO netlist with the patched RTL (`eco1-equiv-rtl`) and with the patched synthesized netlist (`eco1-equiv-synth`), and of that netlist with the patched RTL (`eco1-equiv-synthesis`) |
 | `make eco` | a repair round or a scripted edit on the routed database |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
@@ -212,15 +232,53 @@ nothing, because every tool it uses is part of that installation.
   equals the patched synthesized netlist (`make eco1-equiv-synth`), and that
   netlist equals the patched RTL (`make eco1-equiv-synthesis`); the sign-off
   command's `equiv` and `rtl` checks pass.
-- The check of the flat SDC in a fresh OpenSTA session fails on both
-  layouts (`make view-checks` and `make eco1-view-checks`). OpenSTA passes no
-  clock edge through a clock gate whose test enable is held at 1, so in the
-  shift mode it times none of the registers behind the clock gates, and its
-  worst hold is 13.6 ps (1.0) and 14.2 ps (1.1) above the flow's. In the
-  functional mode its worst setup is 4.9 ps (1.0) and 8.3 ps (1.1) above the
-  flow's; the cause in the two timers was not traced. Read into the flow's own
-  timer, the flat SDC gives the flow's figures exactly (run record Hand-off
-  views against the block's own timing).
+- The check of the flat SDC in a fresh OpenSTA session failed on releases
+  1.0 and 1.1 until this release. Two causes were found and fixed where they
+  lie (run record Hand-off constraints in a fresh sta): the shift view held
+  `scan_en` on its port, which makes OpenSTA pass no clock edge through the
+  clock gates, and now holds it on the scan flops' `SE` pins; and the
+  router's timer times a gate whose inputs share a net as switching
+  together, which OpenSTA does not, so the check now sets those gate steps
+  apart and judges the rest within 1 ps. The set-apart share is a real
+  difference between the timers, about 5 to 8 ps on the functional worst
+  setup path, which the integration notes state for the chip team.
+- Release 1.1 (and 1.0) by its constraints alone: the crossing bound of one
+  core period leaves a flush flag no lead over the pointer's clear, so a
+  layout that met the bounds at their limits could let the reader see the
+  cleared pointer one cycle before the flag. In the request crossing the host
+  side could then offer a stale request once, which the host controller
+  reads again and whose completion the block discards as owed. On the routed
+  1.1 layout the smallest real lead is 704.9 ps, so that layout cannot (run
+  record Crossings of the fast grade). The grade's bound of half its period
+  leaves the lead at every crossing.
+- The synchronizers of releases 1.0 and 1.1 are RVT scan flops, whose
+  metastability time constant is about 21.5 ps at SS by a transistor-level
+  fit. Taking every pointer to change at its writer's full clock rate, the
+  synchronizers into the core domain then have an MTBF of about 5 days at SS
+  (run record Crossings of the fast grade). The grade's SLVT synchronizers
+  remove this; the releases keep it.
+- The grade's mutant check caught 26 of 30 and 16 of 20, one fewer than
+  release 1.1's at 0.8889 ns: mutant 5 (the arbiter's age saturation in
+  slot 12) is caught by `config` at 0.8889 ns but not at 0.750 ns, where the
+  frame's wait reaches 255 cycles at the head either way. The locked
+  testbench cannot be changed, so the arbiter probe (`make fast-probe`)
+  answers it outside the sign-off; the other seven survivors were each
+  answered afresh at 0.750 ns (specification, Verification).
+- The grade's clock trees read 330.3 ps of insertion at SS for `clk_core`
+  and at most 331.9 ps in any domain, 18 ps under the 350 ps target. A
+  layout before the final one read 290 ps; the difference came with a small
+  change of the placement and was not traced further.
+- The grade's figures that touch an SRAM are estimates: its worst macro read
+  at SS has +111.7 ps and its worst macro input setup +77.7 ps against
+  typical views derated by 10%, and a real slow macro may be 57 to 80 ps
+  slower.
+- The segment pipeline model was not run again at the grade's 3.42 core
+  cycles a MAC word. The locked testbench's `bulk` host round trip (40 to
+  50 ns) and its `reset_core` bound on `host_rx_tready` stay as written,
+  because the period patch changes nothing else.
+- The metastability time constants (10.4 ps for the SLVT synchronizer flop
+  at SS, 21.6 ps for the RVT one) come from transistor-level simulation of
+  the kit's cells, not from a characterised library.
 - Release 1.0's testbench still fails its `completion_wait` run, which stays
   in as a listed miss outside its sign-off runs (`tb/pending`): an inline
   doorbell behind 24 one-beat completions reached the wire 40.3 to 42.6 ns
@@ -260,7 +318,8 @@ nothing, because every tool it uses is part of that installation.
   the die's 620 for release 1.0). Windows that no run drew were not checked.
 - The SRAMs are the kit's fake macros with typical timing views only and
   assumed powers, so timing, power and drop figures that touch them are
-  estimates. The VSS drop of release 1.1 (2.64%) has 0.36 points of margin.
+  estimates. The VSS drop of release 1.1 (2.64%) has 0.36 points of margin,
+  and that of the grade (2.48% on VSS in `fast-whole-3`) has 0.52 points.
 - The reset check's RTL view finds a missed reset only in the registers that
   it names, at the outputs, or for a whole domain; only the netlist view sees
   the rest.
