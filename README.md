@@ -97,7 +97,9 @@ the `trees-hold` layout (RTL at commit b83f25b, flow at commit 134e8b6).
 Release 1.1's come from run `eco1-whole-7` (commit d0967eb) and the
 project's own scripts, run on the ECO layout of commit e3ebfe8 in the
 working copy (run `eco1-checks-2`); later commits leave that layout byte for
-byte as it is. The scripts are `scripts/targets`,
+byte as it is. Release 1.2's come from run `fast-whole-3` (commit 8d93b2f,
+layout of 4f9593b), `scripts/targets` in the working copy (`fast-checks-3`)
+and the own scripts of `fast-clean-1`. The scripts are `scripts/targets`,
 `scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
 `scripts/compare_views` and `scripts/check_view_sdc`. The design is flat, one
 level, so flat timing across a hierarchy does not apply. Every figure that
@@ -193,7 +195,7 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (CI_FIG) |
+| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (11 minutes on 15 cores with an empty `HOME`, run `ci-clone-3` in a fresh clone of commit 6522b6d, beside another sign-off run; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
 | `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
 | `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
 | `make fast` | release 1.2, the fast grade: release 1.1's source with the bench's period patch (`make fast-src`), through the same stages as `make finish` in `build/fast`, at the core period of `fast/design.json`, on release 1.1's outline and pins |
