@@ -223,7 +223,8 @@ of cells, the frozen drop-in table 5 of 5. Mutants: 26 of 30 and 16 of 20,
 survivors 5, 6, 8, 11, 91, 98, 107 and 109, each answered afresh at
 0.750 ns (specification, Verification; mutant 5 by ``make fast-probe``).
 The grade's step of ``make signoff`` was started again by hand in the same
-clean checkout after the recipe fix (``fast-clean-2``, commit 4d6312e).
+clean checkout after the recipe fix (``fast-clean-2``, commit 4d6312e) and
+ended SIGNOFF PASS txp_fast, 30 passed, with lock, frozen and record passing.
 
 Power and drop
 --------------

@@ -48,3 +48,4 @@ fast-checks-3,2026-12-23,4f9593b,trim,32,69381,12214.1,52,,,4.7,0,0,"own scripts
 fast-whole-3,2026-12-23,8d93b2f,trim,32,70082,12244.8,54,0.0,0.0,2.5,0,0,"whole sign-off of the final grade layout (DEF bee5dbd9) with --record: SIGNOFF PASS txp_fast, 29 passed; setup +51.1 ps SS; hold +2.5 ps FF; 194.3 mW; VSS 2.48%, VDD 2.15%; mutants 26/30 and 16/20; 36 minutes"
 fast-clean-1,2026-12-23,4f9593b,trim,32,,,,,,,,,"make signoff from a clean checkout beside the lock: all three DEFs and synthesized netlists byte for byte as the working copy; 1.0 SIGNOFF PASS (29 passed) and 1.1 SIGNOFF PASS (30 passed) at the release bars; the grade's step SIGNOFF ERROR (--release with --record refused); eco1-equiv-rtl INCONCLUSIVE; every other own check passed on the three layouts"
 ci-clone-3,2026-12-23,6522b6d,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 11 minutes 3 seconds, beside the fast-clean-2 sign-off run; release 1.0 design, bench, coverage and mutants, ECO 1 and fast grade design and bench, the flow to placement, equivalence and the early sign-off; lock not applicable in that folder"
+fast-clean-2,2026-12-23,4d6312e,trim,32,70082,12244.8,54,0.0,0.0,2.5,0,0,"the grade step of make signoff run again by hand in the clean checkout of fast-clean-1, on its own layout (DEF bee5dbd9), after the recipe fix: signoff run signoff/txp_fast.toml -j 8 --release: SIGNOFF PASS txp_fast, 30 passed, lock, frozen and record passing; 32 minutes"

@@ -85,9 +85,9 @@ scripts:
 |---|---|---|
 | Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; lock 3 of 3, record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
 | Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF PASS txp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 2 of 2, record 18 of 18 | `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; `eco1-equiv-rtl` INCONCLUSIVE (no proof), a listed miss; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
-| Release 1.2 (`signoff/txp_fast.toml`) | SIGNOFF ERROR in `fast-clean-1`: the recipe asked for `--release --record`, which the command refuses, so no check ran (recipe fixed in 61cd8a4); the step was started again by hand in the same clean checkout at commit 4d6312e (`fast-clean-2`), see below | `fast-equiv` EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; `fast-probe` passes and fails on the mutant arbiter; `crossing-bounds` PASS |
+| Release 1.2 (`signoff/txp_fast.toml`) | SIGNOFF PASS txp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock, frozen and record passing (`fast-clean-2`, the step run again by hand in the same clean checkout at commit 4d6312e); in `fast-clean-1` itself the step ended SIGNOFF ERROR, because the recipe asked for `--release --record`, which the command refuses (recipe fixed in 61cd8a4) | `fast-equiv` EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; `fast-probe` passes and fails on the mutant arbiter; `crossing-bounds` PASS |
 
-`make signoff` exited 1 on two misses: the grade's sign-off step (the recipe fault above) and `eco1-equiv-rtl`, the known listed miss. The lock checks passed for 1.0 and 1.1, and their record checks found every main figure equal to `runs/signoff.csv`. FAST_CLEAN2
+`make signoff` exited 1 on two misses: the grade's sign-off step (the recipe fault above) and `eco1-equiv-rtl`, the known listed miss. The lock checks passed for 1.0 and 1.1, and their record checks found every main figure equal to `runs/signoff.csv`. The grade's step was then run again by hand in the same clean checkout, on the layout that it had built, after the recipe fix and the record of `fast-whole-3` were pulled in (`fast-clean-2`, `signoff run signoff/txp_fast.toml -j 8 --release`): SIGNOFF PASS, 30 passed. So all three verdicts at the release bars are passes, with the grade's from that second step rather than from one uninterrupted `make signoff`.
 
 ## Targets against results
 
