@@ -289,6 +289,48 @@ $(ECO1_LAYOUT)/finish/$(DESIGN).gds: $(ECO1_LAYOUT)/fill/$(DESIGN).odb flow/gds_
 	$(GDS_MERGE) -rd def_file=$(<D)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
 endif
 
+# Synchronizer ECO 2 on the routed release 1.1 database, a folder a step, at release 1.3's
+# constraints: CORE_PERIOD_PS set to the release's own period halves the crossing bounds
+ECO2 := build/eco2
+ECO2_PERIOD_PS := 888.9
+ECO2_TIMED := flow/settings.tcl flow/eco2_settings.tcl flow/eco1_changes.tcl constraints/func.sdc constraints/shift.sdc
+ECO2_STEP = IN_DIR=$(<D) OUT_DIR=$(@D) RELEASE_NOTES=$(ECO2)/swap CORE_PERIOD_PS=$(ECO2_PERIOD_PS)
+
+ifeq ($(ECO1_RULES),yes)
+.PHONY: eco2 eco2-swap eco2-time eco2-before eco2-repair eco2-route eco2-fill
+eco2: $(ECO2)/finish/$(DESIGN).gds
+eco2-swap: $(ECO2)/swap/$(DESIGN).odb
+eco2-time: $(ECO2)/time/scenes.tsv
+eco2-before: $(ECO2)/before/scenes.tsv
+eco2-repair: $(ECO2)/repair/$(DESIGN).odb
+eco2-fill: $(ECO2)/fill/$(DESIGN).odb
+
+# Crossing paths and the stages' hold on release 1.1 at release 1.3's constraints, before the swap
+$(ECO2)/before/scenes.tsv: $(ECO1)/fill/$(DESIGN).odb flow/eco2_time.tcl $(ECO2_TIMED)
+	mkdir -p $(@D)
+	$(ECO2_STEP) HOLD_LIST_PS=45 $(PNR) flow/eco2_time.tcl 2>&1 | tee $(@D)/time.log | sed -n '/^eco2_time:/p'
+
+$(ECO2)/swap/$(DESIGN).odb: $(ECO1)/fill/$(DESIGN).odb flow/eco2_swap.tcl flow/settings.tcl flow/eco2_settings.tcl flow/eco1_changes.tcl
+	mkdir -p $(@D)
+	$(ECO2_STEP) $(PNR) flow/eco2_swap.tcl 2>&1 | tee $(@D)/swap.log | sed -n '/^eco2_swap:/p'
+
+$(ECO2)/time/scenes.tsv: $(ECO2)/swap/$(DESIGN).odb flow/eco2_time.tcl $(ECO2_TIMED)
+	mkdir -p $(@D)
+	$(ECO2_STEP) $(PNR) flow/eco2_time.tcl 2>&1 | tee $(@D)/time.log | sed -n '/^eco2_time:/p'
+
+$(ECO2)/repair/$(DESIGN).odb: $(ECO2)/swap/$(DESIGN).odb flow/eco2_repair.tcl $(ECO2_TIMED)
+	mkdir -p $(@D)
+	$(ECO2_STEP) $(PNR) flow/eco2_repair.tcl 2>&1 | tee $(@D)/repair.log | sed -n '/^eco2_repair: round [0-9]*,/p;/^eco2_repair: [^r]/p'
+
+$(ECO2)/fill/$(DESIGN).odb: $(ECO2)/repair/$(DESIGN).odb flow/eco2_fill.tcl $(ECO2_TIMED)
+	mkdir -p $(@D)
+	$(ECO2_STEP) $(PNR) flow/eco2_fill.tcl 2>&1 | tee $(@D)/fill.log | sed -n '/^eco2_fill:/p'
+
+$(ECO2)/finish/$(DESIGN).gds: $(ECO2)/fill/$(DESIGN).odb flow/gds_merge.py
+	mkdir -p $(@D)
+	$(GDS_MERGE) -rd def_file=$(<D)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
+endif
+
 # Static drop of the placed grid, with the bump feeds for the sign-off configuration and the
 # macro powers of the limits in use
 LIMITS ?= signoff/txp.limits.toml
