@@ -296,7 +296,10 @@ ECO2_PERIOD_PS := 888.9
 ECO2_TIMED := flow/settings.tcl flow/eco2_settings.tcl flow/eco1_changes.tcl constraints/func.sdc constraints/shift.sdc
 ECO2_STEP = IN_DIR=$(<D) OUT_DIR=$(@D) RELEASE_NOTES=$(ECO2)/swap CORE_PERIOD_PS=$(ECO2_PERIOD_PS)
 
-ifeq ($(ECO1_RULES),yes)
+# As for ECO 1, a make with the ECO's folder as BUILD, or a grade's make, holds none of these rules.
+ECO2_RULES := $(if $(filter $(ECO2),$(BUILD))$(FLOW_GRADE),,yes)
+
+ifeq ($(ECO2_RULES),yes)
 .PHONY: eco2 eco2-swap eco2-time eco2-before eco2-repair eco2-route eco2-fill
 eco2: $(ECO2)/finish/$(DESIGN).gds
 eco2-swap: $(ECO2)/swap/$(DESIGN).odb
@@ -329,6 +332,12 @@ $(ECO2)/fill/$(DESIGN).odb: $(ECO2)/repair/$(DESIGN).odb flow/eco2_fill.tcl $(EC
 $(ECO2)/finish/$(DESIGN).gds: $(ECO2)/fill/$(DESIGN).odb flow/gds_merge.py
 	mkdir -p $(@D)
 	$(GDS_MERGE) -rd def_file=$(<D)/$(DESIGN).def -rd gds_file=$@ -r flow/gds_merge.py 2>&1 | tee $(@D)/finish.log | sed -n '/^gds_merge:/p'
+
+# Exceptions of the [frozen] table, from the stages and the new cells
+.PHONY: eco2-except
+eco2-except: $(ECO2)/fill/$(DESIGN).odb
+	scripts/eco2_except --stages $(ECO2)/swap/sync_stages.txt --new-cells $(ECO2)/repair/new_cells.tsv \
+	  --def $(ECO2)/fill/$(DESIGN).def --config signoff/txp_eco2.toml
 endif
 
 # Static drop of the placed grid, with the bump feeds for the sign-off configuration and the
@@ -477,6 +486,64 @@ doc/layout_eco1.png: $(ECO1_FINAL)/$(DESIGN).odb flow/picture.tcl
 eco1-targets: $(ECO1_FINAL)/$(DESIGN).odb
 	PNR="$(PNR)" scripts/targets --floorplan build/$(DESIGN)/floorplan/$(DESIGN).odb --routed $< --work $(ECO1)/targets
 endif
+
+# Views and checks of ECO 2 (release 1.3), on its filled layout, at its own constraints
+ifeq ($(ECO2_RULES),yes)
+ECO2_FINAL := $(ECO2)/fill
+ECO2_SCAN_CHAINS := $(ECO1)/place/scan_chains.txt
+ECO2_AS_BUILD = BUILD=$(ECO2) FINAL=$(ECO2_FINAL) CHAINS=$(ECO2_SCAN_CHAINS) CORE_PERIOD_PS=$(ECO2_PERIOD_PS)
+ECO2_RUN ?= build/signoff/txp_eco2
+
+.PHONY: eco2-views eco2-view-checks eco2-equiv eco2-floorplan-check eco2-scan-sim eco2-xprop eco2-targets \
+  eco2-crossing-bounds eco2-mtbf eco2-picture
+views: eco2-views
+
+eco2-views: $(ECO2)/finish/$(DESIGN).gds
+	$(MAKE) views $(ECO2_AS_BUILD)
+
+eco2-view-checks: eco2-views
+	$(MAKE) view-checks $(ECO2_AS_BUILD)
+
+# The swap and the hold cells change no function: the routed netlist against release 1.1's
+eco2-equiv: $(ECO2_FINAL)/$(DESIGN).odb $(ECO1_FINAL)/$(DESIGN).odb
+	DESIGN_TOP=$(DESIGN) $(EQUIVALENCE) $(ECO2_FINAL)/$(DESIGN).v $(ECO1)/synth $(ECO2)/equiv_release $(ECO1_FINAL)/$(DESIGN).v
+
+eco2-floorplan-check: $(ECO2_FINAL)/$(DESIGN).odb eco2-views
+	python3 scripts/check_floorplan.py $(ECO2_FINAL)/$(DESIGN).def --chains $(ECO2_SCAN_CHAINS) --lef $(ECO2)/views/$(DESIGN).lef
+
+eco2-scan-sim: $(ECO2_FINAL)/$(DESIGN).odb
+	scripts/scan_shift_sim --netlist $(ECO2_FINAL)/$(DESIGN).v --chains $(ECO2_SCAN_CHAINS) --models $(ECO1_SRC)/rtl/models \
+	  --work $(ECO2)/scan_sim
+
+eco2-xprop: $(ECO2_FINAL)/$(DESIGN).odb
+	scripts/xprop_sim --design eco/design.json --netlist $(ECO2_FINAL)/$(DESIGN).v --bench $(ECO1_SRC)/tb/xprop_tb.sv \
+	  --models $(ECO1_SRC)/rtl/models --work $(ECO2)/xprop
+
+eco2-targets: $(ECO2_FINAL)/$(DESIGN).odb
+	CORE_PERIOD_PS=$(ECO2_PERIOD_PS) PNR="$(PNR)" scripts/targets --floorplan build/$(DESIGN)/floorplan/$(DESIGN).odb --routed $< \
+	  --work $(ECO2)/targets --change '^eco2_hold_'
+
+# Crossing bounds of release 1.3's constraints, each printed
+eco2-crossing-bounds:
+	CORE_PERIOD_PS=$(ECO2_PERIOD_PS) scripts/check_crossing_bounds --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	  --period-ps $(ECO2_PERIOD_PS) --half --work $(ECO2)/crossings
+
+# Flag lead and failure rates of the synchronizers on a sign-off run of release 1.3, at SS and TT
+eco2-mtbf: $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv
+	scripts/crossing_lead --run $(ECO2_RUN) --work $(ECO2)/lead --tau $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv
+	scripts/crossing_lead --run $(ECO2_RUN) --work $(ECO2)/lead --reuse --tau $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv
+
+# Picture of the routed ECO 2
+eco2-picture: doc/layout_eco2.png
+
+doc/layout_eco2.png: $(ECO2_FINAL)/$(DESIGN).odb flow/picture.tcl
+	DEF=$(ECO2_FINAL)/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
+endif
+
+# Metastability time constant and window of the SLVT synchronizer flop, by transient simulation
+CROSSINGS_TAU := build/crossings
+$(CROSSINGS_TAU)/mtbf_sl/%/tau.tsv: scripts/sync_tau
+	scripts/sync_tau --cell SDFHx1_ASAP7_75t_SL --corner $* --work $(CROSSINGS_TAU)/mtbf_sl
 
 # Fast grade, release 1.2: release 1.1's source, with the bench's period patch, laid out afresh by
 # the release's stage rules in a folder of its own at the grade's core period, on release 1.1's

@@ -12,7 +12,9 @@ plan, and V1 to V9 from a second review of the grade, given only the
 requirements, the specification and the grade's plan, which worked concrete
 cases at 0.750 ns (hold at FF, SRAM reads, the crossings at the new clock
 ratio, scan shift, the register handshake and the reset of each domain in
-mid-traffic). Every fix below is now part of the specification. The last
+mid-traffic). S1 to S5 came from the review of the synchronizer ECO's plan
+(release 1.3), which worked its cases against the budgets, at the limits and
+across the modes. Every fix below is now part of the specification. The last
 column names the testbench run, model or check that covers each row, or says
 that it is planned.
 
@@ -363,6 +365,55 @@ that it is planned.
      - remark
      - The answer is corrected; the writer's 17-cycle hold still exceeds it.
      - specification, Verification
+   * - S1
+     - Read alone, ``CORE_PERIOD_PS`` = 888.9 for release 1.3 looks like
+       release 1.1's setting with 888.9 ps bounds, and an edit of the shared
+       constraint files would change the database that release 1.1 rebuilds
+       from.
+     - fault (plan)
+     - The constraints stay as released. A set core period halves every
+       crossing bound to or from ``clk_core``, and only release 1.3's
+       configuration sets it (Synchronizer ECO). The crossing-bounds check
+       runs on release 1.3's constraints and prints each bound.
+     - ``make eco2-crossing-bounds`` (8 bounds within their limits, 444.45
+       ps), seen to fail on the constraints without the period; release
+       1.1's DEF rebuilt byte for byte by ``make signoff``
+   * - S2
+     - A second stage moved beside its first shortens the data path and
+       breaks the frozen clock tree: SLVT hold margin 48.7 x 0.95 - 10 -
+       skew - t_hold = 36.3 - skew - t_hold ps, with release 1.1's core skew
+       up to 31.5 ps.
+     - serious
+     - No stage moves. Where stage-to-stage hold fails, the smallest hold
+       cell is allowed, and its delay comes off the resolution time in the
+       MTBF figure.
+     - sign-off hold at FF; the MTBF run on release 1.3's layout
+   * - S3
+     - The frozen table and the goals did not match the change: 195 swaps
+       count as resized cells, for which no goal was set, and hold buffers
+       legalized among release 1.1's cells would shift neighbours that no
+       exception names.
+     - serious
+     - Every release 1.1 cell is fixed in place during repair, the
+       exceptions are generated from the stages and the new cells, and
+       ``cells_resized`` has a goal of 195.
+     - the ``frozen`` and ``goals`` checks of the whole run
+   * - S4
+     - The hold work left out the scan hops. In shift each swapped flop also
+       drives its chain successor's SI pin, possibly on another leaf; the
+       hop's early delay at SS falls from about 81 to 46 ps, leaving about
+       5 ps before the SI hold time and clock OCV.
+     - serious
+     - Hold is timed and repaired on every path into and out of the swapped
+       flops at SS, TT and FF in both modes, with a hold cell on the SI
+       branch for a scan hop.
+     - sign-off hold in shift at every corner; the scan shift simulation of
+       every chain on the routed netlist
+   * - S5
+     - The plan stated release 1.1's MTBF as 4.6 days; 3.9e5 s is 4.5 days.
+     - remark
+     - The specification, the README and the run records say 4.5 days.
+     - the specification's figure, from run ``crossings-mtbf-eco1-ss``
 
 The second review of the grade also worked these cases and found no fault:
 hold at FF with a faster threshold mix (about 6 to 7% of cell area in hold

@@ -1861,7 +1861,129 @@ Failure rates).
 
 Release 1.1's synchronizers are RVT (``SDFHx1_ASAP7_75t_R``, tau 21.63 ps
 and T0 6.66 ps at SS), and its synchronizers into ``clk_core`` at 1.125 GHz
-fail once in 3.9e5 s at SS, about 4.6 days (run ``crossings-mtbf-eco1-ss``).
+fail once in 3.9e5 s at SS, which is 4.5 days (run ``crossings-mtbf-eco1-ss``).
+
+Synchronizer ECO
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.1 with every synchronizer flop swapped to SLVT and
+the crossing bounds halved, laid in as ECO 2 on release 1.1's routed database
+(``make eco2``, build folder ``build/eco2``), so that release 1.1's placement,
+clock trees and closure stand. It replaces release 1.1 for 1.125 GHz parts.
+It mends two faults of release 1.1 that the fast grade's crossing work found
+(run record Crossings of the fast grade):
+
+* The synchronizers are RVT scan flops (tau 21.63 ps, T0 6.66 ps at SS).
+  With every writer at its full rate, the seven synchronizers into
+  ``clk_core`` fail once in 3.9e5 s at SS, which is 4.5 days (run
+  ``crossings-mtbf-eco1-ss``), and the four into ``clk_host`` once in 5.1e8 s.
+* Every crossing is bounded to one core period (888.9 ps), so by the
+  constraints a flush flag has no lead over the clear of its pointer, and the
+  request crossing could offer one stale request (run record Crossings of the
+  fast grade, Release 1.1 by its constraints).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.3
+   * - Start
+     - release 1.1's routed database, the DEF that run ``eco1-whole-7``
+       signed off (``build/eco1/fill/txp.def``)
+   * - Source and synthesis
+     - release 1.1's, unchanged. A synchronizer flop's threshold voltage is
+       a physical choice behind the ``sync_cell`` and ``reset_sync``
+       wrappers, so the configuration names release 1.1's synthesized netlist
+   * - Limits
+     - ``signoff/txp.limits.toml``, unchanged (1.125 GHz)
+   * - Constraints
+     - the released files, unchanged. ``signoff/txp_eco2.toml`` sets
+       ``CORE_PERIOD_PS`` = 888.9 in both modes, which halves every crossing
+       bound to or from ``clk_core`` to 444.4 ps, as in the grade. Release
+       1.1's configuration sets no core period, so its bounds stay one period
+   * - Changes
+     - both stages of every ``sync_cell`` and ``reset_sync`` swapped in place
+       to the SLVT flop of the same footprint, and hold cells on the paths of
+       the swapped flops that need them
+   * - Stays
+     - every other cell and its place, the clock trees, the scan chains and
+       their order, the outline, ports, pins, M7 bands and grid, and every
+       wire that no hold cell touches
+   * - Sign-off
+     - ``signoff/txp_eco2.toml``, with a ``[frozen]`` table against release
+       1.1's routed DEF on ports, pins, pin order, outline, clock tree and
+       placement, and the goals below
+
+The flavours of an ASAP7 cell differ only in their threshold layers, so a
+swap moves no pin and no wire. No stage moves. A second stage moved beside its
+first would shorten the data path and, on another leaf of the frozen tree,
+cost hold margin. Unmoved, the pairs keep their resolution time, and the
+SLVT flop's tau of 10.41 ps doubles the ratio of resolution time to tau.
+
+Hold around the swapped flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SLVT flop's clock-to-QN is 48.7 ps at SS against 85.6 ps for RVT, and
+shorter at TT and FF too, so hold shrinks on every path that a swapped flop
+launches: first stage to second stage, second stage into its domain, and in
+shift each flop's scan hop to its chain successor, which may sit on another
+leaf up to the domain's skew later. Paths into a swapped flop see the SLVT
+flop's own hold time. ``flow/eco2_time.tcl`` times every path into and out of
+the 196 stages at SS, TT and FF in both modes, on wires extracted with the
+kit's rules, as the sign-off does. ``flow/eco2_repair.tcl`` then puts a hold
+cell (``HB1xp67`` to ``HB4xp67``, the smallest whose delay covers the miss)
+on each pin that misses 5 ps of hold. On a path out of a stage the cell goes
+on the first pin that the stage drives, where that pin's setup slack pays
+for it, else on the endpoint. On a scan hop that is the successor's SI
+branch. Every cell of release 1.1 stays fixed in place during repair, so only
+the new cells take free sites, and only the nets whose pins changed are
+routed again. Between two stages, the smallest hold cell is allowed where
+hold fails, and its delay comes off that pair's resolution time, because the
+MTBF figure takes the resolution time as the setup slack from the first stage
+to the second on the routed layout.
+
+Goals of the change
+^^^^^^^^^^^^^^^^^^^
+
+The goals were set from the change's size before the first repair, from a
+query of release 1.1's routed database and from its timing at release 1.3's
+constraints (run ``eco2-before``, ``make eco2-before``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Figure
+     - Most
+     - Derivation
+   * - ``cells_resized``
+     - 195
+     - The 196 stages are 194 ``SDFHx1_ASAP7_75t_R``, one
+       ``SDFHx1_ASAP7_75t_L`` and one ``SDFHx3_ASAP7_75t_SL`` (the second
+       stage of ``u_rst_core``, which release 1.0's repair sized), so 195
+       swaps. No crossing path comes within 10 ps of the 444.4 ps bound on
+       release 1.1's layout (the longest, ``clk_core`` to ``clk_mac`` at SS,
+       keeps 55.2 ps), so no cell is sized for a bound
+   * - ``cells_added``
+     - 564
+     - One hold cell at most on each pin where a path into or out of a stage
+       keeps under 45 ps of hold on release 1.1 in any of the six scenes:
+       307 first pins driven by a stage and 385 endpoints of paths into a
+       stage, 564 pins together. The 45 ps are the SLVT flop's largest gain
+       in clock-to-QN (37 ps at SS), the 5 ps margin and 3 ps to spare
+   * - ``cells_removed``
+     - 0
+     - Nothing is removed
+   * - ``cells_moved``
+     - 0
+     - No stage moves, and every cell of release 1.1 is fixed in place during
+       repair
+   * - ``nets_rerouted``
+     - 1,700
+     - Each hold cell splits one net into two that are routed again, and the
+       router may move about one neighbour a new net aside (ECO 1 moved 0.7),
+       so three nets a cell: 3 x 564 = 1,692
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -14,6 +14,11 @@ set cells [eco1_cells]
 set wires [eco1_wires]
 set stages [get_cells [eco1_read_names $::env(IN_DIR)/sync_stages.txt]]
 
+# Free the stages' pins for hold cells; the stages themselves never change here
+foreach inst [eco2_sync_insts] {
+  $inst setDoNotTouch 0
+}
+
 # Take out the fill, which the new cells need room in
 remove_fillers
 
@@ -90,7 +95,10 @@ if {[dict size $left]} {
   error "eco2_repair: [dict size $left] pins still miss hold after $eco2_rounds rounds"
 }
 
-# Free the release's cells again
+# Free the release's cells again, and keep repair off the stages
+foreach inst [eco2_sync_insts] {
+  $inst setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

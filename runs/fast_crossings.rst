@@ -770,7 +770,7 @@ and ``crossings-mtbf-eco1-tt`` (``build/crossings/lead_eco1``):
      - 2.9e73
 
 Release 1.1's synchronizers into ``clk_core`` fail at SS once in 3.9e5 s,
-about 4.6 days, with the host writing every cycle. This is a weakness of
+which is 4.5 days, with the host writing every cycle. This is a weakness of
 release 1.1 at the slow corner. Its synchronizers into ``clk_host`` last
 5.1e8 s (16 years) at SS. At TT release 1.1 lasts 1.2e17 s into ``clk_core``, about 3.7e9 years.
 
@@ -873,7 +873,7 @@ Weaknesses found
   have no lead over the cleared pointer, and the request crossing can then
   offer a stale request, which the host controller reads a second time.
 * Release 1.1 at SS: its two-flop RVT synchronizers into ``clk_core`` give an
-  MTBF of 3.9e5 s (about 4.6 days) at 1.125 GHz.
+  MTBF of 3.9e5 s (4.5 days) at 1.125 GHz.
 * A crossing bound of three quarters of the period would not cover the
   window, jitter and both trees at their skew limits. The grade's half
   period does.

@@ -189,10 +189,11 @@ proc launch_domain {net} {
   return ""
 }
 
-# List the hold buffers, named hold<N> by the repair
+# List the hold buffers, named hold<N> by the repair and as HOLD_NAMES gives for an ECO's own
+set hold_names [expr {[info exists ::env(HOLD_NAMES)] ? $::env(HOLD_NAMES) : {^hold[0-9]+$}}]
 set hold [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp $hold_names [$inst getName]]} {
     dict set hold [$inst getName] $inst
     put buffer [$inst getName] [[$inst getMaster] getName] [area [$inst getMaster]]
   }

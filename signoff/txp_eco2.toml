@@ -12,9 +12,46 @@ gds = "build/eco2/finish/txp.gds"
 # The routed release 1.1 database is the start, and only the swapped stages and the hold cells may differ
 [frozen]
 start = "build/eco1/fill/txp.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "netlist"]
 # Exceptions, written by scripts/eco2_except from the synchronizer stages and the new cells
 except = [
+  # the 196 synchronizer stages, both stages of every sync_cell and reset_sync, in
+  # 12 banks: each swapped in place to the SLVT flop of the same footprint
+  "g_port*.u_egress.u_sync_to_core.stage*",
+  "g_port*.u_egress.u_sync_to_mac.stage*",
+  "u_host_req.u_sync_to_core.stage*",
+  "u_host_req.u_sync_to_host.stage*",
+  "u_host_rx.u_sync_to_core.stage*",
+  "u_host_rx.u_sync_to_host.stage*",
+  "u_regs.u_sync_to_ahb.stage*",
+  "u_regs.u_sync_to_core.stage*",
+  "u_rst_ahb.stage*",
+  "u_rst_core.stage*",
+  "u_rst_host.stage*",
+  "u_rst_mac.stage*",
+  # the 27 hold cells on scan hops, each on the SI branch of the chain successor of a swapped stage
+  "eco2_hold_scan*",
+  # the 20 cells outside the stages whose input a hold cell on scan hops now drives
+  "g_port[0].u_egress.control_q[54][4]$_DFFE_PP_",
+  "g_port[0].u_egress.control_q[55][5]$_DFFE_PP_",
+  "g_port[1].u_egress.control_q[45][8]$_DFFE_PP_",
+  "g_port[1].u_egress.control_q[45][9]$_DFFE_PP_",
+  "g_port[1].u_egress.open_q[1]$_SDFFE_PP0P_",
+  "g_port[1].u_egress.sent_bin_core_q[2]$_DFF_P_",
+  "g_port[1].u_egress.sent_bin_core_q[3]$_DFF_P_",
+  "g_port[1].u_egress.sent_bin_core_q[5]$_DFF_P_",
+  "g_port[1].u_egress.u_wr_control.flush_q$_SDFFE_PP1P_",
+  "hold18474",
+  "hold20309",
+  "u_builder.g_port[1].u_staging.below_cap_q$_SDFF_PP0_",
+  "u_host_req.entry_q[1][21]$_DFFE_PP_",
+  "u_host_rx.rd_gray_q[0]$_DFFE_PP_",
+  "u_host_rx.rd_gray_q[2]$_DFFE_PP_",
+  "u_host_rx.rd_gray_q[4]$_DFFE_PP_",
+  "u_host_rx.u_rd_control.count_q[3]$_SDFFE_PP0P_",
+  "u_regs.hrdata_q[17]$_DFFE_PP_",
+  "u_regs.rdata_q[16]$_DFFE_PP_",
+  "u_regs.rdata_q[17]$_DFFE_PP_",
 ]
 # End of the written exceptions
 reason = "ECO 2 swaps both stages of every synchronizer to the SLVT flop of the same footprint in place and adds hold cells on the paths into and out of them"

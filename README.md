@@ -254,9 +254,9 @@ nothing, because every tool it uses is part of that installation.
   record Crossings of the fast grade). The grade's bound of half its period
   leaves the lead at every crossing.
 - The synchronizers of releases 1.0 and 1.1 are RVT scan flops, whose
-  metastability time constant is about 21.5 ps at SS by a transistor-level
+  metastability time constant is 21.6 ps at SS by a transistor-level
   fit. Taking every pointer to change at its writer's full clock rate, the
-  synchronizers into the core domain then have an MTBF of about 5 days at SS
+  synchronizers into the core domain then have an MTBF of 3.9e5 s (4.5 days) at SS
   (run record Crossings of the fast grade). The grade's SLVT synchronizers
   remove this; the releases keep it.
 - The grade's mutant check caught 26 of 30 and 16 of 20, one fewer than
