@@ -395,7 +395,7 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 
 # Continuous integration
 # The sign-off command's source checks, coverage and mutants come first, with
-# the source checks of ECO 1 and of the fast grade on their patched copies
+# the source checks of ECO 1, of the fast grade and of ECO 2 on their copies
 # beside them, one after the other on cores of their own, then the flow
 # through global placement with its checks, equivalence, the early sign-off of
 # the placed design and the floorplan and scan check.
@@ -406,11 +406,13 @@ ci:
 	(signoff run signoff/txp_eco1.toml -j 4 --only lock,design,bench --out build/signoff/txp_eco1 \
 	  > build/signoff/txp_eco1.ci.log 2>&1; echo $$? > build/signoff/txp_eco1.ci.status; \
 	  signoff run signoff/txp_fast.toml -j 4 --only lock,design,bench --out build/signoff/txp_fast \
-	  > build/signoff/txp_fast.ci.log 2>&1; echo $$? > build/signoff/txp_fast.ci.status) & \
+	  > build/signoff/txp_fast.ci.log 2>&1; echo $$? > build/signoff/txp_fast.ci.status; \
+	  signoff run signoff/txp_eco2.toml -j 4 --only lock,design --out build/signoff/txp_eco2_ci \
+	  > build/signoff/txp_eco2.ci.log 2>&1; echo $$? > build/signoff/txp_eco2.ci.status) & \
 	signoff run signoff/txp.toml -j 11 --only lock,design,bench,coverage,mutants; status=$$?; \
-	wait; cat build/signoff/txp_eco1.ci.log build/signoff/txp_fast.ci.log; \
+	wait; cat build/signoff/txp_eco1.ci.log build/signoff/txp_fast.ci.log build/signoff/txp_eco2.ci.log; \
 	test $$status -eq 0 && test "$$(cat build/signoff/txp_eco1.ci.status)" = 0 && \
-	  test "$$(cat build/signoff/txp_fast.ci.status)" = 0
+	  test "$$(cat build/signoff/txp_fast.ci.status)" = 0 && test "$$(cat build/signoff/txp_eco2.ci.status)" = 0
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
