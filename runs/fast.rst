@@ -257,6 +257,223 @@ What was not checked
   the kit's cells, not from a characterised library or silicon.
 - The insertion delay of the grade's trees reads 330.3 ps at SS for
   ``clk_core`` and at most 331.9 ps in any domain, against the 350 ps
-  target, 18 ps of margin. A layout before the last one read 290 ps;
-  the difference comes from the tree builder's result on a slightly
-  different placement and was not traced further.
+  target, 18 ps of margin. A layout before the last one read 290 ps. The
+  rise lies in the trunk above the tree's first branch, which the tree
+  builder chose differently on the two placements (Clock insertion of two
+  layouts). A later change of the placement can move the insertion by a
+  similar amount either way.
+
+Clock insertion of two layouts
+------------------------------
+
+The grade's insertion at SS rose from 290.0 ps on the layout of commit
+6e5999b to 330.3 ps on the final layout. The earlier figure is the layout
+targets' reading of the layout that ``fast-whole-2`` signed off, in the own
+checks run on it in the working copy, whose log stays in the build folder.
+The run table does not name that reading, and the history of this record,
+the run table and the README gives no commit for it. It was matched by
+rebuilding that layout and measuring it again. The final layout is made by the flow of
+commit 452650f, which is unchanged from 4f9593b on.
+
+================  ==========================================================
+Run               What was run
+================  ==========================================================
+fast-insertion-1  ``make fast`` of commit 6e5999b in a scratch worktree with
+                  its own build folder and release 1.1's routed DEF as the
+                  outline, at 4 threads, in 5.5 minutes
+fast-insertion-2  ``scripts/targets`` on that layout and, in a folder of its
+                  own, on the final layout in ``build/fast``
+fast-insertion-3  ``scripts/clock_paths.tcl`` on the clock tree and trimmed
+                  databases of both layouts in the flow's place-and-route
+                  tool, and on both routed DEFs in stock OpenROAD
+fast-insertion-4  the flow's tree command alone on the two placements, with
+                  the flow's settings, without its timing-driven choices, at
+                  core periods of 0.8889 and 0.700 ns, with one clock gate
+                  moved a site, and with the reset ports out of timing
+================  ==========================================================
+
+The stage scripts set their own thread count of 8, so ``THREADS=4`` on the
+make command line caps only synthesis. For ``fast-insertion-1`` every layout
+session was capped at 4 threads by an init script outside the repository.
+The rebuild printed the same stage lines as the 8-thread make of that
+commit, its checkpoints from synthesis through the stitch are byte for byte
+those of the final layout, and the layout targets read the same figures as
+on the original, so the thread count changed nothing.
+
+======================  ======================  ======================
+Figure                  Layout of 6e5999b       Final layout
+======================  ======================  ======================
+routed DEF sha256       2cd430c4...             bee5dbd9...
+clk_core insertion      290.0 ps                330.3 ps
+clk_core mean arrival   275.8 ps                319.6 ps
+clk_core skew           31.5 ps                 25.5 ps
+clk_host insertion      284.1 ps                331.9 ps
+clk_mac insertion       266.0 ps                312.1 ps
+clk_ahb insertion       262.0 ps                324.3 ps
+root delay cells        8, 6 and 8              10, 8 and 11
+clock buffers           1,935                   1,923
+BUFx16f, BUFx12         141, 1,467              153, 1,464
+BUFx8, BUFx4            178, 149                293, 13
+clock gates             2,525                   2,525
+levels to a register    6 to 8                  7 to 9
+first branch            root, 4 ways            second cell, 2 ways
+first branch output     64.7 ps                 101.5 ps
+path below it           225.3 ps                228.8 ps
+======================  ======================  ======================
+
+Arrivals are at SS on extracted wires of the trimmed layout, without
+derates, as the layout targets measure them (``fast-insertion-2`` and
+``fast-insertion-3``). The cell counts are those of the clock tree stage,
+which routing and the trim leave as they are. Every tree cell is SLVT. The
+root delay cells are those of ``clk_host``, ``clk_mac`` and ``clk_ahb``,
+which the clock tree stage adds until each tree arrives with the core tree.
+
+The latest register of ``clk_core`` lies on these paths. Places are in um,
+delays in ps. A cell's delay runs from its clock input to its output, and
+the wire's delay from that output to the next input.
+
+Layout of 6e5999b, latest register ``g_port[2].u_payload.hold_data[214]``:
+
+=====  ============================  =======  ============  ======  ====  ====  =======
+Level  Cell                          Master   Place         Fanout  Cell  Wire  Arrival
+=====  ============================  =======  ============  ======  ====  ====  =======
+0      port ``clk_core``                      153.9, 0.0    1       0.0   34.5  0.0
+1      ``clkbuf_0_clk_core``         BUFx16f  146.4, 80.9   4       30.1  19.1  64.7
+2      ``clkbuf_2_2_0_clk_core``     BUFx8    197.0, 123.3  1       33.6  2.6   117.4
+3      ``clkbuf_3_4_0_clk_core``     BUFx4    193.9, 162.4  1       24.3  0.1   144.2
+4      ``clkbuf_5_6__f_clk_core``    BUFx12   194.6, 162.1  5       27.2  4.1   171.5
+5      ``clkbuf_leaf_118_clk_core``  BUFx12   193.8, 171.9  9       33.2  1.3   208.8
+6      ``clkbuf_leaf_457_clk_core``  BUFx12   194.8, 175.1  10      33.3  3.3   243.5
+7      ``clockgate$_1074``           ICGx1    195.7, 182.4  1       18.1  0.1   264.9
+8      ``clkbuf_0__021010_``         BUFx12   195.6, 182.9  6       23.4  1.6   288.4
+=====  ============================  =======  ============  ======  ====  ====  =======
+
+Final layout, latest register ``u_builder.g_port[3].u_context.plan_bytes[4]``:
+
+=====  ============================  =======  ============  ======  ====  ====  =======
+Level  Cell                          Master   Place         Fanout  Cell  Wire  Arrival
+=====  ============================  =======  ============  ======  ====  ====  =======
+0      port ``clk_core``                      153.9, 0.0    1       0.0   12.1  0.0
+1      ``clkbuf_0_clk_core``         BUFx16f  183.2, 2.3    1       22.1  28.4  34.1
+2      ``clkbuf_1_0_0_clk_core``     BUFx12   148.0, 124.6  2       39.0  17.1  101.5
+3      ``clkbuf_2_1_0_clk_core``     BUFx16f  225.9, 106.0  3       30.8  15.7  149.4
+4      ``clkbuf_3_2__f_clk_core``    BUFx16f  169.8, 70.6   6       30.0  4.9   195.1
+5      ``clkbuf_leaf_8_clk_core``    BUFx16f  163.0, 74.1   11      28.7  11.9  228.7
+6      ``clkbuf_5_19__f_clk_core``   BUFx16f  152.3, 40.4   6       25.8  1.2   266.5
+7      ``clkbuf_leaf_270_clk_core``  BUFx8    154.0, 51.4   7       31.2  2.8   298.9
+8      ``clockgate$_1306``           ICGx1    154.8, 59.0   6       28.3  0.4   329.9
+=====  ============================  =======  ============  ======  ====  ====  =======
+
+The cells add up to 223.2 ps and the wires to 66.8 ps on the earlier path,
+against 235.9 ps and 94.4 ps on the final one. At the clock tree stage, on
+the tree stage's wire estimate, the same measure reads 292.1 and 334.0 ps.
+Stock OpenROAD, reading the routed DEFs, reads 288.2 and 332.0 ps, with the
+first branch output at 63.0 and 101.4 ps.
+
+Cause
+~~~~~
+
+The rise lies in the trunk of the ``clk_core`` tree, above its first branch
+point. On the earlier layout the BUFx16f root stands near the middle of the
+core, 88 um from the port on the south edge, and is itself the first branch,
+four ways. On the final layout the root stands at the port and drives one
+wire across 158 um to a lone BUFx12 at (148.0, 124.6) um, which is the first
+branch, two ways. That adds one level to the tree, and the lone BUFx12 takes
+39.0 ps, against 30.1 ps for the earlier root, because it is driven through
+the long wire. The first branch output arrives 36.8 ps later. Below it the
+latest path is only 3.5 ps longer. After a two-way split the branches run
+further (the first three nets below the branch span 190, 125 and 94 um,
+against 42, 1 and 94 um), so the wires below it take about 22 ps more and
+the cells about 18 ps less. Every register sits below the trunk, so the mean
+arrival rose by 43.8 ps, more than the latest. The other trees follow the
+core tree through their root delay cells. No macro clock pin and no
+synchronizer flop lies on either path, and the final path's buffers are no
+smaller than the earlier path's.
+
+The placement change reached the tree only through the netlist and placement
+that the repairs left. Both layouts share every checkpoint from synthesis
+through the stitch byte for byte. Commit 452650f moves the synchronizer swap
+behind the port buffering, which then buffers the four reset ports (388
+input buffers against 384). The slew repair after it counts the same, but
+the setup repair on ideal clocks takes other decisions (it inserts 895
+buffers and removes 919, against 837 and 854). After legalization, 38,666 of
+the 74,393 cells common to both placements sit elsewhere, 2,298 of them by
+more than 10 um. Registers and clock gates moved by 14.2 um at most, and the
+196 synchronizer flops, SLVT in both, by 1.8 um at most. The centroid of the
+5,606 clock pins on the port's net before the tree is (144.1, 72.4) um in
+both placements.
+
+The tree builder's first branch is a discrete choice over the whole
+placement. Run alone on each placement (``fast-insertion-4``, the builder's
+own estimate right after the tree), it gave these first branches and latest
+registers:
+
+==========  ======================  =================================  ===========
+Placement   Builder settings        First branch, place in um          Latest
+==========  ======================  =================================  ===========
+6e5999b     the flow's              root, (146.4, 80.9), 4 ways        292.1 ps
+6e5999b     no timing-driven        BUFx12, (151.8, 100.6), 4 ways     290.5 ps
+            choices
+6e5999b     period 0.8889 ns        root, (161.1, 82.5), 2 ways        301.9 ps
+6e5999b     period 0.700 ns         BUFx12, (169.9, 104.9), 4 ways     323.6 ps
+final       the flow's              BUFx12, (148.0, 124.6), 2 ways     334.0 ps
+final       no timing-driven        BUFx12, (148.0, 124.6), 2 ways     333.9 ps
+            choices
+final       period 0.8889 ns        BUFx4, (126.8, 92.2), 2 ways       329.0 ps
+final       period 0.700 ns         BUFx8, (163.0, 106.0), 2 ways      329.4 ps
+==========  ======================  =================================  ===========
+
+Where the first branch is not the root, the root stands at the port. The
+final placement gave a two-way first branch and 329.0 to 334.0 ps in every
+run. The earlier placement gave 290.5 to 323.6 ps, so the earlier layout's
+290 ps sat at the low end of what its placement gives. Moving one clock gate
+by a site (three gates on each placement) and taking the reset ports out of
+timing changed neither tree. Which part of the
+placement tips the builder toward the two-way branch was not found. The
+builder moved the latest register by 33 ps on one placement under other
+constraints, so a later change that moves the placement can move the
+insertion by a similar amount either way, against 18 ps of margin.
+
+Report lines of ``fast-insertion-3`` (routed, SS) and of the clock tree
+stage's own measure, the earlier layout first:
+
+::
+
+  registers  16417  mean 275.8 ps  latest 290.0 ps
+  branch     clkbuf_0_clk_core      64.7 ps at its output   225.3 ps below it
+  registers  16417  mean 319.6 ps  latest 330.3 ps
+  branch     clkbuf_1_0_0_clk_core  101.5 ps at its output  228.8 ps below it
+
+  cts: clk_core 16435 registers, insertion 266.1 to 292.1 ps, skew 25.9 ps
+  cts: clk_core 16435 registers, insertion 312.8 to 334.0 ps, skew 21.2 ps
+
+To trace a layout yourself, run the script from the repository root with the
+flow's place-and-route command (``PNR`` of the tools folder), for example::
+
+  CORE_PERIOD_PS=750 FLOW_GRADE=fast PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+    DATABASE=build/fast/trim/txp.odb STAGE=routed CTS_LOG=build/fast/cts/cts.log \
+    REPORT=build/fast/clock_paths.txt $PNR scripts/clock_paths.tcl
+
+``STAGE=placed`` takes the clock tree stage's wire estimate, for
+``build/fast/cts/txp.odb``. ``CLOCK`` names another port than ``clk_core``.
+A DEF works in stock OpenROAD, which cannot read the flow's databases. The
+script stops with an error on a missing input, a log without the tree
+builder's summary of the clock or the flow's measure of it, a port without a
+net, a tree without registers, or a path that does not reach the port. It
+was seen to fail on a missing database, on the placement log given as the
+tree log, on a tree log cut by one line, on one without the flow's measure,
+on ``CLOCK=clk_nope`` (stopped at the log) and on ``STAGE=trimmed``. The
+checks of the port, the tree and the path were not driven to fail.
+
+Not checked here:
+
+- The builder's inner choice was not traced, only its results on the two
+  placements and the variants above. The trials read the builder's estimate
+  before repair and routing, not the trimmed layout.
+- Paths were traced at SS only, and only for ``clk_core``. The other three
+  trees and the macro clock pins (262.4 to 286.5 ps on the earlier layout,
+  307.1 to 321.9 ps on the final one) were read from the layout targets.
+- The earlier layout's own DEF was never recorded, so the rebuild is matched
+  to it by its stage lines and figures, not by its DEF.
+- No change to the grade's flow was tried, such as placing the tree's root or
+  bounding its trunk. The grade's layout and figures stand as signed off.

@@ -49,3 +49,7 @@ fast-whole-3,2026-12-23,8d93b2f,trim,32,70082,12244.8,54,0.0,0.0,2.5,0,0,"whole 
 fast-clean-1,2026-12-23,4f9593b,trim,32,,,,,,,,,"make signoff from a clean checkout beside the lock: all three DEFs and synthesized netlists byte for byte as the working copy; 1.0 SIGNOFF PASS (29 passed) and 1.1 SIGNOFF PASS (30 passed) at the release bars; the grade's step SIGNOFF ERROR (--release with --record refused); eco1-equiv-rtl INCONCLUSIVE; every other own check passed on the three layouts"
 ci-clone-3,2026-12-23,6522b6d,place,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME: passed in 11 minutes 3 seconds, beside the fast-clean-2 sign-off run; release 1.0 design, bench, coverage and mutants, ECO 1 and fast grade design and bench, the flow to placement, equivalence and the early sign-off; lock not applicable in that folder"
 fast-clean-2,2026-12-23,4d6312e,trim,32,70082,12244.8,54,0.0,0.0,2.5,0,0,"the grade step of make signoff run again by hand in the clean checkout of fast-clean-1, on its own layout (DEF bee5dbd9), after the recipe fix: signoff run signoff/txp_fast.toml -j 8 --release: SIGNOFF PASS txp_fast, 30 passed, lock, frozen and record passing; 32 minutes"
+fast-insertion-1,2026-12-23,6e5999b,trim,32,,,,,,,,,"make fast of commit 6e5999b rebuilt in a scratch worktree (DEF 2cd430c4): its stage lines and layout targets match the original layout; clk_core insertion 290.0 ps at SS"
+fast-insertion-2,2026-12-23,4f9593b,trim,32,,,,,,,,,"scripts/targets on the layouts of 6e5999b and the final grade (bee5dbd9): clk_core insertion 290.0 and 330.3 ps at SS"
+fast-insertion-3,2026-12-23,4f9593b,trim,32,,,,,,,,,"scripts/clock_paths.tcl on both layouts: first branch output 64.7 and 101.5 ps, path below it 225.3 and 228.8 ps; the rise lies in the trunk"
+fast-insertion-4,2026-12-23,4f9593b,cts,32,,,,,,,,,"tree builder alone on both placements with variants: 290.5 to 323.6 ps on the earlier placement, 329.0 to 334.0 ps with a two-way first branch on the final one"

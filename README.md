@@ -267,9 +267,15 @@ nothing, because every tool it uses is part of that installation.
   answers it outside the sign-off; the other seven survivors were each
   answered afresh at 0.750 ns (specification, Verification).
 - The grade's clock trees read 330.3 ps of insertion at SS for `clk_core`
-  and at most 331.9 ps in any domain, 18 ps under the 350 ps target. A
-  layout before the final one read 290 ps; the difference came with a small
-  change of the placement and was not traced further.
+  and at most 331.9 ps in any domain, 18 ps under the 350 ps target. The
+  layout of commit 6e5999b read 290.0 ps. The rise lies in the trunk: on
+  the final placement the tree builder puts its root at the port and its
+  first branch, two ways, 158 um away, one level more and 36.8 ps later at
+  the branch, where the earlier placement had a four-way root near the core's
+  middle (run record Fast grade and release 1.2, Clock insertion of two
+  layouts, runs `fast-insertion-1` to `-4`). Which detail of the placement
+  tips the builder was not found, so a later placement change can move the
+  insertion by a similar amount either way.
 - The grade's figures that touch an SRAM are estimates: its worst macro read
   at SS has +111.7 ps and its worst macro input setup +77.7 ps against
   typical views derated by 10%, and a real slow macro may be 57 to 80 ps
