@@ -444,7 +444,9 @@ ECO1_AS_BUILD = BUILD=$(ECO1) FINAL=$(ECO1_FINAL) CHAINS=$(ECO1_SCAN_CHAINS)
 
 .PHONY: eco1-views eco1-view-checks eco1-equiv eco1-equiv-rtl eco1-equiv-synth eco1-equiv-synthesis eco1-floorplan-check eco1-scan-sim \
   eco1-xprop eco1-targets
+ifeq ($(BUILD),build/$(DESIGN))
 views: eco1-views
+endif
 
 eco1-views: $(ECO1)/finish/$(DESIGN).gds
 	$(MAKE) views $(ECO1_AS_BUILD)
@@ -484,6 +486,14 @@ eco1-picture: doc/layout_eco1.png
 doc/layout_eco1.png: $(ECO1_FINAL)/$(DESIGN).odb flow/picture.tcl
 	DEF=$(ECO1_FINAL)/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 
+# Picture of the floorplan: macros, kept M7 bands and placed cells of release 1.1, without wiring or fill
+# The picture is cut to a palette, since the cells' texture makes the full-colour image large.
+.PHONY: floorplan-picture
+floorplan-picture: doc/floorplan.png
+
+doc/floorplan.png: $(ECO1_FINAL)/$(DESIGN).odb flow/picture_floorplan.tcl
+	DEF=$(ECO1_FINAL)/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture_floorplan.tcl
+
 # The release's floorplan is read as it lies, since a rule for it would remake the release.
 eco1-targets: $(ECO1_FINAL)/$(DESIGN).odb
 	PNR="$(PNR)" scripts/targets --floorplan build/$(DESIGN)/floorplan/$(DESIGN).odb --routed $< --work $(ECO1)/targets
@@ -498,7 +508,9 @@ ECO2_RUN ?= build/signoff/txp_eco2
 
 .PHONY: eco2-views eco2-view-checks eco2-equiv eco2-floorplan-check eco2-scan-sim eco2-xprop eco2-targets \
   eco2-crossing-bounds eco2-mtbf eco2-picture
+ifeq ($(BUILD),build/$(DESIGN))
 views: eco2-views
+endif
 
 eco2-views: $(ECO2)/finish/$(DESIGN).gds
 	$(MAKE) views $(ECO2_AS_BUILD)
@@ -531,9 +543,13 @@ eco2-crossing-bounds:
 	  --period-ps $(ECO2_PERIOD_PS) --half --work $(ECO2)/crossings
 
 # Flag lead and failure rates of the synchronizers on a sign-off run of release 1.3, at SS and TT
+# The target is the specification's: 3.2e11 s (10,000 years) into every domain
+ECO2_MTBF_TARGET_S := 3.2e11
 eco2-mtbf: $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv
-	scripts/crossing_lead --run $(ECO2_RUN) --work $(ECO2)/lead --tau $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv
-	scripts/crossing_lead --run $(ECO2_RUN) --work $(ECO2)/lead --reuse --tau $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv
+	scripts/crossing_lead --run $(ECO2_RUN) --work $(ECO2)/lead --tau $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv \
+	  --mtbf-target-s $(ECO2_MTBF_TARGET_S)
+	scripts/crossing_lead --run $(ECO2_RUN) --work $(ECO2)/lead --reuse --tau $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv \
+	  --mtbf-target-s $(ECO2_MTBF_TARGET_S)
 
 # Picture of the routed ECO 2
 eco2-picture: doc/layout_eco2.png
@@ -579,7 +595,9 @@ fast-check: fast-src | $(ECO1)/fill/$(DESIGN).def
 
 # Views and the project's own checks of the grade, by the release's rules in the grade's make
 .PHONY: fast-views fast-view-checks fast-equiv fast-floorplan-check fast-scan-sim fast-xprop fast-targets fast-picture
+ifeq ($(BUILD),build/$(DESIGN))
 views: fast-views
+endif
 
 fast-views: fast
 	$(MAKE) views $(FAST_AS_BUILD)
@@ -619,22 +637,25 @@ crossing-bounds:
 	CORE_PERIOD_PS=$(FAST_PERIOD_PS) scripts/check_crossing_bounds --sdc constraints/func.sdc --sdc constraints/shift.sdc \
 	  --period-ps $(FAST_PERIOD_PS) --grade --work build/crossings
 
-# Sign-off of release 1.0, ECO 1 (release 1.1) and the fast grade (release 1.2): the three layouts
-# to GDS with their views, the sign-off command at the release bars on each, then the project's own
+# Sign-off of release 1.0, ECO 1 (release 1.1), the fast grade (release 1.2) and ECO 2 (release 1.3):
+# the four layouts to GDS with their views, the sign-off command at the release bars on each, then the project's own
 # checks. Two sign-off runs at most go side by side, for memory. Every step runs even after one
 # fails, and the target fails if any did. The steps are
 # recipe lines of their own, because make -n runs a whole line that holds a sub-make, which would
 # start the sign-off command.
 SIGNOFF_MISSES := build/signoff/misses.txt
 .PHONY: signoff
-signoff: finish views eco1 fast
+signoff: finish views eco1 fast eco2
 	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	(signoff run signoff/txp_eco1.toml -j 7 --release --out build/signoff/txp_eco1 > build/signoff/txp_eco1.log 2>&1 \
 	  || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)) & \
 	signoff run signoff/txp.toml -j 7 --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES); \
 	wait; cat build/signoff/txp_eco1.log
-	signoff run signoff/txp_fast.toml -j 14 --release --out build/signoff/txp_fast \
-	  || echo "fast grade: sign-off" >> $(SIGNOFF_MISSES)
+	(signoff run signoff/txp_eco2.toml -j 7 --release --out $(ECO2_RUN) > build/signoff/txp_eco2.log 2>&1 \
+	  || echo "ECO 2: sign-off" >> $(SIGNOFF_MISSES)) & \
+	signoff run signoff/txp_fast.toml -j 7 --release --out build/signoff/txp_fast \
+	  || echo "fast grade: sign-off" >> $(SIGNOFF_MISSES); \
+	wait; cat build/signoff/txp_eco2.log
 	$(MAKE) equiv EQUIV_STAGE=trim || echo "release 1.0: equiv" >> $(SIGNOFF_MISSES)
 	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || echo "release 1.0: floorplan-check" >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-sim || echo "release 1.0: scan-sim" >> $(SIGNOFF_MISSES)
@@ -657,5 +678,13 @@ signoff: finish views eco1 fast
 	$(MAKE) fast-view-checks || echo "fast grade: fast-view-checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) fast-probe || echo "fast grade: fast-probe" >> $(SIGNOFF_MISSES)
 	$(MAKE) crossing-bounds || echo "fast grade: crossing-bounds" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-equiv || echo "ECO 2: eco2-equiv" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-floorplan-check || echo "ECO 2: eco2-floorplan-check" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-scan-sim || echo "ECO 2: eco2-scan-sim" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-xprop || echo "ECO 2: eco2-xprop" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-targets || echo "ECO 2: eco2-targets" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-view-checks || echo "ECO 2: eco2-view-checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-crossing-bounds || echo "ECO 2: eco2-crossing-bounds" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2-mtbf || echo "ECO 2: eco2-mtbf" >> $(SIGNOFF_MISSES)
 	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_MISSES); exit 1; fi
 	echo "signoff: every step passed"

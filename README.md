@@ -11,11 +11,22 @@ for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.2 is its fast
 grade, with the core clock at 1.333 GHz on the same outline and pins.
 
+![Floorplan of release 1.1 and 1.3](doc/floorplan.png)
+
+The floorplan, from release 1.1's routed layout with its wiring and fill cells
+hidden (`make floorplan-picture`): the 22 SRAM macros in teal, named by role
+(`rx 0` to `rx 4` the host crossing on the west edge, `desc`, `state` and
+`index` the descriptor group, `p0` to `p3` the payload pairs, `inline even`
+and `inline odd` the inline slots, `eg 0` to `eg 3` the egress crossings on
+the east edge), the placed cells in grey, and the three M7 bands of 33.664 um
+that the floorplan keeps for the chip's receive-path buses, in red. Releases
+1.0 and 1.3 have the same floorplan, since both ECOs keep every placed cell.
+
 ![Routed layout of release 1.2](doc/layout_fast.png)
 
-The picture is the routed layout of release 1.2, the fast grade (`make
-fast-picture`); those of release 1.1 and 1.0 are `doc/layout_eco1.png` and
-`doc/layout.png`.
+The routed layout of release 1.2, the fast grade (`make fast-picture`);
+those of releases 1.3, 1.1 and 1.0 are `doc/layout_eco2.png`,
+`doc/layout_eco1.png` and `doc/layout.png`.
 
 ## Releases
 
