@@ -1943,6 +1943,22 @@ hold fails, and its delay comes off that pair's resolution time, because the
 MTBF figure takes the resolution time as the setup slack from the first stage
 to the second on the routed layout.
 
+MTBF target
+^^^^^^^^^^^
+
+The synchronizers of each clock domain together must fail less often than
+once in 3.2e11 s (10,000 years) at SS, so that a fleet of 10,000 parts sees
+less than one failure a year from any one domain. The basis is the one of
+Synchronizers at 1.333 GHz: every writer at its full clock rate, every
+synchronizer into the domain counted, MTBF = exp(t_r / tau) / (T0 f_clock
+f_data), with the resolution time t_r taken as the setup slack from each
+first stage to its second on the routed layout at SS, and the SLVT flop's
+tau of 10.41 ps and T0 of 2.05 ps at SS (run ``sync-tau-sl-ss``). A hold cell
+between two stages lengthens that path, so its delay comes off t_r by
+construction. The figures at TT (tau 6.50 ps, T0 1.27 ps, run
+``sync-tau-sl-tt``) are given beside them. ``make eco2-mtbf`` measures them
+on the sign-off run of release 1.3 and fails below the target.
+
 Goals of the change
 ^^^^^^^^^^^^^^^^^^^
 
