@@ -14,3 +14,6 @@ SIMULATE = poppy sim
 
 # Equivalence of a netlist against the RTL
 EQUIVALENCE = bash tools/equiv.sh
+
+# Equivalence of a routed ECO netlist against the RTL, chained through the synthesized netlist
+EQUIVALENCE_CHAINED = bash tools/equiv_mapped.sh
