@@ -30,6 +30,22 @@ txp_eco1,setup_slack_ns,0.049505
 txp_eco1,synth_cells,58257
 txp_eco1,timed_endpoints,81476
 txp_eco1,wire_length_um,766384
+txp_eco2,bench_completion_cycles,38
+txp_eco2,bench_egress_gbps,97.52
+txp_eco2,bench_inline_cycles,9
+txp_eco2,cell_area_um2,12140.6
+txp_eco2,core_area_um2,57685.5
+txp_eco2,die_area_um2,59836.3
+txp_eco2,excepted_endpoints,744
+txp_eco2,exceptions,26
+txp_eco2,hold_slack_ns,0.002877
+txp_eco2,max_delays_ns,3.33335
+txp_eco2,period_ns,0.8889
+txp_eco2,power_mw,167.729
+txp_eco2,setup_slack_ns,0.049503
+txp_eco2,synth_cells,58257
+txp_eco2,timed_endpoints,81476
+txp_eco2,wire_length_um,766398
 txp_fast,bench_completion_cycles,38
 txp_fast,bench_egress_gbps,97.52
 txp_fast,bench_inline_cycles,9
