@@ -293,6 +293,7 @@ endif
 # constraints: CORE_PERIOD_PS set to the release's own period halves the crossing bounds
 ECO2 := build/eco2
 ECO2_PERIOD_PS := 888.9
+CROSSINGS_TAU := build/crossings
 ECO2_TIMED := flow/settings.tcl flow/eco2_settings.tcl flow/eco1_changes.tcl constraints/func.sdc constraints/shift.sdc
 ECO2_STEP = IN_DIR=$(<D) OUT_DIR=$(@D) RELEASE_NOTES=$(ECO2)/swap CORE_PERIOD_PS=$(ECO2_PERIOD_PS)
 
@@ -442,7 +443,7 @@ ECO1_FINAL := $(ECO1)/fill
 ECO1_SCAN_CHAINS := $(ECO1)/place/scan_chains.txt
 ECO1_AS_BUILD = BUILD=$(ECO1) FINAL=$(ECO1_FINAL) CHAINS=$(ECO1_SCAN_CHAINS)
 
-.PHONY: eco1-views eco1-view-checks eco1-equiv eco1-equiv-rtl eco1-equiv-synth eco1-equiv-synthesis eco1-floorplan-check eco1-scan-sim \
+.PHONY: eco1-views eco1-view-checks eco1-equiv eco1-equiv-rtl eco1-equiv-rtl-direct eco1-equiv-synth eco1-equiv-synthesis eco1-floorplan-check eco1-scan-sim \
   eco1-xprop eco1-targets
 ifeq ($(BUILD),build/$(DESIGN))
 views: eco1-views
@@ -462,7 +463,14 @@ eco1-equiv-synthesis: $(ECO1)/synth/$(DESIGN).v
 	DESIGN_TOP=$(DESIGN) RTL_FILES="$(addprefix $(ECO1)/synth/rtl/,$(ECO1_RTL))" \
 	  $(EQUIVALENCE) $< $(ECO1)/synth $(ECO1)/equiv_synthesis
 
-eco1-equiv-rtl: $(ECO1_FINAL)/$(DESIGN).odb
+# The routed netlist keeps release 1.0's gates outside the changed cones, which the synthesis stages do not
+# reach, so the proof runs as a chain through the patched synthesized netlist, each link proved.
+eco1-equiv-rtl: $(ECO1_FINAL)/$(DESIGN).odb $(ECO1)/synth/$(DESIGN).v
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(addprefix $(ECO1)/synth/rtl/,$(ECO1_RTL))" THREADS=4 BUDGET_WALL_S=1800 \
+	  $(EQUIVALENCE_CHAINED) $(ECO1_FINAL)/$(DESIGN).v $(ECO1)/synth $(ECO1)/equiv_rtl_chained $(ECO1)/synth/$(DESIGN).v
+
+# The same claim in one step, which ends without a proof (run record ECO 1, Equivalence to the RTL)
+eco1-equiv-rtl-direct: $(ECO1_FINAL)/$(DESIGN).odb
 	$(MAKE) equiv $(ECO1_AS_BUILD) EQUIV_STAGE=fill RTL_FILES="$(ECO1_RTL)"
 
 eco1-equiv-synth: $(ECO1_FINAL)/$(DESIGN).odb $(ECO1)/synth/$(DESIGN).v
@@ -559,7 +567,6 @@ doc/layout_eco2.png: $(ECO2_FINAL)/$(DESIGN).odb flow/picture.tcl
 endif
 
 # Metastability time constant and window of the SLVT synchronizer flop, by transient simulation
-CROSSINGS_TAU := build/crossings
 $(CROSSINGS_TAU)/mtbf_sl/%/tau.tsv: scripts/sync_tau
 	scripts/sync_tau --cell SDFHx1_ASAP7_75t_SL --corner $* --work $(CROSSINGS_TAU)/mtbf_sl
 
