@@ -398,12 +398,10 @@ targets 35 met, ``compare_views`` PASS, ``check_view_sdc`` FAIL (+8.264 and
 Not checked
 -----------
 
-* The direct equivalence run of the routed ECO netlist against the patched
-  RTL (``make eco1-equiv-rtl``) ends without a proof. The two steps that it
-  spans are proved: the routed netlist equals the patched synthesized
-  netlist (``make eco1-equiv-synth``), and that netlist equals the patched
-  RTL (``make eco1-equiv-synthesis``). The sign-off command's ``equiv`` and
-  ``rtl`` checks pass.
+* The one-step equivalence run of the routed ECO netlist against the
+  patched RTL (``make eco1-equiv-rtl-direct``) ends without a proof. The
+  chained run that replaced it in ``make eco1-equiv-rtl`` proves the same
+  claim (Equivalence to the patched RTL, below).
 * The cone comparison's own check on fresh random vectors passed on the
   first rewired edits, which the sign-off then found wrong at eight
   registers (Rerouted nets). That check is a guide for the comparison, not
@@ -417,3 +415,51 @@ Not checked
   not kept.
 * The mutant survivors of ``eco1-whole-7`` were answered by reading the
   RTL; no shadow copy or probe run was made for them in this run.
+
+Equivalence to the patched RTL
+------------------------------
+
+The one-step run of the routed ECO netlist against the patched RTL ends
+without a proof (exit 2), and was a listed miss of ``make signoff`` until
+this section's run. Register names are not the cause. The checker pairs all
+17,600 register bits by name through the synthesis stages, but the last step
+of that ladder runs from the patched synthesized netlist to the routed one,
+which outside the changed cones keeps release 1.0's gates. That step
+therefore compares two different syntheses register by register. It finds
+six next-state points that differ in form (``u_fetch.cpl_mode[1:0]``,
+``u_fetch.cpl_stale_inc``, ``u_decode.ready_q``,
+``u_decode.cpl_data[255:254]``), which the run with free registers
+(``make eco1-equiv-synth``) proves equal in use, and stops at its budget
+with 76,654 points undecided. Its search without the ladder then pairs no
+registers, since 2,604 clock gates and 3 scan lockup latches of the routed
+netlist have no partner.
+
+``make eco1-equiv-rtl`` now gives the checker the patched synthesized
+netlist as the middle of a chain. The checker proves the link from the RTL to
+that netlist by the synthesis stages, as ``make eco1-equiv-synthesis`` does,
+and the link from it to the routed netlist with free registers, as ``make
+eco1-equiv-synth`` does, and then accepts one certificate for the claim
+from the RTL to the routed netlist. Nothing in the middle netlist or the
+register pairing is taken on trust, so a wrong middle netlist can only leave
+a link open. Unknown values of the RTL must match every value in the netlist
+here, which is stricter than the one-step run. The assumptions are those of
+every equivalence run of the project: ``scan_en`` held at 0, glitches on
+clocks and resets not checked, clock gates taken as enables, the 22 macros
+compared at their pins, and decap, fill and tap cells left out.
+
+=============================  ==============================  ======  ==================
+Run                            Netlist                         Result  Checker time
+=============================  ==============================  ======  ==================
+one step (``eco1-checks-2``)   routed, ladder alone            no      517 s, 8 threads
+                                                               proof
+``eco1-equiv-rtl-chained-1``   routed, chain                   proved  107 s, 4 threads
+``eco1-equiv-rtl-broken-1``    routed copy, ``eco1_g_21``      no      752 s, 4 threads
+                               AO221 made OA221                proof
+=============================  ==============================  ======  ==================
+
+The broken copy changes the gate that drives the D pin of
+``u_decode.beat_age[0]``. The chain's second link then finds no relation
+between the registers, and the run ends without a proof, which fails the
+target. The checker gives no counterexample for it. ``make
+eco1-equiv-rtl-direct`` keeps the one-step run. The commands, the hint lines
+and the checker's messages are in ``tools/README.rst``.
