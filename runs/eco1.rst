@@ -452,7 +452,7 @@ Run                            Netlist                         Result  Checker t
 =============================  ==============================  ======  ==================
 one step (``eco1-checks-2``)   routed, ladder alone            no      517 s, 8 threads
                                                                proof
-``eco1-equiv-rtl-chained-1``   routed, chain                   proved  107 s, 4 threads
+``eco1-equiv-rtl-chained-1``   routed, chain                   proved  118 s, 4 threads
 ``eco1-equiv-rtl-broken-1``    routed copy, ``eco1_g_21``      no      752 s, 4 threads
                                AO221 made OA221                proof
 =============================  ==============================  ======  ==================

@@ -53,5 +53,5 @@ fast-insertion-1,2026-12-23,6e5999b,trim,32,,,,,,,,,"make fast of commit 6e5999b
 fast-insertion-2,2026-12-23,4f9593b,trim,32,,,,,,,,,"scripts/targets on the layouts of 6e5999b and the final grade (bee5dbd9): clk_core insertion 290.0 and 330.3 ps at SS"
 fast-insertion-3,2026-12-23,4f9593b,trim,32,,,,,,,,,"scripts/clock_paths.tcl on both layouts: first branch output 64.7 and 101.5 ps, path below it 225.3 and 228.8 ps; the rise lies in the trunk"
 fast-insertion-4,2026-12-23,4f9593b,cts,32,,,,,,,,,"tree builder alone on both placements with variants: 290.5 to 323.6 ps on the earlier placement, 329.0 to 334.0 ps with a two-way first branch on the final one"
-eco1-equiv-rtl-chained-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"routed release 1.1 netlist against the patched RTL, chained through the patched synthesized netlist (make eco1-equiv-rtl): EQUIVALENT, 107 s of the checker on 4 threads"
+eco1-equiv-rtl-chained-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"routed release 1.1 netlist against the patched RTL, chained through the patched synthesized netlist (make eco1-equiv-rtl, working copy of f3a5467): EQUIVALENT, 118 s of the checker on 4 threads"
 eco1-equiv-rtl-broken-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"the same chained run on a copy with eco1_g_21 made OA221: no proof (exit 2) after 752 s, the target fails"
