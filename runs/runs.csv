@@ -55,3 +55,11 @@ fast-insertion-3,2026-12-23,4f9593b,trim,32,,,,,,,,,"scripts/clock_paths.tcl on 
 fast-insertion-4,2026-12-23,4f9593b,cts,32,,,,,,,,,"tree builder alone on both placements with variants: 290.5 to 323.6 ps on the earlier placement, 329.0 to 334.0 ps with a two-way first branch on the final one"
 eco1-equiv-rtl-chained-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"routed release 1.1 netlist against the patched RTL, chained through the patched synthesized netlist (make eco1-equiv-rtl, working copy of f3a5467): EQUIVALENT, 118 s of the checker on 4 threads"
 eco1-equiv-rtl-broken-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"the same chained run on a copy with eco1_g_21 made OA221: no proof (exit 2) after 752 s, the target fails"
+eco2-before,2026-12-23,77bee49,fill,32,69621,,,,,5.1,,,"release 1.1's routed database timed at release 1.3's constraints (CORE_PERIOD_PS 888.9), six scenes: no crossing path within 10 ps of the 444.45 ps bounds (longest clk_core to clk_mac, 55.2 ps to spare); stage paths' worst hold 5.5 ps; 564 pins within 45 ps of hold"
+eco2-time,2026-12-23,77bee49,swap,32,69621,,,,,-10.7,,,"after the swap of 195 synchronizer flops to SLVT: hold -5.3 ps SS, -8.9 TT, -10.7 FF (4, 7 and 11 endpoints a mode), all on scan hops; setup unchanged"
+eco2-layout-1,2026-12-23,23104be,fill,32,69648,,,,,5.1,,0,"make eco2: 27 hold cells (26 HB1xp67, 1 HB2xp67) on scan hops in one round, 54 nets routed again, 0 routing violations; flow hold 16.3 ps SS, 10.8 TT, 5.1 FF; DEF 5df5b633"
+eco2-q1,2026-12-23,23104be,fill,32,69648,,,,,,,,"signoff --only frozen,goals,slack,crossings -v: slack 36 of 36, crossings 12 of 12, goals of the change met; frozen fails 13 exceptions that match no change without the netlist kept"
+eco2-q3,2026-12-23,23104be,fill,32,69648,,,,,,,,"signoff --only frozen with the netlist kept and the 20 fed successors listed: 8 of 8, 0 changes, 242 allowed"
+eco2-whole-1,2026-12-23,d243545,fill,32,69648,12140.6,,49.5,0.0,2.9,0,0,"whole sign-off of release 1.3 with --record: SIGNOFF PASS txp_eco2, 29 passed; frozen 8 of 8; goals met (added 27, removed 0, moved 0, resized 195, rerouted 55); 167.7 mW; drop 2.64%; mutants 27/30 and 16/20; 34 minutes"
+eco2-mtbf-1,2026-12-23,760fb22,fill,32,,,,,,,,,"make eco2-mtbf on eco2-whole-1: MTBF into clk_core 7.3e21 s at SS (release 1.1 3.9e5 s), clk_host 1.2e29 s; every domain over 3.2e11 s at SS and TT; smallest flag slack 612.6 ps"
+eco2-checks-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"own checks of release 1.3: eco2-equiv EQUIVALENT against release 1.1's routed netlist; scan 16/16; xprop 2/2; floorplan 93/93; targets 35 met; compare_views PASS; check_view_sdc PASS; crossing bounds 8 of 8"
