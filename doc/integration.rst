@@ -521,6 +521,52 @@ What changes for you:
 figures compare the working copy's grade views with release 1.1's by a
 comparison of the Liberty tables outside the project's scripts.
 
+Release 1.3, synchronizer ECO
+-----------------------------
+
+Release 1.3 replaces release 1.1 for 1.125 GHz parts. It is release 1.1's
+routed database with every synchronizer flop swapped in place to SLVT and 27
+hold cells on scan hops (Winterset-TXP specification, Synchronizer ECO). Its
+function, RTL and synthesis are release 1.1's. With every writer at its full
+rate, the synchronizers into ``clk_core`` now fail once in 7.3e21 s at SS,
+against 3.9e5 s (4.5 days) in release 1.1, and its constraints bound every
+crossing to or from ``clk_core`` to half the core period.
+
+What stays as in release 1.1:
+
+* the die and core outline, the ports, every pin's shape, layer and place,
+  the pin order, every placed cell and its place, the clock trees and the
+  netlist apart from the swapped flops, the hold cells and the 20 scan flops
+  whose SI pin a hold cell now drives. The sign-off command's frozen check
+  compared them with release 1.1's routed DEF and found nothing else changed
+  (8 of 8 items, run ``eco2-whole-1``);
+* the supply straps, the kept M7 bands and the abstract's pins and
+  obstructions (floorplan and scan check with the 1.3 abstract, 93 of 93);
+* the clocks, port budgets, resets, scan ports, the scan chains and their
+  order (``txp.scan.rst``), so test patterns made for release 1.1 apply.
+
+What changes for you:
+
+* the constraints. Release 1.3's configuration sets ``CORE_PERIOD_PS`` =
+  888.9, so both modes' constraints bound the crossings to or from
+  ``clk_core`` to 444.45 ps, where release 1.1's read 888.9 ps. Read the
+  hand-off SDC of ``build/eco2/views``, which ``make views`` writes with that
+  setting, and set the same variable if you read the shared constraint
+  files yourself;
+* the timing models, slightly. Against release 1.1's models the setup arcs
+  of the four reset ports fall by up to 16.4 ps at SS (10.6 ps at TT, 6.8 ps
+  at FF), because each reset synchronizer's first stage is now SLVT. Every
+  other functional arc moves by 1.0 ps at most and the scan arcs by 0.01 ps.
+  These figures compare the working copy's views of both releases by a
+  comparison of the Liberty tables outside the project's scripts; two tables
+  that the writer gave with a different number of entries were not compared;
+* the routed netlist, SPEF and GDS, with the 195 swapped flops and the
+  ``eco2_hold_scan*`` cells. Power at TT stays at 167.7 mW and the static
+  drop at 2.64%.
+
+Release 1.3 is signed off: its whole sign-off run ``eco2-whole-1`` ended
+SIGNOFF PASS (README, Releases).
+
 What was run
 ------------
 

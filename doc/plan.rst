@@ -2001,6 +2001,20 @@ constraints (run ``eco2-before``, ``make eco2-before``).
        router may move about one neighbour a new net aside (ECO 1 moved 0.7),
        so three nets a cell: 3 x 564 = 1,692
 
+Result of the change
+^^^^^^^^^^^^^^^^^^^^
+
+The swap changed 195 flops (194 RVT, one LVT; the second stage of
+``u_rst_core`` was already SLVT). It left setup as it was and made hold fail
+on 27 scan hops, by up to 10.7 ps at FF, and nowhere else. One round of
+repair put 26 ``HB1xp67`` and one ``HB2xp67`` on the successors' SI pins. No
+hold cell stands between two stages. Against the goals: 27 cells added, 0
+removed, 0 moved, 195 resized and 55 nets rerouted. The whole sign-off run
+``eco2-whole-1`` ended SIGNOFF PASS. The synchronizers into ``clk_core`` now
+fail once in 7.3e21 s at SS, and those into ``clk_host`` once in 1.2e29 s,
+over the target in every domain (run ``eco2-mtbf-1``). The run record
+Synchronizer ECO 2 and release 1.3 gives the figures.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
