@@ -8,8 +8,9 @@ and payload the block reads over a 128-bit request stream. One frame builder
 serves four 72-bit egress streams and cuts a bulk frame at a 64-byte boundary
 for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 22 SRAM macros, four asynchronous clocks (core 1.125 GHz, host 1.0 GHz, MAC
-390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.2 is its fast
-grade, with the core clock at 1.333 GHz on the same outline and pins.
+390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.3 is the
+1.125 GHz product and replaces release 1.1; release 1.2 is the fast grade,
+with the core clock at 1.333 GHz on the same outline and pins.
 
 ![Floorplan of release 1.1 and 1.3](doc/floorplan.png)
 
@@ -31,6 +32,30 @@ those of releases 1.3, 1.1 and 1.0 are `doc/layout_eco2.png`,
 ## Releases
 
 The repository holds no tags, so releases are named by commit.
+
+**Release 1.3, synchronizer ECO 2: SIGNOFF PASS. It replaces release 1.1 for
+1.125 GHz parts.** Release 1.3 is release 1.1's routed database with both
+stages of every synchronizer swapped in place to the SLVT flop of the same
+footprint and 27 hold cells on the scan hops that the swap made too fast,
+laid in by `make eco2` (specification, Synchronizer ECO; run record
+Synchronizer ECO 2 and release 1.3). Its RTL, synthesis and placement are
+release 1.1's. Its configuration, `signoff/txp_eco2.toml`, sets
+`CORE_PERIOD_PS` = 888.9, which halves every crossing bound to or from
+`clk_core` to 444.45 ps in the released constraint files, and keeps ports,
+pins, pin order, outline, clock tree, placement and netlist frozen against
+release 1.1's routed DEF. Release 1.3 is the code, flow and configuration of
+commit d243545, with the layout that commit 23104be's flow made (routed DEF
+sha256 5df5b633...); later commits change documents, own checks and make
+targets only. The whole sign-off run `eco2-whole-1` (`signoff run
+signoff/txp_eco2.toml -j 8 --record`, both modes, SS, TT and FF) ended:
+
+    SIGNOFF PASS txp_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every goal of the change passed (27 cells added, 0 removed, 0 moved, 195
+resized, 55 nets rerouted). With every writer at its full rate, the
+synchronizers into `clk_core` fail once in 7.3e21 s at SS, against 3.9e5 s
+(4.5 days) in release 1.1, and every domain is over the specification's
+target of 3.2e11 s (`make eco2-mtbf`, run `eco2-mtbf-1`).
 
 **Release 1.2, the fast grade: SIGNOFF PASS.** Release 1.2 is release 1.1's
 function with `clk_core` at 1.333 GHz (0.750 ns), so that the nine-cycle
@@ -55,7 +80,8 @@ were then changed (run record Fast grade and release 1.2), and the run after
 that (`fast-whole-2`) failed the electrical check's port buffers, which
 commit 452650f mended.
 
-**Release 1.1: SIGNOFF PASS.** Release 1.1 is release 1.0 with functional
+**Release 1.1: SIGNOFF PASS, replaced by release 1.3 for 1.125 GHz
+parts.** Release 1.1 is release 1.0 with functional
 ECO 1, which lets completion beats pass the doorbell decoder at one core
 cycle a beat (specification, Completion queue and ECO 1 layout). Release
 1.1 is the code, flow and sign-off configuration of commit d0967eb; its
@@ -110,46 +136,50 @@ project's own scripts, run on the ECO layout of commit e3ebfe8 in the
 working copy (run `eco1-checks-2`); later commits leave that layout byte for
 byte as it is. Release 1.2's come from run `fast-whole-3` (commit 8d93b2f,
 layout of 4f9593b), `scripts/targets` in the working copy (`fast-checks-3`)
-and the own scripts of `fast-clean-1`. The scripts are `scripts/targets`,
+and the own scripts of `fast-clean-1`. Release 1.3's come from run
+`eco2-whole-1` (commit d243545) and the own scripts on its layout in the
+working copy (`eco2-checks-1`, commit f3a5467), with its MTBF from
+`eco2-mtbf-1`. The scripts are `scripts/targets`,
 `scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
 `scripts/compare_views` and `scripts/check_view_sdc`. The design is flat, one
 level, so flat timing across a hierarchy does not apply. Every figure that
 touches an SRAM is an estimate, because the kit's fake SRAMs have typical
 timing views only and assumed powers.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source | State |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | sign-off | closed in all three |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | sign-off | closed in all three |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | sign-off | closed in all three |
-| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | the same | sign-off | closed in all three |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | sign-off | closed in all three |
-| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | `scripts/targets` | closed in all three |
-| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | `scripts/targets` | closed in all three |
-| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | sign-off | closed in all three |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | `scripts/targets` | closed in all three |
-| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | `scripts/targets` | closed in all three |
-| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | `scripts/targets`, sign-off | closed in all three |
-| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | `scripts/check_floorplan.py`, sign-off | closed in all three |
-| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all three |
-| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | `scripts/targets`, `scripts/check_floorplan.py` | closed in all three |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all three |
-| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | sign-off | closed in all three |
-| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | sign-off, `runs/builder_width.rst` | closed in all three |
-| SRAM macros | 22 | 22 placed, 0 supply faults | the same | the same | sign-off | closed in all three |
-| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | sign-off (bench) | closed in all three |
-| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 and 1.2 |
-| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all three |
-| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | sign-off | closed in all three |
-| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | sign-off | closed in all three |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | sign-off | closed in all three |
-| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | sign-off, `tools/equiv.sh` | closed in all three by sign-off; the direct 1.1 run open (listed miss) |
-| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | sign-off | closed |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | sign-off | closed in all three |
-| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all three |
-| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | `scripts/xprop_sim` | closed in all three |
-| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all three |
-| Flat SDC in a fresh timing session | (own check) | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | `scripts/check_view_sdc` | closed in all three (`fast-clean-1`) |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Source | State |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | sign-off | closed in all four |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | sign-off | closed in all four |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | sign-off | closed in all four |
+| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | the same | the same | sign-off | closed in all four |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | sign-off | closed in all four |
+| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | `scripts/targets` | closed in all four |
+| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | `scripts/targets` | closed in all four |
+| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | sign-off | closed in all four |
+| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | `scripts/targets` | closed in all four |
+| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | `scripts/targets` | closed in all four |
+| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | `scripts/targets`, sign-off | closed in all four |
+| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | `scripts/check_floorplan.py`, sign-off | closed in all four |
+| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all four |
+| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | `scripts/targets`, `scripts/check_floorplan.py` | closed in all four |
+| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | sign-off | closed in all four |
+| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | sign-off | closed in all four |
+| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | sign-off, `runs/builder_width.rst` | closed in all four |
+| SRAM macros | 22 | 22 placed, 0 supply faults | the same | the same | the same | sign-off | closed in all four |
+| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | sign-off (bench) | closed in all four |
+| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1, 1.2 and 1.3 |
+| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all four |
+| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all four |
+| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all four |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all four |
+| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | sign-off, `tools/equiv.sh` | closed in all four; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | sign-off | closed |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | sign-off | closed in all four |
+| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | `scripts/scan_shift_sim` | closed in all four |
+| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all four |
+| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all four |
+| Flat SDC in a fresh timing session | (own check) | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | `scripts/check_view_sdc` | closed in all four |
+| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3; 1.0 and 1.1 under it (weakness), 1.2 over it |
 
 How the cell counts differ. The synthesis log counts every cell of the
 synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
@@ -176,22 +206,38 @@ run (specification, Verification), judged by run `eco1-whole-7`:
 The command also counts 1 resized cell (181 in the first candidate), for
 which the specification set no goal.
 
+### ECO 2 goals
+
+Goals that the specification set from the change's size before the first
+repair (specification, Synchronizer ECO, Goals of the change), judged by run
+`eco2-whole-1`:
+
+| Goal | At most | Release 1.3 (`eco2-whole-1`) | State |
+|---|---|---|---|
+| `cells_added` | 564 | 27 | closed |
+| `cells_removed` | 0 | 0 | closed |
+| `cells_moved` | 0 | 0 | closed |
+| `cells_resized` | 195 | 195 | closed |
+| `nets_rerouted` | 1,700 | 55 | closed |
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the data flow, clocking, floorplan,
   sizes and margins, the verification plan, ECO 1 (Completion queue,
-  ECO 1 layout, ECO 1 testbench) and the fast grade (Fast grade).
+  ECO 1 layout, ECO 1 testbench), the fast grade (Fast grade) and ECO 2
+  (Synchronizer ECO).
 - `doc/interface.rst`: ports, formats, register map and reset sequences.
 - `doc/integration.rst`: outline, pins, kept M7 bands, supplies, clocks,
   scan chains, power and the hand-off views for the chip, and what releases
-  1.1 and 1.2 change for the chip.
-- `doc/design_review.rst`: the review of the plan, of ECO 1 and of the fast
-  grade, with the test or run that covers each finding.
+  1.1, 1.2 and 1.3 change for the chip.
+- `doc/design_review.rst`: the review of the plan, of ECO 1, of the fast
+  grade and of ECO 2, with the test or run that covers each finding.
 - `runs/`: the table of runs and a record of each run that decided
   something; `runs/fast.rst` is the record of the fast grade, with
   `runs/fast_bench.rst` (its testbench patch), `runs/fast_crossings.rst` (its
   crossings and synchronizers) and `runs/view_sdc.rst` (the hand-off SDC in a
-  fresh timing session); `runs/eco1.rst` is the record of ECO 1 and
+  fresh timing session); `runs/eco2.rst` is the record of ECO 2 and release
+  1.3; `runs/eco1.rst` is the record of ECO 1 and
   `runs/release_1_0.rst` that of release 1.0.
 - `model/README.rst`: the two Murphi models of the preemption protocol and the
   segment pipeline.
@@ -200,28 +246,33 @@ which the specification set no goal.
 
 The flow is the project's own Tcl, one script per stage, driven by make. Every
 stage writes its checkpoint under `build/txp/STAGE/`, and each step of ECO 1
-under `build/eco1/STEP/`, and the fast grade's stages under `build/fast/STAGE/`. `tools/README.rst` names the synthesis,
+under `build/eco1/STEP/`, the fast grade's stages under `build/fast/STAGE/`, and
+each step of ECO 2 under `build/eco2/STEP/`. `tools/README.rst` names the synthesis,
 place-and-route, simulation and equivalence tools, their versions and which
 tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (11 minutes on 15 cores with an empty `HOME`, run `ci-clone-3` in a fresh clone of commit 6522b6d, beside another sign-off run; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
+| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies and the lock and design checks of ECO 2, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (11 minutes on 15 cores with an empty `HOME`, run `ci-clone-3` in a fresh clone of commit 6522b6d, beside another sign-off run; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
 | `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
 | `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
 | `make fast` | release 1.2, the fast grade: release 1.1's source with the bench's period patch (`make fast-src`), through the same stages as `make finish` in `build/fast`, at the core period of `fast/design.json`, on release 1.1's outline and pins |
-| `make signoff` | the three layouts with their views, the sign-off command at the release bars on the three configurations (two at a time), then the project's own checks on the three layouts; misses are listed in `build/signoff/misses.txt` |
-| `make views` | the hand-off views of the three layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`, 1.2 in `build/fast/views`): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
-| `make view-checks`, `make eco1-view-checks`, `make fast-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
+| `make eco2` | ECO 2 (release 1.3) on the routed release 1.1 database at release 1.3's constraints: the synchronizer swap, timing of the stages' paths at SS, TT and FF in both modes, hold repair with release 1.1's cells fixed and incremental route, fill and GDS, a database after each step; `make eco2-before` times release 1.1 the same way, and `make eco2-except` writes the `[frozen]` exceptions |
+| `make signoff` | the four layouts with their views, the sign-off command at the release bars on the four configurations (two at a time), then the project's own checks on the four layouts; misses are listed in `build/signoff/misses.txt` |
+| `make views` | the hand-off views of the four layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`, 1.2 in `build/fast/views`, 1.3 in `build/eco2/views`, each corner's timing model in a session of its own): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
+| `make view-checks`, `make eco1-view-checks`, `make fast-view-checks`, `make eco2-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
+| `make eco2-equiv`, `eco2-floorplan-check`, `eco2-scan-sim`, `eco2-xprop`, `eco2-targets`, `eco2-crossing-bounds`, `eco2-mtbf`, `eco2-picture` | the project's own checks on release 1.3's layout: equivalence with release 1.1's routed netlist, the floorplan and scan check, scan shift, the reset check on the routed netlist, the layout targets with the change's hold cells by mode, corner and cause, the crossing bounds at half the period, and the flag lead and MTBF on its sign-off run against the target |
+| `make floorplan-picture` | `doc/floorplan.png`, the floorplan of release 1.1 and 1.3 without wiring (needs ImageMagick's `magick`) |
 | `make fast-equiv`, `fast-floorplan-check`, `fast-scan-sim`, `fast-xprop`, `fast-targets`, `fast-picture` | the project's own checks on the grade's layout, by the release's rules |
 | `make crossing-bounds`, `make fast-probe` | the crossing bounds of both modes against their derivation for the releases and the grade, and the arbiter probe that answers the grade's surviving mutant 5 |
-| `make eco1-equiv` | equivalence of the routed ECO netlist with the patched RTL (`eco1-equiv-rtl`) and with the patched synthesized netlist (`eco1-equiv-synth`), and of that netlist with the patched RTL (`eco1-equiv-synthesis`) |
+| `make eco1-equiv` | equivalence of the routed ECO netlist with the patched RTL (`eco1-equiv-rtl`, a chain through the patched synthesized netlist; `eco1-equiv-rtl-direct` is the one-step run, which ends without a proof) and with the patched synthesized netlist (`eco1-equiv-synth`), and of that netlist with the patched RTL (`eco1-equiv-synthesis`) |
 | `make eco` | a repair round or a scripted edit on the routed database |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD with `sta`, KLayout,
-Verilator and the tools named in `tools/README.rst`. `.ci/run` installs
+Verilator, ngspice for the metastability fits, ImageMagick for the floorplan
+picture, and the tools named in `tools/README.rst`. `.ci/run` installs
 nothing, because every tool it uses is part of that installation.
 
 ## Weaknesses and open items
@@ -239,12 +290,14 @@ nothing, because every tool it uses is part of that installation.
   for a new net that depends on the new registers. Its random check is a
   guide, not a proof, and `make eco1` does not run the equivalence checks
   itself: run `make eco1-equiv` after it.
-- The direct equivalence run of the routed ECO netlist against the patched
-  RTL (`make eco1-equiv-rtl`) ends without a proof and is a listed miss of
-  `make signoff`. The two steps that it spans are proved: the routed netlist
-  equals the patched synthesized netlist (`make eco1-equiv-synth`), and that
-  netlist equals the patched RTL (`make eco1-equiv-synthesis`); the sign-off
-  command's `equiv` and `rtl` checks pass.
+- The one-step equivalence run of the routed ECO 1 netlist against the
+  patched RTL (`make eco1-equiv-rtl-direct`) still ends without a proof:
+  outside the changed cones the routed netlist keeps release 1.0's gates,
+  which the synthesis stages do not reach. `make eco1-equiv-rtl` now proves
+  the same claim as a chain through the patched synthesized netlist, each
+  link proved by the checker (run `eco1-equiv-rtl-chained-1`; run record
+  ECO 1, Equivalence to the patched RTL). On a copy with one gate changed
+  the chained run ends without a proof rather than with a counterexample.
 - The check of the flat SDC in a fresh OpenSTA session failed on releases
   1.0 and 1.1 until this release. Two causes were found and fixed where they
   lie (run record Hand-off constraints in a fresh sta): the shift view held
@@ -263,13 +316,16 @@ nothing, because every tool it uses is part of that installation.
   reads again and whose completion the block discards as owed. On the routed
   1.1 layout the smallest real lead is 704.9 ps, so that layout cannot (run
   record Crossings of the fast grade). The grade's bound of half its period
-  leaves the lead at every crossing.
+  leaves the lead at every crossing, and so does release 1.3's, which
+  replaces 1.1. Release 1.3 meets its halved bounds with 55.2 ps to spare on
+  `clk_core` to `clk_mac` at SS; no layout at the bounds' limits was tried.
 - The synchronizers of releases 1.0 and 1.1 are RVT scan flops, whose
   metastability time constant is 21.6 ps at SS by a transistor-level
   fit. Taking every pointer to change at its writer's full clock rate, the
   synchronizers into the core domain then have an MTBF of 3.9e5 s (4.5 days) at SS
-  (run record Crossings of the fast grade). The grade's SLVT synchronizers
-  remove this; the releases keep it.
+  (run record Crossings of the fast grade). The SLVT synchronizers of the
+  grade and of release 1.3 remove this (7.3e21 s into the core domain in
+  1.3); releases 1.0 and 1.1 keep it.
 - The grade's mutant check caught 26 of 30 and 16 of 20, one fewer than
   release 1.1's at 0.8889 ns: mutant 5 (the arbiter's age saturation in
   slot 12) is caught by `config` at 0.8889 ns but not at 0.750 ns, where the
@@ -297,7 +353,17 @@ nothing, because every tool it uses is part of that installation.
   because the period patch changes nothing else.
 - The metastability time constants (10.4 ps for the SLVT synchronizer flop
   at SS, 21.6 ps for the RVT one) come from transistor-level simulation of
-  the kit's cells, not from a characterised library.
+  the kit's cells, not from a characterised library. Release 1.3's MTBF
+  target rests on them and on the writers' full clock rate as data rate.
+- Release 1.3's hold cells were chosen on the flow's own timing, which met
+  every stage path by 5 ps; the sign-off's worst hold is +2.9 ps at FF on
+  release 1.1's SRAM pin, as in 1.1. The layout targets script files the 27
+  hold cells of the change, which serve scan hops inside one domain, under
+  functional paths.
+- The comparison of release 1.3's timing models with release 1.1's (reset
+  ports' setup arcs up to 16.4 ps smaller at SS, every other arc within
+  1.0 ps) was made by a script outside the project, which is not kept, and
+  two tables of different sizes were not compared.
 - Release 1.0's testbench still fails its `completion_wait` run, which stays
   in as a listed miss outside its sign-off runs (`tb/pending`): an inline
   doorbell behind 24 one-beat completions reached the wire 40.3 to 42.6 ns
