@@ -217,6 +217,24 @@ Step                             Result
                                  target
 ===============================  ============================================
 
+From a clean checkout
+---------------------
+
+Run ``eco2-clean-1``: ``make signoff`` in a fresh clone of commit 7a98f6c
+beside the specification's lock, with an empty build folder, uninterrupted
+(1 hour 51 minutes on 15 cores, exit 0). It rebuilt release 1.3's routed DEF
+byte for byte (sha256 5df5b633...) from release 1.1's, itself rebuilt byte
+for byte, and ran ``signoff run signoff/txp_eco2.toml -j 7 --release``
+beside the grade's run::
+
+    SIGNOFF PASS txp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with lock 2 of 2, frozen 8 of 8, goals 8 of 8 and record 18 of 18. Every own
+check of the table above gave the same verdict there, and ``make eco2-mtbf``
+the same figures (7.328e21 s into ``clk_core`` at SS, 1.157e29 s into
+``clk_host``). An earlier clean run at commit f3a5467 was cut off by a
+machine shutdown during its own checks and is not counted.
+
 Not checked
 -----------
 

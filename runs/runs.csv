@@ -64,3 +64,4 @@ eco2-whole-1,2026-12-23,d243545,fill,32,69648,12140.6,,49.5,0.0,2.9,0,0,"whole s
 eco2-mtbf-1,2026-12-23,760fb22,fill,32,,,,,,,,,"make eco2-mtbf on eco2-whole-1: MTBF into clk_core 7.3e21 s at SS (release 1.1 3.9e5 s), clk_host 1.2e29 s; every domain over 3.2e11 s at SS and TT; smallest flag slack 612.6 ps"
 eco2-checks-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"own checks of release 1.3: eco2-equiv EQUIVALENT against release 1.1's routed netlist; scan 16/16; xprop 2/2; floorplan 93/93; targets 35 met; compare_views PASS; check_view_sdc PASS; crossing bounds 8 of 8"
 ci-clone-4,2026-12-23,7a98f6c,place,32,,,,,,,,,".ci/run in a fresh clone beside the lock with an empty HOME and env -i: passed in 11 minutes 54 seconds, beside the layout steps of eco2-clean-1; lock, design, bench, coverage and mutants of release 1.0, lock, design and bench of ECO 1 and the fast grade, lock and design of ECO 2, the flow to placement, equivalence, the early sign-off and the floorplan check"
+eco2-clean-1,2026-12-23,7a98f6c,fill,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 1 h 51 min: four DEFs byte for byte (95146e0d, 3f251e60, bee5dbd9, 5df5b633); SIGNOFF PASS txp 29, txp_eco1 30, txp_fast 30, txp_eco2 30 at the release bars, lock and record passing in each; every own script passed on all four layouts, eco1-equiv-rtl proved as a chain"
