@@ -380,7 +380,7 @@ nothing, because every tool it uses is part of that installation.
   1.0 ps) was made by a script outside the project, which is not kept, and
   two tables of different sizes were not compared.
 - Release 1.0's testbench still fails its `completion_wait` run, which stays
-  in as a listed miss outside its sign-off runs (`tb/pending`): an inline
+  in as a listed miss outside its sign-off runs (specification, Verification): an inline
   doorbell behind 24 one-beat completions reached the wire 40.3 to 42.6 ns
   after its first beat, against 33 ns. Release 1.1 closes it.
 - The fetch takes owed completions more slowly than the patched decoder
