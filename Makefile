@@ -26,6 +26,11 @@ CORE_PERIOD_PS ?=
 FLOW_GRADE ?=
 OUTLINE_DEF ?=
 SETTINGS = flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
+# The floorplan and grid scripts, and what the floorplan reads beside the netlist: release 1.0's
+# scripts unless a derivative names scripts of its own
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+PDN_TCL ?= flow/pdn.tcl
 export FLOW_HOME PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH LIBERTY_FILES IGNORED_CELLS BUDGET_WALL_S
 export CORE_PERIOD_PS FLOW_GRADE OUTLINE_DEF
 
@@ -59,13 +64,13 @@ trim: $(BUILD)/trim/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).gds
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) constraints/func.sdc | $(OUTLINE_DEF)
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS) $(SETTINGS) constraints/func.sdc | $(OUTLINE_DEF)
 	mkdir -p $(@D)
-	NETLIST=$< OUT_DIR=$(@D) $(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log | sed -n '/^floorplan:/p'
+	NETLIST=$< OUT_DIR=$(@D) $(PNR) $(FLOORPLAN_TCL) 2>&1 | tee $(@D)/floorplan.log | sed -n '/^floorplan:/p;/^compact_floorplan:/p'
 
-$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl $(SETTINGS)
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(PDN_TCL) $(SETTINGS)
 	mkdir -p $(@D)
-	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log | sed -n '/^pdn:/p'
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) $(PDN_TCL) 2>&1 | tee $(@D)/pdn.log | sed -n '/^pdn:/p;/^compact_pdn:/p'
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pdn/$(DESIGN).odb flow/scan.tcl $(SCAN_REPLACE) $(SETTINGS)
 	mkdir -p $(@D)
@@ -633,6 +638,52 @@ fast-picture: doc/layout_fast.png
 
 doc/layout_fast.png: $(FAST)/trim/$(DESIGN).odb flow/picture.tcl
 	DEF=$(FAST)/trim/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
+endif
+
+# Compact derivative, release 1.4: release 1.1's source laid out afresh from synthesis by the
+# release's stage rules in a folder of its own, at release 1.3's constraints, on the chip's
+# allotment, with a floorplan, pins and grid of its own. It reads no other build: the pins come
+# from the committed pin-order table.
+COMPACT := build/compact
+COMPACT_PERIOD_PS := 888.9
+COMPACT_AS_BUILD = BUILD=$(COMPACT) RTL_FILES="$(ECO1_RTL)" CORE_PERIOD_PS=$(COMPACT_PERIOD_PS) FLOW_GRADE=compact \
+  FLOORPLAN_TCL=flow/compact_floorplan.tcl FLOORPLAN_INPUTS=compact/pin_order.tsv PDN_TCL=flow/compact_pdn.tcl \
+  LIMITS=signoff/txp_compact.limits.toml
+
+# Pin-order table, written once from release 1.3's routed DEF; the derivative's build never runs this
+.PHONY: pin-order
+pin-order: $(ECO2)/fill/$(DESIGN).def
+	scripts/pin_order $< --out compact/pin_order.tsv
+
+# Under BUILD=$(COMPACT) the release's rules own the stage folders.
+ifneq ($(BUILD),$(COMPACT))
+.PHONY: compact compact-synth compact-floorplan compact-place-global compact-place compact-cts compact-route compact-drop compact-check
+compact: eco1-src
+	$(MAKE) finish $(COMPACT_AS_BUILD)
+
+compact-synth: eco1-src
+	$(MAKE) synth $(COMPACT_AS_BUILD)
+
+compact-floorplan: eco1-src
+	$(MAKE) pdn $(COMPACT_AS_BUILD)
+
+compact-place-global: eco1-src
+	$(MAKE) place_global $(COMPACT_AS_BUILD)
+
+compact-place: eco1-src
+	$(MAKE) place $(COMPACT_AS_BUILD)
+
+compact-cts: eco1-src
+	$(MAKE) cts $(COMPACT_AS_BUILD)
+
+compact-route: eco1-src
+	$(MAKE) route $(COMPACT_AS_BUILD)
+
+compact-drop: eco1-src
+	$(MAKE) drop $(COMPACT_AS_BUILD)
+
+compact-check: eco1-src
+	$(MAKE) check $(COMPACT_AS_BUILD)
 endif
 
 # Crossing bounds of both modes' constraints: the releases' at one core period,

@@ -1,0 +1,18 @@
+# Settings of the compact derivative (release 1.4): release 1.3's function and timing on the
+# chip's allotment. Its floorplan, pins and grid are scripts of their own (flow/compact_*.tcl);
+# every other stage runs the release's script with these settings over the release's.
+
+# Outline: the largest die of about 1.6:1 within the chip's allotment, rounded down to the site
+# grid and to an even number of rows (specification, Compact derivative)
+set die_allotment 47870.0
+
+# Pin order of release 1.3 on every edge, from the committed table
+set pin_order_table compact/pin_order.tsv
+
+# Channels between macros: the share of tracks that the global router may use, and the width of a
+# channel whose pins are few, where the two halos alone set it
+set channel_use [expr {1.0 - $route_adjustment}]
+set channel_min [expr {2 * $macro_halo}]
+
+# Synchronizers: SLVT flops, as in release 1.3
+set sync_flavour SL
