@@ -684,6 +684,78 @@ compact-drop: eco1-src
 
 compact-check: eco1-src
 	$(MAKE) check $(COMPACT_AS_BUILD)
+
+# Views and the project's own checks of the derivative, by the release's rules in the derivative's make
+COMPACT_FINAL := $(COMPACT)/trim
+COMPACT_CHAINS := $(COMPACT)/stitch/scan_chains.txt
+COMPACT_RUN ?= build/signoff/txp_compact
+COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --limits signoff/txp_compact.limits.toml --spec doc/plan.rst \
+  --pin-order compact/pin_order.tsv --chains $(COMPACT_CHAINS)
+
+.PHONY: compact-views compact-view-checks compact-equiv compact-floorplan-check compact-floorplan-probe compact-scan-sim \
+  compact-xprop compact-targets compact-crossing-bounds compact-mtbf compact-picture compact-early
+ifeq ($(BUILD),build/$(DESIGN))
+views: compact-views
+endif
+
+compact-views: compact
+	$(MAKE) views $(COMPACT_AS_BUILD)
+
+compact-view-checks: compact-views
+	$(MAKE) view-checks $(COMPACT_AS_BUILD)
+
+compact-equiv: compact
+	$(MAKE) equiv EQUIV_STAGE=trim $(COMPACT_AS_BUILD)
+
+# Floorplan and scan check of the routed layout with the derivative's figures: the die area of the
+# locked limits, the utilization floor of the specification, the pin-order table; then the same
+# check seen to fail on a copy of the placed layout one row taller than the allotment allows
+compact-floorplan-check: compact-views
+	$(COMPACT_FLOORPLAN_CHECK) $(COMPACT_FINAL)/$(DESIGN).def --lef $(COMPACT)/views/$(DESIGN).lef
+	$(MAKE) compact-floorplan-probe
+
+compact-floorplan-probe: compact
+	mkdir -p $(COMPACT)/probe
+	scripts/taller_outline $(COMPACT)/place/$(DESIGN).def $(COMPACT)/probe/taller.def
+	! $(COMPACT_FLOORPLAN_CHECK) $(COMPACT)/probe/taller.def > $(COMPACT)/probe/taller.log 2>&1
+	grep '^check_floorplan: FAIL die area' $(COMPACT)/probe/taller.log | sed 's/^check_floorplan:/compact-floorplan-probe: one row taller:/'
+
+compact-scan-sim: compact
+	$(MAKE) scan-sim MODELS=$(ECO1_SRC)/rtl/models $(COMPACT_AS_BUILD)
+
+compact-xprop: compact
+	scripts/xprop_sim --design eco/design.json --netlist $(COMPACT_FINAL)/$(DESIGN).v --bench $(ECO1_SRC)/tb/xprop_tb.sv \
+	  --models $(ECO1_SRC)/rtl/models --work $(COMPACT)/xprop
+
+compact-targets: compact
+	CORE_PERIOD_PS=$(COMPACT_PERIOD_PS) PNR="$(PNR)" scripts/targets --floorplan $(COMPACT)/floorplan/$(DESIGN).odb \
+	  --routed $(COMPACT_FINAL)/$(DESIGN).odb --work $(COMPACT)/targets --spec doc/plan.rst
+
+# Crossing bounds of the derivative's constraints, each printed
+compact-crossing-bounds:
+	CORE_PERIOD_PS=$(COMPACT_PERIOD_PS) scripts/check_crossing_bounds --sdc constraints/func.sdc --sdc constraints/shift.sdc \
+	  --period-ps $(COMPACT_PERIOD_PS) --half --work $(COMPACT)/crossings
+
+# Failure rates of the synchronizers on a sign-off run of the derivative, at SS and TT, against the
+# specification's target of 3.2e11 s into every domain
+compact-mtbf: $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv
+	scripts/crossing_lead --run $(COMPACT_RUN) --work $(COMPACT)/lead --tau $(CROSSINGS_TAU)/mtbf_sl/SS/tau.tsv \
+	  --mtbf-target-s $(ECO2_MTBF_TARGET_S)
+	scripts/crossing_lead --run $(COMPACT_RUN) --work $(COMPACT)/lead --reuse --tau $(CROSSINGS_TAU)/mtbf_sl/TT/tau.tsv \
+	  --mtbf-target-s $(ECO2_MTBF_TARGET_S)
+
+# Constraints and taps of the derivative's placement, by the sign-off command
+compact-early: compact-place
+	signoff run signoff/txp_compact.toml --early $(COMPACT)/place/$(DESIGN).def --out build/signoff/txp_compact_early
+
+# Pictures of the derivative: its floorplan with the placed cells, and the routed layout
+compact-picture: doc/floorplan_compact.png doc/layout_compact.png
+
+doc/floorplan_compact.png: $(COMPACT)/place/$(DESIGN).odb flow/picture_floorplan.tcl
+	DEF=$(COMPACT)/place/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture_floorplan.tcl
+
+doc/layout_compact.png: $(COMPACT_FINAL)/$(DESIGN).odb flow/picture.tcl
+	DEF=$(COMPACT_FINAL)/$(DESIGN).def PNG=$@ $(PICTURE) flow/picture.tcl
 endif
 
 # Crossing bounds of both modes' constraints: the releases' at one core period,

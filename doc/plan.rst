@@ -2015,6 +2015,252 @@ fail once in 7.3e21 s at SS, and those into ``clk_host`` once in 1.2e29 s,
 over the target in every domain (run ``eco2-mtbf-1``). The run record
 Synchronizer ECO 2 and release 1.3 gives the figures.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The next NIC's chip floorplan allots the transmit packer a die of at most
+47,870 um2, about four fifths of release 1.3's 59,836 um2. Release 1.4 is
+release 1.3's function and timing on that allotment: release 1.1's RTL (the
+sources with ECO 1's patch) laid out afresh from synthesis to GDS, at
+1.125 GHz, with SLVT synchronizers and crossing bounds of half the core
+period (444.45 ps). Release 1.3 stays the 1.125 GHz product at the 52%
+starting utilization of Floorplan. For 1.4 the chip's allotment takes the
+place of that one target; every other target of this specification holds
+unchanged, and the testbench is release 1.1's.
+
+:Allotment: 47,870 um2, the die area goal of the derivative's locked limits
+:Utilization floor: 65.4%
+
+The terms of the allotment are these. The outline stays about 1.6:1 with
+the wide side east to west. Host pins stay on the west edge, Ethernet on the
+east, AHB-Lite and scan on the south. Every edge keeps release 1.3's pin
+order, so that the chip's bus routing to the block stands: the ports and
+their order are frozen against 1.3's routed DEF, and the pins' places move
+with the outline. The kept M7 bands stay a third of the M7 tracks.
+
+What changes: the outline, the macro arrangement and channels, the pin
+places, the M7 bands' places, the grid's bump feeds, and every cell's place,
+since the layout is new. What stays: the RTL, the bench, the constraints at
+``CORE_PERIOD_PS`` = 888.9, the scan chains (16, balanced), the clock tree
+rules and the shift-mode balancing of the host, MAC and AHB trees, the
+hold repair and trim, and every limit and target but the 52%.
+
+Outline
+^^^^^^^
+
+The outline is the largest die of about 1.6:1 within 47,870 um2, with the
+core on the site grid and an even number of rows, each figure rounded down
+and never up, and the release's margin of 2.16 um on every side:
+
+1. The tallest die of 1.6:1 within the allotment is sqrt(47,870 / 1.6) =
+   172.97 um, a core of at most 168.65 um, which is 624.6 rows of 0.27 um.
+   Rounded down to an even number, 624 rows: a core 168.480 um and a die
+   172.800 um tall.
+2. On that height the die may be 47,870 / 172.8 = 277.025 um wide, a core of
+   at most 272.705 um, which is 5,050.09 sites of 0.054 um. Rounded down,
+   5,050 sites: a core 272.700 um and a die 277.020 um wide.
+3. The die is 277.020 by 172.800 um, 47,869.1 um2 (0.9 um2 under the
+   allotment), 1.603:1; the core is 272.700 by 168.480 um, 45,944.5 um2.
+
+One more row pair would make the die 47,962.5 um2, and one more site
+47,878.4 um2, both over the allotment. ``flow/compact_floorplan.tcl``
+derives the outline from the allotment in ``flow/grade_compact.tcl`` in
+this order and stops if the die exceeds it. The floorplan check holds the
+layout to the die area of the locked limits, not to that setting.
+
+The synthesized netlist of release 1.1's sources (``make compact-synth``,
+measured by the floorplan script, run ``compact-1``) gives the floor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area, um2
+   * - 17,600 flops at the scan flop's 0.3645 um2
+     - 6,415.2
+   * - 40,443 other cells
+     - 4,488.3
+   * - 22 macros
+     - 18,912.6
+   * - about 8,055 taps at 0.029 um2 (every 25 um along each of the 624
+       rows and one at each end)
+     - 234.9
+   * - total
+     - 30,051.0
+
+30,051.0 / 45,944.5 = 65.4% starting utilization, against the release's
+52%. That is the derivative's floor: the allotment leaves no room below it,
+and the floorplan check holds the placed layout to it within 2 points, as
+it holds the release to 52%.
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+Release 1.3's arrangement does not fit. Its north row (host strip, host
+column, descriptor column, four payload pairs back to back with 12 um
+channels, egress column and strip) needs 269.2 um of the 272.7 um core with
+no room for wider channels, and its descriptor column (84 + 42 + 42 um with
+two 0.5 um gaps) needs 169 um of the 168.48 um core height. The derivative
+keeps the data flow's order and changes the groups' shapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Group
+     - Place
+     - Pins face
+   * - host crossing, 5 macros
+     - column at the west edge, centred, 4 um apart, host port registers in
+       the 14 um strip outside it, as in 1.3
+     - east, into the host channel
+   * - descriptors
+     - west end of the north row, flush with the north edge
+     - east, into its own channel, which drains south to ``descriptor_fetch``
+   * - payload buffers, 8 macros
+     - the north row, flush with the north edge, port 0 westmost; the two
+       macros of a port face each other across the port's channel, and
+       neighbouring pairs stand back to back 0.5 um apart
+     - into the port's channel, which drains south to its ``payload_buffer``
+   * - partial-frame state, queue indices
+     - south-west corner under the descriptor macro, flush with the south
+       edge, side by side, so that ``descriptor_fetch`` lies between its
+       three macros
+     - east: the state macro into a 4 um channel, the index macro to the
+       logic
+   * - inline slots, 2 macros
+     - south centre, flush with the south edge, between decode and builder
+     - east: the even slot into the centre channel, the odd slot to the
+       builder
+   * - egress crossings, 4 macros
+     - column at the east edge, centred, port 0 north to port 3 south, MAC
+       registers in the 14 um strip outside it, as in 1.3
+     - west, into the egress channel and the logic
+
+Facing pairs need one channel a port where 1.3's back-to-back pairs needed
+five channels for four ports and the descriptor column; each channel then
+carries one port's RAM pins to one ``payload_buffer``. The state and index
+macros, 42 um tall, leave the north row to the payload and the descriptor
+macros, whose 84 um is half the core height. Every macro is on R0 or MY, so
+its M4 pins stay horizontal, and the floorplan script finds each by master
+and instance name and places it from the outline, on the site grid and the
+M4 track grid.
+
+Channels
+^^^^^^^^
+
+Every macro pin is on M4 at the macro's one pin edge, and the macros block
+M1 to M4. A pin's wire therefore leaves on M4 into the channel that the edge
+faces and turns onto M3 or M5, the layers that run along the channel. M3
+(0.036 um pitch) runs only in the channel; M5 (0.048 um) also runs over the
+macros. A channel's own tracks are 27.8 an um on M3 and 19.4 on M5 with
+the core grid's M5 straps (0.12 um, 5.4 um a rail) left out, 47.1 tracks an
+um in all. Over a macro the macro grid's M5 straps (2.16 um a rail) leave
+17.1 M5 tracks an um. The global router may use 75% of each (its adjustment
+of 0.25). A channel's width w must then carry the N pins that face it:
+
+- in the north row, where width is short, with M5 over half of each
+  flanking macro counted (the credit c, in um of macro):
+  0.75 (47.1 w + 17.1 c) >= N;
+- in the south band, where width is not short, in the channel alone:
+  0.75 x 47.1 w >= N;
+- and never under the two macro halos, 4 um.
+
+The north row holds 196.70 um of macros, strips and gaps (two 14 um strips,
+two register-file columns of 8.36 um, nine 16.72 um macros and three 0.5 um
+gaps between pairs). The 18.06 um that the least widths leave over goes to
+the row's channels in proportion to their pins, rounded down to the site
+grid (``flow/compact_floorplan.tcl`` prints each line, run ``compact-1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 12 12 14
+
+   * - Channel
+     - Facing pins
+     - N
+     - c, um
+     - least, um
+     - given, um
+   * - host
+     - host register files above the row's south edge (two and a half
+       macros of 208)
+     - 518
+     - 12.54
+     - 10.10
+     - 12.85
+   * - descriptor
+     - the descriptor macro
+     - 267
+     - 8.36
+     - 4.52
+     - 5.94
+   * - pair 0 to 3, each
+     - both macros of the port's pair
+     - 534
+     - 16.72
+     - 9.03
+     - 11.88
+   * - egress
+     - egress register files above the row's south edge (two macros)
+     - 416
+     - 12.54
+     - 7.21
+     - 9.45
+   * - state
+     - the state macro (south band)
+     - 139
+     - none
+     - 4.00
+     - 4.00
+   * - inline
+     - the even slot (south band)
+     - 521
+     - none
+     - 14.74
+     - 14.74
+
+Keep-outs and halos: every macro has a 2 um placement halo, inside which
+the taps and rows are cleared (``tapcell -halo_width``), so that no cell
+abuts a macro's pin edge and the pins keep their M4 escape; macros that
+stand side by side keep 0.5 um apart, because abutting macros break M4
+spacing at their common edge. No other placement blockage stands in the
+channels: the hold cells that the macro inputs need sit in them next to the
+pins. The three kept M7 bands are routing blockages on M7 over the whole
+die height.
+
+Kept M7 bands
+^^^^^^^^^^^^^
+
+The 272.7 um core holds 4,260 M7 tracks at 0.064 um. A third of them is
+1,420; three bands of 473 tracks (30.272 um) each keep 1,419 (33.3%), centred
+at one sixth, one half and five sixths of the core width and aligned to the
+track grid: x = 32.448 to 62.720, 123.392 to 153.664 and 214.272 to
+244.544 um in die coordinates. The bands sit over the descriptor and host
+channels, over pair 1's channel, and over pair 3's east macro and the egress
+channel.
+
+Pins
+^^^^
+
+The pin-order table ``compact/pin_order.tsv`` lists every signal port with
+its edge and its place along that edge. ``scripts/pin_order`` generated it
+once from release 1.3's routed DEF (sha256 5df5b633...), and the table says
+so; ``make compact`` reads only the table, so it builds without any other
+build. The floorplan script spreads each group of an edge evenly over its
+window, in the table's order, on its layer's track grid, and stops if the
+order differs or two pins stand closer than two tracks:
+
+- west, M4: the 452 host pins with the host clock and reset over the core's
+  168.48 um, 0.371 um a pin (1.3: 0.42 um);
+- east, M4: each Ethernet port's 72 pins over the 28 um of its egress
+  macro, 0.389 um a pin, and the MAC clock and reset in the 4 um between
+  ports 2 and 1;
+- south, M5: the AHB-Lite port with its clock and reset over 60 um around a
+  quarter of the width, the core clock and reset at the centre between the
+  inline slots, and the 33 scan pins over 50 um east of them, as in 1.3.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

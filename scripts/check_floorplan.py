@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import subprocess
 import sys
 import traceback
@@ -255,6 +256,12 @@ parser.add_argument("layout", help="placed design, DEF (or an .odb written by Op
 parser.add_argument("--settings", default="flow/settings.tcl")
 parser.add_argument("--chains", default="build/txp/place/scan_chains.txt", help="chain list written by the stitching")
 parser.add_argument("--lef", help="abstract written by the hand-off views, checked against the layout")
+parser.add_argument("--limits", help="locked limits of a derivative on another outline: the die area is held to their "
+                    "die_area_um2 goal, and the starting utilization to the floor that --spec states, in place of "
+                    "the release's 52%% target")
+parser.add_argument("--spec", default="doc/plan.rst", help="specification, whose section Compact derivative states the "
+                    "utilization floor as ':Utilization floor: N%%'")
+parser.add_argument("--pin-order", help="pin-order table: every signal port, its edge and its place along it")
 parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
 args = parser.parse_args()
 
@@ -264,9 +271,32 @@ if not os.path.isfile(args.settings):
     stop(f"no settings file {args.settings}")
 settings = read_settings(args.settings, args.platform)
 
-utilization = float(settings["core_utilization"][0])
-utilization = utilization / 100 if utilization > 1 else utilization
-report("setting core_utilization", abs(utilization - UTILIZATION) < 1e-6, f"{utilization:.3f}, target {UTILIZATION}")
+# A derivative's outline is the chip's allotment: its die area comes from the locked limits and its
+# utilization floor from the specification, never from the flow's settings.
+DIE_AREA_MAX = None
+if args.limits:
+    if not os.path.isfile(args.limits):
+        stop(f"no limits file {args.limits}")
+    goals = re.findall(r"^\[\[goal\]\]\s*\nfigure = \"die_area_um2\"\s*\nmax = ([0-9.]+)\s*$", open(args.limits).read(), re.M)
+    if len(goals) != 1:
+        stop(f"{args.limits} holds {len(goals)} die_area_um2 goals with a max, not one")
+    DIE_AREA_MAX = float(goals[0])
+    if not os.path.isfile(args.spec):
+        stop(f"no specification {args.spec}")
+    text = open(args.spec).read()
+    start = re.search(r"^Compact derivative\n[~^=-]+\n", text, re.M)
+    if start is None:
+        stop(f"{args.spec} has no section Compact derivative")
+    floors = re.findall(r"^:Utilization floor: ([0-9.]+)%$", text[start.end():], re.M)
+    if not floors:
+        stop(f"the section Compact derivative of {args.spec} states no ':Utilization floor: N%'")
+    UTILIZATION = float(floors[0]) / 100
+    print(f"check_floorplan: die area at most {DIE_AREA_MAX:g} um2 from {args.limits}, "
+          f"utilization floor {100 * UTILIZATION:.1f}% from {args.spec}", flush=True)
+else:
+    utilization = float(settings["core_utilization"][0])
+    utilization = utilization / 100 if utilization > 1 else utilization
+    report("setting core_utilization", abs(utilization - UTILIZATION) < 1e-6, f"{utilization:.3f}, target {UTILIZATION}")
 aspect = float(settings["core_aspect"][0])
 report("setting core_aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"{aspect}, target {ASPECT}")
 halo = float(settings["macro_halo"][0])
@@ -310,13 +340,23 @@ ratio = core.dx() / core.dy()
 report("core aspect", abs(ratio - ASPECT) <= ASPECT_TOLERANCE,
        f"{core.dx() / dbu:.2f} by {core.dy() / dbu:.2f} um, {ratio:.2f}:1 east to west, target {ASPECT} +- {ASPECT_TOLERANCE}")
 
+if DIE_AREA_MAX is not None:
+    die_area = die.dx() * die.dy() / dbu / dbu
+    # rows are cut around the macros, so count the row heights that they stand at
+    rows_count = len({row.getBBox().yMin() for row in block.getRows()})
+    report("die area within the allotment", die_area <= DIE_AREA_MAX,
+           f"{die.dx() / dbu:.3f} by {die.dy() / dbu:.3f} um, {die_area:.1f} um2, at most {DIE_AREA_MAX:g} um2 by the limits")
+    report("rows", rows_count % 2 == 0 and rows_count * round(0.27 * dbu) == core.dy(),
+           f"{rows_count} row heights of 0.27 um over a core {core.dy() / dbu:.3f} um tall, an even number")
+
 # Buffers that timing repair added are left out, so that the figure is the
 # starting utilization whatever step wrote the layout.
 counted = [inst for inst in insts
            if inst.getSourceType() != "TIMING" and kind(inst.getMaster().getName()) != "filler"]
 used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in counted)
 repair = len(insts) - len(counted)
-report("starting utilization", abs(used / core_area - UTILIZATION) <= UTILIZATION_TOLERANCE,
+report("starting utilization" + (" at the specification's floor" if DIE_AREA_MAX is not None else ""),
+       abs(used / core_area - UTILIZATION) <= UTILIZATION_TOLERANCE,
        f"{100 * used / core_area:.1f}% of {core_area / dbu / dbu:.0f} um2 (cells, taps and macros; "
        f"{repair} repair cells left out), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
@@ -389,6 +429,40 @@ for pattern, side in PIN_SIDES:
     wrong = [name for name in members if sides[name] != side]
     report(f"pins {pattern} on the {side} edge", members and not wrong,
            f"{len(members)} pins" + (f", {len(wrong)} elsewhere, such as {wrong[0]} ({sides[wrong[0]]})" if wrong else ""))
+
+# Pin order: on every edge the layout's order is the table's
+if args.pin_order:
+    if not os.path.isfile(args.pin_order):
+        stop(f"no pin-order table {args.pin_order}")
+    table = {}
+    for number, line in enumerate(open(args.pin_order), 1):
+        if line.startswith("#") or line.startswith("port\t") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4 or not fields[2].isdigit():
+            stop(f"{args.pin_order} line {number} is not 'port edge place layer'")
+        table.setdefault(fields[1], []).append((int(fields[2]), fields[0]))
+    where = {}
+    for bterm in block.getBTerms():
+        name = plain(bterm.getName())
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if boxes:
+            where[name] = (boxes[0].yMin() + boxes[0].yMax()) / 2 if sides.get(name) in ("west", "east") \
+                else (boxes[0].xMin() + boxes[0].xMax()) / 2
+    listed = {name for entries in table.values() for _, name in entries}
+    report("pin-order table lists every signal port", listed == set(where),
+           f"{len(listed)} listed, {len(where)} in the layout")
+    for edge in ("west", "east", "south", "north"):
+        entries = [name for _, name in sorted(table.get(edge, []))]
+        placed = sorted((name for name in where if sides.get(name) == edge), key=lambda name: where[name])
+        first = next((i for i, (a, b) in enumerate(zip(entries, placed)) if a != b), None)
+        same = entries == placed
+        report(f"pin order on the {edge} edge", same,
+               f"{len(placed)} pins as in the table" if same else
+               f"{len(placed)} pins against {len(entries)} listed" + (f", place {first + 1}: {placed[first]} where the table has {entries[first]}"
+                                                                    if first is not None else ""))
 
 # Routing layers
 m7 = tech.getDB().getTech().findLayer(TOP_SIGNAL_LAYER)
