@@ -401,10 +401,12 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 
 # Continuous integration
 # The sign-off command's source checks, coverage and mutants come first, with
-# the source checks of ECO 1, of the fast grade and of ECO 2 on their copies
-# beside them, one after the other on cores of their own, then the flow
-# through global placement with its checks, equivalence, the early sign-off of
-# the placed design and the floorplan and scan check.
+# the source checks of ECO 1, of the fast grade, of ECO 2 and of the compact
+# derivative on their copies beside them, one after the other on cores of their
+# own, then the flow through global placement with its checks, equivalence, the
+# early sign-off of the placed design and the floorplan and scan check, and the
+# derivative's floorplan through placement with its floorplan check and early
+# sign-off.
 .PHONY: ci
 ci:
 	$(MAKE) eco1-src fast-src
@@ -414,15 +416,21 @@ ci:
 	  signoff run signoff/txp_fast.toml -j 4 --only lock,design,bench --out build/signoff/txp_fast \
 	  > build/signoff/txp_fast.ci.log 2>&1; echo $$? > build/signoff/txp_fast.ci.status; \
 	  signoff run signoff/txp_eco2.toml -j 4 --only lock,design --out build/signoff/txp_eco2_ci \
-	  > build/signoff/txp_eco2.ci.log 2>&1; echo $$? > build/signoff/txp_eco2.ci.status) & \
+	  > build/signoff/txp_eco2.ci.log 2>&1; echo $$? > build/signoff/txp_eco2.ci.status; \
+	  signoff run signoff/txp_compact.toml -j 4 --only lock,design --out build/signoff/txp_compact_ci \
+	  > build/signoff/txp_compact.ci.log 2>&1; echo $$? > build/signoff/txp_compact.ci.status) & \
 	signoff run signoff/txp.toml -j 11 --only lock,design,bench,coverage,mutants; status=$$?; \
-	wait; cat build/signoff/txp_eco1.ci.log build/signoff/txp_fast.ci.log build/signoff/txp_eco2.ci.log; \
+	wait; cat build/signoff/txp_eco1.ci.log build/signoff/txp_fast.ci.log build/signoff/txp_eco2.ci.log build/signoff/txp_compact.ci.log; \
 	test $$status -eq 0 && test "$$(cat build/signoff/txp_eco1.ci.status)" = 0 && \
-	  test "$$(cat build/signoff/txp_fast.ci.status)" = 0 && test "$$(cat build/signoff/txp_eco2.ci.status)" = 0
+	  test "$$(cat build/signoff/txp_fast.ci.status)" = 0 && test "$$(cat build/signoff/txp_eco2.ci.status)" = 0 && \
+	  test "$$(cat build/signoff/txp_compact.ci.status)" = 0
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) compact-place
+	$(COMPACT_FLOORPLAN_CHECK) $(COMPACT)/place/$(DESIGN).def
+	$(MAKE) compact-early
 
 # Reset check and layout targets, beside the sign-off command
 .PHONY: xprop targets
@@ -767,16 +775,18 @@ crossing-bounds:
 	CORE_PERIOD_PS=$(FAST_PERIOD_PS) scripts/check_crossing_bounds --sdc constraints/func.sdc --sdc constraints/shift.sdc \
 	  --period-ps $(FAST_PERIOD_PS) --grade --work build/crossings
 
-# Sign-off of release 1.0, ECO 1 (release 1.1), the fast grade (release 1.2) and ECO 2 (release 1.3):
-# the four layouts to GDS with their views, the sign-off command at the release bars on each, then the project's own
-# checks. Two sign-off runs at most go side by side, for memory. Every step runs even after one
+# Sign-off of release 1.0, ECO 1 (release 1.1), the fast grade (release 1.2), ECO 2 (release 1.3) and
+# the compact derivative (release 1.4): the five layouts to GDS with their views, the routed DEFs of
+# 1.0 to 1.3 against the checksums that their releases signed off, the sign-off command at the release
+# bars on each, then the project's own checks. Two sign-off runs at most go side by side, for memory. Every step runs even after one
 # fails, and the target fails if any did. The steps are
 # recipe lines of their own, because make -n runs a whole line that holds a sub-make, which would
 # start the sign-off command.
 SIGNOFF_MISSES := build/signoff/misses.txt
 .PHONY: signoff
-signoff: finish views eco1 fast eco2
+signoff: finish views eco1 fast eco2 compact
 	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	sha256sum --strict -c runs/released_defs.sha256 || echo "releases 1.0 to 1.3: a rebuilt routed DEF differs from the signed-off one" >> $(SIGNOFF_MISSES)
 	(signoff run signoff/txp_eco1.toml -j 7 --release --out build/signoff/txp_eco1 > build/signoff/txp_eco1.log 2>&1 \
 	  || echo "ECO 1: sign-off" >> $(SIGNOFF_MISSES)) & \
 	signoff run signoff/txp.toml -j 7 --release || echo "release 1.0: sign-off" >> $(SIGNOFF_MISSES); \
@@ -786,6 +796,7 @@ signoff: finish views eco1 fast eco2
 	signoff run signoff/txp_fast.toml -j 7 --release --out build/signoff/txp_fast \
 	  || echo "fast grade: sign-off" >> $(SIGNOFF_MISSES); \
 	wait; cat build/signoff/txp_eco2.log
+	signoff run signoff/txp_compact.toml -j 14 --release --out $(COMPACT_RUN) || echo "compact derivative: sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) equiv EQUIV_STAGE=trim || echo "release 1.0: equiv" >> $(SIGNOFF_MISSES)
 	$(MAKE) floorplan-check ABSTRACT=$(BUILD)/views/$(DESIGN).lef || echo "release 1.0: floorplan-check" >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-sim || echo "release 1.0: scan-sim" >> $(SIGNOFF_MISSES)
@@ -816,5 +827,13 @@ signoff: finish views eco1 fast eco2
 	$(MAKE) eco2-view-checks || echo "ECO 2: eco2-view-checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco2-crossing-bounds || echo "ECO 2: eco2-crossing-bounds" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco2-mtbf || echo "ECO 2: eco2-mtbf" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-equiv || echo "compact derivative: compact-equiv" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-floorplan-check || echo "compact derivative: compact-floorplan-check" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-scan-sim || echo "compact derivative: compact-scan-sim" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-xprop || echo "compact derivative: compact-xprop" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-targets || echo "compact derivative: compact-targets" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-view-checks || echo "compact derivative: compact-view-checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-crossing-bounds || echo "compact derivative: compact-crossing-bounds" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-mtbf || echo "compact derivative: compact-mtbf" >> $(SIGNOFF_MISSES)
 	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_MISSES); exit 1; fi
 	echo "signoff: every step passed"

@@ -14,7 +14,9 @@ cases at 0.750 ns (hold at FF, SRAM reads, the crossings at the new clock
 ratio, scan shift, the register handshake and the reset of each domain in
 mid-traffic). S1 to S5 came from the review of the synchronizer ECO's plan
 (release 1.3), which worked its cases against the budgets, at the limits and
-across the modes. Every fix below is now part of the specification. The last
+across the modes. The review of the compact derivative's plan (release 1.4)
+found C1 to C4 of its own table at the end, apart from the second pass's C1
+to C6 above. Every fix below is now part of the specification. The last
 column names the testbench run, model or check that covers each row, or says
 that it is planned.
 
@@ -426,3 +428,79 @@ the reset of each domain in mid-traffic (the egress writer leaves at least
 25.5 ns after its flag against a round trip of at most 11.1 ns), the egress
 fill cap and levels, which count words and core cycles, and the rates of the
 builder, the fetch and the workload, which all gain margin at 0.750 ns.
+
+Compact derivative (release 1.4)
+--------------------------------
+
+The plan of the compact derivative was reviewed before its first layout, given
+the requirements, the specification, the chip's allotment and the plan. Its
+findings are C1 to C4 of this table; they are not the second pass's C1 to C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The limits and the floorplan targets were stated loosely. The
+       release's floorplan rounds the core up to the site grid and an even
+       row count; on the allotment that gives a die over 47,870 um2 (one more
+       row pair makes 47,962.5 um2). A floorplan check that read the die and
+       the utilization target from the flow's own settings would pass any
+       outline that the flow was set to.
+     - serious
+     - The outline is rounded down at each step (624 rows, 5,050 sites, die
+       277.020 by 172.800 um, 47,869.1 um2). The floorplan check takes the
+       die area from the locked limits' ``die_area_um2`` goal and the
+       utilization floor (65.4%) from the specification's section Compact
+       derivative, never from the flow's settings, and checks the row count
+       and the pin order.
+     - ``make compact-floorplan-check`` on 1.4's routed layout, and its
+       probe, which must fail on a copy of the placed layout one row taller;
+       the ``die_area_um2`` goal of the whole run
+   * - C2
+     - Shared floorplan, pin and grid scripts would put the released layouts
+       at risk: any edit for the new outline to ``flow/floorplan.tcl`` or
+       ``flow/pdn.tcl`` changes release 1.0's database, from which 1.1 and
+       1.3 are ECOs and whose outline 1.2 takes, and nothing would show it
+       until a release was rebuilt.
+     - serious
+     - The derivative has its own floorplan, pin and grid scripts
+       (``flow/compact_floorplan.tcl``, ``flow/compact_pdn.tcl``), chosen by
+       make variables whose defaults are the release's scripts. Only stages
+       that run unchanged are shared, through settings
+       (``flow/grade_compact.tcl``). ``make signoff`` compares each rebuilt
+       routed DEF of 1.0 to 1.3 by checksum with the one that its release
+       signed off (``runs/released_defs.sha256``) and fails on a difference.
+     - the checksum step of ``make signoff`` from a clean checkout
+   * - C3
+     - The drop estimate scaled the die average: with the same power on four
+       fifths of the area, release 1.3's 2.64% on VSS and 2.50% on VDD
+       become about 3.3% and 3.1%, so both rails are at risk, and the grid
+       cannot be sized from a scaled figure.
+     - serious
+     - The first placement is analysed with release 1.3's grid and the
+       limits' macro powers on both rails before the grid is sized, the
+       bump arrays placed again on the new outline; the grid is then sized
+       from that analysis and the first layout's sign-off drop, with the
+       fast grade's steps available and no via stack from M8 to M6 inside a
+       kept band.
+     - ``make compact-drop``; the sign-off ``ir`` check on the first layout
+       and on 1.4's (run record Compact derivative, Power grid)
+   * - C4
+     - Reading the pin order from release 1.3's routed DEF made ``make
+       compact`` wait for three full builds (1.0, then ECO 1, then ECO 2),
+       and a clean build of the derivative alone could not start.
+     - moderate
+     - A committed pin-order table (``compact/pin_order.tsv``) lists every
+       signal port, its edge and its place; ``scripts/pin_order`` generated
+       it once from 1.3's routed DEF and the table says so. ``make compact``
+       reads only the table. The sign-off run's ``[frozen]`` table still
+       compares ports and pin order with 1.3's routed DEF.
+     - CI's run of the derivative's floorplan through placement in a fresh
+       clone; the floorplan check's pin-order items; ``frozen`` in the
+       whole run
