@@ -116,6 +116,11 @@ $(BUILD)/trim/slew.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_slew.tcl $(SETTIN
 $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) $(BUILD)/trim/slew.txt flow/trim.tcl flow/modes.tcl $(SETTINGS)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim.tcl 2>&1 | tee $(@D)/trim.log | sed -n '/^trim:/p;/^wns/p;/^tns/p;/VIOLATED/p'
 
+# Hold ECO on the trimmed database at the fast corner alone, for a layout whose FINAL names it
+$(BUILD)/hold_eco/$(DESIGN).odb: $(BUILD)/trim/$(DESIGN).odb flow/hold_eco.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/hold_eco.tcl 2>&1 | tee $(@D)/hold_eco.log | sed -n '/^hold_eco:/p;/VIOLATED/p'
+
 # The last stage of the layout, which the GDS, the views and the checks read
 FINAL := $(BUILD)/trim
 
@@ -654,9 +659,10 @@ endif
 # from the committed pin-order table.
 COMPACT := build/compact
 COMPACT_PERIOD_PS := 888.9
+COMPACT_FINAL := $(COMPACT)/hold_eco
 COMPACT_AS_BUILD = BUILD=$(COMPACT) RTL_FILES="$(ECO1_RTL)" CORE_PERIOD_PS=$(COMPACT_PERIOD_PS) FLOW_GRADE=compact \
   FLOORPLAN_TCL=flow/compact_floorplan.tcl FLOORPLAN_INPUTS=compact/pin_order.tsv PDN_TCL=flow/compact_pdn.tcl \
-  LIMITS=signoff/txp_compact.limits.toml
+  LIMITS=signoff/txp_compact.limits.toml FINAL=$(COMPACT_FINAL)
 
 # Pin-order table, written once from release 1.3's routed DEF; the derivative's build never runs this
 .PHONY: pin-order
@@ -694,7 +700,6 @@ compact-check: eco1-src
 	$(MAKE) check $(COMPACT_AS_BUILD)
 
 # Views and the project's own checks of the derivative, by the release's rules in the derivative's make
-COMPACT_FINAL := $(COMPACT)/trim
 COMPACT_CHAINS := $(COMPACT)/stitch/scan_chains.txt
 COMPACT_RUN ?= build/signoff/txp_compact
 COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --limits signoff/txp_compact.limits.toml --spec doc/plan.rst \
@@ -713,7 +718,7 @@ compact-view-checks: compact-views
 	$(MAKE) view-checks $(COMPACT_AS_BUILD)
 
 compact-equiv: compact
-	$(MAKE) equiv EQUIV_STAGE=trim $(COMPACT_AS_BUILD)
+	$(MAKE) equiv EQUIV_STAGE=hold_eco $(COMPACT_AS_BUILD)
 
 # Floorplan and scan check of the routed layout with the derivative's figures: the die area of the
 # locked limits, the utilization floor of the specification, the pin-order table; then the same

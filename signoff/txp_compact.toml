@@ -6,7 +6,7 @@ design = "eco/design.json"
 # Build products: release 1.1's source synthesized and laid out afresh on the chip's allotment
 [files]
 synth = "build/compact/synth/txp.v"
-def = "build/compact/trim/txp.def"
+def = "build/compact/hold_eco/txp.def"
 gds = "build/compact/finish/txp.gds"
 
 # The chip's bus routing to the block stands on release 1.3's pins: the same ports, in the same
