@@ -732,6 +732,10 @@ compact-floorplan-probe: compact
 	scripts/taller_outline $(COMPACT)/place/$(DESIGN).def $(COMPACT)/probe/taller.def
 	! $(COMPACT_FLOORPLAN_CHECK) $(COMPACT)/probe/taller.def > $(COMPACT)/probe/taller.log 2>&1
 	grep '^check_floorplan: FAIL die area' $(COMPACT)/probe/taller.log | sed 's/^check_floorplan:/compact-floorplan-probe: one row taller:/'
+	sed -E '0,/\( [0-9]+ ([0-9]+) \) (via7_8_)/s//( 138528 \1 ) \2/' $(COMPACT)/place/$(DESIGN).def > $(COMPACT)/probe/band_via.def
+	! cmp -s $(COMPACT)/place/$(DESIGN).def $(COMPACT)/probe/band_via.def
+	! $(COMPACT_FLOORPLAN_CHECK) $(COMPACT)/probe/band_via.def > $(COMPACT)/probe/band_via.log 2>&1
+	grep '^check_floorplan: FAIL no supply via' $(COMPACT)/probe/band_via.log | sed 's/^check_floorplan:/compact-floorplan-probe: a via moved into band 1:/'
 
 compact-scan-sim: compact
 	$(MAKE) scan-sim MODELS=$(ECO1_SRC)/rtl/models $(COMPACT_AS_BUILD)

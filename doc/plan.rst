@@ -2261,6 +2261,58 @@ order differs or two pins stand closer than two tracks:
   quarter of the width, the core clock and reset at the centre between the
   inline slots, and the 33 scan pins over 50 um east of them, as in 1.3.
 
+Power grid of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same block power, about 168 mW at TT, on four fifths of the die raises
+the power density by a quarter. Scaled by the die average, release 1.3's
+2.64% on VSS and 2.50% on VDD would become about 3.3% and 3.1%, so both
+rails were at risk, and a scaled figure could not size the grid (design
+review C3). The first placement was therefore analysed with release 1.3's
+grid (M6 straps 0.288 um, M7 straps at 10.8 um a net outside the bands) and
+the limits' macro powers on both rails, with the bump arrays placed again on
+the new outline (``make compact-drop``): 1.30% on VDD and 1.78% on VSS in
+the placed estimate, whose M8 and M9 resistance was fitted to release 1.0's
+first routed grid. The sign-off analysis of the first routed layout on that
+grid read 2.91% on VDD and 3.38% on VSS, both at the state macro in the
+south-west corner, under M7 band 0, where no M7 strap comes down and M6
+carries the current sideways (run ``compact-p1``). The placed estimate
+under-reads this outline by a factor of about two, so the grid was sized by
+the sign-off analysis of trial layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst point
+   * - release 1.3's (``compact-p1``)
+     - 2.91%
+     - 3.38%
+     - state macro under band 0, both rails
+   * - M7 at 5.4 um, M6 0.416 um (``compact-grid-a``)
+     - 1.96%
+     - 2.53%
+     - VDD at the state macro, VSS at the southmost host macro
+   * - M7 at 5.4 um, M6 0.544 um (``compact-grid-b``)
+     - 1.66%
+     - 2.46%
+     - the same places
+
+The derivative takes the fast grade's two steps (``compact-grid-a``): M7
+straps at half the release's pitch outside the kept bands and M6 straps a
+width step wider. A second width step on M6 gained only 0.07 points on VSS,
+whose worst point had left the band for the host column, and would take
+another 6% of the M6 tracks, so it was not taken. The bump arrays keep the
+release's plan on the new outline: each rail's array 50 um apart, VDD at a
+quarter and VSS at three quarters of the pitch from the die's lower left
+corner, so 24 VDD bumps and, on the 172.8 um height, 15 VSS bumps, each
+feeding 16 um of its nearest M9 strap. No via stack from M8 to M6 stands
+inside a kept band: the grid has no M6-to-M8 connection, and the band's M7
+obstruction keeps M7 straps, and so every M7 via, out of it.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

@@ -485,6 +485,35 @@ report(f"{TOP_SIGNAL_LAYER} bands", abs(kept_share - M7_SHARE) <= M7_SHARE_TOLER
        f"{len(merged)} full-height bands (setting {band_count}) over {kept} of {len(tracks)} tracks, "
        f"{100 * kept_share:.1f}%, target {100 * M7_SHARE:.1f} +- {100 * M7_SHARE_TOLERANCE:.0f}%")
 
+# No supply via from M6 up to M8 inside a kept band: a band has no M7 strap, so any such via would
+# stand there as part of a stack from M8 to M6
+cut_levels = {}
+for layer in tech.getDB().getTech().getLayers():
+    if layer.getType() == "CUT" and layer.getUpperLayer() is not None and layer.getLowerLayer() is not None:
+        cut_levels[layer.getName()] = (layer.getLowerLayer().getName(), layer.getUpperLayer().getName())
+stack_cuts = {name for name, (low, high) in cut_levels.items() if (low, high) in (("M6", "M7"), ("M7", "M8"))}
+in_band = []
+counted_cuts = 0
+for net in block.getNets():
+    if not net.isSpecial():
+        continue
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                continue
+            layers = {b.getTechLayer().getName() for b in box.getGeometry() if b.getTechLayer() is not None} \
+                if hasattr(box, "getGeometry") else set()
+            via = box.getTechVia() or box.getBlockVia()
+            names = {via.getBottomLayer().getName(), via.getTopLayer().getName()} if via is not None else layers
+            if not ({"M6", "M7"} <= names or {"M7", "M8"} <= names):
+                continue
+            counted_cuts += 1
+            if any(box.xMin() < high and low < box.xMax() for low, high in merged):
+                in_band.append((plain(net.getName()), box.xMin() / dbu, box.yMin() / dbu))
+report(f"no supply via from M6 to M8 inside a {TOP_SIGNAL_LAYER} band", counted_cuts > 0 and not in_band,
+       f"{counted_cuts} vias between M6 and M8" + (f", {len(in_band)} inside a band, such as {in_band[0][0]} at "
+                                                    f"({in_band[0][1]:.3f}, {in_band[0][2]:.3f})" if in_band else ""))
+
 high_nets = set()
 wired = 0
 for net in block.getNets():
