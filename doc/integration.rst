@@ -567,6 +567,125 @@ What changes for you:
 Release 1.3 is signed off: its whole sign-off run ``eco2-whole-1`` ended
 SIGNOFF PASS (README, Releases).
 
+Release 1.4, compact derivative
+-------------------------------
+
+Release 1.4 is release 1.3's function and timing on a die of at most
+47,870 um2, for a chip whose floorplan allots the transmit packer about four
+fifths of release 1.3's area. It is a new layout of release 1.1's source
+from synthesis to GDS at 1.125 GHz, with SLVT synchronizers and release
+1.3's constraints (Winterset-TXP specification, Compact derivative).
+Release 1.3 stays the 1.125 GHz product on its own outline; take release 1.4
+only where the chip's allotment is 47,870 um2.
+
+Outline and pins:
+
+The die is 277.020 by 172.800 um (47,869.1 um2), with a core of 272.700 by
+168.480 um inset by 2.16 um on every side, 624 rows. The wide side runs east
+to west. Die coordinates in um, origin at the lower left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 46
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place along the edge
+   * - west
+     - M4
+     - ``host_rx_*``, ``host_req_*``, ``clk_host``, ``rst_host_n``
+     - y from 2.364 to 170.460, 0.371 um apart; ``clk_host`` at 118.140,
+       ``rst_host_n`` at 109.980
+   * - east
+     - M4
+     - ``eth0_*``
+     - y from 120.588 to 148.188
+   * - east
+     - M4
+     - ``eth1_*``
+     - y from 88.572 to 116.172
+   * - east
+     - M4
+     - ``eth2_*``
+     - y from 56.604 to 84.204
+   * - east
+     - M4
+     - ``eth3_*``
+     - y from 24.588 to 52.188
+   * - east
+     - M4
+     - ``clk_mac``, ``rst_mac_n``
+     - y = 87.372 and 85.404
+   * - south
+     - M5
+     - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
+     - x from 39.564 to 98.940; ``clk_ahb`` at 47.772, ``rst_ahb_n`` at
+       48.396
+   * - south
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - x = 138.492 and 140.508
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - x from 149.244 to 197.772
+   * - north
+     -
+     - none
+     -
+
+Every edge keeps release 1.3's pin order: the same ports, in the same order
+along each edge, as ``compact/pin_order.tsv`` lists them (written once from
+release 1.3's routed DEF). Unlike release 1.3, whose pin placer chose the
+order of the bits within each range, the order is now fixed by that table,
+so it stays from one build to the next; the places differ from 1.3's, since
+the edges are shorter. Each Ethernet port's pins face its own egress macro,
+port 0 northmost. The pin shapes and layers are 1.3's (M4 on the west and
+east edges, M5 on the south).
+
+Routing resources kept for the chip: the three M7 bands keep a third of the
+M7 tracks (1,419 of 4,261, 473 tracks or 30.272 um each) for the receive
+path's buses, over the full die height, at x = 32.448 to 62.720, 123.392 to
+153.664 and 214.272 to 244.544. They have moved with the outline: release
+1.3's bands stood at 35.904 to 69.568, 137.088 to 170.752 and 238.208 to
+271.872, 33.664 um each. The abstract leaves them open on M7 and blocks every other layer
+of the block over the die.
+
+Power: the supply pins are the M9 straps, 1.6 um wide, VDD and VSS
+alternating at 2.7 um (5.4 um a net: 50 VDD and 51 VSS straps) over the die
+height. The grid below takes the fast grade's steps (M7 straps at 5.4 um a
+net outside the kept bands, M6 straps 0.416 um wide), since release 1.3's
+grid dropped 3.38% on VSS on this outline. The drop analysis feeds each rail
+from its own bump array at a pitch of 50 um, VDD and VSS 25 um apart, each
+bump feeding 16 um of its nearest M9 strap: VDD bumps at x = 12.96, 61.56,
+110.16, 164.16, 212.76 and 261.36 and y = 12.5, 62.5, 112.5 and 162.5 (24),
+VSS bumps at x = 37.26, 85.86, 139.86, 188.46 and 237.06 and y = 37.5, 87.5
+and 137.5 (15), the points that ``signoff/txp_compact.toml`` lists. Place
+the chip's bumps so that each rail reaches the block at least this densely.
+
+What stays as in release 1.3:
+
+* the function, the RTL and the testbench (release 1.1's), the ports, their
+  shapes and layers, and the pin order on every edge; the sign-off command's
+  frozen check compared ports and pin order with release 1.3's routed DEF;
+* the clocks, the port budgets, the resets, the scan ports and the shift
+  mode's clock, and the constraints with ``CORE_PERIOD_PS`` = 888.9, which
+  bound every crossing to or from ``clk_core`` to 444.45 ps;
+* SLVT synchronizer flops and the MTBF target of 3.2e11 s into every domain.
+
+What changes for you:
+
+* the outline, the pins' places, the kept M7 bands' places and the supply
+  straps, as above: the abstract, the routed netlist, the SPEF, the GDS and
+  the three timing models of ``build/compact/views``, which ``make views``
+  writes, each corner's model in a session of its own;
+* the clock trees and port arcs, since the layout is new; balance the chip's
+  clock to release 1.4's models, not to 1.3's;
+* the scan chains, which hold the same 17,600 flops in new orders (16 chains
+  of 1,100 flops, in ``txp.scan.rst`` of the views); test patterns made for
+  release 1.3 do not apply.
+
 What was run
 ------------
 

@@ -14,6 +14,22 @@ txp,setup_slack_ns,0.113541
 txp,synth_cells,57030
 txp,timed_endpoints,80318
 txp,wire_length_um,753280
+txp_compact,bench_completion_cycles,38
+txp_compact,bench_egress_gbps,97.52
+txp_compact,bench_inline_cycles,9
+txp_compact,cell_area_um2,12265.2
+txp_compact,core_area_um2,45944.5
+txp_compact,die_area_um2,47869.1
+txp_compact,excepted_endpoints,744
+txp_compact,exceptions,26
+txp_compact,hold_slack_ns,0.0018
+txp_compact,max_delays_ns,3.33335
+txp_compact,period_ns,0.8889
+txp_compact,power_mw,168.164
+txp_compact,setup_slack_ns,0.08049
+txp_compact,synth_cells,58043
+txp_compact,timed_endpoints,81482
+txp_compact,wire_length_um,771758
 txp_eco1,bench_completion_cycles,38
 txp_eco1,bench_egress_gbps,97.52
 txp_eco1,bench_inline_cycles,9
