@@ -65,3 +65,13 @@ eco2-mtbf-1,2026-12-23,760fb22,fill,32,,,,,,,,,"make eco2-mtbf on eco2-whole-1: 
 eco2-checks-1,2026-12-23,f3a5467,fill,32,,,,,,,,,"own checks of release 1.3: eco2-equiv EQUIVALENT against release 1.1's routed netlist; scan 16/16; xprop 2/2; floorplan 93/93; targets 35 met; compare_views PASS; check_view_sdc PASS; crossing bounds 8 of 8"
 ci-clone-4,2026-12-23,7a98f6c,place,32,,,,,,,,,".ci/run in a fresh clone beside the lock with an empty HOME and env -i: passed in 11 minutes 54 seconds, beside the layout steps of eco2-clean-1; lock, design, bench, coverage and mutants of release 1.0, lock, design and bench of ECO 1 and the fast grade, lock and design of ECO 2, the flow to placement, equivalence, the early sign-off and the floorplan check"
 eco2-clean-1,2026-12-23,7a98f6c,fill,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 1 h 51 min: four DEFs byte for byte (95146e0d, 3f251e60, bee5dbd9, 5df5b633); SIGNOFF PASS txp 29, txp_eco1 30, txp_fast 30, txp_eco2 30 at the release bars, lock and record passing in each; every own script passed on all four layouts, eco1-equiv-rtl proved as a chain"
+compact-1,2026-12-23,a786fa8,trim,32,,,65,76.5,0.0,2.1,136,0,"first layout of the compact derivative on the chip's allotment (die 277.020 by 172.800 um, 47,869 um2, 624 rows; starting utilization 65.4%) with release 1.3's grid: placement wns 0 on ideal clocks; global route 136 gcell edges over the adjusted capacity, all with free tracks; detailed route 0 violations; placed drop estimate VDD 1.30%, VSS 1.78%"
+compact-p1,2026-12-23,a786fa8,trim,32,,12155,,76.5,0.0,2.1,,,"signoff --only lock,frozen,goals,layout,timing on compact-1: ir FAIL VSS 3.38% and VDD 2.91% at the state macro under M7 band 0; goals ERROR (bench figures not measured without the bench); the rest passed; 168.05 mW"
+compact-grid-a,2026-12-23,cf249ff+trial,trim,32,,,,,,,,,"trial grid M7 at 5.4 um, M6 at 0.416 um, laid out at 4 threads: signoff --only power,ir VDD 1.96%, VSS 2.53%; taken"
+compact-grid-b,2026-12-23,cf249ff+trial,trim,32,,,,,,,,,"trial grid M7 at 5.4 um, M6 at 0.544 um, laid out at 4 threads: signoff --only power,ir VDD 1.66%, VSS 2.46%; not taken (0.07 points on VSS)"
+compact-2,2026-12-23,cf249ff,trim,32,,,65,74.0,0.0,5.1,131,0,"final grid: make compact from the floorplan to GDS in 3 min 23 s; placed drop estimate VDD 0.89%, VSS 1.47%; the flow's own route figures (setup 74.0, hold 5.1 ps)"
+compact-whole-1,2026-12-23,cf249ff,trim,32,,,,,,-1.1,,,"whole run with --record on compact-2, stopped by hand after slack FAIL: hold shift FF -1.08 ps, host_rx_tdata[199] to u_host_rx.in_data_q[199], 29 of 40,269 ends; nothing recorded"
+compact-hold-eco,2026-12-23,e87e782,hold_eco,32,,,,,,5.1,,0,"hold ECO on the trimmed database, shift mode alone at FF: 301 ends under 5 ps, 258 hold buffers, 44 resized, 610 nets routed again, 0 violations; worst shift FF hold +5.10 ps in the flow's timing; DEF bf3800fd"
+compact-whole-2,2026-12-23,e87e782,hold_eco,32,70878,12265.2,68,80.5,0.0,1.8,,0,"whole sign-off of release 1.4 with --record: SIGNOFF PASS txp_compact, 29 passed; die 47,869 um2 (goal at most 47,870); frozen 2 of 2 against 1.3; VDD 1.96%, VSS 2.53%; 168.16 mW; mutants 27/30 and 16/20; 33 minutes"
+compact-checks-1,2026-12-23,e87e782,hold_eco,32,70177,12234.6,65,,,5.1,,,"own scripts on release 1.4 in the working copy: floorplan check 99 of 99 with the abstract and both probes failing as they should; targets 35 met (hold buffers 2.20% worst scene, 2.79% all; SLVT 9.3%; insertion at most 286.6 ps); scan shift 16 of 16; reset check 2 of 2; compact-equiv EQUIVALENT; crossing bounds 8 of 8; compare_views and check_view_sdc PASS"
+compact-mtbf-1,2026-12-23,a9d2ef4,hold_eco,32,,,,,,,,,"make compact-mtbf on compact-whole-2: MTBF into clk_core 1.8e23 s at SS (1.9e44 s at TT), clk_host 9.5e28 s, clk_ahb 6.6e70 s, clk_mac 1.1e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 617.3 ps"

@@ -10,7 +10,10 @@ for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 22 SRAM macros, four asynchronous clocks (core 1.125 GHz, host 1.0 GHz, MAC
 390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.3 is the
 1.125 GHz product and replaces release 1.1; release 1.2 is the fast grade,
-with the core clock at 1.333 GHz on the same outline and pins.
+with the core clock at 1.333 GHz on the same outline and pins. Release 1.4
+is a compact derivative: release 1.3's function and timing on another
+outline, 277.020 by 172.800 um (47,869 um2), for a chip whose floorplan
+allots the block at most 47,870 um2; release 1.3 stays the product.
 
 ![Floorplan of release 1.1 and 1.3](doc/floorplan.png)
 
@@ -25,6 +28,15 @@ that the floorplan keeps for the chip's receive-path buses, in red. Releases
 
 ![Routed layout of release 1.2](doc/layout_fast.png)
 
+![Floorplan of release 1.4](doc/floorplan_compact.png)
+
+The floorplan of release 1.4, the compact derivative, drawn the same way
+from its placed layout (`make compact-picture`, which also draws
+`doc/layout_compact.png`): facing payload pairs with one channel a port, the
+descriptor macro alone at the west end of the north row, the state and
+index macros in the south-west corner, and the three M7 bands of 30.272 um
+at their places on this outline.
+
 The routed layout of release 1.2, the fast grade (`make fast-picture`);
 those of releases 1.3, 1.1 and 1.0 are `doc/layout_eco2.png`,
 `doc/layout_eco1.png` and `doc/layout.png`.
@@ -32,6 +44,34 @@ those of releases 1.3, 1.1 and 1.0 are `doc/layout_eco2.png`,
 ## Releases
 
 The repository holds no tags, so releases are named by commit.
+
+**Release 1.4, compact derivative: SIGNOFF PASS. A derivative on another
+outline, for a chip that allots the block 47,870 um2; release 1.3 stays the
+1.125 GHz product.** Release 1.4 is release 1.3's function and timing on a
+die of 277.020 by 172.800 um (47,869 um2, 624 rows), about four fifths of
+release 1.3's: release 1.1's source laid out afresh from synthesis to GDS
+(`make compact`, in `build/compact`) at 1.125 GHz with release 1.3's
+constraints (`CORE_PERIOD_PS` = 888.9, crossing bounds of 444.45 ps) and
+SLVT synchronizers, with a floorplan, pins and grid of its own and release
+1.3's pin order on every edge (specification, Compact derivative; run
+record Compact derivative and release 1.4). The chip's allotment takes the
+place of the 52% starting utilization, whose floor on this die is 65.4%;
+every other target holds. Its configuration, `signoff/txp_compact.toml`,
+includes the derivative's locked limits (die area at most 47,870 um2) and
+keeps ports and pin order frozen against release 1.3's routed DEF. Release
+1.4 is the code, flow and configuration of commit a9d2ef4, with the layout
+that commit e87e782's flow made (routed DEF sha256 bf3800fd...); later
+commits change documents only. The whole sign-off run `compact-whole-2`
+(`signoff run signoff/txp_compact.toml -j 8 --record`, both modes, SS, TT
+and FF) ended:
+
+    SIGNOFF PASS txp_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the die area goal at 47,869 um2 (at most 47,870), the frozen table 2 of
+2, setup +80.5 ps, hold +1.8 ps, 168.2 mW and a drop of 1.96% on VDD and
+2.53% on VSS. The first whole run, `compact-whole-1`, was stopped after its
+slack check failed hold in shift at FF by 1.1 ps at 29 host input ends,
+which a hold ECO stage now mends (run record, Timing and hold). With every writer at its full rate, the synchronizers into `clk_core` fail once in 1.8e23 s at SS and every domain is over the target of 3.2e11 s at SS and TT (`make compact-mtbf`, run `compact-mtbf-1`).
 
 **Release 1.3, synchronizer ECO 2: SIGNOFF PASS. It replaces release 1.1 for
 1.125 GHz parts.** Release 1.3 is release 1.1's routed database with both
@@ -154,47 +194,49 @@ layout of 4f9593b), `scripts/targets` in the working copy (`fast-checks-3`)
 and the own scripts of `fast-clean-1`. Release 1.3's come from run
 `eco2-whole-1` (commit d243545) and the own scripts on its layout in the
 working copy (`eco2-checks-1`, commit f3a5467), with its MTBF from
-`eco2-mtbf-1`. The scripts are `scripts/targets`,
+`eco2-mtbf-1`. Release 1.4's come from run `compact-whole-2` (commit
+e87e782) and the own scripts on its layout in the working copy
+(`compact-checks-1`), with its MTBF from `compact-mtbf-1`. The scripts are `scripts/targets`,
 `scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
 `scripts/compare_views` and `scripts/check_view_sdc`. The design is flat, one
 level, so flat timing across a hierarchy does not apply. Every figure that
 touches an SRAM is an estimate, because the kit's fake SRAMs have typical
 timing views only and assumed powers.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Source | State |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | sign-off | closed in all four |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | sign-off | closed in all four |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | sign-off | closed in all four |
-| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | the same | the same | sign-off | closed in all four |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | sign-off | closed in all four |
-| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | `scripts/targets` | closed in all four |
-| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | `scripts/targets` | closed in all four |
-| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | sign-off | closed in all four |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | `scripts/targets` | closed in all four |
-| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | `scripts/targets` | closed in all four |
-| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | `scripts/targets`, sign-off | closed in all four |
-| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | `scripts/check_floorplan.py`, sign-off | closed in all four |
-| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all four |
-| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | `scripts/targets`, `scripts/check_floorplan.py` | closed in all four |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | sign-off | closed in all four |
-| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | sign-off | closed in all four |
-| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | sign-off, `runs/builder_width.rst` | closed in all four |
-| SRAM macros | 22 | 22 placed, 0 supply faults | the same | the same | the same | sign-off | closed in all four |
-| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | sign-off (bench) | closed in all four |
-| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1, 1.2 and 1.3 |
-| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all four |
-| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all four |
-| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all four |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all four |
-| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | sign-off, `tools/equiv.sh` | closed in all four; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
-| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | sign-off | closed |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | sign-off | closed in all four |
-| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | `scripts/scan_shift_sim` | closed in all four |
-| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all four |
-| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all four |
-| Flat SDC in a fresh timing session | (own check) | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | `scripts/check_view_sdc` | closed in all four |
-| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3; 1.0 and 1.1 under it (weakness), 1.2 over it |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source | State |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | +80.5 ps (func, SS, in `descriptor_fetch`); +230.6 ps at TT, +284.0 ps at FF | sign-off | closed in all five |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | in the same setup figure; worst output setup +254.6 ps | sign-off | closed in all five |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | +1.8 ps (func and shift, FF, at a descriptor SRAM data pin); +11.2 ps func TT, +10.8 ps shift TT, +17.9 ps at SS | sign-off | closed in all five |
+| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | the same | the same | the same | sign-off | closed in all five |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | at most 8.9 ps over the ports | sign-off | closed in all five |
+| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | 26.3 ps core, 13.3 host, 11.1 MAC, 9.7 AHB-Lite (SS); at most 22.9 ps at TT and FF | `scripts/targets` | closed in all five |
+| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 286.6 ps core, 284.4 host, 277.8 MAC, 268.9 AHB-Lite (SS); 186.2 ps at most at FF | `scripts/targets` | closed in all five |
+| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | 31.7 ps (TT) | sign-off | closed in all five |
+| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | 2.20% at the worst scene (shift, FF); 2.79% for all 4,203 together | `scripts/targets` | closed in all five |
+| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | 9.3% (6,529 of 70,177), the 196 synchronizer flops among them | `scripts/targets` | closed in all five |
+| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | the chip's allotment of 47,870 um2 in place of 52%: die 277.020 by 172.800 um, 47,869 um2, 624 rows; 65.4% at the floorplan, the specification's floor; ports and pin order 0 changes against 1.3 in the frozen check (2 of 2) | `scripts/targets`, sign-off | closed in all five |
+| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | 99 of 99 with the 1.4 abstract, the pin order of every edge as the pin-order table; ports and pin order as in 1.3 | `scripts/check_floorplan.py`, sign-off | closed in all five |
+| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all five |
+| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,419 of 4,261 tracks, three bands of 30.272 um, moved with the outline), open in the abstract | `scripts/targets`, `scripts/check_floorplan.py` | closed in all five |
+| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | VDD 1.96%, VSS 2.53% (estimate, 168.2 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all five |
+| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | 0 DRC violations on 101 of 504 windows, 116,785 markers in the same 15 rules; LVS 0 opens in 74,793 nets and 0 shorts | sign-off | closed in all five |
+| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | 57,990 logic cells, 70,878 placed | sign-off, `runs/builder_width.rst` | closed in all five |
+| SRAM macros | 22 | 22 placed, 0 supply faults | the same | the same | the same | the same | sign-off | closed in all five |
+| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | 9 cycles | sign-off (bench) | closed in all five |
+| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 to 1.4 |
+| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all five |
+| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all five |
+| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all five |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all five |
+| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | routed netlist equal to synthesis (17,600 registers) and to the RTL in the sign-off; `make compact-equiv` proved the routed netlist equal to the patched RTL | sign-off, `tools/equiv.sh` | closed in all five; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | against 1.3: ports and pin order, 2 of 2 unchanged | sign-off | closed |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make compact-crossing-bounds`, 8 of 8) | sign-off | closed in all five |
+| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all five |
+| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all five |
+| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all five |
+| Flat SDC in a fresh timing session | (own check) | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | PASS, 6.0 ps set apart | `scripts/check_view_sdc` | closed in all five |
+| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3 and 1.4) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | SLVT: 1.8e23 s into the core domain, 9.5e28 s into the host domain (`make compact-mtbf`, run `compact-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3 and 1.4; 1.0 and 1.1 under it (weakness), 1.2 over it |
 
 How the cell counts differ. The synthesis log counts every cell of the
 synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
@@ -239,20 +281,22 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
 
 - `doc/plan.rst`: the specification, with the data flow, clocking, floorplan,
   sizes and margins, the verification plan, ECO 1 (Completion queue,
-  ECO 1 layout, ECO 1 testbench), the fast grade (Fast grade) and ECO 2
-  (Synchronizer ECO).
+  ECO 1 layout, ECO 1 testbench), the fast grade (Fast grade), ECO 2
+  (Synchronizer ECO) and release 1.4 (Compact derivative).
 - `doc/interface.rst`: ports, formats, register map and reset sequences.
 - `doc/integration.rst`: outline, pins, kept M7 bands, supplies, clocks,
   scan chains, power and the hand-off views for the chip, and what releases
-  1.1, 1.2 and 1.3 change for the chip.
+  1.1, 1.2, 1.3 and 1.4 change for the chip, with 1.4's outline, pins,
+  bands, supply pins and bump feed points.
 - `doc/design_review.rst`: the review of the plan, of ECO 1, of the fast
-  grade and of ECO 2, with the test or run that covers each finding.
+  grade, of ECO 2 and of the compact derivative (its C1 to C4), with the
+  test or run that covers each finding.
 - `runs/`: the table of runs and a record of each run that decided
   something; `runs/fast.rst` is the record of the fast grade, with
   `runs/fast_bench.rst` (its testbench patch), `runs/fast_crossings.rst` (its
   crossings and synchronizers) and `runs/view_sdc.rst` (the hand-off SDC in a
   fresh timing session); `runs/eco2.rst` is the record of ECO 2 and release
-  1.3; `runs/eco1.rst` is the record of ECO 1 and
+  1.3; `runs/compact.rst` that of the compact derivative and release 1.4; `runs/eco1.rst` is the record of ECO 1 and
   `runs/release_1_0.rst` that of release 1.0.
 - `model/README.rst`: the two Murphi models of the preemption protocol and the
   segment pipeline.
@@ -262,7 +306,7 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
 The flow is the project's own Tcl, one script per stage, driven by make. Every
 stage writes its checkpoint under `build/txp/STAGE/`, and each step of ECO 1
 under `build/eco1/STEP/`, the fast grade's stages under `build/fast/STAGE/`, and
-each step of ECO 2 under `build/eco2/STEP/`. `tools/README.rst` names the synthesis,
+each step of ECO 2 under `build/eco2/STEP/`, and the compact derivative's stages under `build/compact/STAGE/`. `tools/README.rst` names the synthesis,
 place-and-route, simulation and equivalence tools, their versions and which
 tool runs each step.
 
@@ -273,8 +317,10 @@ tool runs each step.
 | `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
 | `make fast` | release 1.2, the fast grade: release 1.1's source with the bench's period patch (`make fast-src`), through the same stages as `make finish` in `build/fast`, at the core period of `fast/design.json`, on release 1.1's outline and pins |
 | `make eco2` | ECO 2 (release 1.3) on the routed release 1.1 database at release 1.3's constraints: the synchronizer swap, timing of the stages' paths at SS, TT and FF in both modes, hold repair with release 1.1's cells fixed and incremental route, fill and GDS, a database after each step; `make eco2-before` times release 1.1 the same way, and `make eco2-except` writes the `[frozen]` exceptions |
-| `make signoff` | the four layouts with their views, the sign-off command at the release bars on the four configurations (two at a time), then the project's own checks on the four layouts; misses are listed in `build/signoff/misses.txt` |
-| `make views` | the hand-off views of the four layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`, 1.2 in `build/fast/views`, 1.3 in `build/eco2/views`, each corner's timing model in a session of its own): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
+| `make compact` | release 1.4, the compact derivative: release 1.1's source through the release's stages in `build/compact`, with its own floorplan, pin and grid scripts (`flow/compact_floorplan.tcl`, `flow/compact_pdn.tcl`), the settings of `flow/grade_compact.tcl`, the pins from the committed pin-order table `compact/pin_order.tsv` (written once by `make pin-order` from release 1.3's routed DEF), and a last hold ECO stage; it reads no other build. `make compact-floorplan`, `compact-place`, `compact-route` and `compact-drop` stop at a stage or analyse the placed grid |
+| `make compact-equiv`, `compact-floorplan-check`, `compact-scan-sim`, `compact-xprop`, `compact-targets`, `compact-view-checks`, `compact-crossing-bounds`, `compact-mtbf`, `compact-early`, `compact-picture` | the project's own checks on release 1.4's layout: equivalence with the patched RTL; the floorplan and scan check with the die area of the locked limits, the specification's utilization floor and the pin-order table, with its probes (an outline one row taller, a supply via moved into a band), which must fail; scan shift; the reset check; the layout targets; the views' checks; the crossing bounds at half the period; the MTBF on its sign-off run; the early sign-off of the placement; the pictures |
+| `make signoff` | the five layouts with their views; the routed DEFs of releases 1.0 to 1.3 against the checksums that their releases signed off (`runs/released_defs.sha256`); the sign-off command at the release bars on the five configurations (two at a time, then release 1.4's alone); then the project's own checks on the five layouts; misses are listed in `build/signoff/misses.txt` |
+| `make views` | the hand-off views of the five layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`, 1.2 in `build/fast/views`, 1.3 in `build/eco2/views`, 1.4 in `build/compact/views`, each corner's timing model in a session of its own): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
 | `make view-checks`, `make eco1-view-checks`, `make fast-view-checks`, `make eco2-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
 | `make eco2-equiv`, `eco2-floorplan-check`, `eco2-scan-sim`, `eco2-xprop`, `eco2-targets`, `eco2-crossing-bounds`, `eco2-mtbf`, `eco2-picture` | the project's own checks on release 1.3's layout: equivalence with release 1.1's routed netlist, the floorplan and scan check, scan shift, the reset check on the routed netlist, the layout targets with the change's hold cells by mode, corner and cause, the crossing bounds at half the period, and the flag lead and MTBF on its sign-off run against the target |
 | `make floorplan-picture` | `doc/floorplan.png`, the floorplan of release 1.1 and 1.3 without wiring (needs ImageMagick's `magick`) |
@@ -291,6 +337,31 @@ picture, and the tools named in `tools/README.rst`. `.ci/run` installs
 nothing, because every tool it uses is part of that installation.
 
 ## Weaknesses and open items
+
+- Release 1.4 sits 0.9 um2 under the chip's allotment, and its layout keeps
+  less margin than release 1.3's in places: hold at FF is +1.8 ps on a
+  descriptor SRAM data pin (release 1.3: +2.9 ps), the global route left 136
+  gcell edges over the router's adjusted capacity (each with free tracks,
+  and detailed routing clean), and the VSS drop of 2.53% has 0.47 points of
+  margin on assumed macro powers. The drop of the derivative's first layout
+  on release 1.3's grid read 3.38% at sign-off where the placed estimate
+  read 1.78%: on this outline the placed estimate under-reads by about two,
+  so the grid was sized by the sign-off analysis of trial layouts laid out
+  at 4 threads (run record Compact derivative and release 1.4).
+- Release 1.4's channel widths rest on a track count that credits M5 over
+  half of each flanking macro in the north row; no narrower or wider channel
+  was laid out to find the margin. The bump arrays are the release's plan
+  placed again on the new outline (24 VDD and 15 VSS bumps), not the chip's;
+  a chip-level drop analysis was not run.
+- The route stage repairs hold with both modes and corners in one session,
+  where the shift mode's port budgets take one corner's mean arrival for
+  both; on release 1.4 that left 29 host input ends 1.1 ps short of hold in
+  shift at FF (`compact-whole-1`), and the hold ECO stage, which reads the
+  shift mode alone at FF, mends them. The release stages were not changed,
+  so releases 1.0 to 1.3 keep the route stage's view; their sign-off runs
+  pass. A version of the ECO that read both modes at FF in one session read
+  scan hops as missing by up to 55 ps, which neither the trim nor the
+  sign-off command sees; why that session reads them so was not found.
 
 - The first release candidate of 1.1 (commit 8748c0a) missed the ECO goal
   `nets_rerouted` (4,616 against 3,000). The derivation of the goal had left
