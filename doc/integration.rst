@@ -684,7 +684,17 @@ What changes for you:
   clock to release 1.4's models, not to 1.3's;
 * the scan chains, which hold the same 17,600 flops in new orders (16 chains
   of 1,100 flops, in ``txp.scan.rst`` of the views); test patterns made for
-  release 1.3 do not apply.
+  release 1.3 do not apply;
+* the clock trees' insertion at the registers: at most 286.6 ps at SS in any
+  domain (``clk_core`` 286.6 ps, release 1.3 271.6 ps), 186.2 ps at FF;
+* power and drop. The total power at TT on the workload run is 168.2 mW
+  (release 1.3: 167.7 mW) on four fifths of the area, and the static drop
+  on the derivative's grid is 1.96% on VDD and 2.53% on VSS (run
+  ``compact-whole-2``), against 2.50% and 2.64% in release 1.3.
+
+Release 1.4 is signed off: its whole sign-off run ``compact-whole-2`` ended
+SIGNOFF PASS with the die area goal and the frozen table (README,
+Releases).
 
 What was run
 ------------
@@ -699,6 +709,9 @@ from the grade's final layout (commit 4f9593b): the views and
 ``scripts/targets`` in the working copy (``fast-checks-3``) and the sign-off
 run of ``make signoff`` from a clean checkout (``fast-clean-1``). The
 fresh-session figures for the views come from ``make view-checks`` on
-release 1.1's views and the grade's. A chip-level route over the abstract, a chip-level drop analysis
+release 1.1's views and the grade's. Those of Release 1.4 come from the
+sign-off run ``compact-whole-2``, ``scripts/targets`` and the views of the
+derivative's layout in the working copy (``compact-checks-1``); its views
+were not compared with release 1.3's. A chip-level route over the abstract, a chip-level drop analysis
 and timing of the block inside a chip were not run. The shift mode was timed
 only inside the block, with the one scan clock at all four ports at once.

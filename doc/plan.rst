@@ -2313,6 +2313,22 @@ feeding 16 um of its nearest M9 strap. No via stack from M8 to M6 stands
 inside a kept band: the grid has no M6-to-M8 connection, and the band's M7
 obstruction keeps M7 straps, and so every M7 via, out of it.
 
+Result of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's layout met setup by +80.5 ps and hold by +1.8 ps at
+sign-off, with the die area goal at 47,869 um2 and ports and pin order
+unchanged against release 1.3 (run ``compact-whole-2``, SIGNOFF PASS). The
+floorplan check passed with the locked limits' die area, this section's
+floor and the pin-order table, and failed, as it must, on an outline one
+row taller. Its first whole run missed hold by 1.1 ps in the shift mode at
+FF at 29 host input ends, which the route stage's repair had read above
+its margin with both corners in one session; a hold ECO stage on the
+trimmed database, reading the shift mode alone at FF, mends them. The
+synchronizers into ``clk_core`` fail once in 1.8e23 s at SS, over the
+target of 3.2e11 s in every domain. The run record Compact derivative and
+release 1.4 gives the figures.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
