@@ -68,6 +68,12 @@ the inline slots' tops; all of it horizontal. Detailed routing ended with
 0 violations after its first optimization pass. Nothing in the reports
 asked for a change of the floorplan, so none was made.
 
+On the final grid's layout (``compact-2``) the tree builder derived the
+shift-mode root delays again for this placement: ``clk_host`` 8 cells,
+``clk_mac`` 6 and ``clk_ahb`` 8 (release 1.0: 7, 5 and 8), bringing each
+tree's mean insertion at SS to 292.1, 289.4 and 272.1 ps against the core
+tree's 281.4 ps less the 10 ps balance slack.
+
 Power grid
 ----------
 
