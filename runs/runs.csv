@@ -75,3 +75,4 @@ compact-hold-eco,2026-12-23,e87e782,hold_eco,32,,,,,,5.1,,0,"hold ECO on the tri
 compact-whole-2,2026-12-23,e87e782,hold_eco,32,70878,12265.2,68,80.5,0.0,1.8,,0,"whole sign-off of release 1.4 with --record: SIGNOFF PASS txp_compact, 29 passed; die 47,869 um2 (goal at most 47,870); frozen 2 of 2 against 1.3; VDD 1.96%, VSS 2.53%; 168.16 mW; mutants 27/30 and 16/20; 33 minutes"
 compact-checks-1,2026-12-23,e87e782,hold_eco,32,70177,12234.6,65,,,5.1,,,"own scripts on release 1.4 in the working copy: floorplan check 99 of 99 with the abstract and both probes failing as they should; targets 35 met (hold buffers 2.20% worst scene, 2.79% all; SLVT 9.3%; insertion at most 286.6 ps); scan shift 16 of 16; reset check 2 of 2; compact-equiv EQUIVALENT; crossing bounds 8 of 8; compare_views and check_view_sdc PASS"
 compact-mtbf-1,2026-12-23,a9d2ef4,hold_eco,32,,,,,,,,,"make compact-mtbf on compact-whole-2: MTBF into clk_core 1.8e23 s at SS (1.9e44 s at TT), clk_host 9.5e28 s, clk_ahb 6.6e70 s, clk_mac 1.1e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 617.3 ps"
+ci-clone-5,2026-12-23,a9d2ef4,place,32,,,,,,,,,".ci/run in a fresh clone beside the lock with an empty HOME and env -i: passed in 13 minutes 15 seconds, beside the layout steps of compact-clean-1; lock and design of all five configurations, release 1.0's bench, coverage and mutants, the flow to placement with its checks, equivalence, early sign-off and floorplan check, and the compact derivative's floorplan to placement with its floorplan check (89 passed) and early sign-off"

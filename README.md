@@ -312,7 +312,7 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies and the lock and design checks of ECO 2, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (11 minutes 54 seconds on 15 cores with an empty `HOME` and an otherwise empty environment, run `ci-clone-4` in a fresh clone of commit 7a98f6c beside the specification's lock, beside the layout steps of another `make signoff`; every check passed, the lock checks of all four configurations among them; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
+| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies and the lock and design checks of ECO 2 and of the compact derivative, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check; then the compact derivative's synthesis, floorplan and placement with its floorplan check (die area of the locked limits, the specification's floor, the pin-order table) and its early sign-off (13 minutes 15 seconds on 15 cores with an empty `HOME` and an otherwise empty environment, run `ci-clone-5` in a fresh clone of commit a9d2ef4 beside the specification's lock, beside the layout steps of a `make signoff` from a clean checkout; every check passed, the lock checks of all five configurations among them, within the 20 minutes that CI may take; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
 | `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
 | `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
 | `make fast` | release 1.2, the fast grade: release 1.1's source with the bench's period patch (`make fast-src`), through the same stages as `make finish` in `build/fast`, at the core period of `fast/design.json`, on release 1.1's outline and pins |
