@@ -258,6 +258,18 @@ e87e782 with the working copy's check scripts):
   ``clk_core`` is 711.3 ps (``u_host_rx.u_sync_to_core``). The smallest
   flush flag slack is 617.3 ps (``egress2.core_to_mac``).
 
+Releases 1.0 to 1.3 kept
+------------------------
+
+``make signoff`` compares the rebuilt routed DEFs of releases 1.0 to 1.3
+with the checksums that their releases signed off
+(``runs/released_defs.sha256``: 95146e0d..., 3f251e60..., bee5dbd9...,
+5df5b633...) before any sign-off run, and lists a miss on a difference. The
+comparison was seen to fail on a copy of the list with one digit of release
+1.0's checksum changed (``build/txp/trim/txp.def: FAILED``, exit 1), and to
+pass on the list itself in the working copy. The clean run below gives its
+result from an empty build folder.
+
 What was not checked
 --------------------
 
