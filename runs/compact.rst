@@ -267,8 +267,24 @@ with the checksums that their releases signed off
 5df5b633...) before any sign-off run, and lists a miss on a difference. The
 comparison was seen to fail on a copy of the list with one digit of release
 1.0's checksum changed (``build/txp/trim/txp.def: FAILED``, exit 1), and to
-pass on the list itself in the working copy. The clean run below gives its
-result from an empty build folder.
+pass on the list itself in the working copy.
+
+From a clean checkout
+---------------------
+
+``make signoff`` ran once, uninterrupted, in a fresh clone of commit
+a9d2ef4 beside the lock with an empty build folder (run
+``compact-clean-1``, 13:35 to 16:10 UTC, 2 hours 35 minutes, exit 0,
+``signoff: every step passed``). The checksum step read ``OK`` for all four
+released DEFs; release 1.4's routed DEF came out as bf3800fd..., the DEF of
+``compact-whole-2``, and its synthesized netlist as the working copy's
+(51a5c95d...). At the release bars the command passed all five
+configurations (txp 29 passed; txp_eco1, txp_fast, txp_eco2 and
+txp_compact 30 passed each, lock and record passing in each; txp_compact
+frozen 2 of 2 and goals 3 of 3). Every own script passed on all five
+layouts; on release 1.4 the floorplan check passed 100 of 100 and its two
+probes failed as they must, and ``compact-mtbf`` gave the figures of
+``compact-mtbf-1``. CI (``ci-clone-5``) ran beside its first 13 minutes.
 
 What was not checked
 --------------------

@@ -76,3 +76,4 @@ compact-whole-2,2026-12-23,e87e782,hold_eco,32,70878,12265.2,68,80.5,0.0,1.8,,0,
 compact-checks-1,2026-12-23,e87e782,hold_eco,32,70177,12234.6,65,,,5.1,,,"own scripts on release 1.4 in the working copy: floorplan check 99 of 99 with the abstract and both probes failing as they should; targets 35 met (hold buffers 2.20% worst scene, 2.79% all; SLVT 9.3%; insertion at most 286.6 ps); scan shift 16 of 16; reset check 2 of 2; compact-equiv EQUIVALENT; crossing bounds 8 of 8; compare_views and check_view_sdc PASS"
 compact-mtbf-1,2026-12-23,a9d2ef4,hold_eco,32,,,,,,,,,"make compact-mtbf on compact-whole-2: MTBF into clk_core 1.8e23 s at SS (1.9e44 s at TT), clk_host 9.5e28 s, clk_ahb 6.6e70 s, clk_mac 1.1e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 617.3 ps"
 ci-clone-5,2026-12-23,a9d2ef4,place,32,,,,,,,,,".ci/run in a fresh clone beside the lock with an empty HOME and env -i: passed in 13 minutes 15 seconds, beside the layout steps of compact-clean-1; lock and design of all five configurations, release 1.0's bench, coverage and mutants, the flow to placement with its checks, equivalence, early sign-off and floorplan check, and the compact derivative's floorplan to placement with its floorplan check (89 passed) and early sign-off"
+compact-clean-1,2026-12-23,a9d2ef4,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 2 h 35 min: checksums of the 1.0 to 1.3 DEFs OK (95146e0d, 3f251e60, bee5dbd9, 5df5b633), release 1.4's DEF bf3800fd as signed off; SIGNOFF PASS txp 29, txp_eco1, txp_fast, txp_eco2 and txp_compact 30 each at the release bars, lock and record passing in each; every own script passed on all five layouts (floorplan 94 of 94 for 1.0 to 1.3, 100 of 100 for 1.4 with both probes failing as they must)"

@@ -149,37 +149,38 @@ signoff/txp.toml --record`) on its layout `trees-hold` ended SIGNOFF PASS
 with 28 checks, with no `[[retimed]]` entry and nothing pending. `make finish`
 still rebuilds its routed DEF byte for byte.
 
-**All four from a clean checkout.** `make signoff` ran once, uninterrupted,
-from a fresh clone of commit 7a98f6c beside the specification's lock, with an
-empty build folder (run `eco2-clean-1`, 1 hour 51 minutes on 15 cores). It
-rebuilt all four routed DEFs byte for byte as those that the sign-off runs
-judged: release 1.0 (sha256 95146e0d...), release 1.1 (3f251e60..., the DEF
-of `eco1-whole-7`), release 1.2 (bee5dbd9..., the DEF of `fast-whole-3`) and
-release 1.3 (5df5b633..., the DEF of `eco2-whole-1`). It ran the command at
-the release bars on all four and the project's own scripts on all four
-layouts, and exited 0 with no miss:
+**All five from a clean checkout.** `make signoff` ran once, uninterrupted,
+from a fresh clone of commit a9d2ef4 beside the specification's lock, with an
+empty build folder (run `compact-clean-1`, 2 hours 35 minutes on 15 cores,
+beside CI's run `ci-clone-5` in its first 13 minutes). It built all five
+layouts. The routed DEFs of releases 1.0 to 1.3 matched, by the recipe's
+checksum comparison, the checksums that their releases signed off
+(`runs/released_defs.sha256`: 1.0 95146e0d..., 1.1 3f251e60..., 1.2
+bee5dbd9..., 1.3 5df5b633...), and release 1.4's routed DEF came out byte
+for byte as the one that `compact-whole-2` judged (bf3800fd...). The
+synthesized netlists of 1.0, 1.1 and 1.2 equal those of the working copy's
+earlier build. It ran the command at the release bars on all five
+configurations and the project's own scripts on all five layouts, and
+exited 0 with no miss (`signoff: every step passed`):
 
 | Configuration | Verdict at the release bars | Own scripts |
 |---|---|---|
-| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; lock 3 of 3, record 17 of 17 | equivalence EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
-| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF PASS txp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 2 of 2, frozen 7 of 7, goals 8 of 8, record 18 of 18 | `eco1-equiv-rtl` (the chain), `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
-| Release 1.2 (`signoff/txp_fast.toml`) | SIGNOFF PASS txp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 3 of 3, frozen 5 of 5, goals 3 of 3, record 18 of 18 | `fast-equiv` EQUIVALENT; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; `fast-probe` passes and fails on the mutant arbiter (4 of 192 checks); `crossing-bounds` PASS for the releases and the grade |
-| Release 1.3 (`signoff/txp_eco2.toml`) | SIGNOFF PASS txp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 2 of 2, frozen 8 of 8, goals 8 of 8, record 18 of 18 | `eco2-equiv` EQUIVALENT against release 1.1's routed netlist; floorplan 93 of 93; scan shift 16 of 16; reset check 2 of 2; targets 35 met (SLVT 10.0%); `compare_views` PASS; `check_view_sdc` PASS; crossing bounds 8 of 8 at 444.45 ps; MTBF into `clk_core` 7.3e21 s at SS, every domain over 3.2e11 s at SS and TT |
+| Release 1.0 (`signoff/txp.toml`) | SIGNOFF PASS txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; lock 3 of 3, goals 3 of 3, record 17 of 17 | equivalence EQUIVALENT; floorplan 94 of 94; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
+| Release 1.1 (`signoff/txp_eco1.toml`) | SIGNOFF PASS txp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 2 of 2, frozen 7 of 7, goals 8 of 8, record 18 of 18 | `eco1-equiv-rtl` (the chain), `eco1-equiv-synth` and `eco1-equiv-synthesis` EQUIVALENT; floorplan 94 of 94; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS |
+| Release 1.2 (`signoff/txp_fast.toml`) | SIGNOFF PASS txp_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 3 of 3, frozen 5 of 5, goals 3 of 3, record 18 of 18 | `fast-equiv` EQUIVALENT; floorplan 94 of 94; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; `fast-probe` passes and fails on the mutant arbiter (4 of 192 checks); `crossing-bounds` PASS for the releases and the grade |
+| Release 1.3 (`signoff/txp_eco2.toml`) | SIGNOFF PASS txp_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 2 of 2, frozen 8 of 8, goals 8 of 8, record 18 of 18 | `eco2-equiv` EQUIVALENT against release 1.1's routed netlist; floorplan 94 of 94; scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; crossing bounds 8 of 8 at 444.45 ps; MTBF into `clk_core` 7.3e21 s at SS, every domain over 3.2e11 s at SS and TT |
+| Release 1.4 (`signoff/txp_compact.toml`) | SIGNOFF PASS txp_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults; lock 3 of 3, frozen 2 of 2, goals 3 of 3 (die area 47,869 um2 at most 47,870), record 18 of 18 | `compact-equiv` EQUIVALENT; floorplan 100 of 100 with the derivative's figures, and both probes failing as they must (an outline one row taller, a supply via in a band); scan shift 16 of 16; reset check 2 of 2; targets 35 met; `compare_views` PASS; `check_view_sdc` PASS; crossing bounds 8 of 8 at 444.45 ps; MTBF into `clk_core` 1.8e23 s at SS, every domain over 3.2e11 s at SS and TT |
 
-The record checks passed on all four, matching each run's main figures with
-`runs/signoff.csv` (setup +113.5, +49.5, +51.1 and +49.5 ps; hold +2.9, +2.9,
-+2.5 and +2.9 ps; 167.3, 167.7, 194.3 and 167.7 mW), so the sign-off figures of
-the table below stand as built from a clean checkout; the own scripts'
-figures were read for their verdicts, not compared one by one. The synthesized netlists
-were not compared with an earlier build's in this run, since no earlier
-build was left on the machine; the earlier clean runs `fast-clean-1` and
-`eco1-clean-3` found them equal. In `fast-clean-1`, the previous clean run,
-the grade's step had ended SIGNOFF ERROR on a recipe fault (`--release` with
-`--record`, fixed in 61cd8a4) and was started again by hand; in
-`eco2-clean-1` every step ran from the one `make signoff`. An earlier clean
-run at commit f3a5467 was cut off by a machine shutdown during its own
-scripts, after all four verdicts at the release bars had passed; it is not
-counted.
+The record checks passed on all five, matching each run's main figures with
+`runs/signoff.csv` (setup +113.5, +49.5, +51.1, +49.5 and +80.5 ps; hold
++2.9, +2.9, +2.5, +2.9 and +1.8 ps; 167.3, 167.7, 194.3, 167.7 and 168.2 mW),
+so the sign-off figures of the table below stand as built from a clean
+checkout; the own scripts' figures were read for their verdicts, not
+compared one by one. The floorplan check has one item more than in the
+earlier clean run `eco2-clean-1` (no supply via from M6 to M8 inside a kept
+band), which all five pass. The earlier clean runs `eco2-clean-1`
+(four releases, 1 hour 51 minutes) and `fast-clean-1` are recorded in the
+run records of ECO 2 and of the fast grade.
 
 ## Targets against results
 
