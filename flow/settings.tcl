@@ -116,8 +116,9 @@ set clock_cluster_diameter 30.0
 set clock_cluster_buffer BUFx12_ASAP7_75t_SL
 set clock_gate_flavour SL
 
-# Synchronizer flops keep the flavour that placement gives them
-set sync_flavour ""
+# Synchronizer flops swap to SLVT, whose metastability resolves fastest, for the failure rate
+# that the halved crossing bounds leave
+set sync_flavour SL
 
 # The shift mode drives all four trees from one clock, so the host, MAC and AHB trees are
 # delayed at their roots to arrive with the core tree, which spares hold cells between trees.
