@@ -12,6 +12,10 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # Simulation
 SIMULATE = poppy sim
 
+# A testbench run at a builder width, and a probe run of one unit
+BENCH = bash tools/bench.sh
+PROBE = bash tools/probe.sh
+
 # Equivalence of a netlist against the RTL
 EQUIVALENCE = bash tools/equiv.sh
 
