@@ -272,12 +272,11 @@ bench-widths:
 	for width in 32 16; do \
 	  for test in $(BENCH_TESTS); do \
 	    for seed in $(BENCH_SEEDS); do \
-	      log=build/bench/$$test.$$width.$$seed.log; \
-	      (cd build/bench && $(SIMULATE) --timescale 1ns/1ps $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(CURDIR)/rtl/models/*.sv \
-	        --top txp_tb $$([ $$width = 16 ] && echo $(CURDIR)/tests/cases/builder16.sv --top builder16) \
-	        +test=$$test +seed=$$seed) > $$log 2>&1 && tail -n 3 $$log | grep -q '^BENCH PASS' \
+	      log=$(CURDIR)/build/bench/$$test.$$width.$$seed.log; \
+	      $(BENCH) $$width $$test $$seed $$log $(addprefix $(CURDIR)/,$(BENCH_FILES)) $(CURDIR)/rtl/models/*.sv \
+	        $$([ $$width = 16 ] && echo $(CURDIR)/tests/cases/builder16.sv) && tail -n 3 $$log | grep -q '^BENCH PASS' \
 	        && echo "bench-widths: PASS $$test at $$width bytes, seed $$seed" \
-	        || { echo "bench-widths: FAIL $$test at $$width bytes, seed $$seed: $$(grep -m1 'ERROR\|FAIL' $$log)"; fail=1; }; \
+        || { echo "bench-widths: FAIL $$test at $$width bytes, seed $$seed: $$(grep -m1 'ERROR\|FAIL' $$log)"; fail=1; }; \
 	    done; \
 	  done; \
 	done; \
@@ -290,13 +289,14 @@ ARBITER_PROBE := build/arbiter_probe
 .PHONY: arbiter-probe
 arbiter-probe: rtl/latency_arbiter.sv tests/cases/arbiter_age_probe.sv
 	mkdir -p $(ARBITER_PROBE)
-	cd $(ARBITER_PROBE) && $(SIMULATE) $(CURDIR)/rtl/latency_arbiter.sv $(CURDIR)/tests/cases/arbiter_age_probe.sv \
-	  --top arbiter_age_probe 2>&1 | tee release.log | grep '^probe: [A-Z]'
+	$(PROBE) arbiter_age_probe $(CURDIR)/$(ARBITER_PROBE)/release.log $(CURDIR)/rtl/latency_arbiter.sv \
+	  $(CURDIR)/tests/cases/arbiter_age_probe.sv
+	grep '^probe: [A-Z]' $(ARBITER_PROBE)/release.log
 	sed "s/entry_age_next\[s\] = age_step(entry_age\[s\]);/entry_age_next[s] = s == 12 ? entry_age[s] + 8'd1 : age_step(entry_age[s]);/" \
 	  rtl/latency_arbiter.sv > $(ARBITER_PROBE)/latency_arbiter_mutant.sv
 	! cmp -s rtl/latency_arbiter.sv $(ARBITER_PROBE)/latency_arbiter_mutant.sv
-	cd $(ARBITER_PROBE) && ! $(SIMULATE) latency_arbiter_mutant.sv $(CURDIR)/tests/cases/arbiter_age_probe.sv \
-	  --top arbiter_age_probe > mutant.log 2>&1
+	! $(PROBE) arbiter_age_probe $(CURDIR)/$(ARBITER_PROBE)/mutant.log $(CURDIR)/$(ARBITER_PROBE)/latency_arbiter_mutant.sv \
+	  $(CURDIR)/tests/cases/arbiter_age_probe.sv
 	grep '^probe: FAIL' $(ARBITER_PROBE)/mutant.log | sed 's/^probe:/arbiter-probe: slot 12 without saturation:/'
 
 # Crossing bounds of both modes' constraints at the core period, each printed
