@@ -249,9 +249,9 @@ applies to a doorbell decides its outcome.
        otherwise it is dropped. ``FRAMES_ERROR`` of its port + 1 either way.
    * - No ``host_rx_tlast`` on beat ceil(L/32) - 1
      - The rest is discarded to ``host_rx_tlast``, ``DROP_TOO_LONG`` + 1. If
-       the frame has started it ends with an error word, counted in
-       ``FRAMES_ERROR`` as every error word is, otherwise it is dropped. A
-       doorbell of nine beats or more always falls under this rule.
+       the frame has started it ends with an error word, otherwise it is
+       dropped. ``FRAMES_ERROR`` of its port + 1 either way. A doorbell of
+       nine beats or more always falls under this rule.
    * - A beat that the frame needs on the wire has not arrived in time
      - The frame ends with an error word, ``FRAMES_ERROR`` + 1, and the rest
        of the doorbell is discarded when it arrives.
@@ -629,8 +629,9 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``FRAMES_ERROR[p]``
      - RO
      - 0
-     - error words on port p, and frames of port p dropped because a host reset
-       or an early ``host_rx_tlast`` left them without data
+     - error words on port p, and frames of port p dropped before they
+       started because a host reset cut them or their inline doorbell ended
+       early or too late
    * - 0x048 + 16p
      - ``MAC_DROPS[p]``
      - RO
