@@ -316,17 +316,18 @@ Resets
 
 The four reset ports are active low and asynchronous to the block. Each is
 sampled by a two-flop synchronizer in its own domain, so its clock must keep
-running while it is asserted, and it must be held low for at least two edges
-of that clock. Each port's wire inside the block is bounded by one core
-period.
+running while it is asserted, and a reset asserted alone must be held low
+for at least two edges of that clock. Each port's wire inside the block is
+bounded by one core period.
 
 You may assert each domain's reset alone, in any order and at any time, and
-the interface description gives what each one does at the ports. One
-condition applies to the PCIe controller. The host side of the inbound
-crossing counts the completion beats owed to the requests that the controller
-took, and it clears that count only while the host and core domains are both
-in reset, as at power-up. The controller must therefore owe no completion
-whenever the host and core resets are asserted together.
+the interface description gives what each one does at the ports. The host
+side of the inbound crossing counts the completion beats owed to the requests
+that the PCIe controller took, and after a core reset it discards that many
+completion beats. The count is cleared when both reset ports are low together
+for at least 8 ``clk_host`` cycles, as they must be at power-up. The
+controller must owe no completion whenever the host and core resets are
+asserted together.
 
 Hand-off views
 --------------

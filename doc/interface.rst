@@ -746,9 +746,10 @@ controller took before or during the core reset, the one held on ``host_req``
 included. After the reset it discards the beats of completion packets (first
 beat kind 3) until that count is used up, and passes doorbells through, so no
 completion of an old request reaches the core. New requests start again at
-sequence 0 and epoch 0. The count is cleared only while the host and core
-domains are both in reset, as at power-up, so the controller must owe no
-completion whenever both are in reset at once.
+sequence 0 and epoch 0. The count is cleared when both reset ports are low
+together for at least 8 ``clk_host`` cycles, as they must be at power-up. A
+shorter overlap leaves the count as it was. The controller must owe no
+completion whenever both domains are in reset at once.
 
 An AHB transfer taken in the 4 ``clk_ahb`` edges around core edge A+1, or
 around the point at which the core side is ready again, can get either

@@ -420,8 +420,9 @@ Core reset. All core state is lost. The host side of the inbound crossing
 counts the completion beats owed to requests that the controller took, and
 after the reset discards that many completion beats. The controller still
 returns completions after a host or core reset alone, so the count is cleared
-only while the host and core domains are both in reset, as at power-up, and
-the controller must owe no completion then. The request in the host
+only when the host and core resets overlap for as long as Core reset in the
+interface description gives, and the controller must owe no completion then.
+The request in the host
 side's output register when the core reset begins stays offered until the
 controller takes it and is then counted as owed. Only after that does
 ``host_req_tvalid`` stay low, so a request is never withdrawn from the
