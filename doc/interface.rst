@@ -540,7 +540,7 @@ Each access crosses to the core domain and back, so the data phase has wait
 states, at most 16 of them. A write is applied before its data phase ends, so
 a read that follows sees it. An ERROR response takes the usual two cycles
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high), with
-``ahb_hrdata`` 0.
+``ahb_hrdata`` 0 in its second cycle.
 
 .. list-table::
    :header-rows: 1
