@@ -651,11 +651,12 @@ a read that follows sees it. An ERROR response takes the usual two cycles
 Counters are 32 bits, wrap, live in the core domain and are cleared only by a
 core reset. A frame is counted in ``FRAMES_SENT[p]`` only once the port has
 sent its terminate word, so a frame lost to a MAC reset is counted in
-``MAC_DROPS[p]`` alone. ``INLINE_LATENCY`` measures every express frame that
-reaches the wire, in core cycles from the edge at which the decoder takes the
-doorbell's first beat from the host crossing to the edge at which the frame's
-first data word is written into its port's egress crossing. The three fields
-of one read come from one measurement.
+``MAC_DROPS[p]`` and not in ``FRAMES_SENT[p]``. ``INLINE_LATENCY`` measures
+every express frame whose first data word is written into its port's egress
+crossing, one that a MAC reset then drops included. It counts core cycles from
+the edge at which the decoder takes the doorbell's first beat from the host
+crossing to the edge at which that word is written. The three fields of one
+read come from one measurement.
 
 Reset at the ports
 ------------------
