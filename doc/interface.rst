@@ -565,8 +565,8 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``RING_LOG2``
      - RW
      - 8
-     - [3:0] log2 of descriptors per queue ring. A write outside 1 to 8 is
-       ignored.
+     - [3:0] log2 of descriptors per queue ring. A write whose 32-bit value
+       is outside 1 to 8 is ignored.
    * - 0x010
      - ``RING_BASE_LO``
      - RW
