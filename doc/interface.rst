@@ -204,7 +204,8 @@ first beat of a packet carries the packet's fields in ``host_rx_tuser``.
      - send queue of a doorbell. Queue q belongs to port q[1:0].
    * - [17:10]
      - tag
-     - tag of the request that a completion answers
+     - tag of the request that a completion answers, equal to that
+       request's bits [87:80] (epoch and sequence)
    * - [29:18]
      - length
      - frame data length of an inline doorbell, in bytes
