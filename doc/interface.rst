@@ -581,10 +581,12 @@ a read that follows sees it. An ERROR response takes the usual two cycles
    * - 0x018
      - ``STATUS``
      - RO
-     - 0x1
+     - 0x3D
      - [0] queue-state clearing after a core reset, [1] host domain in reset
        or its crossing not yet flushed, [5:2] MAC side of port 0 to 3 in reset
-       or not yet flushed
+       or not yet flushed. A core reset also sets [5:2] until the egress
+       crossings leave its flush, which is before [0] clears, and does not
+       set [1].
    * - 0x020
      - ``INLINE_FREE``
      - RO
