@@ -644,7 +644,9 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``PREEMPTIONS[p]``
      - RO
      - 0
-     - cuts made on port p
+     - cuts made on port p, counted as the fragment's mCRC is written into
+       the egress crossing, so a cut whose fragment a MAC reset drops still
+       counts
    * - 0x080
      - ``CPL_STALE``
      - RO
