@@ -809,8 +809,9 @@ AHB reset
      - An access already handed to the core completes there: a write takes
        effect, the data of a read is dropped. Register contents are kept.
    * - R+2
-     - A transfer taken at R+2 or later is held with wait states until the
-       core side is idle, then completes normally.
+     - A transfer taken at R+2 or later is held with wait states, at most 16
+       as for every transfer, until the core side is idle, then completes
+       normally.
 
 Traffic on the other ports is not affected by an AHB reset.
 
