@@ -204,7 +204,8 @@ first beat of a packet carries the packet's fields in ``host_rx_tuser``.
      - send queue of a doorbell. Queue q belongs to port q[1:0].
    * - [17:10]
      - tag
-     - tag of the request that a completion answers
+     - tag of the request that a completion answers, equal to that
+       request's bits [87:80] (epoch and sequence)
    * - [29:18]
      - length
      - frame data length of an inline doorbell, in bytes
@@ -249,9 +250,9 @@ applies to a doorbell decides its outcome.
        otherwise it is dropped. ``FRAMES_ERROR`` of its port + 1 either way.
    * - No ``host_rx_tlast`` on beat ceil(L/32) - 1
      - The rest is discarded to ``host_rx_tlast``, ``DROP_TOO_LONG`` + 1. If
-       the frame has started it ends with an error word, counted in
-       ``FRAMES_ERROR`` as every error word is, otherwise it is dropped. A
-       doorbell of nine beats or more always falls under this rule.
+       the frame has started it ends with an error word, otherwise it is
+       dropped. ``FRAMES_ERROR`` of its port + 1 either way. A doorbell of
+       nine beats or more always falls under this rule.
    * - A beat that the frame needs on the wire has not arrived in time
      - The frame ends with an error word, ``FRAMES_ERROR`` + 1, and the rest
        of the doorbell is discarded when it arrives.
@@ -540,7 +541,7 @@ Each access crosses to the core domain and back, so the data phase has wait
 states, at most 16 of them. A write is applied before its data phase ends, so
 a read that follows sees it. An ERROR response takes the usual two cycles
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high), with
-``ahb_hrdata`` 0.
+``ahb_hrdata`` 0 in its second cycle.
 
 .. list-table::
    :header-rows: 1
@@ -565,8 +566,8 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``RING_LOG2``
      - RW
      - 8
-     - [3:0] log2 of descriptors per queue ring. A write outside 1 to 8 is
-       ignored.
+     - [3:0] log2 of descriptors per queue ring. A write whose 32-bit value
+       is outside 1 to 8 is ignored.
    * - 0x010
      - ``RING_BASE_LO``
      - RW
@@ -580,10 +581,12 @@ a read that follows sees it. An ERROR response takes the usual two cycles
    * - 0x018
      - ``STATUS``
      - RO
-     - 0x1
+     - 0x3D
      - [0] queue-state clearing after a core reset, [1] host domain in reset
        or its crossing not yet flushed, [5:2] MAC side of port 0 to 3 in reset
-       or not yet flushed
+       or not yet flushed. A core reset also sets [5:2] until the egress
+       crossings leave its flush, which is before [0] clears, and does not
+       set [1].
    * - 0x020
      - ``INLINE_FREE``
      - RO
@@ -629,8 +632,9 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``FRAMES_ERROR[p]``
      - RO
      - 0
-     - error words on port p, and frames of port p dropped because a host reset
-       or an early ``host_rx_tlast`` left them without data
+     - error words on port p, and frames of port p dropped before they
+       started because a host reset cut them or their inline doorbell ended
+       early or too late
    * - 0x048 + 16p
      - ``MAC_DROPS[p]``
      - RO
@@ -640,7 +644,9 @@ a read that follows sees it. An ERROR response takes the usual two cycles
      - ``PREEMPTIONS[p]``
      - RO
      - 0
-     - cuts made on port p
+     - cuts made on port p, counted as the fragment's mCRC is written into
+       the egress crossing, so a cut whose fragment a MAC reset drops still
+       counts
    * - 0x080
      - ``CPL_STALE``
      - RO
@@ -650,11 +656,12 @@ a read that follows sees it. An ERROR response takes the usual two cycles
 Counters are 32 bits, wrap, live in the core domain and are cleared only by a
 core reset. A frame is counted in ``FRAMES_SENT[p]`` only once the port has
 sent its terminate word, so a frame lost to a MAC reset is counted in
-``MAC_DROPS[p]`` alone. ``INLINE_LATENCY`` measures every express frame that
-reaches the wire, in core cycles from the edge at which the decoder takes the
-doorbell's first beat from the host crossing to the edge at which the frame's
-first data word is written into its port's egress crossing. The three fields
-of one read come from one measurement.
+``MAC_DROPS[p]`` and not in ``FRAMES_SENT[p]``. ``INLINE_LATENCY`` measures
+every express frame whose first data word is written into its port's egress
+crossing, one that a MAC reset then drops included. It counts core cycles from
+the edge at which the decoder takes the doorbell's first beat from the host
+crossing to the edge at which that word is written. The three fields of one
+read come from one measurement.
 
 Reset at the ports
 ------------------
@@ -745,9 +752,10 @@ controller took before or during the core reset, the one held on ``host_req``
 included. After the reset it discards the beats of completion packets (first
 beat kind 3) until that count is used up, and passes doorbells through, so no
 completion of an old request reaches the core. New requests start again at
-sequence 0 and epoch 0. The count is cleared only while the host and core
-domains are both in reset, as at power-up, so the controller must owe no
-completion whenever both are in reset at once.
+sequence 0 and epoch 0. The count is cleared when both reset ports are low
+together for at least 8 ``clk_host`` cycles, as they must be at power-up. A
+shorter overlap leaves the count as it was. The controller must owe no
+completion whenever both domains are in reset at once.
 
 An AHB transfer taken in the 4 ``clk_ahb`` edges around core edge A+1, or
 around the point at which the core side is ready again, can get either
@@ -801,8 +809,9 @@ AHB reset
      - An access already handed to the core completes there: a write takes
        effect, the data of a read is dropped. Register contents are kept.
    * - R+2
-     - A transfer taken at R+2 or later is held with wait states until the
-       core side is idle, then completes normally.
+     - A transfer taken at R+2 or later is held with wait states, at most 16
+       as for every transfer, until the core side is idle, then completes
+       normally.
 
 Traffic on the other ports is not affected by an AHB reset.
 
