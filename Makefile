@@ -335,14 +335,19 @@ doc/floorplan.png: $(FINAL)/$(DESIGN).odb flow/picture_floorplan.tcl
 REFERENCE_COMMIT := 37a9f07
 REFERENCE := build/reference
 
+# Start the release's make without this make's exported settings and command-line variables
+REFERENCE_MAKE = env $(addprefix -u ,FLOW_HOME PLATFORM_DIR THREADS BUILDER_BYTES RTL_FILES SCAN_REPLACE SCAN_STITCH \
+  LIBERTY_FILES IGNORED_CELLS BUDGET_WALL_S CORE_PERIOD_PS FLOW_GRADE OUTLINE_DEF MAKEFLAGS MAKELEVEL MFLAGS) \
+  make -C $(REFERENCE)
+
 .PHONY: reference
 reference: $(REFERENCE)/build/eco2/fill/$(DESIGN).def
 
 $(REFERENCE)/build/eco2/fill/$(DESIGN).def: runs/released_defs.sha256
 	rm -rf $(REFERENCE) && mkdir -p $(REFERENCE)
 	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE)
-	$(MAKE) -C $(REFERENCE) finish > $(REFERENCE)/build.log 2>&1
-	$(MAKE) -C $(REFERENCE) eco2-fill >> $(REFERENCE)/build.log 2>&1
+	$(REFERENCE_MAKE) finish > $(REFERENCE)/build.log 2>&1
+	$(REFERENCE_MAKE) eco2-fill >> $(REFERENCE)/build.log 2>&1
 	grep ' build/eco2/fill/$(DESIGN).def$$' runs/released_defs.sha256 | (cd $(REFERENCE) && sha256sum --strict -c)
 
 # Sign-off: the layout to GDS with its views and release 1.3's routed DEF, the sign-off command at
