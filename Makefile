@@ -6,7 +6,8 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILDER_BYTES ?=
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+DESIGN_JSON := mend/design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SCAN_REPLACE ?= flow/scan_replace.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
 ECO_EDITS ?=
@@ -36,6 +37,27 @@ export CORE_PERIOD_PS FLOW_GRADE OUTLINE_DEF
 include tools/tools.mk
 
 .PHONY: synth floorplan pdn scan place_global stitch place cts hold route trim finish eco drop check ci-flow equiv early picture
+
+# Source: release 1.0's RTL and testbench, which stay as released, with ECO 1's patch and the
+# mend's testbench and RTL patches, in a copy that the design description names. Files are copied
+# over only where their content changed, so that a testbench change leaves synthesis as it is.
+SRC := $(BUILD)/src
+SRC_PATCHES := eco/eco1.patch $(wildcard mend/bench.patch mend/rtl.patch)
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: src
+src: $(SRC)/patched
+
+$(SRC)/patched: $(wildcard rtl/*.sv tb/*.sv) $(SRC_PATCHES)
+	rm -rf $(SRC)/new
+	mkdir -p $(SRC)/new
+	cp -r rtl tb $(SRC)/new
+	for patch in $(SRC_PATCHES); do patch -s -p1 -d $(SRC)/new --no-backup-if-mismatch < $$patch || exit 1; done
+	rsync -rc --delete $(SRC)/new/rtl $(SRC)/new/tb $(SRC)/
+	rm -rf $(SRC)/new
+	touch $@
+
+$(filter $(SRC)/%,$(BENCH_FILES)): $(SRC)/patched ;
 
 # Synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -236,7 +258,7 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 # placement with its checks, equivalence of the global placement's netlist to the RTL, the early
 # sign-off of the placed design, and the floorplan and scan check.
 .PHONY: ci
-ci:
+ci: $(SRC)/patched
 	mkdir -p build/signoff
 	signoff run $(CONFIG) -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
@@ -247,7 +269,7 @@ ci:
 # Reset check and layout targets, beside the sign-off command
 .PHONY: xprop targets
 xprop: $(BUILD)/synth/$(DESIGN).v
-	scripts/xprop_sim --netlist $<
+	scripts/xprop_sim --design $(DESIGN_JSON) --netlist $< --bench $(SRC)/tb/xprop_tb.sv --models rtl/models --work $(BUILD)/xprop
 
 targets: $(BUILD)/floorplan/$(DESIGN).odb $(FINAL)/$(DESIGN).odb
 	PNR="$(PNR)" scripts/targets --floorplan $< --routed $(FINAL)/$(DESIGN).odb --work $(BUILD)/targets
@@ -261,12 +283,11 @@ scan-sim: $(FINAL)/$(DESIGN).odb
 
 # The testbench's runs at both builder widths of the specification's accepted range, in the
 # simulator, each with two seeds
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_SEEDS := 1 2
 
 .PHONY: bench-widths
-bench-widths:
+bench-widths: $(SRC)/patched
 	mkdir -p build/bench
 	fail=0; \
 	for width in 32 16; do \
@@ -357,7 +378,7 @@ $(REFERENCE)/build/eco2/fill/$(DESIGN).def: runs/released_defs.sha256
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 .PHONY: signoff
-signoff: finish views reference
+signoff: src finish views reference
 	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run $(CONFIG) -j 14 --release --out $(SIGNOFF_RUN) || echo "sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) equiv EQUIV_STAGE=$(notdir $(FINAL)) || echo "equiv" >> $(SIGNOFF_MISSES)

@@ -1,7 +1,7 @@
 # Winterset-TXP sign-off configuration, release 1.5
 
 include = "signoff/txp.limits.toml"
-design = "design.json"
+design = "mend/design.json"
 
 # Build products: the mended source laid out afresh on release 1.3's place
 [files]
