@@ -1148,8 +1148,9 @@ with the model's counts.
      - frames, FCS, gap
    * - ``inline_latency``
      - uncontended inline doorbells of 60 to 256 bytes, alone, behind 40 bulk
-       doorbells in the host crossing and behind six one-beat completions,
-       with beats arriving back to back
+       doorbells in the host crossing, behind six one-beat completions and
+       right behind a doorbell of the same port that a host stall ended with
+       an error word, with beats arriving back to back
      - exactly 9 cycles at the crossing, 33 ns on the wire plus the wait
        behind bulk doorbells, ``FIGURE inline_cycles`` from ``INLINE_LATENCY``
    * - ``bulk``
@@ -1159,7 +1160,9 @@ with the model's counts.
      - per-queue rate, no error word, completion accounting
    * - ``preempt``
      - saturated preemptable bulk traffic with express doorbells, preempt bit
-       clear, and the bit changed during frames
+       clear, the bit changed during frames and written at each core cycle
+       around a frame's start, express doorbells behind an abandoned doorbell
+       of their port
      - contended bounds at the crossing and on the wire, mCRC, SMD and
        fragment codes
    * - ``workload``
