@@ -303,6 +303,41 @@ bench-widths: $(SRC)/patched
 	done; \
 	exit $$fail
 
+# Mend probe: the testbench's directed cases on the RTL before the mend, release 1.3's source with
+# ECO 1's patch and the mend's testbench patch alone, at both widths. Each case must fail there
+# with its own message; the error limit is lifted so that every case in a run is reached.
+MEND_PROBE := build/mend_probe
+MEND_PROBE_CASES := \
+  errors:'sent whole although its doorbell or data was cut short' \
+  errors:'clean doorbell behind a one-beat short doorbell of port [0-9] never sent' \
+  reset_mac:'rose by 1 for an error word lost to a MAC reset' \
+  inline_latency:'core cycles to its egress crossing, the budget gives 9' \
+  preempt:'preemptable frame not cut for an express frame behind an abandoned doorbell' \
+  preempt:'started with an SMD-S and was not cut for the express frame behind it' \
+  preempt:'frame with SFD or SMD-E ends with an mCRC' \
+  preempt:'SMD-S[0-3], expected SMD-S[0-3]'
+
+.PHONY: mend-probe
+mend-probe: eco/eco1.patch mend/bench.patch
+	rm -rf $(MEND_PROBE) && mkdir -p $(MEND_PROBE)/src
+	cp -r rtl tb $(MEND_PROBE)/src
+	patch -s -p1 -d $(MEND_PROBE)/src --no-backup-if-mismatch < eco/eco1.patch
+	patch -s -p1 -d $(MEND_PROBE)/src --no-backup-if-mismatch < mend/bench.patch
+	fail=0; \
+	for width in 32 16; do \
+	  for case in $(MEND_PROBE_CASES); do \
+	    test=$${case%%:*}; message=$${case#*:}; log=$(CURDIR)/$(MEND_PROBE)/$$test.$$width.log; \
+	    [ -f $$log ] || $(BENCH) $$width $$test 1 $$log $(subst $(SRC)/,$(CURDIR)/$(MEND_PROBE)/src/,$(BENCH_FILES)) \
+	      $(CURDIR)/rtl/models/*.sv +error_limit=100000 $$([ $$width = 16 ] && echo $(CURDIR)/tests/cases/builder16.sv) || true; \
+	    if tail -n 3 $$log | grep -q '^BENCH FAIL' && grep -q "$$message" $$log; then \
+	      echo "mend-probe: $$test at $$width bytes fails before the mend: $$(grep -c "$$message" $$log) x $$message"; \
+	    else \
+	      echo "mend-probe: FAIL $$test at $$width bytes does not show: $$message"; fail=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$fail
+
 # Arbiter probe: a request that waits behind its port's head past 255 cycles reads 255 once it is
 # popped. The same arbiter with slot 12's saturation removed is seen to fail.
 ARBITER_PROBE := build/arbiter_probe
@@ -391,5 +426,6 @@ signoff: src finish views reference
 	$(MAKE) mtbf || echo "mtbf" >> $(SIGNOFF_MISSES)
 	$(MAKE) arbiter-probe || echo "arbiter-probe" >> $(SIGNOFF_MISSES)
 	$(MAKE) bench-widths || echo "bench-widths" >> $(SIGNOFF_MISSES)
+	$(MAKE) mend-probe || echo "mend-probe" >> $(SIGNOFF_MISSES)
 	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_MISSES); exit 1; fi
 	echo "signoff: every step passed"
