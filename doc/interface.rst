@@ -655,8 +655,9 @@ a read that follows sees it. An ERROR response takes the usual two cycles
 
 Counters are 32 bits, wrap, live in the core domain and are cleared only by a
 core reset. A frame is counted in ``FRAMES_SENT[p]`` only once the port has
-sent its terminate word, so a frame lost to a MAC reset is counted in
-``MAC_DROPS[p]`` and not in ``FRAMES_SENT[p]``. ``INLINE_LATENCY`` measures
+sent its terminate word, and an error word counts in ``FRAMES_ERROR[p]`` only
+once the port has sent it, so a frame lost to a MAC reset is counted in
+``MAC_DROPS[p]`` and in neither ``FRAMES_SENT[p]`` nor ``FRAMES_ERROR[p]``. ``INLINE_LATENCY`` measures
 every express frame whose first data word is written into its port's egress
 crossing, one that a MAC reset then drops included. It counts core cycles from
 the edge at which the decoder takes the doorbell's first beat from the host
