@@ -142,13 +142,13 @@ $(BUILD)/trim/slew.txt: $(BUILD)/route/$(DESIGN).odb flow/trim_slew.tcl $(SETTIN
 $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(foreach scene,$(TRIM_SCENES),$(BUILD)/trim/slack.$(scene).txt) $(BUILD)/trim/slew.txt flow/trim.tcl flow/modes.tcl $(SETTINGS)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/trim.tcl 2>&1 | tee $(@D)/trim.log | sed -n '/^trim:/p;/^wns/p;/^tns/p;/VIOLATED/p'
 
-# Hold ECO on the trimmed database at the fast corner alone, for a layout whose FINAL names it
+# Hold ECO on the trimmed database, the shift mode at the fast corner alone
 $(BUILD)/hold_eco/$(DESIGN).odb: $(BUILD)/trim/$(DESIGN).odb flow/hold_eco.tcl $(SETTINGS) constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
 	IN_DIR=$(<D) OUT_DIR=$(@D) $(PNR) flow/hold_eco.tcl 2>&1 | tee $(@D)/hold_eco.log | sed -n '/^hold_eco:/p;/VIOLATED/p'
 
 # The last stage of the layout, which the GDS, the views and the checks read
-FINAL := $(BUILD)/trim
+FINAL := $(BUILD)/hold_eco
 
 # Chain list of the stitch, which the scan description and the scan checks read
 CHAINS := $(BUILD)/stitch/scan_chains.txt

@@ -6,7 +6,7 @@ design = "mend/design.json"
 # Build products: the mended source laid out afresh on release 1.3's place
 [files]
 synth = "build/txp/synth/txp.v"
-def = "build/txp/trim/txp.def"
+def = "build/txp/hold_eco/txp.def"
 gds = "build/txp/finish/txp.gds"
 
 # Drop-in proof against the routed release 1.3, rebuilt at its release commit: ports, pins,
