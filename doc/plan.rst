@@ -103,10 +103,7 @@ The plan was to set ``BUILDER_BYTES`` to the width whose count comes nearest
 (``scan-hop-bounds`` and ``builder-16`` at 940a37c), and gave 66,285 cells at
 16 bytes against 67,983 at 32. The width moves the count by only 2.5%, because
 the staging buffer holds the same bits at either width. ``BUILDER_BYTES``
-nevertheless stays 32. At 16 bytes the builder let an express frame that was
-started from its forwarded first beat run out of words, so idle words
-appeared inside express frames in the ``bulk`` run's minimum inline frames on
-four ports, and no fix was found that kept the 12-cycle bound.
+nevertheless stays 32.
 
 Inline path
 ~~~~~~~~~~~
@@ -247,7 +244,22 @@ frame that has not started.
 
 The builder moves one 64-byte segment every 64/``BUILDER_BYTES`` core cycles,
 taking the ports in turn and skipping those with nothing to move or no room in
-their staging buffer. Each port has two contexts in flops, one for the
+their staging buffer. A move that carries less than a segment ends after its
+last chunk of ``BUILDER_BYTES``, or after one cycle if it carries none. Three
+rules change that order:
+
+* An express frame that starts with its forwarded first beat alone moves its
+  second beat next, planned two cycles after the start and served ahead of
+  every other port. The start and that move each take one beat, so together
+  they take no more builder time than a segment, and no turn of another port
+  grows.
+* While no express start waits, the next move of a frame whose lead (below)
+  has fallen under 640/25 cycles is served ahead of the turn.
+* A bulk start on a port whose crossing holds fewer than 8 words waits while
+  the frame of another port is under that lead, so that idle ports do not all
+  need their second segment at once.
+
+Each port has two contexts in flops, one for the
 preemptable frame and one for the express frame, each with its remaining
 length, running CRC, counts and SMD numbers. The preemptable context also
 holds the copy of the port's ``CONTROL`` preempt bit, taken when the bulk
@@ -284,7 +296,8 @@ the gap under the port's deficit idle count, so the crossing holds exactly what
 goes on the wire. These framing words are not counted in the 16, and the
 staging logic holds up to three of them (end and gap words of the frame
 before) beyond its two segments. The builder moves a segment for a port only
-when its staging buffer has room for the whole segment, and it moves a bulk
+when its staging buffer has room for the whole segment (an express move takes
+one beat when only one fits), and it moves a bulk
 segment only while the staging buffer is empty and the crossing holds 12 words
 or fewer, so a busy port's crossing holds between about 8 and 16 words.
 
@@ -294,9 +307,35 @@ waits behind a long backlog. Express words have no such cap. Enough express
 frames of one port can therefore fill the 64-word crossing, so the staging
 logic writes no word while the crossing holds 59 words or more. That level
 counts the staging's own writes of the last two cycles, which the crossing's
-registered level does not yet show. The builder writes an error word before
-the crossing can run empty inside a frame, so an idle word never appears
-inside a frame on the wire.
+registered level does not yet show.
+
+An error word is written before the crossing can run empty inside a frame, so
+an idle word never appears inside a frame on the wire. The builder writes one
+when a frame's data is late, and the staging logic ends the frame itself when
+neither that error word nor the frame's next word can reach the MAC side in
+time. For this it keeps the lead of the open frame, the time within which its
+next word must be written, in 1/25 core cycle. The MAC side reads a word every
+2.56 ns (2.88 core cycles), counted as 71/25 cycles to allow for clock
+tolerance, and the lead is the larger of two bounds:
+
+* From the start word. Word k of a frame leaves no sooner than k ``clk_mac``
+  cycles after the start word. It is in time if it is written less than
+  2.88k core cycles after the start word, because its pointer then reaches
+  the MAC side's synchronizer less than k ``clk_mac`` cycles after the start
+  word's. The lead is 46 in the cycle of the start word, gains 71 for every
+  word of the frame and loses 25 a cycle.
+* From the crossing's level. The level N seen in cycle y counts the writes up
+  to cycle y - 3 and misses the MAC side's reads of up to five cycles before
+  (the synchronizers, the level register and one flop that settles late).
+  Those N words leave one a ``clk_mac`` cycle at the earliest from cycle
+  y - 5, and a word written in cycle y + 2 + d can be read one core cycle and
+  three ``clk_mac`` cycles later. It is in time when 8 + d core cycles are
+  shorter than N - 3 ``clk_mac`` cycles, which is a lead of 72N - 416 in
+  cycle y + 1, counted as 71N - 416.
+
+When the open frame gets no word in a cycle and its lead is 25 or less, the
+staging logic writes the error word in place of that word, and drops the
+frame's chunks that are still to come.
 
 Egress
 ~~~~~~
