@@ -497,11 +497,12 @@ Sizes and margins
 Builder rate
 ~~~~~~~~~~~~
 
-A frame of L data bytes takes ceil(L/64) segments, so its partial last segment
-costs a whole move. The builder must move one frame for each of the four ports
-in the time a port takes to send one frame, which is (L + 4 + 8 + 12) bytes
-at 25 Gb/s (FCS, preamble and start, average gap). The table gives that wire
-time against the builder time for four frames.
+A frame of L data bytes takes ceil(L/64) segments, and the table counts a
+whole move for its partial last segment, although that move ends after its
+last chunk of ``BUILDER_BYTES``. The builder must move one frame for each of
+the four ports in the time a port takes to send one frame, which is
+(L + 4 + 8 + 12) bytes at 25 Gb/s (FCS, preamble and start, average gap). The
+table gives that wire time against the builder time for four frames.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +565,9 @@ time against the builder time for four frames.
 
 At 16 bytes each builder time in the table doubles. At 32 bytes the builder
 has at least twice the rate that four ports need at every size. At 16 bytes
-the worst case is 65-byte frames on all four ports, 32 core cycles
-(28.44 ns) of builder time against 28.48 ns on the wire. The margin there is
-below 0.2%, and it holds only because the cut-or-continue cycle overlaps the
-move.
+the worst case in the table is 65-byte frames on all four ports, 32 core
+cycles (28.44 ns) of builder time against 28.48 ns on the wire, but the move
+of each frame's last byte takes one cycle, which leaves 20 cycles (17.8 ns).
 
 Fetch rate
 ~~~~~~~~~~
