@@ -308,6 +308,7 @@ bench-widths: $(SRC)/patched
 # with its own message; the error limit is lifted so that every case in a run is reached.
 MEND_PROBE := build/mend_probe
 MEND_PROBE_CASES := \
+  bulk:'word inside a packet is neither data, terminate nor error' \
   errors:'sent whole although its doorbell or data was cut short' \
   errors:'clean doorbell behind a one-beat short doorbell of port [0-9] never sent' \
   reset_mac:'rose by 1 for an error word lost to a MAC reset' \
