@@ -2372,6 +2372,90 @@ synchronizers into ``clk_core`` fail once in 1.8e23 s at SS, over the
 target of 3.2e11 s in every domain. The run record Compact derivative and
 release 1.4 gives the figures.
 
+Release 1.5 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is the 1.125 GHz product and replaces release 1.3. It mends
+seven faults of the source that releases 1.1 to 1.4 share (table below),
+and it is laid out afresh from synthesis to GDS (``make finish``, build
+folder ``build/txp``) on release 1.3's place on the chip, at release 1.3's
+constraints and with SLVT synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.5
+   * - Source
+     - release 1.0's ``rtl/`` and ``tb/`` with ``eco/eco1.patch``, then
+       ``mend/bench.patch`` (the directed cases of the testbench) and
+       ``mend/rtl.patch`` (the mends), in a copy under ``build/txp/src``
+       that ``mend/design.json`` names
+   * - Limits
+     - ``signoff/txp.limits.toml`` (1.125 GHz)
+   * - Constraints
+     - the released files with ``CORE_PERIOD_PS`` = 888.9 in both modes, so
+       that every crossing bound to or from ``clk_core`` is 444.45 ps, as in
+       release 1.3
+   * - Outline and pins
+     - release 1.3's die of 307.800 by 194.400 um and its 874 signal pins,
+       from ``outline/pins.tsv``, which ``scripts/pin_frame`` wrote once from
+       release 1.3's routed DEF; macro places, M7 bands, grid, scan and clock
+       structure follow release 1.0's scripts
+   * - Synchronizers
+     - both stages of every ``sync_cell`` and ``reset_sync`` swapped to the
+       SLVT flop at placement, as in release 1.3
+   * - Sign-off
+     - ``signoff/txp_mend.toml``, with a ``[frozen]`` table against release
+       1.3's routed DEF on ports, pins, pin order, outline and the M9
+       straps. ``make reference`` rebuilds that DEF at release 1.3's commit
+       and checks it against the checksum that release 1.3 signed off
+
+The seven faults were found at the ports and registers of release 1.3's RTL.
+Each has a directed case in the testbench, which ``make mend-probe`` shows
+failing on the source before the mend at both builder widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - Mend
+     - Directed case
+   * - Idle words inside express frames started from their forwarded first
+       beat (a partial last word's byte-a-cycle CRC, and no bound from ready
+       data to the MAC side)
+     - the second beat moves at once, a partial last word takes one CRC step,
+       and the staging logic ends a frame whose lead runs out with the error
+       word (Arbitration and building)
+     - ``bulk``: 63-byte frames, and 60 to 64-byte frames at the slot
+       credits' rate, on four ports; ``errors``: host bubbles amid bulk frames
+   * - The preempt copy splits when a ``CONTROL`` write meets a bulk frame's
+       start
+     - the copy and the advance of the SMD-S count follow the start code that
+       the plan registered
+     - ``preempt``: writes across the start of a 512-byte frame
+   * - No cut for an express frame behind an abandoned doorbell of its port
+     - an aborted queue head is dropped while a preemptable frame of its port
+       is being sent
+     - ``preempt``: doorbells abandoned at 16 offsets during a 1,518-byte
+       frame
+   * - A too-long doorbell of two beats leaves as a good frame
+     - the abort is raised with the write of the beat that shows it
+     - ``errors``: 24 two-beat doorbells without ``tlast``
+   * - 15 to 18 cycles after an error-ended doorbell of the same port
+     - the slot is freed beside the engine, with no plan of its own
+     - ``inline_latency``: a clean doorbell behind an error-ended one
+   * - A clean doorbell dropped with ``DROP_NO_SLOT`` behind a one-beat
+       doorbell
+     - the inline store offers a slot in every cycle that one is free
+     - ``errors``: a clean doorbell right behind one that ends on its first
+       beat
+   * - An error word lost to a MAC reset counts in ``FRAMES_ERROR``
+     - an error word counts once its port has sent it
+     - ``reset_mac``: a MAC reset while an error word waits in the crossing
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
