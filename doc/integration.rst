@@ -697,6 +697,45 @@ Release 1.4 is signed off: its whole sign-off run ``compact-whole-2`` ended
 SIGNOFF PASS with the die area goal and the frozen table (README,
 Releases).
 
+Release 1.5
+-----------
+
+Release 1.5 replaces release 1.3 as the 1.125 GHz product. It mends seven
+faults of the source that releases 1.1 to 1.4 share and is laid out afresh
+on release 1.3's place (Winterset-TXP specification, Release 1.5 layout).
+
+What stays as in release 1.3:
+
+* the die, the ports, every pin's shape, layer and place, the pin order and
+  the M9 supply straps. The sign-off command's frozen check compared them
+  with release 1.3's routed DEF and found nothing changed (5 of 5 items, run
+  ``mend-whole-1``);
+* the kept M7 bands, the supply pins and bump feed points, and the
+  abstract's pins and obstructions (floorplan and scan check with the 1.5
+  abstract, 94 of 94);
+* the clocks, port budgets, resets, scan ports and the constraints, with
+  ``CORE_PERIOD_PS`` = 888.9 as in release 1.3.
+
+What changes for you:
+
+* the function, as the interface description gives it. Express frames no
+  longer carry idle words, a ``CONTROL`` write at a bulk frame's start no
+  longer splits its preempt copy, an express frame behind an abandoned
+  doorbell cuts a preemptable frame, a too-long doorbell never leaves as a
+  good frame, a clean doorbell behind an error-ended or a one-beat doorbell
+  keeps its 9 cycles and its slot, and an error word counts in
+  ``FRAMES_ERROR`` once its port has sent it;
+* the netlist, placement, clock trees and scan chains. The 16 chains keep
+  their ports but not their order or lengths (1,108 to 1,109 flops), so
+  generate test patterns again from ``txp.scan.rst``;
+* the timing models, SPEF, netlist and GDS of ``build/txp/views``, which
+  ``make views`` writes. Power at TT on the workload run is 169.2 mW
+  (release 1.3: 167.7 mW), and the static drop is 2.52% on VDD and 2.64% on
+  VSS (run ``mend-whole-1``), as in release 1.3 on the same grid.
+
+Release 1.5 is signed off: its whole sign-off run ``mend-whole-1`` ended
+SIGNOFF PASS with the frozen table (README, Releases).
+
 What was run
 ------------
 
@@ -713,6 +752,9 @@ fresh-session figures for the views come from ``make view-checks`` on
 release 1.1's views and the grade's. Those of Release 1.4 come from the
 sign-off run ``compact-whole-2``, ``scripts/targets`` and the views of the
 derivative's layout in the working copy (``compact-checks-1``); its views
-were not compared with release 1.3's. A chip-level route over the abstract, a chip-level drop analysis
+were not compared with release 1.3's. Those of Release 1.5 come from the
+sign-off run ``mend-whole-1`` and the project's own scripts on its layout in
+the working copy (``mend-checks-1``); its views were not compared with
+release 1.3's. A chip-level route over the abstract, a chip-level drop analysis
 and timing of the block inside a chip were not run. The shift mode was timed
 only inside the block, with the one scan clock at all four ports at once.

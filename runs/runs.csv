@@ -77,3 +77,11 @@ compact-checks-1,2026-12-23,e87e782,hold_eco,32,70177,12234.6,65,,,5.1,,,"own sc
 compact-mtbf-1,2026-12-23,a9d2ef4,hold_eco,32,,,,,,,,,"make compact-mtbf on compact-whole-2: MTBF into clk_core 1.8e23 s at SS (1.9e44 s at TT), clk_host 9.5e28 s, clk_ahb 6.6e70 s, clk_mac 1.1e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 617.3 ps"
 ci-clone-5,2026-12-23,a9d2ef4,place,32,,,,,,,,,".ci/run in a fresh clone beside the lock with an empty HOME and env -i: passed in 13 minutes 15 seconds, beside the layout steps of compact-clean-1; lock and design of all five configurations, release 1.0's bench, coverage and mutants, the flow to placement with its checks, equivalence, early sign-off and floorplan check, and the compact derivative's floorplan to placement with its floorplan check (89 passed) and early sign-off"
 compact-clean-1,2026-12-23,a9d2ef4,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 2 h 35 min: checksums of the 1.0 to 1.3 DEFs OK (95146e0d, 3f251e60, bee5dbd9, 5df5b633), release 1.4's DEF bf3800fd as signed off; SIGNOFF PASS txp 29, txp_eco1, txp_fast, txp_eco2 and txp_compact 30 each at the release bars, lock and record passing in each; every own script passed on all five layouts (floorplan 94 of 94 for 1.0 to 1.3, 100 of 100 for 1.4 with both probes failing as they must)"
+trial-1,2026-12-24,bed2676,trim,32,,,,46.3,0.0,2.3,,,"release 1.3's source laid out on release 1.3's die and pins from outline/pins.tsv at CORE_PERIOD_PS 888.9 with SLVT synchronizers; signoff --only frozen,slack,electrical: frozen 5 of 5 against release 1.3's routed DEF; whole run 26 passed, lock, rtl and mutants failed because the tree's RTL changed during the run"
+trial-2,2026-12-24,bf7fca4,hold_eco,32,,,,64.6,0.0,3.9,,,"four of the seven mends: signoff --only slack read hold -5.0 ps in shift at FF at scan_in[6] into u_arbiter on the trimmed layout; the hold ECO stage (2 cells, 4 nets) gave +3.9 ps"
+trial-3,2026-12-24,7b243c8,hold_eco,32,,,,41.1,0.0,1.7,,,"the mended source; signoff --only slack,electrical PASS; routed DEF 3c1bfb48, the same bytes as mend-whole-1's layout"
+r10-probe,2026-12-24,5de57b8,,32,,,,,,,,,"release 1.0's decoder in a copy of the patched source with the mended testbench: bulk (5 of 773 frames broken), errors, reset_mac, inline_latency and preempt fail with every directed case's message"
+mend-whole-1,2026-12-24,fad8b9f,hold_eco,32,73374,12599.6,55,41.1,0.0,1.7,,0,"whole sign-off of release 1.5 with --record: SIGNOFF PASS txp_mend, 29 passed; frozen 5 of 5 against release 1.3; VDD 2.52%, VSS 2.64%; 169.16 mW; mutants 26/30 and 16/20; coverage 97.88/97.43%; 40 minutes at -j 11"
+mend-checks-1,2026-12-24,fad8b9f,hold_eco,32,72677,,,,,5.1,,,"own scripts on release 1.5 in the working copy: equiv EQUIVALENT; floorplan check 94 of 94 with the abstract; scan shift 16 of 16; reset check 2 of 2; targets 35 met (hold buffers 2.31% worst scene, 2.91% all; SLVT 10.3%; insertion at most 281.1 ps); compare_views and check_view_sdc PASS; crossing bounds 8 of 8; arbiter probe; bench-widths 48 of 48; mend-probe 18 of 18"
+mend-mtbf-1,2026-12-24,fad8b9f,hold_eco,32,,,,,,,,,"make mtbf on mend-whole-1: MTBF into clk_core 7.5e21 s at SS (5.3e42 s at TT), clk_host 1.1e29 s, clk_ahb 6.6e70 s, clk_mac 6.9e91 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 643.2 ps"
+ci-clone-6,2026-12-24,fad8b9f,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i: passed in 13 minutes 54 seconds; release 1.5 design, bench, coverage and mutants (lock not applicable outside the lock's folder), the flow to global placement with its checks, equivalence, early sign-off and floorplan check (83 passed)"

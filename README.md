@@ -8,46 +8,93 @@ and payload the block reads over a 128-bit request stream. One frame builder
 serves four 72-bit egress streams and cuts a bulk frame at a 64-byte boundary
 for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 22 SRAM macros, four asynchronous clocks (core 1.125 GHz, host 1.0 GHz, MAC
-390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.3 is the
-1.125 GHz product and replaces release 1.1; release 1.2 is the fast grade,
-with the core clock at 1.333 GHz on the same outline and pins. Release 1.4
-is a compact derivative: release 1.3's function and timing on another
-outline, 277.020 by 172.800 um (47,869 um2), for a chip whose floorplan
-allots the block at most 47,870 um2; release 1.3 stays the product.
+390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.5 is the
+1.125 GHz product and replaces release 1.3: it mends seven faults of the
+source that releases 1.1 to 1.4 share, laid out afresh on release 1.3's
+outline and pins. Release 1.2 is the fast grade, with the core clock at
+1.333 GHz on the same outline and pins, and release 1.4 a compact derivative
+on an outline of 277.020 by 172.800 um (47,869 um2); both carry the seven
+faults.
 
-![Floorplan of release 1.1 and 1.3](doc/floorplan.png)
+![Floorplan of release 1.5](doc/floorplan.png)
 
-The floorplan, from release 1.1's routed layout with its wiring and fill cells
-hidden (`make floorplan-picture`): the 22 SRAM macros in teal, named by role
-(`rx 0` to `rx 4` the host crossing on the west edge, `desc`, `state` and
-`index` the descriptor group, `p0` to `p3` the payload pairs, `inline even`
-and `inline odd` the inline slots, `eg 0` to `eg 3` the egress crossings on
-the east edge), the placed cells in grey, and the three M7 bands of 33.664 um
-that the floorplan keeps for the chip's receive-path buses, in red. Releases
-1.0 and 1.3 have the same floorplan, since both ECOs keep every placed cell.
+The floorplan of release 1.5, from its routed layout with the wiring and fill
+cells hidden (`make floorplan-picture`): the 22 SRAM macros in teal, named by
+role (`rx 0` to `rx 4` the host crossing on the west edge, `desc`, `state`
+and `index` the descriptor group, `p0` to `p3` the payload pairs, `inline
+even` and `inline odd` the inline slots, `eg 0` to `eg 3` the egress
+crossings on the east edge), the placed cells in grey, and the three M7
+bands of 33.664 um that the floorplan keeps for the chip's receive-path
+buses, in red. Releases 1.0 to 1.3 have the same macro places and bands.
 
 ![Routed layout of release 1.2](doc/layout_fast.png)
 
 ![Floorplan of release 1.4](doc/floorplan_compact.png)
 
 The floorplan of release 1.4, the compact derivative, drawn the same way
-from its placed layout (`make compact-picture`, which also draws
-`doc/layout_compact.png`): facing payload pairs with one channel a port, the
+from its placed layout (with `doc/layout_compact.png`): facing payload pairs with one channel a port, the
 descriptor macro alone at the west end of the north row, the state and
 index macros in the south-west corner, and the three M7 bands of 30.272 um
 at their places on this outline.
 
-The routed layout of release 1.2, the fast grade (`make fast-picture`);
-those of releases 1.3, 1.1 and 1.0 are `doc/layout_eco2.png`,
-`doc/layout_eco1.png` and `doc/layout.png`.
+The routed layout of release 1.2, the fast grade; that of release 1.5 is
+`doc/layout.png` (`make picture`), and those of releases 1.3 and 1.1 are
+`doc/layout_eco2.png` and `doc/layout_eco1.png`. The pictures of releases
+1.0 to 1.4 were drawn by the make targets of commit 37a9f07.
 
 ## Releases
 
 The repository holds no tags, so releases are named by commit.
 
+**Release 1.5: SIGNOFF PASS. It replaces release 1.3 as the 1.125 GHz
+product.** Release 1.5 mends seven faults of the source of releases 1.1 to
+1.4 (table below) and is laid out afresh from synthesis to GDS (`make
+finish`, in `build/txp`) on release 1.3's place on the chip: its die and 874
+signal pins from `outline/pins.tsv`, release 1.3's constraints
+(`CORE_PERIOD_PS` = 888.9, crossing bounds of 444.45 ps) and SLVT
+synchronizers, with a last hold ECO stage on the trimmed database
+(specification, Release 1.5 layout; run record Release 1.5). Its source is
+release 1.0's `rtl/` and `tb/`, which stay as the specification's lock holds
+them, with `eco/eco1.patch`, `mend/bench.patch` (the directed cases) and
+`mend/rtl.patch` (the mends), copied into `build/txp/src` by `make src`. Its
+configuration, `signoff/txp_mend.toml`, includes the locked limits
+`signoff/txp.limits.toml` and keeps ports, pins, pin order, outline and the
+M9 straps frozen against release 1.3's routed DEF, which `make reference`
+rebuilds at commit 37a9f07 and checks against its signed-off checksum.
+Release 1.5 is the code, flow and configuration of commit fad8b9f, with the
+layout that its flow made (routed DEF sha256 3c1bfb48...); later commits
+change documents and own checks only. The whole sign-off run `mend-whole-1`
+(`signoff run signoff/txp_mend.toml -j 11 --record`, both modes, SS, TT and
+FF, 40 minutes) ended:
+
+    SIGNOFF PASS txp_mend: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the frozen table 5 of 5 against release 1.3, setup +41.1 ps, hold
++1.7 ps, 169.2 mW and a drop of 2.52% on VDD and 2.64% on VSS. The project's
+own scripts passed on its layout (run `mend-checks-1`), and the directed
+cases fail on the source before the mend, 18 of 18 at both widths (`make
+mend-probe`). With every writer at its full rate, the synchronizers into
+`clk_core` fail once in 7.5e21 s at SS (`make mtbf`, run `mend-mtbf-1`).
+
+| Fault of releases 1.0 to 1.4 | Mend in release 1.5 | Directed case (run) | Before the mend (`make mend-probe`, seed 1, 32 and 16 bytes) |
+|---|---|---|---|
+| Idle words inside express frames started from their forwarded first beat, at 32 bytes as at 16 (frame lost on the wire, no counter) | the second beat moves at once, a partial last word takes one CRC step, and the staging logic ends a frame whose lead runs out with an error word | `bulk`: 63-byte frames and 60 to 64-byte frames at the slot credits' rate on four ports; `errors`: host bubbles amid bulk frames | 5 of 769 63-byte frames broken at 32 bytes, 60 of 769 and 15 of 276 at 16 |
+| The preempt copy splits when a `CONTROL` write meets a bulk frame's start (SFD frame cut, SMD-S count repeated or skipped) | the copy and the SMD-S count follow the start code that the plan registered | `preempt`: 48 writes across a 512-byte frame's start | split at 1 or 2 trials of each pass |
+| No cut for an express frame behind an abandoned doorbell of its port | an aborted queue head is dropped while a preemptable frame of its port is sent | `preempt`: doorbells abandoned at 16 offsets during a 1,518-byte frame | 5 of 16 not cut, up to 364.5 ns against 163 ns |
+| A too-long doorbell of two beats leaves as a good frame | the abort is raised with the write of the beat that shows it | `errors`: 24 two-beat doorbells without `tlast` | 7 of 24 sent whole |
+| 15 to 18 cycles of uncontended latency after an error-ended doorbell of the port | the slot is freed beside the engine, with no plan of its own | `inline_latency`: a clean doorbell behind an error-ended one on each port | up to 16 cycles (18 at 16 bytes) against 9 |
+| A clean doorbell dropped with `DROP_NO_SLOT` behind a one-beat doorbell | the inline store offers a slot in every cycle that one is free | `errors`: eight clean doorbells right behind ones that end on their first beat | 7 of 8 dropped |
+| An error word lost to a MAC reset counts in `FRAMES_ERROR` as well as `MAC_DROPS` | an error word counts once its port has sent it | `reset_mac`: a MAC reset while an error word waits in the crossing | `FRAMES_ERROR[0]` + 1 |
+
+Releases 1.0 to 1.4 carry all seven faults: releases 1.1 to 1.4 are built
+from one source, and release 1.0's RTL, run with the directed cases (run
+`r10-probe`), shows all seven in the same way. Release 1.5 carries none
+of them in its testbench: the twelve runs pass at 32 and 16 bytes with
+seeds 1 to 12 (`make bench-widths` runs seeds 1 and 2).
+
 **Release 1.4, compact derivative: SIGNOFF PASS. A derivative on another
-outline, for a chip that allots the block 47,870 um2; release 1.3 stays the
-1.125 GHz product.** Release 1.4 is release 1.3's function and timing on a
+outline, for a chip that allots the block 47,870 um2; it carries the seven
+faults that release 1.5 mends.** Release 1.4 is release 1.3's function and timing on a
 die of 277.020 by 172.800 um (47,869 um2, 624 rows), about four fifths of
 release 1.3's: release 1.1's source laid out afresh from synthesis to GDS
 (`make compact`, in `build/compact`) at 1.125 GHz with release 1.3's
@@ -73,8 +120,8 @@ with the die area goal at 47,869 um2 (at most 47,870), the frozen table 2 of
 slack check failed hold in shift at FF by 1.1 ps at 29 host input ends,
 which a hold ECO stage now mends (run record, Timing and hold). With every writer at its full rate, the synchronizers into `clk_core` fail once in 1.8e23 s at SS and every domain is over the target of 3.2e11 s at SS and TT (`make compact-mtbf`, run `compact-mtbf-1`).
 
-**Release 1.3, synchronizer ECO 2: SIGNOFF PASS. It replaces release 1.1 for
-1.125 GHz parts.** Release 1.3 is release 1.1's routed database with both
+**Release 1.3, synchronizer ECO 2: SIGNOFF PASS, replaced by release 1.5.
+It replaced release 1.1 for 1.125 GHz parts.** Release 1.3 is release 1.1's routed database with both
 stages of every synchronizer swapped in place to the SLVT flop of the same
 footprint and 27 hold cells on the scan hops that the swap made too fast,
 laid in by `make eco2` (specification, Synchronizer ECO; run record
@@ -182,6 +229,8 @@ band), which all five pass. The earlier clean runs `eco2-clean-1`
 (four releases, 1 hour 51 minutes) and `fast-clean-1` are recorded in the
 run records of ECO 2 and of the fast grade.
 
+At commit 37a9f07 and before, `make signoff` builds these five releases; from release 1.5 on it builds release 1.5 alone, and the five are rebuilt at that commit.
+
 ## Targets against results
 
 Each target of the specification against the result of each release. Release
@@ -195,7 +244,9 @@ layout of 4f9593b), `scripts/targets` in the working copy (`fast-checks-3`)
 and the own scripts of `fast-clean-1`. Release 1.3's come from run
 `eco2-whole-1` (commit d243545) and the own scripts on its layout in the
 working copy (`eco2-checks-1`, commit f3a5467), with its MTBF from
-`eco2-mtbf-1`. Release 1.4's come from run `compact-whole-2` (commit
+`eco2-mtbf-1`. Release 1.5's come from run `mend-whole-1` (commit fad8b9f)
+and the own scripts on its layout in the working copy (`mend-checks-1`),
+with its MTBF from `mend-mtbf-1`. Release 1.4's come from run `compact-whole-2` (commit
 e87e782) and the own scripts on its layout in the working copy
 (`compact-checks-1`), with its MTBF from `compact-mtbf-1`. The scripts are `scripts/targets`,
 `scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
@@ -204,40 +255,40 @@ level, so flat timing across a hierarchy does not apply. Every figure that
 touches an SRAM is an estimate, because the kit's fake SRAMs have typical
 timing views only and assumed powers.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source | State |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | +80.5 ps (func, SS, in `descriptor_fetch`); +230.6 ps at TT, +284.0 ps at FF | sign-off | closed in all five |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | in the same setup figure; worst output setup +254.6 ps | sign-off | closed in all five |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | +1.8 ps (func and shift, FF, at a descriptor SRAM data pin); +11.2 ps func TT, +10.8 ps shift TT, +17.9 ps at SS | sign-off | closed in all five |
-| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | the same | the same | the same | the same | sign-off | closed in all five |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | at most 8.9 ps over the ports | sign-off | closed in all five |
-| Clock skew, every domain | 80 ps | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | 26.3 ps core, 13.3 host, 11.1 MAC, 9.7 AHB-Lite (SS); at most 22.9 ps at TT and FF | `scripts/targets` | closed in all five |
-| Insertion delay, every domain | 350 ps | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 286.6 ps core, 284.4 host, 277.8 MAC, 268.9 AHB-Lite (SS); 186.2 ps at most at FF | `scripts/targets` | closed in all five |
-| Clock slew at the registers | 60 ps | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | 31.7 ps (TT) | sign-off | closed in all five |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | 2.20% at the worst scene (shift, FF); 2.79% for all 4,203 together | `scripts/targets` | closed in all five |
-| SLVT share | at most 35% of cells | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | 9.3% (6,529 of 70,177), the 196 synchronizer flops among them | `scripts/targets` | closed in all five |
-| Starting utilization and outline | 52%, about 1.6:1 | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | the chip's allotment of 47,870 um2 in place of 52%: die 277.020 by 172.800 um, 47,869 um2, 624 rows; 65.4% at the floorplan, the specification's floor; ports and pin order 0 changes against 1.3 in the frozen check (2 of 2) | `scripts/targets`, sign-off | closed in all five |
-| Pin sides | host west, Ethernet east, AHB-Lite and scan south | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | 99 of 99 with the 1.4 abstract, the pin order of every edge as the pin-order table; ports and pin order as in 1.3 | `scripts/check_floorplan.py`, sign-off | closed in all five |
-| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all five |
-| M7 tracks kept for the receive path | a third | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,419 of 4,261 tracks, three bands of 30.272 um, moved with the outline), open in the abstract | `scripts/targets`, `scripts/check_floorplan.py` | closed in all five |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | VDD 1.96%, VSS 2.53% (estimate, 168.2 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all five |
-| DRC and LVS | clean | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | 0 DRC violations on 101 of 504 windows, 116,785 markers in the same 15 rules; LVS 0 opens in 74,793 nets and 0 shorts | sign-off | closed in all five |
-| Placed size | about 50,000 cells (estimate) | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | 57,990 logic cells, 70,878 placed | sign-off, `runs/builder_width.rst` | closed in all five |
-| SRAM macros | 22 | 22 placed, 0 supply faults | the same | the same | the same | the same | sign-off | closed in all five |
-| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | 9 cycles | sign-off (bench) | closed in all five |
-| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 to 1.4 |
-| Sustained egress, four ports | 95 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all five |
-| Bench on RTL, synthesized and routed netlists | all runs pass | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all five |
-| Coverage | 90% of lines and branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all five |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all five |
-| Equivalence | proved | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | routed netlist equal to synthesis (17,600 registers) and to the RTL in the sign-off; `make compact-equiv` proved the routed netlist equal to the patched RTL | sign-off, `tools/equiv.sh` | closed in all five; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
-| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | against 1.3: ports and pin order, 2 of 2 unchanged | sign-off | closed |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make compact-crossing-bounds`, 8 of 8) | sign-off | closed in all five |
-| Scan shift through every chain | 16 chains | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all five |
-| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all five |
-| Hand-off timing models against the block | (own check) | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all five |
-| Flat SDC in a fresh timing session | (own check) | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | PASS, 6.0 ps set apart | `scripts/check_view_sdc` | closed in all five |
-| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3 and 1.4) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | SLVT: 1.8e23 s into the core domain, 9.5e28 s into the host domain (`make compact-mtbf`, run `compact-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3 and 1.4; 1.0 and 1.1 under it (weakness), 1.2 over it |
+| Target | Limit | Release 1.5 | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source | State |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +41.1 ps worst setup slack (func, SS, in `descriptor_fetch`); +218.7 ps at TT, +277.9 ps at FF | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | +80.5 ps (func, SS, in `descriptor_fetch`); +230.6 ps at TT, +284.0 ps at FF | sign-off | closed in all six |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +256.7 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | in the same setup figure; worst output setup +254.6 ps | sign-off | closed in all six |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +1.7 ps (func and shift, FF, at a host crossing SRAM data pin); +11.3 ps func TT, +11.3 ps shift TT, +16.6 ps at SS | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | +1.8 ps (func and shift, FF, at a descriptor SRAM data pin); +11.2 ps func TT, +10.8 ps shift TT, +17.9 ps at SS | sign-off | closed in all six |
+| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | the same | the same | the same | the same | sign-off | closed in all six |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | 7.0, 2.9 and 3.3 ps (SS, host, MAC, AHB-Lite); 14.0 ps for the scan clock | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | at most 8.9 ps over the ports | sign-off | closed in all six |
+| Clock skew, every domain | 80 ps | 27.5 ps core, 11.8 host, 12.3 MAC, 6.0 AHB-Lite (SS); at most 24.6 ps at TT and FF | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | 26.3 ps core, 13.3 host, 11.1 MAC, 9.7 AHB-Lite (SS); at most 22.9 ps at TT and FF | `scripts/targets` | closed in all six |
+| Insertion delay, every domain | 350 ps | 281.1 ps core, 265.0 host, 260.5 MAC, 271.5 AHB-Lite (SS); 187.6 ps at most at FF | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 286.6 ps core, 284.4 host, 277.8 MAC, 268.9 AHB-Lite (SS); 186.2 ps at most at FF | `scripts/targets` | closed in all six |
+| Clock slew at the registers | 60 ps | 31.7 ps (TT) | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | 31.7 ps (TT) | sign-off | closed in all six |
+| Hold buffers, every mode and corner | under 10% of cell area | 2.31% at the worst scene (shift, FF); 2.91% for all 4,468 together | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | 2.20% at the worst scene (shift, FF); 2.79% for all 4,203 together | `scripts/targets` | closed in all six |
+| SLVT share | at most 35% of cells | 10.3% (7,477 of 72,677), the 196 synchronizer flops among them | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | 9.3% (6,529 of 70,177), the 196 synchronizer flops among them | `scripts/targets` | closed in all six |
+| Starting utilization and outline | 52%, about 1.6:1 | 52.9%, 1.60:1 on release 1.3's die (from `outline/pins.tsv`); ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | the chip's allotment of 47,870 um2 in place of 52%: die 277.020 by 172.800 um, 47,869 um2, 624 rows; 65.4% at the floorplan, the specification's floor; ports and pin order 0 changes against 1.3 in the frozen check (2 of 2) | `scripts/targets`, sign-off | closed in all six |
+| Pin sides | host west, Ethernet east, AHB-Lite and scan south | 94 of 94 with the 1.5 abstract; ports, pins and pin order as in 1.3 | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | 99 of 99 with the 1.4 abstract, the pin order of every edge as the pin-order table; ports and pin order as in 1.3 | `scripts/check_floorplan.py`, sign-off | closed in all six |
+| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all six |
+| M7 tracks kept for the receive path | a third | 33.3%, the same bands | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,419 of 4,261 tracks, three bands of 30.272 um, moved with the outline), open in the abstract | `scripts/targets`, `scripts/check_floorplan.py` | closed in all six |
+| Static IR drop per rail | 3% | VDD 2.52%, VSS 2.64% (estimate, 169.2 mW at TT) | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | VDD 1.96%, VSS 2.53% (estimate, 168.2 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all six |
+| DRC and LVS | clean | 0 DRC violations on 124 of 620 windows, 90,772 markers in the same 15 rules; LVS 0 opens in 76,839 nets and 0 shorts | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | 0 DRC violations on 101 of 504 windows, 116,785 markers in the same 15 rules; LVS 0 opens in 74,793 nets and 0 shorts | sign-off | closed in all six |
+| Placed size | about 50,000 cells (estimate) | 60,742 logic cells, 73,374 placed | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | 57,990 logic cells, 70,878 placed | sign-off, `runs/builder_width.rst` | closed in all six |
+| SRAM macros | 22 | 22 placed, 0 supply faults | 22 placed, 0 supply faults | the same | the same | the same | the same | sign-off | closed in all six |
+| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, with the directed case behind an error-ended doorbell | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | 9 cycles | sign-off (bench) | closed in all six |
+| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `FIGURE completion_cycles` 38 | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 to 1.5 |
+| Sustained egress, four ports | 95 Gb/s | 97.57 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all six |
+| Bench on RTL, synthesized and routed netlists | all runs pass | 18 of 18 bench items; 24 of 24 gate-level runs; the twelve runs at 32 and 16 bytes, seeds 1 and 2 (`make bench-widths`, 48 of 48) | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all six |
+| Coverage | 90% of lines and branches | 97.88% of lines, 97.43% of branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all six |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20; the arbiter probe (`make arbiter-probe`) answers survivor 5 | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all six |
+| Equivalence | proved | routed netlist equal to synthesis (17,731 registers) and to the RTL in the sign-off, 99 of 56,834 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | routed netlist equal to synthesis (17,600 registers) and to the RTL in the sign-off; `make compact-equiv` proved the routed netlist equal to the patched RTL | sign-off, `tools/equiv.sh` | closed in all six; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | against 1.3: ports and pin order, 2 of 2 unchanged | sign-off | closed |
+| Clock-domain crossings | every crossing listed and checked | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make compact-crossing-bounds`, 8 of 8) | sign-off | closed in all six |
+| Scan shift through every chain | 16 chains | 16 of 16 (chains of 1,108 and 1,109 flops) | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all six |
+| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all six |
+| Hand-off timing models against the block | (own check) | 72 arcs, none over 3 ps | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all six |
+| Flat SDC in a fresh timing session | (own check) | PASS, 0.0 ps set apart | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | PASS, 6.0 ps set apart | `scripts/check_view_sdc` | closed in all six |
+| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3 and 1.4) | SLVT: 7.5e21 s into the core domain, 1.1e29 s into the host domain (`make mtbf`, run `mend-mtbf-1`) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | SLVT: 1.8e23 s into the core domain, 9.5e28 s into the host domain (`make compact-mtbf`, run `compact-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3 to 1.5; 1.0 and 1.1 under it (weakness), 1.2 over it |
 
 How the cell counts differ. The synthesis log counts every cell of the
 synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
@@ -283,12 +334,13 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
 - `doc/plan.rst`: the specification, with the data flow, clocking, floorplan,
   sizes and margins, the verification plan, ECO 1 (Completion queue,
   ECO 1 layout, ECO 1 testbench), the fast grade (Fast grade), ECO 2
-  (Synchronizer ECO) and release 1.4 (Compact derivative).
+  (Synchronizer ECO), release 1.4 (Compact derivative) and release 1.5
+  (Release 1.5 layout).
 - `doc/interface.rst`: ports, formats, register map and reset sequences.
 - `doc/integration.rst`: outline, pins, kept M7 bands, supplies, clocks,
   scan chains, power and the hand-off views for the chip, and what releases
-  1.1, 1.2, 1.3 and 1.4 change for the chip, with 1.4's outline, pins,
-  bands, supply pins and bump feed points.
+  1.1 to 1.5 change for the chip, with 1.4's outline, pins, bands, supply
+  pins and bump feed points.
 - `doc/design_review.rst`: the review of the plan, of ECO 1, of the fast
   grade, of ECO 2 and of the compact derivative (its C1 to C4), with the
   test or run that covers each finding.
@@ -297,47 +349,100 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
   `runs/fast_bench.rst` (its testbench patch), `runs/fast_crossings.rst` (its
   crossings and synchronizers) and `runs/view_sdc.rst` (the hand-off SDC in a
   fresh timing session); `runs/eco2.rst` is the record of ECO 2 and release
-  1.3; `runs/compact.rst` that of the compact derivative and release 1.4; `runs/eco1.rst` is the record of ECO 1 and
+  1.3; `runs/compact.rst` that of the compact derivative and release 1.4;
+  `runs/release_1_5.rst` that of the seven mends and release 1.5; `runs/eco1.rst` is the record of ECO 1 and
   `runs/release_1_0.rst` that of release 1.0.
 - `model/README.rst`: the two Murphi models of the preemption protocol and the
   segment pipeline.
 
 ## Building
 
-The flow is the project's own Tcl, one script per stage, driven by make. Every
-stage writes its checkpoint under `build/txp/STAGE/`, and each step of ECO 1
-under `build/eco1/STEP/`, the fast grade's stages under `build/fast/STAGE/`, and
-each step of ECO 2 under `build/eco2/STEP/`, and the compact derivative's stages under `build/compact/STAGE/`. `tools/README.rst` names the synthesis,
-place-and-route, simulation and equivalence tools, their versions and which
-tool runs each step.
+The flow is the project's own Tcl, one script per stage, driven by make.
+Every stage writes its checkpoint under `build/txp/STAGE/`. `tools/README.rst`
+names the synthesis, place-and-route, simulation and equivalence tools, their
+versions and which tool runs each step. The Makefile builds release 1.5. The
+steps of ECO 1 and ECO 2, the fast grade, the compact derivative and the
+layouts of releases 1.0 to 1.4 run at commit 37a9f07 (`git checkout 37a9f07`,
+then the Building section of its README); their scripts, patches and
+configurations stay in the tree (`eco/`, `fast/`, `compact/`,
+`flow/eco1_*.tcl`, `flow/eco2_*.tcl`, `flow/grade_*.tcl`,
+`flow/compact_*.tcl`, `flow/hold_eco.tcl`, `scripts/eco_cones`,
+`scripts/eco_except`, `scripts/eco2_except`, `scripts/pin_order`,
+`scripts/taller_outline`, `tools/equiv_mapped.sh` and the configurations
+`signoff/txp.toml`, `txp_eco1.toml`, `txp_eco2.toml`, `txp_fast.toml` and
+`txp_compact.toml`), outside the build and CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks of release 1.0, and the lock, design and bench checks of ECO 1 and of the fast grade on their patched copies and the lock and design checks of ECO 2 and of the compact derivative, one after the other beside them; the flow through placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check; then the compact derivative's synthesis, floorplan and placement with its floorplan check (die area of the locked limits, the specification's floor, the pin-order table) and its early sign-off (13 minutes 15 seconds on 15 cores with an empty `HOME` and an otherwise empty environment, run `ci-clone-5` in a fresh clone of commit a9d2ef4 beside the specification's lock, beside the layout steps of a `make signoff` from a clean checkout; every check passed, the lock checks of all five configurations among them, within the 20 minutes that CI may take; the lock checks are not applicable in a clone that lies where no copy of the specification's lock is beside it) |
-| `make finish` | release 1.0: synthesis, floorplan, power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
-| `make eco1` | ECO 1 on the routed release 1.0 database: the patched RTL synthesized with the same script, cone comparison, edit, placement of the new cells, incremental route, repair, fill and GDS, a database after each step |
-| `make fast` | release 1.2, the fast grade: release 1.1's source with the bench's period patch (`make fast-src`), through the same stages as `make finish` in `build/fast`, at the core period of `fast/design.json`, on release 1.1's outline and pins |
-| `make eco2` | ECO 2 (release 1.3) on the routed release 1.1 database at release 1.3's constraints: the synchronizer swap, timing of the stages' paths at SS, TT and FF in both modes, hold repair with release 1.1's cells fixed and incremental route, fill and GDS, a database after each step; `make eco2-before` times release 1.1 the same way, and `make eco2-except` writes the `[frozen]` exceptions |
-| `make compact` | release 1.4, the compact derivative: release 1.1's source through the release's stages in `build/compact`, with its own floorplan, pin and grid scripts (`flow/compact_floorplan.tcl`, `flow/compact_pdn.tcl`), the settings of `flow/grade_compact.tcl`, the pins from the committed pin-order table `compact/pin_order.tsv` (written once by `make pin-order` from release 1.3's routed DEF), and a last hold ECO stage; it reads no other build. `make compact-floorplan`, `compact-place`, `compact-route` and `compact-drop` stop at a stage or analyse the placed grid |
-| `make compact-equiv`, `compact-floorplan-check`, `compact-scan-sim`, `compact-xprop`, `compact-targets`, `compact-view-checks`, `compact-crossing-bounds`, `compact-mtbf`, `compact-early`, `compact-picture` | the project's own checks on release 1.4's layout: equivalence with the patched RTL; the floorplan and scan check with the die area of the locked limits, the specification's utilization floor and the pin-order table, with its probes (an outline one row taller, a supply via moved into a band), which must fail; scan shift; the reset check; the layout targets; the views' checks; the crossing bounds at half the period; the MTBF on its sign-off run; the early sign-off of the placement; the pictures |
-| `make signoff` | the five layouts with their views; the routed DEFs of releases 1.0 to 1.3 against the checksums that their releases signed off (`runs/released_defs.sha256`); the sign-off command at the release bars on the five configurations (two at a time, then release 1.4's alone); then the project's own checks on the five layouts; misses are listed in `build/signoff/misses.txt` |
-| `make views` | the hand-off views of the five layouts (release 1.0 in `build/txp/views`, 1.1 in `build/eco1/views`, 1.2 in `build/fast/views`, 1.3 in `build/eco2/views`, 1.4 in `build/compact/views`, each corner's timing model in a session of its own): GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
-| `make view-checks`, `make eco1-view-checks`, `make fast-view-checks`, `make eco2-view-checks` | the timing models against the block's own timing, and each mode's flat SDC in the flow's timer and in a fresh OpenSTA session |
-| `make eco2-equiv`, `eco2-floorplan-check`, `eco2-scan-sim`, `eco2-xprop`, `eco2-targets`, `eco2-crossing-bounds`, `eco2-mtbf`, `eco2-picture` | the project's own checks on release 1.3's layout: equivalence with release 1.1's routed netlist, the floorplan and scan check, scan shift, the reset check on the routed netlist, the layout targets with the change's hold cells by mode, corner and cause, the crossing bounds at half the period, and the flag lead and MTBF on its sign-off run against the target |
-| `make floorplan-picture` | `doc/floorplan.png`, the floorplan of release 1.1 and 1.3 without wiring (needs ImageMagick's `magick`) |
-| `make fast-equiv`, `fast-floorplan-check`, `fast-scan-sim`, `fast-xprop`, `fast-targets`, `fast-picture` | the project's own checks on the grade's layout, by the release's rules |
-| `make crossing-bounds`, `make fast-probe` | the crossing bounds of both modes against their derivation for the releases and the grade, and the arbiter probe that answers the grade's surviving mutant 5 |
-| `make eco1-equiv` | equivalence of the routed ECO netlist with the patched RTL (`eco1-equiv-rtl`, a chain through the patched synthesized netlist; `eco1-equiv-rtl-direct` is the one-step run, which ends without a proof) and with the patched synthesized netlist (`eco1-equiv-synth`), and of that netlist with the patched RTL (`eco1-equiv-synthesis`) |
+| `make ci` | the test command, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks of release 1.5, then the flow through global placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (13 minutes 54 seconds on 15 cores with an empty `HOME` and an otherwise empty environment, run `ci-clone-6` in a fresh clone of commit fad8b9f; every check passed, within the 20 minutes that CI may take; the lock check is not applicable in a clone that lies where no copy of the specification's lock is beside it) |
+| `make finish` | release 1.5: synthesis, floorplan on release 1.3's die and pins (from `outline/pins.tsv`, written once by `scripts/pin_frame` from release 1.3's routed DEF), power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
+| `make views` | the hand-off views in `build/txp/views`, each corner's timing model in a session of its own: GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
+| `make reference` | release 1.3's routed DEF, which the frozen table compares against: the code of commit 37a9f07 built by its own make in `build/reference`, then checked against the checksum that release 1.3 signed off (`runs/released_defs.sha256`) |
+| `make signoff` | the layout with its views and the reference; the routed DEF against the checksum that release 1.5 signed off (`runs/released_defs.sha256`); the sign-off command at the release bars on `signoff/txp_mend.toml`; then the project's own checks, the mend probe and the runs at both widths among them; misses are listed in `build/signoff/misses.txt` |
+| `make equiv`, `floorplan-check`, `scan-sim`, `xprop`, `targets`, `view-checks`, `crossing-bounds`, `mtbf` | the project's own checks: equivalence of a stage's netlist with the RTL (`EQUIV_STAGE`, global placement by default), the floorplan and scan check, scan shift through every chain, the reset check, the layout targets, the views against the block's own timing and each mode's flat SDC in a fresh OpenSTA session, the crossing bounds at half the core period, and the flag lead and MTBF of the synchronizers on the sign-off run |
+| `make mend-probe` | the directed cases of the seven faults on the source before the mend (release 1.3's RTL with the mended testbench) at 32 and 16 bytes, each required to fail with its own message |
+| `make bench-widths` | the testbench's twelve runs at 32 and 16 bytes of builder width, two seeds each, in the simulator |
+| `make arbiter-probe` | the arbiter probe: a request that waits behind its port's head past 255 cycles reads 255, and the arbiter without slot 12's saturation fails it |
+| `make picture`, `make floorplan-picture` | `doc/layout_placed.png` and `doc/layout.png`, and `doc/floorplan.png` without wiring (needs ImageMagick's `magick`) |
 | `make eco` | a repair round or a scripted edit on the routed database |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD with `sta`, KLayout,
 Verilator, ngspice for the metastability fits, ImageMagick for the floorplan
-picture, and the tools named in `tools/README.rst`. `.ci/run` installs
-nothing, because every tool it uses is part of that installation.
+picture, git for `make reference`, and the tools named in `tools/README.rst`.
+`.ci/run` installs nothing, because every tool it uses is part of that
+installation.
 
 ## Weaknesses and open items
+
+Items about releases 1.0 to 1.4 name the make targets of commit 37a9f07.
+
+- Releases 1.0 to 1.4 carry the seven faults that release 1.5 mends (table
+  under Releases). At `BUILDER_BYTES` = 32, the width of every release,
+  express frames started from their forwarded first beat can carry an idle
+  word, which a 25GBASE-R receiver takes as the frame's end, with no counter
+  to show it: 5 of 769 63-byte frames on four ports in the `bulk` run's
+  directed case, where the first fault's trace gave about one in 400. The
+  16-byte build broke 60 of them, and frames of 60 to 64 bytes at the slot
+  credits' rate as well. Release 1.2 and release 1.4 are not laid out again
+  with the mend.
+- The staging logic's guard, which ends a frame with an error word when its
+  lead runs out, never fires in the committed testbench: the builder's own
+  error word or the frame's next word always comes first, so its lines and
+  the drop of the frame's later chunks are not covered there. It fired only
+  in development runs at 16 bytes, where a first version was one cycle
+  optimistic and let one idle word through. Its bound assumes that the MAC
+  clock is at most 1.4% faster than 2.56 ns. At 16 bytes two ordering rules
+  (a frame whose lead falls under 640/25 cycles is served ahead of the turn,
+  and a bulk start on a nearly empty crossing waits for it) rest on runs, not
+  on a proof.
+- The directed case of the preempt copy moves a bulk frame's start one core
+  cycle a trial against the same AHB edge and meets the split at 1 or 2 of
+  24 trials a pass on the old RTL; its trial count and lead were set with a
+  probe outside the tree. The case of an express frame behind an abandoned
+  doorbell abandons it by length and by an early `host_rx_tlast`, not by a
+  host reset. The testbench cannot see the builder width, so it holds 16
+  bytes to the 163 ns bound of 32 bytes.
+- The MAC reset case of `FRAMES_ERROR` resets the MAC side 21 MAC cycles
+  after the first start word, inside a measured window of 14 to 28 cycles in
+  which the error word is in the crossing but not sent; a timing change can
+  move the window. The port counts an end word without the FCS mark as an
+  error word, which holds as long as the staging logic writes no other such
+  end word. The case of a clean doorbell behind a one-beat doorbell covers
+  the back-to-back case from an idle stream, not the same meeting under
+  traffic.
+- A doorbell that a host reset discards while its beats are still in the
+  host crossing takes no slot, so no `INLINE_FREED` bit returns its credit;
+  the interface description does not say how the host recovers it (for
+  example from `INLINE_FREE` after the reset). The testbench's host model
+  counts such a doorbell as taken, so the `reset_host` run cuts its stalled
+  doorbell only once the block has given it a slot and no longer covers a
+  host reset that finds inline beats in the crossing. At 16 bytes the
+  decoder ran up to 45 ns behind the host there, while completion writes
+  that met the builder's reads were held.
+- The specification gives the staging buffer 16 words (two segments), where
+  the RTL's `STAGING_WORDS` is 8; the statement was not corrected.
 
 - Release 1.4 sits 0.9 um2 under the chip's allotment, and its layout keeps
   less margin than release 1.3's in places: hold at FF is +1.8 ps on a
@@ -467,11 +572,6 @@ nothing, because every tool it uses is part of that installation.
   `equiv` on one clock gate, which led to the rename in the cone comparison,
   and `eco1-whole-6` failed only on the stale pending row (run record ECO 1,
   Sign-off).
-- At `BUILDER_BYTES` = 16, inside the accepted range of 16 to 32, the
-  testbench's `bulk` run showed idle words inside express frames with minimum
-  inline frames on four ports. The block keeps 32 bytes, and the 16-byte build
-  is a known faulty build (run record Builder width and the placed cell
-  count).
 - Hold at the fast corner stands at +2.9 ps on an egress SRAM data pin in the
   sign-off command's timing of both releases, where the flow's own timing
   reads 5.1 ps, so the two extractions differ by about 2 ps there.
