@@ -1195,8 +1195,10 @@ with the model's counts.
    * - ``bulk``
      - frames of 60 to 1,518 bytes across the 512-byte read boundaries, one
        queue alone, minimum frames on four ports, two queues of one port
-       alternating, a second read 500 ns after the first
-     - per-queue rate, no error word, completion accounting
+       alternating, a second read 500 ns after the first, 63-byte inline
+       frames on four ports and 60 to 64-byte ones at the slot credits' rate
+     - per-queue rate, no error word, completion accounting, no idle word
+       inside a frame
    * - ``preempt``
      - saturated preemptable bulk traffic with express doorbells, preempt bit
        clear, the bit changed during frames and written at each core cycle
@@ -1219,9 +1221,13 @@ with the model's counts.
      - bad lengths, no free slot, too long and short doorbells, host bubbles of
        3 and 30 cycles, tag errors, kind 0 where a first beat is due, a
        doorbell stalled after its first beat while the forwarded-beat
-       register is held by a waiting frame
+       register is held by a waiting frame, two-beat doorbells without
+       ``tlast`` whose second beat is late, a clean doorbell right behind one
+       that ends on its first beat, host bubbles amid bulk frames on four
+       ports
      - error words, drops and counters, the latency bound of the stalled
-       doorbell
+       doorbell, no too-long frame sent whole, no ``DROP_NO_SLOT`` while
+       slots are free
    * - ``random``
      - all of the above mixed, random latencies and ``host_req_tready``
        stalls, register writes during traffic
@@ -1232,14 +1238,17 @@ with the model's counts.
        release, crossing pointers mid-range
      - no stale completion used, no lost or replayed beat
    * - ``reset_host``
-     - host reset in mid-traffic, after beat 2 of an inline doorbell, with
-       completions of the old epoch returned after release
+     - host reset in mid-traffic, after beat 2 of an inline doorbell that the
+       block has given a slot, with completions of the old epoch returned
+       after release
      - epoch discards, reissued descriptor reads, slots freed
    * - ``reset_mac``
      - MAC reset in mid-frame on all four ports, with a cut frame waiting to
        resume and inline doorbells arriving during the reset, then a second
-       MAC reset with whole express frames waiting in port 0's crossing
-     - ``MAC_DROPS``, ``FRAMES_SENT`` against the frames seen whole, waiting
+       MAC reset with whole express frames waiting in port 0's crossing, and
+       a third with an error word waiting there
+     - ``MAC_DROPS``, ``FRAMES_SENT`` and ``FRAMES_ERROR`` against the frames
+       seen, waiting
        frames sent after release, gap after release
    * - ``reset_ahb``
      - AHB reset with an access in flight and one in the first cycle after
@@ -2406,6 +2415,9 @@ constraints and with SLVT synchronizers.
    * - Synchronizers
      - both stages of every ``sync_cell`` and ``reset_sync`` swapped to the
        SLVT flop at placement, as in release 1.3
+   * - Stages
+     - release 1.0's, then the hold ECO stage on the trimmed database, which
+       reads the shift mode alone at FF (``flow/hold_eco.tcl``)
    * - Sign-off
      - ``signoff/txp_mend.toml``, with a ``[frozen]`` table against release
        1.3's routed DEF on ports, pins, pin order, outline and the M9
