@@ -32,5 +32,6 @@ log was not kept, showed idle words inside express frames: with minimum
 inline frames on four ports, an express frame started from its forwarded
 first beat ran out of words. No fix was found that kept the 12-cycle bound,
 so the block keeps 32 bytes (specification, Builder width, since commit
-40338e7). The 16-byte build is therefore a known faulty build, not an
-accepted one.
+40338e7). The same idle words showed at 32 bytes in rarer traffic, and
+release 1.5 mends their cause at both widths (run record Release 1.5); the
+block keeps 32 bytes.
