@@ -576,8 +576,9 @@ Release 1.4 is release 1.3's function and timing on a die of at most
 fifths of release 1.3's area. It is a new layout of release 1.1's source
 from synthesis to GDS at 1.125 GHz, with SLVT synchronizers and release
 1.3's constraints (Winterset-TXP specification, Compact derivative).
-Release 1.3 stays the 1.125 GHz product on its own outline; take release 1.4
-only where the chip's allotment is 47,870 um2.
+Release 1.5, on release 1.3's outline, is the 1.125 GHz product; take
+release 1.4 only where the chip's allotment is 47,870 um2, and note that it
+carries the seven faults that release 1.5 mends.
 
 Outline and pins:
 

@@ -2075,7 +2075,7 @@ The next NIC's chip floorplan allots the transmit packer a die of at most
 release 1.3's function and timing on that allotment: release 1.1's RTL (the
 sources with ECO 1's patch) laid out afresh from synthesis to GDS, at
 1.125 GHz, with SLVT synchronizers and crossing bounds of half the core
-period (444.45 ps). Release 1.3 stays the 1.125 GHz product at the 52%
+period (444.45 ps). The product on release 1.3's outline keeps the 52%
 starting utilization of Floorplan. For 1.4 the chip's allotment takes the
 place of that one target; every other target of this specification holds
 unchanged, and the testbench is release 1.1's.
