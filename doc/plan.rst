@@ -217,7 +217,8 @@ beat queued right behind the completions.
      - 1, 4, 18
      - 1, 2, 16
 
-The figures come from the decoder probe (``make eco1-probe``), which fails on
+The figures come from the decoder probe (``make eco1-probe`` at commit
+37a9f07), which fails on
 the release 1.0 decoder and passes on the patched one. In general release 1.0
 takes 2 cycles a completion in a burst and N + 2 for a completion of N beats,
 and ECO 1 takes one cycle a beat. The decoder reads 1.125 beats a ns against
@@ -1552,7 +1553,8 @@ These scratch copies and their logs are not kept in the repository.
   at the head took the figure to 255, so the run passed. The sign-off's
   mutated build gave the same two results for ``config``. The testbench is
   locked and its period patch stays period-only, so the arbiter probe
-  (``make fast-probe``) answers the mutant instead. It queues a request
+  (``make fast-probe`` at commit 37a9f07, ``make arbiter-probe`` since) answers
+  the mutant instead. It queues a request
   behind its port's head in each of the 16 slots, pops the head after 100,
   300 and 700 cycles, and checks the new head's slot and its exact age,
   capped at 255. It passes on the grade's arbiter and fails on a copy with

@@ -522,7 +522,7 @@ Items about releases 1.0 to 1.4 name the make targets of commit 37a9f07.
   release 1.1's at 0.8889 ns: mutant 5 (the arbiter's age saturation in
   slot 12) is caught by `config` at 0.8889 ns but not at 0.750 ns, where the
   frame's wait reaches 255 cycles at the head either way. The locked
-  testbench cannot be changed, so the arbiter probe (`make fast-probe`)
+  testbench cannot be changed, so the arbiter probe (`make arbiter-probe`)
   answers it outside the sign-off; the other seven survivors were each
   answered afresh at 0.750 ns (specification, Verification).
 - The grade's clock trees read 330.3 ps of insertion at SS for `clk_core`
