@@ -146,3 +146,24 @@ arbiter probe; ``make bench-widths`` 48 of 48 and ``make mend-probe`` 18 of
 18. ``make mtbf`` on ``mend-whole-1`` gave 7.5e21 s into ``clk_core`` at SS
 and every domain over 3.2e11 s at SS and TT (run ``mend-mtbf-1``). Release
 1.5's views were not compared with release 1.3's.
+
+From a clean checkout
+---------------------
+
+``make signoff`` ran once, uninterrupted, in a fresh clone of commit 7a1435f
+beside the specification's lock with an empty build folder (run
+``mend-clean-1``, 3,204 s). It laid the block out to GDS with its views,
+rebuilt release 1.3 at commit 37a9f07, and then::
+
+  build/eco2/fill/txp.def: OK
+  build/txp/hold_eco/txp.def: OK
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS txp_mend: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  signoff: every step passed
+
+The own steps gave the same verdicts as ``mend-checks-1``: equivalence
+EQUIVALENT, floorplan 94 of 94, scan shift 16 of 16, reset check 2 of 2,
+targets 35 met, both view checks, crossing bounds 8 of 8, MTBF over the
+target in every domain, the arbiter probe, the mend probe 18 of 18 and the
+runs at both widths 48 of 48.

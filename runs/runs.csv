@@ -85,3 +85,4 @@ mend-whole-1,2026-12-24,fad8b9f,hold_eco,32,73374,12599.6,55,41.1,0.0,1.7,,0,"wh
 mend-checks-1,2026-12-24,fad8b9f,hold_eco,32,72677,,,,,5.1,,,"own scripts on release 1.5 in the working copy: equiv EQUIVALENT; floorplan check 94 of 94 with the abstract; scan shift 16 of 16; reset check 2 of 2; targets 35 met (hold buffers 2.31% worst scene, 2.91% all; SLVT 10.3%; insertion at most 281.1 ps); compare_views and check_view_sdc PASS; crossing bounds 8 of 8; arbiter probe; bench-widths 48 of 48; mend-probe 18 of 18"
 mend-mtbf-1,2026-12-24,fad8b9f,hold_eco,32,,,,,,,,,"make mtbf on mend-whole-1: MTBF into clk_core 7.5e21 s at SS (5.3e42 s at TT), clk_host 1.1e29 s, clk_ahb 6.6e70 s, clk_mac 6.9e91 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 643.2 ps"
 ci-clone-6,2026-12-24,fad8b9f,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i: passed in 13 minutes 54 seconds; release 1.5 design, bench, coverage and mutants (lock not applicable outside the lock's folder), the flow to global placement with its checks, equivalence, early sign-off and floorplan check (83 passed)"
+mend-clean-1,2026-12-24,7a1435f,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 3,204 s: release 1.3 rebuilt at 37a9f07 with its DEF at 5df5b633, release 1.5 DEF 3c1bfb48 as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed (mend probe 18 of 18, bench-widths 48 of 48)"

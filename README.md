@@ -75,6 +75,17 @@ own scripts passed on its layout (run `mend-checks-1`), and the directed
 cases fail on the source before the mend, 18 of 18 at both widths (`make
 mend-probe`). With every writer at its full rate, the synchronizers into
 `clk_core` fail once in 7.5e21 s at SS (`make mtbf`, run `mend-mtbf-1`).
+`make signoff` from a fresh clone of commit 7a1435f beside the
+specification's lock, with an empty build folder (run `mend-clean-1`, 53
+minutes on 15 cores), rebuilt release 1.3's routed DEF at its signed-off
+checksum and release 1.5's byte for byte (3c1bfb48...), ran the command at
+the release bars:
+
+    SIGNOFF PASS txp_mend: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the lock 2 of 2 and the record 18 of 18, ran every own script, the
+mend probe (18 of 18) and the runs at both widths (48 of 48) among them, and
+exited 0 (`signoff: every step passed`).
 
 | Fault of releases 1.0 to 1.4 | Mend in release 1.5 | Directed case (run) | Before the mend (`make mend-probe`, seed 1, 32 and 16 bytes) |
 |---|---|---|---|
