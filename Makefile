@@ -38,11 +38,12 @@ include tools/tools.mk
 
 .PHONY: synth floorplan pdn scan place_global stitch place cts hold route trim finish eco drop check ci-flow equiv early picture
 
-# Source: release 1.0's RTL and testbench, which stay as released, with ECO 1's patch and the
-# mend's testbench and RTL patches, in a copy that the design description names. Files are copied
+# Source: release 1.0's RTL and testbench, which stay as released, with ECO 1's patch and each
+# mend's testbench and RTL patches in turn, in a copy that the design description names. Files are copied
 # over only where their content changed, so that a testbench change leaves synthesis as it is.
 SRC := $(BUILD)/src
-SRC_PATCHES := eco/eco1.patch $(wildcard mend/bench.patch mend/rtl.patch)
+SRC_PATCHES := eco/eco1.patch $(wildcard mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/drop_rtl.patch \
+  mend/store_bench.patch mend/store_rtl.patch)
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: src
