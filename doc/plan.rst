@@ -289,16 +289,16 @@ silently would leave the link partner holding its first fragments. An express
 frame that ends with the error word leaves the waiting cut frame intact, and
 that frame resumes and completes.
 
-Segments go to a per-port staging buffer of at most 16 data words (two
-segments, the one being moved included), which writes one 72-bit word a core
-cycle into the port's egress crossing. The staging logic adds the start and
-continuation start words, the FCS or mCRC, the Terminate and the idle words of
-the gap under the port's deficit idle count, so the crossing holds exactly what
-goes on the wire. These framing words are not counted in the 16, and the
-staging logic holds up to three of them (end and gap words of the frame
-before) beyond its two segments. The builder moves a segment for a port only
-when its staging buffer has room for the whole segment (an express move takes
-one beat when only one fits), and it moves a bulk
+Segments go to a per-port staging buffer of 8 data words (one segment,
+``STAGING_WORDS``), which writes one 72-bit word a core cycle into the port's
+egress crossing. The staging logic adds the start and continuation start
+words, the FCS or mCRC, the Terminate and the idle words of the gap under the
+port's deficit idle count, so the crossing holds exactly what goes on the
+wire. These framing words are not counted in the 8, and the staging logic
+holds up to three of them (end and gap words of the frame before) beyond its
+segment. The builder moves a segment for a port only when its staging buffer
+has room for the whole segment (an express move takes one beat when only one
+fits), and it moves a bulk
 segment only while the staging buffer is empty and the crossing holds 12 words
 or fewer, so a busy port's crossing holds between about 8 and 16 words.
 
@@ -726,7 +726,7 @@ cycles. Ahead of the express start word there can then be, at most:
      - 3
    * - start word of the bulk frame
      - 1
-   * - two segments in the staging buffer, the one in flight included
+   * - the staging buffer's segment and a second segment counted as margin
      - 16
    * - last segment of that frame, under 60 bytes and so not cut off, with its
        FCS and Terminate in its eighth word
@@ -740,9 +740,10 @@ The 30 words above the cap enter the crossing only as the MAC side frees
 places below it, one every 2.56 ns (2.88 core cycles, 87 cycles for the 30),
 and the read pointer takes 3 core cycles to be seen. The pipeline model found
 the last segment and the framing words of the frame before, which an earlier
-count of 36 words left out. The count takes two staged segments, as the
-staging rule allows, although the builder moves a bulk segment only into an
-empty staging buffer.
+count of 36 words left out. The staging buffer holds one segment (8 words),
+and the builder moves a bulk segment only into an empty staging buffer. The
+count nevertheless takes a second segment of 8 words, which the bounds below
+keep as margin.
 
 .. list-table::
    :header-rows: 1

@@ -452,8 +452,6 @@ Items about releases 1.0 to 1.4 name the make targets of commit 37a9f07.
   host reset that finds inline beats in the crossing. At 16 bytes the
   decoder ran up to 45 ns behind the host there, while completion writes
   that met the builder's reads were held.
-- The specification gives the staging buffer 16 words (two segments), where
-  the RTL's `STAGING_WORDS` is 8; the statement was not corrected.
 
 - Release 1.4 sits 0.9 um2 under the chip's allotment, and its layout keeps
   less margin than release 1.3's in places: hold at FF is +1.8 ps on a
