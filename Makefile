@@ -409,16 +409,17 @@ $(REFERENCE)/build/eco2/fill/$(DESIGN).def: runs/released_defs.sha256
 	grep ' build/eco2/fill/$(DESIGN).def$$' runs/released_defs.sha256 | (cd $(REFERENCE) && sha256sum --strict -c)
 
 # Sign-off: the layout to GDS with its views and release 1.3's routed DEF, the routed DEF against
-# the checksum that release 1.5 signed off, the sign-off command at the release bars, then the
-# project's own checks. Every step runs even after one fails, and the
-# target fails if any did. The steps are recipe lines of their own, because make -n runs a whole
+# the checksum that the newest release signed off, the sign-off command at the release bars, then
+# the project's own checks. The checksum file names each release's DEF by its path in that
+# release's tree, oldest first, so the last line with the final stage's path is the newest. Every
+# step runs even after one fails, and the target fails if any did. The steps are recipe lines of their own, because make -n runs a whole
 # line that holds a sub-make, which would start the sign-off command.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 .PHONY: signoff
 signoff: src finish views reference
 	mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	grep ' $(FINAL)/$(DESIGN).def$$' runs/released_defs.sha256 | sha256sum --strict -c \
+	grep ' $(FINAL)/$(DESIGN).def$$' runs/released_defs.sha256 | tail -n 1 | sha256sum --strict -c \
 	  || echo "the routed DEF differs from the signed-off one" >> $(SIGNOFF_MISSES)
 	signoff run $(CONFIG) -j 14 --release --out $(SIGNOFF_RUN) || echo "sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) equiv EQUIV_STAGE=$(notdir $(FINAL)) || echo "equiv" >> $(SIGNOFF_MISSES)
