@@ -304,41 +304,60 @@ bench-widths: $(SRC)/patched
 	done; \
 	exit $$fail
 
-# Mend probe: the testbench's directed cases on the RTL before the mend, release 1.3's source with
-# ECO 1's patch and the mend's testbench patch alone, at both widths. Each case must fail there
-# with its own message; the error limit is lifted so that every case in a run is reached.
+# Mend probes: each mend's directed cases on the source just before it, the earlier source with the
+# mend's testbench patches, at the widths that each case names. Each case must fail there with its
+# own message; the error limit is lifted so that every case in a run is reached.
 MEND_PROBE := build/mend_probe
-MEND_PROBE_CASES := \
-  bulk:'word inside a packet is neither data, terminate nor error' \
-  errors:'sent whole although its doorbell or data was cut short' \
-  errors:'clean doorbell behind a one-beat short doorbell of port [0-9] never sent' \
-  reset_mac:'rose by 1 for an error word lost to a MAC reset' \
-  inline_latency:'core cycles to its egress crossing, the budget gives 9' \
-  preempt:'preemptable frame not cut for an express frame behind an abandoned doorbell' \
-  preempt:'started with an SMD-S and was not cut for the express frame behind it' \
-  preempt:'frame with SFD or SMD-E ends with an mCRC' \
-  preempt:'SMD-S[0-3], expected SMD-S[0-3]'
 
-.PHONY: mend-probe
-mend-probe: eco/eco1.patch mend/bench.patch
-	rm -rf $(MEND_PROBE) && mkdir -p $(MEND_PROBE)/src
-	cp -r rtl tb $(MEND_PROBE)/src
-	patch -s -p1 -d $(MEND_PROBE)/src --no-backup-if-mismatch < eco/eco1.patch
-	patch -s -p1 -d $(MEND_PROBE)/src --no-backup-if-mismatch < mend/bench.patch
+# Release 1.5's mend, on release 1.3's source
+MEND_PROBE_1.5_PATCHES := eco/eco1.patch mend/bench.patch
+MEND_PROBE_1.5_CASES := \
+  32,16:bulk:'word inside a packet is neither data, terminate nor error' \
+  32,16:errors:'sent whole although its doorbell or data was cut short' \
+  32,16:errors:'clean doorbell behind a one-beat short doorbell of port [0-9] never sent' \
+  32,16:reset_mac:'rose by 1 for an error word lost to a MAC reset' \
+  32,16:inline_latency:'core cycles to its egress crossing, the budget gives 9' \
+  32,16:preempt:'preemptable frame not cut for an express frame behind an abandoned doorbell' \
+  32,16:preempt:'started with an SMD-S and was not cut for the express frame behind it' \
+  32,16:preempt:'frame with SFD or SMD-E ends with an mCRC' \
+  32,16:preempt:'SMD-S[0-3], expected SMD-S[0-3]'
+
+# Release 1.6's mend, on release 1.5's source
+MEND_PROBE_1.6_PATCHES := eco/eco1.patch mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/store_bench.patch
+MEND_PROBE_1.6_CASES := \
+  32,16:preempt:'whose data had all arrived before its start, ended with an error word' \
+  16:inline_latency:'behind an inline burst: .* above the host and egress sides'
+
+# Run one release's probe: release, then the names of its patch and case lists
+define mend_probe
+	rm -rf $(MEND_PROBE)/$(1) && mkdir -p $(MEND_PROBE)/$(1)/src
+	cp -r rtl tb $(MEND_PROBE)/$(1)/src
+	for patch in $($(2)); do patch -s -p1 -d $(MEND_PROBE)/$(1)/src --no-backup-if-mismatch < $$patch || exit 1; done
 	fail=0; \
-	for width in 32 16; do \
-	  for case in $(MEND_PROBE_CASES); do \
-	    test=$${case%%:*}; message=$${case#*:}; log=$(CURDIR)/$(MEND_PROBE)/$$test.$$width.log; \
-	    [ -f $$log ] || $(BENCH) $$width $$test 1 $$log $(subst $(SRC)/,$(CURDIR)/$(MEND_PROBE)/src/,$(BENCH_FILES)) \
+	for case in $($(3)); do \
+	  widths=$${case%%:*}; rest=$${case#*:}; test=$${rest%%:*}; message=$${rest#*:}; \
+	  for width in $${widths//,/ }; do \
+	    log=$(CURDIR)/$(MEND_PROBE)/$(1)/$$test.$$width.log; \
+	    [ -f $$log ] || $(BENCH) $$width $$test 1 $$log $(subst $(SRC)/,$(CURDIR)/$(MEND_PROBE)/$(1)/src/,$(BENCH_FILES)) \
 	      $(CURDIR)/rtl/models/*.sv +error_limit=100000 $$([ $$width = 16 ] && echo $(CURDIR)/tests/cases/builder16.sv) || true; \
 	    if tail -n 3 $$log | grep -q '^BENCH FAIL' && grep -q "$$message" $$log; then \
-	      echo "mend-probe: $$test at $$width bytes fails before the mend: $$(grep -c "$$message" $$log) x $$message"; \
+	      echo "mend-probe: before release $(1)'s mend, $$test at $$width bytes fails: $$(grep -c "$$message" $$log) x $$message"; \
 	    else \
-	      echo "mend-probe: FAIL $$test at $$width bytes does not show: $$message"; fail=1; \
+	      echo "mend-probe: FAIL before release $(1)'s mend, $$test at $$width bytes does not show: $$message"; fail=1; \
 	    fi; \
 	  done; \
 	done; \
 	exit $$fail
+endef
+
+.PHONY: mend-probe mend-probe-1.5 mend-probe-1.6
+mend-probe: mend-probe-1.5 mend-probe-1.6
+
+mend-probe-1.5: $(MEND_PROBE_1.5_PATCHES)
+	$(call mend_probe,1.5,MEND_PROBE_1.5_PATCHES,MEND_PROBE_1.5_CASES)
+
+mend-probe-1.6: $(MEND_PROBE_1.6_PATCHES)
+	$(call mend_probe,1.6,MEND_PROBE_1.6_PATCHES,MEND_PROBE_1.6_CASES)
 
 # Arbiter probe: a request that waits behind its port's head past 255 cycles reads 255 once it is
 # popped. The same arbiter with slot 12's saturation removed is seen to fail.
@@ -432,6 +451,6 @@ signoff: src finish views reference
 	$(MAKE) mtbf || echo "mtbf" >> $(SIGNOFF_MISSES)
 	$(MAKE) arbiter-probe || echo "arbiter-probe" >> $(SIGNOFF_MISSES)
 	$(MAKE) bench-widths || echo "bench-widths" >> $(SIGNOFF_MISSES)
-	$(MAKE) mend-probe || echo "mend-probe" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k mend-probe || echo "mend-probe" >> $(SIGNOFF_MISSES)
 	if [ -s $(SIGNOFF_MISSES) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_MISSES); exit 1; fi
 	echo "signoff: every step passed"
