@@ -121,7 +121,10 @@ Each slot keeps a count of beats written, a last-beat flag and an aborted
 flag. The builder reads a beat only after it has been written, and it may
 start the frame before the last beat has arrived. When a read and a write meet
 on one macro in one cycle, the read goes first and the decoder holds its beat
-in a register for a cycle. When a beat is late and the port's crossing would
+in a register for a cycle. At 16 bytes the builder takes a beat in two
+chunks, but it reads the macro once, for the first, and takes the second
+from a register of the beat's upper half, so a held beat lands in the next
+cycle at either width. The payload buffers are read the same way. When a beat is late and the port's crossing would
 otherwise run empty, the builder ends the frame with an error word.
 
 The decoder expects exactly ceil(L/32) beats. A doorbell that ends early, or
@@ -255,7 +258,10 @@ rules change that order:
   they take no more builder time than a segment, and no turn of another port
   grows.
 * While no express start waits, the next move of a frame whose lead (below)
-  has fallen under 640/25 cycles is served ahead of the turn.
+  has fallen under 640/25 cycles is served ahead of the turn. Among such
+  frames the one with the least lead goes first, taken from the leads of the
+  cycle before. At 16 bytes a round of four moves takes longer than a frame
+  resumed on an empty crossing can wait, so port order would not do.
 * A bulk start on a port whose crossing holds fewer than 8 words waits while
   the frame of another port is under that lead, so that idle ports do not all
   need their second segment at once.
@@ -279,6 +285,15 @@ a cut the port takes express frames until none is waiting, then resumes the
 cut frame from its own context. A resumed fragment carries at least one
 segment before it can be cut again, so the offset at which a frame resumes is
 never a cut point.
+
+An express queue head whose doorbell was abandoned is dropped by a plan that
+moves no data, which takes a selection and the hold after it. While a
+preemptable frame of the port is being sent, the drop waits for a cycle in
+which the frame's next move cannot be planned (its data or the room for it
+is missing), and during the drop's hold the frame may still plan its move,
+close or underrun. Express plans wait for the whole hold, because the head
+lookups are stale until then. A drop therefore never delays a frame whose
+data has arrived.
 
 The frame count n of SMD-Sn advances for every frame started with SMD-Sn,
 including one later ended with the error word, and never for a frame started
@@ -2387,8 +2402,8 @@ release 1.4 gives the figures.
 Release 1.5 layout
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is the 1.125 GHz product and replaces release 1.3. It mends
-seven faults of the source that releases 1.1 to 1.4 share (table below),
+Release 1.5 replaced release 1.3 as the 1.125 GHz product, and release 1.6
+replaces it in turn (Release 1.6 layout). Release 1.5 mends seven faults of the source that releases 1.1 to 1.4 share (table below),
 and it is laid out afresh from synthesis to GDS (``make finish``, build
 folder ``build/txp``) on release 1.3's place on the chip, at release 1.3's
 constraints and with SLVT synchronizers.
@@ -2470,6 +2485,49 @@ failing on the source before the mend at both builder widths.
    * - An error word lost to a MAC reset counts in ``FRAMES_ERROR``
      - an error word counts once its port has sent it
      - ``reset_mac``: a MAC reset while an error word waits in the crossing
+
+Release 1.6 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is the 1.125 GHz product and replaces release 1.5. It mends two
+faults of release 1.5's source (table below) and is laid out afresh in the
+same way as release 1.5 (``make finish``), on the same place on the chip,
+which is release 1.3's. Limits, constraints, outline and pins,
+synchronizers, stages and the sign-off configuration are those of release
+1.5 (table above). The source adds two pairs of patches after
+``mend/rtl.patch``: ``mend/drop_bench.patch`` and ``mend/drop_rtl.patch`` for
+the first fault, then ``mend/store_bench.patch`` and ``mend/store_rtl.patch``
+for the second. ``make mend-probe`` runs the directed cases on release 1.5's
+source with the two testbench patches and requires each case to fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault of release 1.5
+     - Mend
+     - Directed case
+   * - A preemptable frame whose data has all arrived ends with an error word
+       after abandoned doorbells of its port, because each drop of an
+       aborted queue head took a selection and its hold ahead of the frame's
+       next move
+     - the frame's next move goes ahead of a drop and may be planned inside
+       the drop's hold, and among late frames the one with the least lead is
+       served first (Arbitration and building)
+     - ``preempt``: preemptable frames on four ports amid inline doorbells
+       that end on their first beat or run too long, at both widths
+   * - At 16 bytes the decoder falls behind the stated host-crossing wait,
+       because a write that met the first of two reads of one macro was held
+       for the second too
+     - at 16 bytes each inline beat and payload entry is read once and its
+       upper half kept in a register for the second chunk (Inline path)
+     - ``inline_latency``: a doorbell of an idle port behind 256-byte inline
+       doorbells of the other three and 64 completions, its wire latency
+       less its ``INLINE_LATENCY`` figure and stated wait against the host
+       and egress sides
+
+The second mend is built only at 16 bytes, so at 32 bytes, the width of
+every release, the builder's read logic is as it was.
 
 Protocol models
 ~~~~~~~~~~~~~~~
