@@ -576,7 +576,7 @@ Release 1.4 is release 1.3's function and timing on a die of at most
 fifths of release 1.3's area. It is a new layout of release 1.1's source
 from synthesis to GDS at 1.125 GHz, with SLVT synchronizers and release
 1.3's constraints (Winterset-TXP specification, Compact derivative).
-Release 1.5, on release 1.3's outline, is the 1.125 GHz product; take
+Release 1.6, on release 1.3's outline, is the 1.125 GHz product; take
 release 1.4 only where the chip's allotment is 47,870 um2, and note that it
 carries the seven faults that release 1.5 mends.
 
@@ -701,7 +701,8 @@ Releases).
 Release 1.5
 -----------
 
-Release 1.5 replaces release 1.3 as the 1.125 GHz product. It mends seven
+Release 1.5 replaced release 1.3 as the 1.125 GHz product, and release 1.6
+replaces it (Release 1.6 below). It mends seven
 faults of the source that releases 1.1 to 1.4 share and is laid out afresh
 on release 1.3's place (Winterset-TXP specification, Release 1.5 layout).
 
@@ -737,6 +738,42 @@ What changes for you:
 Release 1.5 is signed off: its whole sign-off run ``mend-whole-1`` ended
 SIGNOFF PASS with the frozen table (README, Releases).
 
+Release 1.6
+-----------
+
+Release 1.6 replaces release 1.5 as the 1.125 GHz product. It mends two
+faults of release 1.5's source and is laid out afresh on the same place
+(Winterset-TXP specification, Release 1.6 layout).
+
+What stays as in releases 1.3 and 1.5:
+
+* the die, the ports, every pin's shape, layer and place, the pin order and
+  the M9 supply straps. The frozen check compared them with release 1.3's
+  routed DEF and found nothing changed (5 of 5 items, run ``drop-whole-2``);
+* the kept M7 bands, the supply pins and bump feed points, and the
+  abstract's pins and obstructions (floorplan and scan check with the 1.6
+  abstract, 94 of 94);
+* the clocks, port budgets, resets, scan ports and the constraints.
+
+What changes for you:
+
+* the function, as the interface description gives it. A preemptable frame
+  whose data has arrived leaves whole when inline doorbells of its port are
+  abandoned. The 16-byte build's decoder keeps the stated host-crossing
+  wait, which does not concern a 32-byte chip;
+* the netlist, placement, clock trees and scan chains. The 16 chains keep
+  their ports (1,108 to 1,109 flops), so generate test patterns again from
+  ``txp.scan.rst``;
+* the timing models, SPEF, netlist and GDS of ``build/txp/views``. Power at
+  TT on the workload run is 168.9 mW, and the static drop is 2.52% on VDD
+  and 2.65% on VSS (run ``drop-whole-2``). In the flat SDC's fresh timing
+  session the worst functional setup path reads 14.2 ps better than in the
+  block's own timing, at two gates in a row whose inputs share a net, which
+  the router's timer takes as switching together.
+
+Release 1.6 is signed off: its whole sign-off run ``drop-whole-2`` ended
+SIGNOFF PASS with the frozen table (README, Releases).
+
 What was run
 ------------
 
@@ -756,6 +793,8 @@ derivative's layout in the working copy (``compact-checks-1``); its views
 were not compared with release 1.3's. Those of Release 1.5 come from the
 sign-off run ``mend-whole-1`` and the project's own scripts on its layout in
 the working copy (``mend-checks-1``); its views were not compared with
-release 1.3's. A chip-level route over the abstract, a chip-level drop analysis
+release 1.3's. Those of Release 1.6 come from the sign-off run
+``drop-whole-2`` and the project's own scripts on its layout in the working
+copy (``drop-checks-1``); its views were not compared with release 1.5's. A chip-level route over the abstract, a chip-level drop analysis
 and timing of the block inside a chip were not run. The shift mode was timed
 only inside the block, with the one scan clock at all four ports at once.

@@ -1206,9 +1206,13 @@ with the model's counts.
      - uncontended inline doorbells of 60 to 256 bytes, alone, behind 40 bulk
        doorbells in the host crossing, behind six one-beat completions and
        right behind a doorbell of the same port that a host stall ended with
-       an error word, with beats arriving back to back
+       an error word, with beats arriving back to back, and a doorbell of an
+       idle port behind 256-byte doorbells of the other three and 64
+       completions
      - exactly 9 cycles at the crossing, 33 ns on the wire plus the wait
-       behind bulk doorbells, ``FIGURE inline_cycles`` from ``INLINE_LATENCY``
+       behind bulk doorbells, the host and egress sides beyond the crossing
+       figure and stated wait, ``FIGURE inline_cycles`` from
+       ``INLINE_LATENCY``
    * - ``bulk``
      - frames of 60 to 1,518 bytes across the 512-byte read boundaries, one
        queue alone, minimum frames on four ports, two queues of one port
@@ -1220,9 +1224,10 @@ with the model's counts.
      - saturated preemptable bulk traffic with express doorbells, preempt bit
        clear, the bit changed during frames and written at each core cycle
        around a frame's start, express doorbells behind an abandoned doorbell
-       of their port
+       of their port, preemptable frames on four ports amid doorbells that
+       end on their first beat or run too long
      - contended bounds at the crossing and on the wire, mCRC, SMD and
-       fragment codes
+       fragment codes, no error word on a frame whose data has arrived
    * - ``workload``
      - 1,518-byte bulk frames from 16 queues a port, host latency 500 to
        1,000 ns, inline frames of 64 to 256 bytes at about 5% of each line
@@ -2443,7 +2448,7 @@ constraints and with SLVT synchronizers.
        and checks it against the checksum that release 1.3 signed off
 
 The seven faults were found at the ports and registers of release 1.3's RTL.
-Each has a directed case in the testbench, which ``make mend-probe`` shows
+Each has a directed case in the testbench, which ``make mend-probe-1.5`` shows
 failing on the source before the mend at both builder widths.
 
 .. list-table::
@@ -2497,7 +2502,7 @@ synchronizers, stages and the sign-off configuration are those of release
 1.5 (table above). The source adds two pairs of patches after
 ``mend/rtl.patch``: ``mend/drop_bench.patch`` and ``mend/drop_rtl.patch`` for
 the first fault, then ``mend/store_bench.patch`` and ``mend/store_rtl.patch``
-for the second. ``make mend-probe`` runs the directed cases on release 1.5's
+for the second. ``make mend-probe-1.6`` runs the directed cases on release 1.5's
 source with the two testbench patches and requires each case to fail there.
 
 .. list-table::

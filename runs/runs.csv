@@ -86,3 +86,10 @@ mend-checks-1,2026-12-24,fad8b9f,hold_eco,32,72677,,,,,5.1,,,"own scripts on rel
 mend-mtbf-1,2026-12-24,fad8b9f,hold_eco,32,,,,,,,,,"make mtbf on mend-whole-1: MTBF into clk_core 7.5e21 s at SS (5.3e42 s at TT), clk_host 1.1e29 s, clk_ahb 6.6e70 s, clk_mac 6.9e91 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 643.2 ps"
 ci-clone-6,2026-12-24,fad8b9f,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i: passed in 13 minutes 54 seconds; release 1.5 design, bench, coverage and mutants (lock not applicable outside the lock's folder), the flow to global placement with its checks, equivalence, early sign-off and floorplan check (83 passed)"
 mend-clean-1,2026-12-24,7a1435f,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 3,204 s: release 1.3 rebuilt at 37a9f07 with its DEF at 5df5b633, release 1.5 DEF 3c1bfb48 as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed (mend probe 18 of 18, bench-widths 48 of 48)"
+drop-probe-1,2026-12-24,8de37c9,,32,,,,,,,,,"release 1.6's source in the simulator: preempt at 32 and 16 bytes seeds 1 to 12 pass; the twelve runs at both widths seeds 1 to 4, 96 of 96; preempt, bulk, errors and workload at both widths seeds 5 to 24 pass but errors at 32 bytes seed 22 (drain just past the 10 us wait, as on release 1.5's source)"
+drop-whole-1,2026-12-24,04dd7d7,hold_eco,32,,12611.7,,46.0,0.0,2.9,,0,"whole sign-off with both mends before the least-lead rule: SIGNOFF PASS txp_mend, 29 passed; DEF 0ffe996d; 168.52 mW; superseded, since the merged source failed preempt at 16 bytes seed 2"
+drop-whole-2,2026-12-24,f5c361c,hold_eco,32,72906,12533.9,55,52.9,0.0,2.2,,0,"whole sign-off of release 1.6 with --record: SIGNOFF PASS txp_mend, 29 passed; frozen 5 of 5 against release 1.3; VDD 2.52%, VSS 2.65%; 168.90 mW; mutants 26/30 and 16/20; coverage 97.90/97.45%; DEF ea77e101; 41 minutes at -j 11"
+drop-checks-1,2026-12-24,d185d87,hold_eco,32,72209,,,,,,,,"own scripts on release 1.6 in the working copy: equiv EQUIVALENT; floorplan check 94 of 94 with the abstract; scan shift 16 of 16; reset check 3,064 outputs; targets 35 met (hold buffers 1.97% worst scene, 2.61% all; SLVT 9.6%; insertion at most 291.4 ps); compare_views PASS; check_view_sdc FAIL at +4.8 ps before the set-apart change, PASS after it (14.2 ps set apart); crossing bounds 8 of 8; arbiter probe; bench-widths 48 of 48; mend-probe 21 of 21"
+drop-mtbf-1,2026-12-24,f5c361c,hold_eco,32,,,,,,,,,"make mtbf on drop-whole-2: MTBF into clk_core 1.5e23 s at SS (1.9e44 s at TT), clk_host 3.8e28 s, clk_ahb 1.4e71 s, clk_mac 9.5e91 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 617.4 ps"
+ci-clone-7,2026-12-24,51a5d8d,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i: passed in 16 minutes 58 seconds beside drop-clean-1; release 1.6 design, bench, coverage and mutants (lock not applicable outside the lock's folder), the flow to global placement with its checks, equivalence, early sign-off and floorplan check (83 passed)"
+drop-clean-1,2026-12-24,51a5d8d,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 3,410 s beside ci-clone-7: release 1.3 rebuilt at 37a9f07 with its DEF at 5df5b633, release 1.6 DEF ea77e101 as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed"
