@@ -15,17 +15,19 @@ Each fault got a directed case, committed before its mend with a row in
 both cases on release 1.5's source with release 1.6's testbench patches and
 requires each to fail with its own message. Seed 1, error limit lifted:
 
-==============================================  ==========  ==========  ==========
-Case (run)                                      32 bytes    16 bytes    After
-==============================================  ==========  ==========  ==========
-Bulk frames with all data in, ended with an     5 of 117    13 of 117   0 of 117
-error word amid abandoned doorbells (preempt)
-Idle-port doorbells behind an inline burst      0 of 8      8 of 8      0 of 8
-over the host and egress sides (inline_latency)
-Worst time outside the crossing figure and      17.5 ns     32.3 ns     19.6 ns
-stated wait, against 22.7 ns (inline_latency)   (seeds      (seed 1)    (seed 1,
-                                                1 to 10)                16 bytes)
-==============================================  ==========  ==========  ==========
+==================================================  ==========  ==========  ==========
+Case (run)                                          32 bytes    16 bytes    After
+==================================================  ==========  ==========  ==========
+Bulk frames with all data in, ended with an error   5 of 117    13 of 117   0 of 117
+word amid abandoned doorbells (preempt)
+Idle-port doorbells behind an inline burst over     0 of 8      8 of 8      0 of 8
+the host and egress sides (inline_latency)
+Worst time outside the crossing figure and stated   17.5 ns     32.3 ns     19.6 ns
+wait, against 22.7 ns (inline_latency)
+==================================================  ==========  ==========  ==========
+
+The 32-byte figure of the last row is the worst of seeds 1 to 10, the others
+are seed 1; after the mend it is the 16-byte build's.
 
 The first fault: while a preemptable frame was being sent, an aborted queue
 head was dropped ahead of the frame's next move, and each drop took a
