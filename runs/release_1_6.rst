@@ -107,14 +107,14 @@ by the whole run ``drop-whole-2`` (``signoff run signoff/txp_mend.toml -j 11
 ==========================  ==========================  ==========================
 Figure                      Release 1.5 (mend-whole-1)  Release 1.6 (drop-whole-2)
 ==========================  ==========================  ==========================
-Setup, SS                   +41.1 ps                   +52.9 ps
-Hold, FF                    +1.7 ps                    +2.2 ps
-Power at TT                 169.2 mW                   168.9 mW
-Drop, VDD and VSS           2.52% and 2.64%            2.52% and 2.65%
-Logic cells                 60,742                     61,484
-Placed cells                73,374                     72,906
-Mutants                     26 of 30, 16 of 20         26 of 30, 16 of 20
-Coverage, lines             97.88%                     97.90%
+Setup, SS                   +41.1 ps                    +52.9 ps
+Hold, FF                    +1.7 ps                     +2.2 ps
+Power at TT                 169.2 mW                    168.9 mW
+Drop, VDD and VSS           2.52% and 2.64%             2.52% and 2.65%
+Logic cells                 60,742                      61,484
+Placed cells                73,374                      72,906
+Mutants                     26 of 30, 16 of 20          26 of 30, 16 of 20
+Coverage, lines             97.88%                      97.90%
 ==========================  ==========================  ==========================
 
 The worst setup path runs in ``descriptor_fetch`` and the worst hold end is
