@@ -43,7 +43,8 @@ include tools/tools.mk
 # over only where their content changed, so that a testbench change leaves synthesis as it is.
 SRC := $(BUILD)/src
 SRC_PATCHES := eco/eco1.patch $(wildcard mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/drop_rtl.patch \
-  mend/store_bench.patch mend/store_rtl.patch)
+  mend/store_bench.patch mend/store_rtl.patch mend/feed_bench.patch mend/feed_rtl.patch mend/write_bench.patch \
+  mend/write_rtl.patch)
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: src
