@@ -329,6 +329,13 @@ MEND_PROBE_1.6_CASES := \
   32,16:preempt:'whose data had all arrived before its start, ended with an error word' \
   16:inline_latency:'behind an inline burst: .* above the host and egress sides'
 
+# Release 1.7's mend, on release 1.6's source
+MEND_PROBE_1.7_PATCHES := eco/eco1.patch mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/drop_rtl.patch \
+  mend/store_bench.patch mend/store_rtl.patch mend/feed_bench.patch mend/write_bench.patch
+MEND_PROBE_1.7_CASES := \
+  16:preempt:'ended with an error word after .* amid abandoned doorbells ahead of clean ones' \
+  32,16:inline_latency:'behind a long inline burst: .* above the host and egress sides'
+
 # Run one release's probe: release, then the names of its patch and case lists
 define mend_probe
 	rm -rf $(MEND_PROBE)/$(1) && mkdir -p $(MEND_PROBE)/$(1)/src
@@ -351,14 +358,17 @@ define mend_probe
 	exit $$fail
 endef
 
-.PHONY: mend-probe mend-probe-1.5 mend-probe-1.6
-mend-probe: mend-probe-1.5 mend-probe-1.6
+.PHONY: mend-probe mend-probe-1.5 mend-probe-1.6 mend-probe-1.7
+mend-probe: mend-probe-1.5 mend-probe-1.6 mend-probe-1.7
 
 mend-probe-1.5: $(MEND_PROBE_1.5_PATCHES)
 	$(call mend_probe,1.5,MEND_PROBE_1.5_PATCHES,MEND_PROBE_1.5_CASES)
 
 mend-probe-1.6: $(MEND_PROBE_1.6_PATCHES)
 	$(call mend_probe,1.6,MEND_PROBE_1.6_PATCHES,MEND_PROBE_1.6_CASES)
+
+mend-probe-1.7: $(MEND_PROBE_1.7_PATCHES)
+	$(call mend_probe,1.7,MEND_PROBE_1.7_PATCHES,MEND_PROBE_1.7_CASES)
 
 # Arbiter probe: a request that waits behind its port's head past 255 cycles reads 255 once it is
 # popped. The same arbiter with slot 12's saturation removed is seen to fail.
