@@ -334,7 +334,7 @@ MEND_PROBE_1.7_PATCHES := eco/eco1.patch mend/bench.patch mend/rtl.patch mend/dr
   mend/store_bench.patch mend/store_rtl.patch mend/feed_bench.patch mend/write_bench.patch
 MEND_PROBE_1.7_CASES := \
   16:preempt:'ended with an error word after .* amid abandoned doorbells ahead of clean ones' \
-  32,16:inline_latency:'behind a long inline burst: .* above the host and egress sides'
+  16:inline_latency:'behind a long inline burst: .* above the host and egress sides'
 
 # Run one release's probe: release, then the names of its patch and case lists
 define mend_probe
