@@ -120,11 +120,15 @@ builder's first segment never waits for the slot.
 Each slot keeps a count of beats written, a last-beat flag and an aborted
 flag. The builder reads a beat only after it has been written, and it may
 start the frame before the last beat has arrived. When a read and a write meet
-on one macro in one cycle, the read goes first and the decoder holds its beat
-in a register for a cycle. At 16 bytes the builder takes a beat in two
-chunks, but it reads the macro once, for the first, and takes the second
-from a register of the beat's upper half, so a held beat lands in the next
-cycle at either width. The payload buffers are read the same way. When a beat is late and the port's crossing would
+on one macro in one cycle, the read goes first and the store keeps the
+write. It keeps up to two writes in their order, lands the older first, and
+lands both in one cycle when they fall on different macros and no read takes
+either, one on each macro. The decoder is stopped only while both entries
+are taken, so a write that meets a read costs it no cycle, and it raises a
+doorbell's abort only once no write is held. At 16 bytes the builder takes a
+beat in two chunks, but it reads the macro once, for the first, and takes
+the second from a register of the beat's upper half. The payload buffers are
+read the same way. When a beat is late and the port's crossing would
 otherwise run empty, the builder ends the frame with an error word.
 
 The decoder expects exactly ceil(L/32) beats. A doorbell that ends early, or
@@ -258,9 +262,10 @@ rules change that order:
   they take no more builder time than a segment, and no turn of another port
   grows.
 * While no express start waits, the next move of a frame whose lead (below)
-  has fallen under 640/25 cycles is served ahead of the turn. Among such
-  frames the one with the least lead goes first, taken from the leads of the
-  cycle before. At 16 bytes a round of four moves takes longer than a frame
+  has fallen under 640/25 cycles is served ahead of the turn, and so is the
+  cut of such a frame for an express frame of its port, which does not count
+  as a waiting express start. Among such frames the one with the least lead
+  goes first, taken from the leads of the cycle before. At 16 bytes a round of four moves takes longer than a frame
   resumed on an empty crossing can wait, so port order would not do.
 * A bulk start on a port whose crossing holds fewer than 8 words waits while
   the frame of another port is under that lead, so that idle ports do not all
@@ -286,14 +291,17 @@ cut frame from its own context. A resumed fragment carries at least one
 segment before it can be cut again, so the offset at which a frame resumes is
 never a cut point.
 
-An express queue head whose doorbell was abandoned is dropped by a plan that
-moves no data, which takes a selection and the hold after it. While a
-preemptable frame of the port is being sent, the drop waits for a cycle in
-which the frame's next move cannot be planned (its data or the room for it
-is missing), and during the drop's hold the frame may still plan its move,
-close or underrun. Express plans wait for the whole hold, because the head
-lookups are stale until then. A drop therefore never delays a frame whose
-data has arrived.
+An express queue head whose doorbell was abandoned is dropped beside the
+engine, with no plan, in the way that the slot of an express frame ended with
+the error word is freed. The port's context asks for the drop while its
+express context is idle and its head lookups are fresh (not in the cycle
+after a drop, nor in the hold of a plan that pops the queue, nor while such a
+plan is registered), and the builder takes one such request in a cycle in
+which no other slot is freed. The drop frees the slot, pops the express
+queue and counts the doorbell in the port's ``FRAMES_ERROR``. It takes no
+selection, hold or staging entry, so the port's frame plans its next move or
+cut as if no drop waited. A drop therefore never delays a frame whose data
+has arrived.
 
 The frame count n of SMD-Sn advances for every frame started with SMD-Sn,
 including one later ended with the error word, and never for a frame started
@@ -676,7 +684,7 @@ and the workload uses 16.
 
 The host crossing's core side reads one entry a core cycle (1.125 G/s)
 against at most one beat a ns from the host, so it fills only while the core
-stalls (the walker, or a decoder write held for a collision). In release 1.0
+stalls (the walker, or the inline store with two writes held). In release 1.0
 completions stalled it too, at 2 core cycles a completion in a burst. Since
 ECO 1 the decoder's completion output is a queue of two entries, and the
 decoder passes completion beats at one a core cycle whenever the fetch takes
@@ -1208,7 +1216,8 @@ with the model's counts.
        right behind a doorbell of the same port that a host stall ended with
        an error word, with beats arriving back to back, and a doorbell of an
        idle port behind 256-byte doorbells of the other three and 64
-       completions
+       completions, and behind four such doorbells for each of the other
+       three and 128 completions
      - exactly 9 cycles at the crossing, 33 ns on the wire plus the wait
        behind bulk doorbells, the host and egress sides beyond the crossing
        figure and stated wait, ``FIGURE inline_cycles`` from
@@ -1225,7 +1234,9 @@ with the model's counts.
        clear, the bit changed during frames and written at each core cycle
        around a frame's start, express doorbells behind an abandoned doorbell
        of their port, preemptable frames on four ports amid doorbells that
-       end on their first beat or run too long
+       end on their first beat or run too long, and amid bursts of one-beat
+       doorbells on all four ports, each port's three followed by a clean
+       doorbell
      - contended bounds at the crossing and on the wire, mCRC, SMD and
        fragment codes, no error word on a frame whose data has arrived
    * - ``workload``
@@ -2532,7 +2543,50 @@ source with the two testbench patches and requires each case to fail there.
        and egress sides
 
 The second mend is built only at 16 bytes, so at 32 bytes, the width of
-every release, the builder's read logic is as it was.
+every release, the builder's read logic is as it was. Release 1.7 keeps the
+least-lead rule and the 16-byte read, and replaces the rest of the first
+mend (Release 1.7 layout).
+
+Release 1.7 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is the 1.125 GHz product and replaces release 1.6. It mends two
+faults that release 1.6's source shows at 16 bytes (table below), in the RTL
+that both widths share, and is laid out afresh in the same way as releases
+1.5 and 1.6 (``make finish``), on the same place on the chip, which is
+release 1.3's. Limits, constraints, outline and pins, synchronizers, stages
+and the sign-off configuration are those of release 1.5 (table of Release
+1.5 layout). The source adds two pairs of patches after release 1.6's:
+``mend/feed_bench.patch`` and ``mend/feed_rtl.patch`` for the first fault,
+then ``mend/write_bench.patch`` and ``mend/write_rtl.patch`` for the second.
+``make mend-probe-1.7`` runs the directed cases on release 1.6's source with
+the two testbench patches and requires each case to fail there at 16 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault of release 1.6
+     - Mend
+     - Directed case
+   * - At 16 bytes a preemptable frame whose data has all arrived ends with
+       an error word after abandoned doorbells of its port, because each
+       drop of an aborted queue head still took a selection, its hold and a
+       staging entry, the frame's cut waited out the hold, and the late cut
+       waited behind other ports' express starts
+     - an aborted queue head is dropped beside the engine with no plan, and
+       the cut of a frame that runs low goes ahead of the turn like its move
+       (Arbitration and building)
+     - ``preempt``: bursts of one-beat inline doorbells abandoned on all four
+       ports, each port's three followed by a clean doorbell, amid
+       preemptable frames
+   * - At 16 bytes the decoder falls behind the stated host-crossing wait
+       while the builder reads inline beats, because a write that met a read
+       stopped the decoder for a cycle
+     - the inline store keeps up to two writes behind the reads and lands two
+       in a cycle, one on each macro (Inline path)
+     - ``inline_latency``: a doorbell of an idle port behind four 256-byte
+       inline doorbells for each of the other three and 128 completions
 
 Protocol models
 ~~~~~~~~~~~~~~~
