@@ -576,7 +576,7 @@ Release 1.4 is release 1.3's function and timing on a die of at most
 fifths of release 1.3's area. It is a new layout of release 1.1's source
 from synthesis to GDS at 1.125 GHz, with SLVT synchronizers and release
 1.3's constraints (Winterset-TXP specification, Compact derivative).
-Release 1.6, on release 1.3's outline, is the 1.125 GHz product; take
+Release 1.7, on release 1.3's outline, is the 1.125 GHz product; take
 release 1.4 only where the chip's allotment is 47,870 um2, and note that it
 carries the seven faults that release 1.5 mends.
 
@@ -702,7 +702,7 @@ Release 1.5
 -----------
 
 Release 1.5 replaced release 1.3 as the 1.125 GHz product, and release 1.6
-replaces it (Release 1.6 below). It mends seven
+replaced it (Release 1.6 below). It mends seven
 faults of the source that releases 1.1 to 1.4 share and is laid out afresh
 on release 1.3's place (Winterset-TXP specification, Release 1.5 layout).
 
@@ -741,9 +741,10 @@ SIGNOFF PASS with the frozen table (README, Releases).
 Release 1.6
 -----------
 
-Release 1.6 replaces release 1.5 as the 1.125 GHz product. It mends two
-faults of release 1.5's source and is laid out afresh on the same place
-(Winterset-TXP specification, Release 1.6 layout).
+Release 1.6 replaced release 1.5 as the 1.125 GHz product, and release 1.7
+replaces it (Release 1.7 below). It mends two faults of release 1.5's source
+and is laid out afresh on the same place (Winterset-TXP specification,
+Release 1.6 layout).
 
 What stays as in releases 1.3 and 1.5:
 
@@ -757,10 +758,15 @@ What stays as in releases 1.3 and 1.5:
 
 What changes for you:
 
-* the function, as the interface description gives it. A preemptable frame
+* the function, as the interface description gives it. At
+  ``BUILDER_BYTES`` = 32, the width of every release, a preemptable frame
   whose data has arrived leaves whole when inline doorbells of its port are
-  abandoned. The 16-byte build's decoder keeps the stated host-crossing
-  wait, which does not concern a 32-byte chip;
+  abandoned, but a decoder write that meets a builder read still stops the
+  decoder for a cycle: behind four 256-byte inline doorbells for each other
+  port and 96 completions, an idle port's doorbell reached the wire up to
+  1.0 ns later than the host and egress sides and the stated wait allow.
+  Its source at 16 bytes still loses such frames, and its decoder falls up
+  to 6.5 ns behind in the same traffic. Release 1.7 mends both;
 * the netlist, placement, clock trees and scan chains. The 16 chains keep
   their ports (1,108 to 1,109 flops), so generate test patterns again from
   ``txp.scan.rst``;
@@ -772,6 +778,45 @@ What changes for you:
   the router's timer takes as switching together.
 
 Release 1.6 is signed off: its whole sign-off run ``drop-whole-2`` ended
+SIGNOFF PASS with the frozen table (README, Releases).
+
+Release 1.7
+-----------
+
+Release 1.7 replaces release 1.6 as the 1.125 GHz product. It mends two
+faults that release 1.6's source shows at 16 bytes of builder width, in the
+RTL that both widths share, and is laid out afresh on the same place
+(Winterset-TXP specification, Release 1.7 layout).
+
+What stays as in releases 1.3, 1.5 and 1.6:
+
+* the die, the ports, every pin's shape, layer and place, the pin order and
+  the M9 supply straps. The frozen check compared them with release 1.3's
+  routed DEF and found nothing changed (5 of 5 items, run ``feed-whole-1``);
+* the kept M7 bands, the supply pins and bump feed points, and the
+  abstract's pins and obstructions (floorplan and scan check with the 1.7
+  abstract, 94 of 94);
+* the clocks, port budgets, resets, scan ports, the constraints and the
+  register map.
+
+What changes for you:
+
+* the function, as the interface description gives it. At either builder
+  width a preemptable frame whose data has arrived leaves whole when inline
+  doorbells of its port are abandoned, and the decoder keeps the stated
+  host-crossing wait while the builder reads inline beats: a write that
+  meets a read no longer stops it. An abandoned doorbell still counts in
+  its port's ``FRAMES_ERROR``, now when its slot is freed rather than after
+  the frames staged ahead of it;
+* the netlist, placement, clock trees and scan chains. The 16 chains keep
+  their ports (1,125 to 1,126 flops; 18,013 in all, with the inline store's
+  second write entry), so generate test patterns again from
+  ``txp.scan.rst``;
+* the timing models, SPEF, netlist and GDS of ``build/txp/views``. Power at
+  TT on the workload run is 168.8 mW, and the static drop is 2.53% on VDD and
+  2.65% on VSS (run ``feed-whole-1``).
+
+Release 1.7 is signed off: its whole sign-off run ``feed-whole-1`` ended
 SIGNOFF PASS with the frozen table (README, Releases).
 
 What was run
@@ -795,6 +840,9 @@ sign-off run ``mend-whole-1`` and the project's own scripts on its layout in
 the working copy (``mend-checks-1``); its views were not compared with
 release 1.3's. Those of Release 1.6 come from the sign-off run
 ``drop-whole-2`` and the project's own scripts on its layout in the working
-copy (``drop-checks-1``); its views were not compared with release 1.5's. A chip-level route over the abstract, a chip-level drop analysis
+copy (``drop-checks-1``); its views were not compared with release 1.5's.
+Those of Release 1.7 come from the sign-off run ``feed-whole-1`` and the
+project's own scripts on its layout in the working copy (``feed-checks-1``);
+its views were not compared with release 1.6's. A chip-level route over the abstract, a chip-level drop analysis
 and timing of the block inside a chip were not run. The shift mode was timed
 only inside the block, with the one scan clock at all four ports at once.
