@@ -262,7 +262,15 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb $(ABSTRACT)
 .PHONY: ci
 ci: $(SRC)/patched
 	mkdir -p build/signoff
+	$(MAKE) -j 2 ci-checks ci-layout
+
+# The sign-off command's checks of the source beside the flow to global placement, which shares
+# no file with them
+.PHONY: ci-checks ci-layout
+ci-checks:
 	signoff run $(CONFIG) -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
