@@ -2505,7 +2505,7 @@ failing on the source before the mend at both builder widths.
 Release 1.6 layout
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is the 1.125 GHz product and replaces release 1.5. It mends two
+Release 1.6 replaced release 1.5 as the 1.125 GHz product. It mends two
 faults of release 1.5's source (table below) and is laid out afresh in the
 same way as release 1.5 (``make finish``), on the same place on the chip,
 which is release 1.3's. Limits, constraints, outline and pins,
