@@ -93,3 +93,16 @@ drop-checks-1,2026-12-24,d185d87,hold_eco,32,72209,,,,,,,,"own scripts on releas
 drop-mtbf-1,2026-12-24,f5c361c,hold_eco,32,,,,,,,,,"make mtbf on drop-whole-2: MTBF into clk_core 1.5e23 s at SS (1.9e44 s at TT), clk_host 3.8e28 s, clk_ahb 1.4e71 s, clk_mac 9.5e91 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 617.4 ps"
 ci-clone-7,2026-12-24,51a5d8d,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i: passed in 16 minutes 58 seconds beside drop-clean-1; release 1.6 design, bench, coverage and mutants (lock not applicable outside the lock's folder), the flow to global placement with its checks, equivalence, early sign-off and floorplan check (83 passed)"
 drop-clean-1,2026-12-24,51a5d8d,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 3,410 s beside ci-clone-7: release 1.3 rebuilt at 37a9f07 with its DEF at 5df5b633, release 1.6 DEF ea77e101 as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed"
+mend17-before-1,2026-12-24,56849c1,,32,,,,,,,,,"release 1.6's source with release 1.7's testbench patches (long-burst case with 96 completions), preempt and inline_latency at 16 and 32 bytes, seeds 1 to 40: preempt ended 43 frames in 29 seeds at 16 bytes and none at 32; inline_latency over the bound in 317 of 320 rounds at 16 bytes (24.18 to 29.14 ns) and 100 of 320 at 32 (22.70 to 23.70 ns) against 22.69"
+mend17-after-1,2026-12-24,56849c1,,32,,,,,,,,,"release 1.7's source, the same runs: preempt passes at both widths; inline_latency at 16 bytes fails the case's report-order check in 5 of 40 seeds (7 of 8 rounds each), the last burst frame reporting within one 16 ns register read of the doorbell"
+mend17-count-1,2026-12-24,56849c1,,32,,,,,,,,,"copies with 112 and 128 completions in the long-burst case, inline_latency at both widths, seeds 1 to 40: release 1.7's source 80 of 80 pass at each count; release 1.6's fails at 16 bytes with every seed (310 and 273 of 320 rounds) and passes at 32"
+mend17-before-2,2026-12-24,11931fa,,32,,,,,,,,,"release 1.6's source with the committed testbench patches (128 completions), preempt and inline_latency at both widths, seeds 1 to 40: preempt 43 of 29,105 frames at 16 bytes in 29 seeds, 0 at 32; inline_latency 273 of 320 rounds at 16 bytes (22.79 to 25.59 ns), 0 at 32 (at most 20.22 ns); mend-probe-1.7 2 of 2, and it fails on a copy with the RTL mends"
+mend17-bench-1,2026-12-24,11931fa,,32,,,,,,,,,"release 1.7's source: the twelve runs at 32 and 16 bytes, seeds 1 to 4, 96 of 96; preempt and inline_latency at both widths, seeds 5 to 40, pass (0 of 29,105 frames lost at each width, at most 16.33 ns against 22.69); inline_cycles 9, completion_cycles 38, egress 97.37 to 97.57 Gb/s; errors at 32 bytes seed 22 still fails as on 1.5 and 1.6"
+feed-finish-1,2026-12-24,5570761,hold_eco,32,74301,12770.6,55,30.7,0.0,5.1,56,0,"make finish of release 1.7 at 8 threads in 15 minutes; flow's own worst setup +30.7 ps func SS, hold +5.1 ps FF; 56 gcell edges over adjusted capacity in the global route (at most 3 tracks), detailed route 0 violations; hold ECO 5 cells; RTL as in b12f6cb"
+feed-whole-1,2026-12-24,b12f6cb,hold_eco,32,74301,12770.6,55,39.5,0.0,2.8,,0,"whole sign-off of release 1.7 with --record: SIGNOFF PASS txp_mend, 29 passed; frozen 5 of 5 against release 1.3; VDD 2.53%, VSS 2.65%; 168.75 mW; mutants 26/30 and 16/20; coverage 97.94/97.51%; DEF 1ee1fa8a; 66 minutes at -j 11"
+feed-checks-1,2026-12-24,56849c1,hold_eco,32,73604,,,,,,,,"own scripts on release 1.7 in the working copy: equiv EQUIVALENT; floorplan check 94 of 94 with the abstract; scan shift 16 of 16; reset check 3,064 outputs; targets 35 met (hold buffers 1.74% worst scene, 2.16% all; SLVT 9.8%; insertion at most 266.6 ps); compare_views PASS; check_view_sdc PASS (0.5 ps set apart); crossing bounds 8 of 8; arbiter probe"
+feed-mtbf-1,2026-12-24,b12f6cb,hold_eco,32,,,,,,,,,"make mtbf on feed-whole-1: MTBF into clk_core 1.6e23 s at SS (2.2e44 s at TT), clk_host 8.2e28 s, clk_ahb 1.2e71 s, clk_mac 1.2e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 636.4 ps"
+ci-clone-8,2026-12-24,b12f6cb,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i: passed in 26 minutes 28 seconds beside feed-clean-1; release 1.7 design, bench, coverage and mutants (lock not applicable outside the lock's folder), the flow to global placement with its checks, equivalence, early sign-off and floorplan check (83 passed)"
+feed-clean-1,2026-12-24,b12f6cb,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 6,440 s beside ci-clone-8: release 1.3 rebuilt at 37a9f07 with its DEF at 5df5b633, release 1.7 DEF 1ee1fa8a as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed (mend probes 23 of 23, bench-widths 48 of 48)"
+ci-clone-9,2026-12-24,93ece28,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i, beside the last own scripts of feed-clean-1 only: passed in 21 minutes 37 seconds, over the 20-minute aim (bench 680 s, coverage and mutants to 970 s, then the flow and its checks in a row)"
+ci-clone-10,2026-12-24,43257f1,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i, alone: passed in 15 minutes 56 seconds with the sign-off command's source checks beside the flow to global placement; bench 677 s, mutants done at 953 s; floorplan check 83 passed; equivalence proved"
