@@ -39,12 +39,13 @@ include tools/tools.mk
 .PHONY: synth floorplan pdn scan place_global stitch place cts hold route trim finish eco drop check ci-flow equiv early picture
 
 # Source: release 1.0's RTL and testbench, which stay as released, with ECO 1's patch and each
-# mend's testbench and RTL patches in turn, in a copy that the design description names. Files are copied
+# mend's testbench and RTL patches in turn, where they exist, in a copy that the design description names. Files are copied
 # over only where their content changed, so that a testbench change leaves synthesis as it is.
 SRC := $(BUILD)/src
 SRC_PATCHES := eco/eco1.patch $(wildcard mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/drop_rtl.patch \
   mend/store_bench.patch mend/store_rtl.patch mend/feed_bench.patch mend/feed_rtl.patch mend/write_bench.patch \
-  mend/write_rtl.patch)
+  mend/write_rtl.patch mend/guard_bench.patch mend/guard_rtl.patch mend/lead_bench.patch mend/lead_rtl.patch \
+  mend/flush_bench.patch mend/flush_rtl.patch)
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: src
