@@ -345,6 +345,15 @@ MEND_PROBE_1.7_CASES := \
   16:preempt:'ended with an error word after .* amid abandoned doorbells ahead of clean ones' \
   16:inline_latency:'behind a long inline burst: .* above the host and egress sides'
 
+# Release 1.8's mend, on release 1.7's source. The case of the late frame's turn (preempt) does not
+# fail there, so it has no entry.
+MEND_PROBE_1.8_PATCHES := eco/eco1.patch mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/drop_rtl.patch \
+  mend/store_bench.patch mend/store_rtl.patch mend/feed_bench.patch mend/feed_rtl.patch mend/write_bench.patch \
+  mend/write_rtl.patch mend/guard_bench.patch mend/lead_bench.patch mend/flush_bench.patch
+MEND_PROBE_1.8_CASES := \
+  16:errors:'whose last beat came .* host cycles late was not sent whole' \
+  32,16:reset_mac:'after MAC reset edge A (idle port) was not sent whole'
+
 # Run one release's probe: release, then the names of its patch and case lists
 define mend_probe
 	rm -rf $(MEND_PROBE)/$(1) && mkdir -p $(MEND_PROBE)/$(1)/src
@@ -367,8 +376,8 @@ define mend_probe
 	exit $$fail
 endef
 
-.PHONY: mend-probe mend-probe-1.5 mend-probe-1.6 mend-probe-1.7
-mend-probe: mend-probe-1.5 mend-probe-1.6 mend-probe-1.7
+.PHONY: mend-probe mend-probe-1.5 mend-probe-1.6 mend-probe-1.7 mend-probe-1.8
+mend-probe: mend-probe-1.5 mend-probe-1.6 mend-probe-1.7 mend-probe-1.8
 
 mend-probe-1.5: $(MEND_PROBE_1.5_PATCHES)
 	$(call mend_probe,1.5,MEND_PROBE_1.5_PATCHES,MEND_PROBE_1.5_CASES)
@@ -378,6 +387,9 @@ mend-probe-1.6: $(MEND_PROBE_1.6_PATCHES)
 
 mend-probe-1.7: $(MEND_PROBE_1.7_PATCHES)
 	$(call mend_probe,1.7,MEND_PROBE_1.7_PATCHES,MEND_PROBE_1.7_CASES)
+
+mend-probe-1.8: $(MEND_PROBE_1.8_PATCHES)
+	$(call mend_probe,1.8,MEND_PROBE_1.8_PATCHES,MEND_PROBE_1.8_CASES)
 
 # Arbiter probe: a request that waits behind its port's head past 255 cycles reads 255 once it is
 # popped. The same arbiter with slot 12's saturation removed is seen to fail.
