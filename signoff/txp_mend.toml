@@ -1,9 +1,9 @@
-# Winterset-TXP sign-off configuration, release 1.7
+# Winterset-TXP sign-off configuration, release 1.8
 
 include = "signoff/txp.limits.toml"
 design = "mend/design.json"
 
-# Build products: the mended source laid out afresh on the place of releases 1.3, 1.5 and 1.6
+# Build products: the mended source laid out afresh on the place of releases 1.3 and 1.5 to 1.7
 [files]
 synth = "build/txp/synth/txp.v"
 def = "build/txp/hold_eco/txp.def"
@@ -15,7 +15,7 @@ gds = "build/txp/finish/txp.gds"
 start = "build/reference/build/eco2/fill/txp.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "release 1.7 takes the place on the chip of release 1.6, which took that of releases 1.5 and 1.3, as the 1.125 GHz product, so its outline, ports, pins and M9 supply straps stay as in 1.3"
+reason = "release 1.8 takes the place on the chip of release 1.7, which took that of releases 1.6, 1.5 and 1.3, as the 1.125 GHz product, so its outline, ports, pins and M9 supply straps stay as in 1.3"
 
 # Modes, at the core period in ps, from which the constraints halve the crossing bounds
 [[mode]]
