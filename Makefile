@@ -345,13 +345,13 @@ MEND_PROBE_1.7_CASES := \
   16:preempt:'ended with an error word after .* amid abandoned doorbells ahead of clean ones' \
   16:inline_latency:'behind a long inline burst: .* above the host and egress sides'
 
-# Release 1.8's mend, on release 1.7's source. The case of the late frame's turn (preempt) does not
-# fail there, so it has no entry.
+# Release 1.8's mend, on release 1.7's source
 MEND_PROBE_1.8_PATCHES := eco/eco1.patch mend/bench.patch mend/rtl.patch mend/drop_bench.patch mend/drop_rtl.patch \
   mend/store_bench.patch mend/store_rtl.patch mend/feed_bench.patch mend/feed_rtl.patch mend/write_bench.patch \
   mend/write_rtl.patch mend/guard_bench.patch mend/lead_bench.patch mend/flush_bench.patch
 MEND_PROBE_1.8_CASES := \
   16:errors:'whose last beat came .* host cycles late was not sent whole' \
+  16:preempt:'while its late cut waited behind express starts of other ports' \
   32,16:reset_mac:'after MAC reset edge A (idle port) was not sent whole'
 
 # Run one release's probe: release, then the names of its patch and case lists
