@@ -123,6 +123,11 @@ from = ["u_host_rx.core_reset_q"]
 reason = "the core domain's reset, registered, tells the host side through a two-flop sync_cell to count the completions still owed"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_rst_mac.stage2_q"]
+reason = "the MAC domain's synchronized reset, a flop that rises at MAC edge A+1, goes through each egress crossing's two-flop sync_cell beside the flush flag, so that the core takes a MAC reset a MAC cycle before the flag would tell it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q"]
 to = ["u_regs.access_addr_q", "u_regs.access_write_q", "u_regs.access_wdata_q"]
