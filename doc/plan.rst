@@ -261,12 +261,18 @@ rules change that order:
   every other port. The start and that move each take one beat, so together
   they take no more builder time than a segment, and no turn of another port
   grows.
-* While no express start waits, the next move of a frame whose lead (below)
-  has fallen under 640/25 cycles is served ahead of the turn, and so is the
-  cut of such a frame for an express frame of its port, which does not count
-  as a waiting express start. Among such frames the one with the least lead
-  goes first, taken from the leads of the cycle before. At 16 bytes a round of four moves takes longer than a frame
-  resumed on an empty crossing can wait, so port order would not do.
+* The next move of a frame whose lead (below) has fallen under 640/25
+  cycles is served ahead of the turn, and so is the cut of such a frame for
+  an express frame of its port, also while express starts of other ports
+  wait, so that a frame whose data has arrived is not ended for want of a
+  move. Such a cut does not count as a waiting express start. Among such
+  frames the one with the least lead goes first, taken from the leads of the
+  cycle before. At 16 bytes a round of four moves takes longer than a frame
+  resumed on an empty crossing can wait, so port order would not do. A
+  waiting express start lets at most three of these plans go ahead of it:
+  each port counts them while its own start waits, and once a waiting start
+  has counted three, frames that run low go in turn like any other plan
+  until that start is selected (Inline latency).
 * A bulk start on a port whose crossing holds fewer than 8 words waits while
   the frame of another port is under that lead, so that idle ports do not all
   need their second segment at once.
@@ -359,7 +365,10 @@ tolerance, and the lead is the larger of two bounds:
 
 When the open frame gets no word in a cycle and its lead is 25 or less, the
 staging logic writes the error word in place of that word, and drops the
-frame's chunks that are still to come.
+frame's chunks that are still to come. A frame whose last chunk the staging
+logic takes in that cycle (its last word partial, so no word is written)
+has none to come, and no chunk is dropped; the tail of a cut fragment still
+drops the chunks of the frame, which resumes later.
 
 Egress
 ~~~~~~
@@ -496,10 +505,19 @@ nonzero kind. Each MAC side drops its crossing and ends a frame in progress
 with an error word.
 
 MAC reset. The four ports share the MAC clock and reset, so the core side of
-every port's crossing reads as empty and full. Frames with words in a crossing
-and not all sent are dropped and counted in ``MAC_DROPS``, and the builder
-abandons the frames it was writing. It then holds each port until that port's
-MAC side is back and has left its flush. Frames not yet started wait.
+every port's crossing reads as empty and full. Each port's crossing carries
+the MAC side's synchronized reset, which rises at MAC edge A+1, to the core
+beside its flush flag, which rises at A+2, and keeps it one more core cycle
+so that no gap opens between the two; the core side's flag rises at the 2nd
+``clk_core`` edge after A+1 (the 3rd if a synchronizer settles late), and the
+staging logic and the builder register it at the next edge. Frames with words
+in a crossing and not all sent are dropped and counted in ``MAC_DROPS``, and
+the builder abandons the frames it was writing. From the cycle in which a
+port's flag is high the builder starts and cuts no frame of that port, even
+from a plan registered before its own copy rose, and it holds the port until
+its MAC side is back and has left its flush. Frames not yet started wait; an
+inline doorbell whose first beat is taken after edge A reaches the decoder
+two host cycles later and is among them.
 
 AHB reset. Register contents in the core domain are kept, and the handshake
 rules above apply.
@@ -734,7 +752,11 @@ built or being sent on any port.
 
 Under contention more terms add up. The builder may first have to serve the
 other three ports and finish the segment in flight, 4 x 64/``BUILDER_BYTES``
-cycles. Ahead of the express start word there can then be, at most:
+cycles. It may also serve up to three moves or cuts of frames that run low
+ahead of the start (Arbitration and building), 3 x 64/``BUILDER_BYTES``
+cycles more, 12 at 16 bytes and 6 at 32. The bounds below do not add them,
+since they fall within the 8 words of margin in the count of words ahead
+(23 cycles at the crossing, 20.5 ns on the wire). Ahead of the express start word there can then be, at most:
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +788,8 @@ the last segment and the framing words of the frame before, which an earlier
 count of 36 words left out. The staging buffer holds one segment (8 words),
 and the builder moves a bulk segment only into an empty staging buffer. The
 count nevertheless takes a second segment of 8 words, which the bounds below
-keep as margin.
+keep as margin; up to 12 of its 23 cycles may go to frames that run low
+(above).
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1259,9 @@ with the model's counts.
        of their port, preemptable frames on four ports amid doorbells that
        end on their first beat or run too long, and amid bursts of one-beat
        doorbells on all four ports, each port's three followed by a clean
-       doorbell
+       doorbell, and frames of 128 and 300 bytes whose cut for an express
+       frame of their port is due while express starts of the other three
+       ports wait
      - contended bounds at the crossing and on the wire, mCRC, SMD and
        fragment codes, no error word on a frame whose data has arrived
    * - ``workload``
@@ -1257,10 +1282,12 @@ with the model's counts.
        register is held by a waiting frame, two-beat doorbells without
        ``tlast`` whose second beat is late, a clean doorbell right behind one
        that ends on its first beat, host bubbles amid bulk frames on four
-       ports
+       ports, doorbells whose last beat of 1 to 7 bytes comes late, each
+       followed at once by a clean doorbell of its port, amid preemptable
+       frames on the other three
      - error words, drops and counters, the latency bound of the stalled
        doorbell, no too-long frame sent whole, no ``DROP_NO_SLOT`` while
-       slots are free
+       slots are free, the clean frame behind a late last beat sent whole
    * - ``random``
      - all of the above mixed, random latencies and ``host_req_tready``
        stalls, register writes during traffic
@@ -1278,11 +1305,13 @@ with the model's counts.
    * - ``reset_mac``
      - MAC reset in mid-frame on all four ports, with a cut frame waiting to
        resume and inline doorbells arriving during the reset, then a second
-       MAC reset with whole express frames waiting in port 0's crossing, and
-       a third with an error word waiting there
+       MAC reset with whole express frames waiting in port 0's crossing, a
+       third with an error word waiting there, and MAC resets whose edge A
+       comes just before an inline doorbell's first beat, on an idle port
+       and amid a preemptable frame of the port
      - ``MAC_DROPS``, ``FRAMES_SENT`` and ``FRAMES_ERROR`` against the frames
-       seen, waiting
-       frames sent after release, gap after release
+       seen, waiting frames sent after release, a doorbell taken after edge
+       A sent whole, gap after release
    * - ``reset_ahb``
      - AHB reset with an access in flight and one in the first cycle after
        release
@@ -2550,7 +2579,8 @@ mend (Release 1.7 layout).
 Release 1.7 layout
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.7 is the 1.125 GHz product and replaces release 1.6. It mends two
+Release 1.7 was the 1.125 GHz product; it replaced release 1.6 and is
+replaced by release 1.8. It mends two
 faults that release 1.6's source shows at 16 bytes (table below), in the RTL
 that both widths share, and is laid out afresh in the same way as releases
 1.5 and 1.6 (``make finish``), on the same place on the chip, which is
@@ -2587,6 +2617,59 @@ the two testbench patches and requires each case to fail there at 16 bytes.
        in a cycle, one on each macro (Inline path)
      - ``inline_latency``: a doorbell of an idle port behind four 256-byte
        inline doorbells for each of the other three and 128 completions
+
+Release 1.8 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is the 1.125 GHz product and replaces release 1.7. It mends three
+faults of release 1.7's source (table below), in the RTL that both widths
+share, and is laid out afresh in the same way as releases 1.5 to 1.7 (``make
+finish``), on the same place on the chip, which is release 1.3's. Limits,
+constraints, outline and pins, stages and the sign-off configuration are
+those of release 1.5 (table of Release 1.5 layout); each egress crossing's
+synchronizer into the core is 9 bits wide instead of 8, so the layout has
+204 synchronizer flops instead of 200. The source adds three pairs of patches
+after release 1.7's: ``mend/guard_bench.patch`` and ``mend/guard_rtl.patch``,
+``mend/lead_bench.patch`` and ``mend/lead_rtl.patch``, then
+``mend/flush_bench.patch`` and ``mend/flush_rtl.patch``. ``make
+mend-probe-1.8`` runs the directed cases on release 1.7's source with the
+three testbench patches and requires the ``errors`` and ``preempt`` cases to
+fail there at 16 bytes and the ``reset_mac`` case at both widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault of release 1.7
+     - Mend
+     - Directed case
+   * - A clean express frame is lost, counted nowhere, behind an express
+       frame that the staging guard ends in the cycle in which the staging
+       logic takes its last, partial word, because the guard still marked
+       the frame's chunks to come as dropped and the mark took the port's
+       next frame
+     - no chunk is marked as dropped when the frame's last chunk is taken in
+       the guard's cycle (Arbitration and building)
+     - ``errors``: doorbells whose last beat of 1 to 7 bytes comes late, each
+       followed at once by a clean doorbell, amid preemptable frames
+   * - At 16 bytes a preemptable frame whose data has arrived can end with an
+       error word, because a late frame's move or cut gave way to any
+       waiting express start of another port
+     - a late frame's move or cut goes ahead of waiting express starts too,
+       at most three ahead of any one start (Arbitration and building,
+       Inline latency)
+     - ``preempt``: frames of 128 and 300 bytes whose cut for an express
+       frame of their port is due while express starts of the other three
+       ports wait
+   * - An inline doorbell taken just after a MAC reset's edge A is started
+       into the reset's flush and dropped, because the builder selected a
+       start planned before its copy of the reset rose, and the core took the
+       reset at the 5th ``clk_core`` edge after A+1
+     - the core takes the MAC side's reset flop beside the flush flag, at the
+       2nd edge, and the builder starts or cuts no frame while the flag or
+       its copy is set (Reset of one domain)
+     - ``reset_mac``: MAC resets just before a doorbell's first beat, on an
+       idle port and amid a preemptable frame
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -2640,4 +2723,7 @@ or whose host side is reset. The pipeline model also leaves out late data, the
 delay of the write pointer into the MAC domain, the second pair of ports,
 frames longer than three segments, more than one waiting doorbell a port, the
 inline and payload buffers, and a full egress crossing, which its single
-waiting doorbell never comes near.
+waiting doorbell never comes near. Its builder takes the ports in turn
+alone: the out-of-turn rules for frames that run low and for the one-beat
+follow-up, and the limit of three plans ahead of a waiting start, are not
+in it, so the express wait that it bounds is that of the turn.
