@@ -81,16 +81,16 @@ txp_fast,wire_length_um,767059
 txp_mend,bench_completion_cycles,38
 txp_mend,bench_egress_gbps,97.57
 txp_mend,bench_inline_cycles,9
-txp_mend,cell_area_um2,12770.6
+txp_mend,cell_area_um2,12965.4
 txp_mend,core_area_um2,57685.5
 txp_mend,die_area_um2,59836.3
-txp_mend,excepted_endpoints,744
+txp_mend,excepted_endpoints,752
 txp_mend,exceptions,26
-txp_mend,hold_slack_ns,0.002836
+txp_mend,hold_slack_ns,0.001007
 txp_mend,max_delays_ns,3.33335
 txp_mend,period_ns,0.8889
-txp_mend,power_mw,168.753
-txp_mend,setup_slack_ns,0.039509
-txp_mend,synth_cells,63223
-txp_mend,timed_endpoints,83222
-txp_mend,wire_length_um,789597
+txp_mend,power_mw,169.613
+txp_mend,setup_slack_ns,0.070784
+txp_mend,synth_cells,63099
+txp_mend,timed_endpoints,83314
+txp_mend,wire_length_um,818232
