@@ -576,7 +576,7 @@ Release 1.4 is release 1.3's function and timing on a die of at most
 fifths of release 1.3's area. It is a new layout of release 1.1's source
 from synthesis to GDS at 1.125 GHz, with SLVT synchronizers and release
 1.3's constraints (Winterset-TXP specification, Compact derivative).
-Release 1.7, on release 1.3's outline, is the 1.125 GHz product; take
+Release 1.8, on release 1.3's outline, is the 1.125 GHz product; take
 release 1.4 only where the chip's allotment is 47,870 um2, and note that it
 carries the seven faults that release 1.5 mends.
 
@@ -742,7 +742,7 @@ Release 1.6
 -----------
 
 Release 1.6 replaced release 1.5 as the 1.125 GHz product, and release 1.7
-replaces it (Release 1.7 below). It mends two faults of release 1.5's source
+replaced it (Release 1.7 below). It mends two faults of release 1.5's source
 and is laid out afresh on the same place (Winterset-TXP specification,
 Release 1.6 layout).
 
@@ -783,7 +783,8 @@ SIGNOFF PASS with the frozen table (README, Releases).
 Release 1.7
 -----------
 
-Release 1.7 replaces release 1.6 as the 1.125 GHz product. It mends two
+Release 1.7 replaced release 1.6 as the 1.125 GHz product, and release 1.8
+replaces it (Release 1.8 below). It mends two
 faults that release 1.6's source shows at 16 bytes of builder width, in the
 RTL that both widths share, and is laid out afresh on the same place
 (Winterset-TXP specification, Release 1.7 layout).
@@ -817,6 +818,52 @@ What changes for you:
   2.65% on VSS (run ``feed-whole-1``).
 
 Release 1.7 is signed off: its whole sign-off run ``feed-whole-1`` ended
+SIGNOFF PASS with the frozen table (README, Releases). Its source still
+loses a clean inline frame behind one whose last beat comes late at the
+moment its lead runs out (16 bytes), can end a preemptable frame whose data
+has arrived while express starts of other ports wait (16 bytes), and drops
+an inline doorbell taken just after a MAC reset's edge A (both widths);
+release 1.8 mends all three.
+
+Release 1.8
+-----------
+
+Release 1.8 replaces release 1.7 as the 1.125 GHz product. It mends three
+faults of release 1.7's source, in the RTL that both widths share, and is
+laid out afresh on the same place (Winterset-TXP specification, Release 1.8
+layout).
+
+What stays as in releases 1.3 and 1.5 to 1.7:
+
+* the die, the ports, every pin's shape, layer and place, the pin order and
+  the M9 supply straps. The frozen check compared them with release 1.3's
+  routed DEF and found nothing changed (5 of 5 items, run ``turn-whole-1``);
+* the kept M7 bands, the supply pins and bump feed points, and the
+  abstract's pins and obstructions (floorplan and scan check with the 1.8
+  abstract, 94 of 94);
+* the clocks, port budgets, resets, scan ports, the constraints and the
+  register map.
+
+What changes for you:
+
+* the function, as the interface description gives it. A clean inline
+  frame behind one that the staging logic ends for a late last beat is sent;
+  a preemptable frame whose data has arrived is fed ahead of waiting express
+  starts of other ports, which then wait at most three plans more, within
+  the contended latency bounds; and the core takes a MAC reset within the 4
+  ``clk_core`` edges of A+1 that the interface gives (at the 2nd, the 3rd if
+  a synchronizer settles late), so an inline doorbell whose first beat is
+  taken after edge A waits through the flush and is sent after it;
+* the netlist, placement, clock trees and scan chains. Each egress crossing
+  has one more synchronizer flop into the core (the MAC side's reset, 204
+  synchronizer flops in all). The 16 chains keep their ports (1,127 to 1,128
+  flops; 18,033 in all), so generate test patterns again from
+  ``txp.scan.rst``;
+* the timing models, SPEF, netlist and GDS of ``build/txp/views``. Power at
+  TT on the workload run is 169.6 mW, and the static drop is 2.52% on
+  VDD and 2.65% on VSS (run ``turn-whole-1``).
+
+Release 1.8 is signed off: its whole sign-off run ``turn-whole-1`` ended
 SIGNOFF PASS with the frozen table (README, Releases).
 
 What was run
@@ -843,6 +890,9 @@ release 1.3's. Those of Release 1.6 come from the sign-off run
 copy (``drop-checks-1``); its views were not compared with release 1.5's.
 Those of Release 1.7 come from the sign-off run ``feed-whole-1`` and the
 project's own scripts on its layout in the working copy (``feed-checks-1``);
-its views were not compared with release 1.6's. A chip-level route over the abstract, a chip-level drop analysis
+its views were not compared with release 1.6's. Those of Release 1.8 come
+from the sign-off run ``turn-whole-1`` and the project's own scripts on its
+layout in the working copy (``turn-checks-1``); its views were not compared
+with release 1.7's. A chip-level route over the abstract, a chip-level drop analysis
 and timing of the block inside a chip were not run. The shift mode was timed
 only inside the block, with the one scan clock at all four ports at once.
