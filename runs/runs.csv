@@ -106,3 +106,26 @@ ci-clone-8,2026-12-24,b12f6cb,place_global,32,,,,,,,,,".ci/run in a fresh clone 
 feed-clean-1,2026-12-24,b12f6cb,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, exit 0 in 6,440 s beside ci-clone-8: release 1.3 rebuilt at 37a9f07 with its DEF at 5df5b633, release 1.7 DEF 1ee1fa8a as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed (mend probes 23 of 23, bench-widths 48 of 48)"
 ci-clone-9,2026-12-24,93ece28,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i, beside the last own scripts of feed-clean-1 only: passed in 21 minutes 37 seconds, over the 20-minute aim (bench 680 s, coverage and mutants to 970 s, then the flow and its checks in a row)"
 ci-clone-10,2026-12-24,43257f1,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i, alone: passed in 15 minutes 56 seconds with the sign-off command's source checks beside the flow to global placement; bench 677 s, mutants done at 953 s; floorplan check 83 passed; equivalence proved"
+guard-scan-1,2026-12-25,fb7d594,,16,,,,,,,,,"release 1.7's source, errors with the late-last-beat case as a scan of 0 to 99 host cycles of lateness, two trials a step, seeds 1 to 8 at 16 bytes, amid preemptable frames on ports 0, 2 and 3: clean frames lost only at 22 (65 bytes), 45 to 47 (161 and 167) and 64 to 70 (231); without the bulk traffic 0 of 400 lost at both widths"
+guard-before-1,2026-12-25,b0615de,,16,,,,,,,,,"release 1.7's source with the errors case: clean frames not sent whole, of 128, at 16 bytes seeds 1 to 16: 3 2 3 1 3 3 1 2 4 5 2 2 6 5 10 4; at 32 bytes seeds 1 to 4: 0"
+guard-after-1,2026-12-25,fb7d594,,32,,,,,,,,,"release 1.7's source with the staging mend: errors passes at both widths, seeds 1 to 8 (0 of 128 lost); the twelve runs at both widths, seeds 1 and 2, 48 of 48"
+lead-before-1,2026-12-25,b8e2735,,16,,,,,,,,,"the first preempt case of the late turn (100-byte frame, doorbells for ports 0 to 2 at 80 to 119 ns) on release 1.7's source with the staging mend: passes at both widths, seeds 1 to 8"
+lead-scan-1,2026-12-25,b8e2735,,16,,,,,,,,,"scans on release 1.7's source at 16 bytes, none of which ended a frame whose data had arrived: the first case at 20 to 220 ns (seeds 1 to 4, both widths) and 92 to 102 ns in 0.1 ns steps (seeds 1 to 4); with preemptable frames on ports 0 to 2 and doorbells for ports 0 and 2 (seeds 1 to 8); a stream of 15 doorbells for ports 0 to 2 (seeds 1 to 4); 60 us of bursts of one to four one-beat doorbells for three ports (seeds 1 to 10)"
+lead-scan-2,2026-12-25,70d89d6,,16,,,,,,,,,"release 1.7's source at 16 bytes with a monitor of late plans held behind waiting starts (not kept): moves held at most 10 cycles with 4.6 cycles of lead; with port 3's own doorbell first (a late cut) frames were lost at 95 to 96.5 ns (128 bytes), 101 to 102.5 (300) and 125 to 126.5 (1,064), in every seed run; 93 to 98 and 99 to 104 ns in 0.1 ns steps, seeds 1 to 16: 6 to 14 of 51 lost at each length and seed"
+lead-before-2,2026-12-25,05af59f,,16,,,,,,,,,"release 1.7's source with the committed preempt case of the late cut: frames lost of 100 at 16 bytes seeds 1 to 8: 18 21 19 20 23 17 15 16; 0 at 32 bytes; with the staging mend alone it fails at 16 bytes in seeds 1 to 4"
+lead-after-2,2026-12-25,05af59f,,32,,,,,,,,,"release 1.8's source: the preempt case of the late cut passes at both widths, seeds 1 to 16; with the staging and turn mends alone, seeds 1 to 4"
+flush-scan-1,2026-12-25,1df180f,,32,,,,,,,,,"release 1.7's source, reset_mac with doorbells handed over 0 to 2.5 ns after MAC reset edge A in 5 ps steps, seeds 1 to 8, both widths: doorbells lost only when handed over within 0.31 ns of A, first beats taken 1.04 to 1.40 ns after A"
+flush-before-1,2026-12-25,1df180f,,32,,,,,,,,,"release 1.7's source with the reset_mac case: doorbells not sent whole, of 120, seeds 1 to 8: 7 3 4 5 5 8 2 5 at 16 bytes and 2 3 4 5 6 8 7 5 at 32, all in the idle pass; a trial RTL change that holds starts only on the builder's own copy of the reset: 0 at both widths"
+flush-after-1,2026-12-25,e87ed6d,,32,,,,,,,,,"release 1.8's RTL: reset_mac passes at both widths, seeds 1 to 8 (0 of 120 lost)"
+flush-edges-1,2026-12-25,e87ed6d,,32,,,,,,,,,"a monitor (not kept) of clk_core edges from MAC edge A+1 to port 0's eg_mac_reset and the staging copy, 123 MAC resets a run, seeds 1 to 3 at 32 bytes: release 1.7's source 4th in 43 and 5th in 326 (copy 5th and 6th); release 1.8's 2nd in 369 (copy 3rd)"
+turn-older-1,2026-12-25,05af59f,,32,,,,,,,,,"the three new cases on older sources with all testbench patches, seed 1 (the probe's recipe): release 1.6's fails errors 4, preempt 16, reset_mac 2 and 7 (32, 16 bytes); release 1.5's errors 7 and reset_mac 2 and 2, preempt passes; the source of releases 1.1 to 1.4 errors 4 and reset_mac 11 and 11, preempt passes"
+turn-bench-1,2026-12-25,05af59f,,32,,,,,,,,,"release 1.8's source: the twelve runs at 32 and 16 bytes, seeds 1 to 4, 96 of 96; preempt, inline_latency, workload, errors and random at both widths, seeds 5 to 16, 119 of 120 (errors at 16 bytes seed 5: the host-bubble case drains in 10.2 us against its 10 us wait, every frame sent)"
+turn-try-1,2026-12-25,e87ed6d,hold_eco,32,,,,,,,,,"a scratch clone with the three mends before the limit of three late plans, as one patch: make finish in 4 minutes 33 seconds at 8 threads, and the sign-off command's --only timing: slack 36 of 36 passed; not kept"
+turn-finish-0,2026-12-25,e87ed6d,hold_eco,32,,,,,,,,,"make finish views of the three mends before the limit of three late plans, at 8 threads in 5 minutes; not signed off, replaced by turn-finish-1"
+turn-finish-1,2026-12-25,70d89d6,hold_eco,32,75998,12965.4,53.4,64.0,0.0,1.4,,0,"make finish views of release 1.8 at 8 threads in 4 minutes 4 seconds; the flow's own worst setup +64.0 ps after routing; detailed route 0 violations; hold ECO 1 cell; 204 synchronizer flops; DEF 953cc605; RTL as in ee8f461"
+turn-whole-0,2026-12-25,70d89d6,hold_eco,32,,,,,,,,,"whole sign-off started on turn-finish-1 and stopped: crossings 11 of 12 (the MAC domain's reset into the core unlisted), and the preempt case of the testbench changed while it ran"
+turn-checks-1,2026-12-25,05af59f,hold_eco,32,75301,,,,,,,,"own scripts on release 1.8 in the working copy: equiv EQUIVALENT; floorplan check 94 of 94 with the abstract; scan shift 16 of 16; reset check 3,064 outputs and 27,785 registers; targets 35 met (hold buffers 1.69% worst scene, 2.49% all; SLVT 12.8%; insertion at most 303.2 ps); compare_views PASS; check_view_sdc PASS (0.5 ps set apart); crossing bounds 8 of 8; arbiter probe; bench-widths 48 of 48; mend-probe 27 of 27"
+turn-whole-1,2026-12-25,ee8f461,hold_eco,32,75998,12965.4,55.8,70.8,0.0,1.0,,0,"whole sign-off of release 1.8 with --record on the tree of 027f73f (the record committed in ee8f461): SIGNOFF PASS txp_mend, 29 passed; frozen 5 of 5 against release 1.3; crossings 13 of 13; VDD 2.52%, VSS 2.65%; 169.61 mW; mutants 26/30 and 15/20; coverage 98.35/97.72%; DEF 953cc605; 40 minutes at -j 11"
+turn-mtbf-1,2026-12-25,ee8f461,hold_eco,32,,,,,,,,,"make mtbf on turn-whole-1: MTBF into clk_core 3.6e22 s at SS (5.0e43 s at TT), clk_host 1.7e29 s, clk_ahb 1.3e71 s, clk_mac 1.3e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 648.8 ps"
+ci-clone-11,2026-12-25,ee8f461,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i, alone: passed in 12 minutes 6 seconds (726 s); bench 490 s, mutants done at 723 s; floorplan check 83 passed; equivalence proved"
+turn-clean-1,2026-12-26,ee8f461,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, alone, exit 0 in 3,176 s: release 1.3 rebuilt at 37a9f07 with its DEF at its checksum, release 1.8 DEF 953cc605 as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed (mend probes 27 of 27, bench-widths 48 of 48)"

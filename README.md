@@ -8,19 +8,20 @@ and payload the block reads over a 128-bit request stream. One frame builder
 serves four 72-bit egress streams and cuts a bulk frame at a 64-byte boundary
 for an express frame (IEEE 802.3br). It is one flat ASAP7 block, `txp`, with
 22 SRAM macros, four asynchronous clocks (core 1.125 GHz, host 1.0 GHz, MAC
-390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.7 is the
-1.125 GHz product and replaces release 1.6: it mends two faults that release
-1.6's source shows at 16 bytes of builder width. Release 1.6 mended two
-faults of release 1.5's source, and release 1.5 seven faults of the source
-that releases 1.1 to 1.4 share; releases 1.5 to 1.7 are each laid out afresh
-on release 1.3's outline and pins.
+390.625 MHz, AHB-Lite 500 MHz) and a scan shift mode. Release 1.8 is the
+1.125 GHz product and replaces release 1.7: it mends three faults of release
+1.7's source. Release 1.7 mended two faults that release 1.6's source shows
+at 16 bytes of builder width, release 1.6 two faults of release 1.5's source,
+and release 1.5 seven faults of the source that releases 1.1 to 1.4 share;
+releases 1.5 to 1.8 are each laid out afresh on release 1.3's outline and
+pins.
 Release 1.2 is the fast grade, with the core clock at 1.333 GHz on the same
 outline and pins, and release 1.4 a compact derivative on an outline of
 277.020 by 172.800 um (47,869 um2); both carry the seven faults.
 
-![Floorplan of release 1.7](doc/floorplan.png)
+![Floorplan of release 1.8](doc/floorplan.png)
 
-The floorplan of release 1.7, from its routed layout with the wiring and fill
+The floorplan of release 1.8, from its routed layout with the wiring and fill
 cells hidden (`make floorplan-picture`): the 22 SRAM macros in teal, named by
 role (`rx 0` to `rx 4` the host crossing on the west edge, `desc`, `state`
 and `index` the descriptor group, `p0` to `p3` the payload pairs, `inline
@@ -39,17 +40,73 @@ descriptor macro alone at the west end of the north row, the state and
 index macros in the south-west corner, and the three M7 bands of 30.272 um
 at their places on this outline.
 
-The routed layout of release 1.2, the fast grade; that of release 1.7 is
+The routed layout of release 1.2, the fast grade; that of release 1.8 is
 `doc/layout.png` (`make picture`), and those of releases 1.3 and 1.1 are
 `doc/layout_eco2.png` and `doc/layout_eco1.png`. The pictures of releases
 1.0 to 1.4 were drawn by the make targets of commit 37a9f07, and those of
-releases 1.5 and 1.6 are the same files at commits 83806b1 and e9129cd.
+releases 1.5, 1.6 and 1.7 are the same files at commits 83806b1, e9129cd and
+280a27d.
 
 ## Releases
 
 The repository holds no tags, so releases are named by commit.
 
-**Release 1.7: SIGNOFF PASS. It replaces release 1.6 as the 1.125 GHz
+**Release 1.8: SIGNOFF PASS. It replaces release 1.7 as the 1.125 GHz
+product.** Release 1.8 mends three faults of release 1.7's source (table
+below), in the RTL that both widths share, and is laid out once, afresh from
+synthesis to GDS (`make finish`, in `build/txp`), in the same way as
+releases 1.5 to 1.7 and on the same place on the chip (specification,
+Release 1.8 layout; run record Release 1.8). No ECO or metal change of an
+earlier release is used. Its source is release 1.7's with
+`mend/guard_bench.patch` and `mend/guard_rtl.patch`, `mend/lead_bench.patch`
+and `mend/lead_rtl.patch`, then `mend/flush_bench.patch` and
+`mend/flush_rtl.patch`, copied into `build/txp/src` by `make src`. Its
+configuration is release 1.7's, `signoff/txp_mend.toml`, with the frozen
+table against release 1.3's routed DEF and one more crossing listed, the
+MAC domain's reset into the core. Release 1.8 is the code, flow and
+configuration of commit ee8f461, with the layout that its flow made
+(routed DEF sha256 953cc605...). The whole sign-off run `turn-whole-1`
+(`signoff run signoff/txp_mend.toml -j 11 --record`, both modes, SS, TT and
+FF, 40 minutes) ended:
+
+    SIGNOFF PASS txp_mend: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the frozen table 5 of 5 against release 1.3, setup +70.8 ps, hold
++1.0 ps, 169.6 mW and a drop of 2.52% on VDD and 2.65% on VSS. The
+project's own scripts passed on its layout (run `turn-checks-1`), and the
+directed cases fail on release 1.7's source, 4 of 4 (`make
+mend-probe-1.8`). The synchronizers into `clk_core` fail once in 3.6e22 s
+at SS (`make mtbf`, run `turn-mtbf-1`). `make signoff` from a fresh clone of commit ee8f461 beside
+the specification's lock, with an empty build folder (run `turn-clean-1`, 53
+minutes on 15 cores, alone), rebuilt release 1.3's routed DEF at its
+signed-off checksum and release 1.8's byte for byte (953cc605...), ran the
+command at the release bars:
+
+    SIGNOFF PASS txp_mend: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the lock 2 of 2 and the record 18 of 18, ran every own script, the
+mend probes (27 of 27) and the runs at both widths (48 of 48) among them,
+and exited 0 (`signoff: every step passed`).
+
+| Fault of release 1.7 | Mend in release 1.8 | Directed case (run) | Before the mend (`make mend-probe`, seed 1) |
+|---|---|---|---|
+| A clean express frame behind an express frame that the staging guard ends in the cycle in which it takes the frame's last, partial word is discarded (frame lost, counted nowhere) | the guard marks no chunk of the frame as dropped when its last chunk is taken in the guard's cycle | `errors`: doorbells of 65 to 231 bytes whose last beat of 1 to 7 bytes comes late, each followed at once by a clean doorbell, amid preemptable frames | 3 of 128 clean frames at 16 bytes (1 to 10 in each of seeds 1 to 16; none at 32) |
+| At 16 bytes a preemptable frame whose data has arrived ends with an error word while its late cut waits behind express starts of other ports (frame lost, `FRAMES_ERROR` + 1) | a late frame's move or cut goes ahead of waiting express starts too, at most three ahead of any one start | `preempt`: a 128- or 300-byte frame whose cut for its own express frame is due while express starts of the other three ports wait | 18 of 100 frames at 16 bytes (15 to 23 in each of seeds 1 to 8; none at 32) |
+| An inline doorbell taken just after a MAC reset's edge A is started into the flush and dropped (`MAC_DROPS` + 1), and the core took the reset at the 5th `clk_core` edge after A+1 | the core takes the MAC side's reset flop beside the flush flag, at the 2nd edge, and the builder starts or cuts no frame while the flag or its copy is set | `reset_mac`: MAC resets just before a doorbell's first beat, on an idle port and amid a preemptable frame | 2 of 120 doorbells at 32 bytes, 7 of 120 at 16 (2 to 8 in each of seeds 1 to 8 at both widths) |
+
+Release 1.7 carries all three faults, the first two at 16 bytes only, a
+width at which no release is built, and the third at both widths. The new
+cases were also run once on older sources, seed 1 (run `turn-older-1`):
+release 1.6's fails all three (4, 16, and 2 and 7 at 32 and 16 bytes);
+release 1.5's fails the `errors` case (7) and the `reset_mac` case (2 and
+2) but not the `preempt` case; and the source of releases 1.1 to 1.4, which
+has no staging guard, fails the `errors` case (4), by a cause that was not
+traced, and the `reset_mac` case (11 and 11). Every source before release
+1.8 takes the MAC reset with the flush flag alone. Release 1.8's twelve runs
+pass at 32 and 16 bytes with seeds 1 to 4, and `make bench-widths` (seeds 1
+and 2) passes 48 of 48.
+
+**Release 1.7: SIGNOFF PASS, replaced by release 1.8. It replaced release 1.6 as the 1.125 GHz
 product.** Release 1.7 mends two faults that release 1.6's source shows at
 `BUILDER_BYTES` = 16 (table below), in the RTL that both widths share, and
 is laid out once, afresh from synthesis to GDS (`make finish`, in
@@ -368,47 +425,49 @@ with its MTBF from `mend-mtbf-1`. Release 1.6's come from run `drop-whole-2`
 run `feed-whole-1` (commit b12f6cb) and the own scripts on its layout in the
 working copy (`feed-checks-1`), with its MTBF from `feed-mtbf-1`. Release 1.4's come from run `compact-whole-2` (commit
 e87e782) and the own scripts on its layout in the working copy
-(`compact-checks-1`), with its MTBF from `compact-mtbf-1`. The scripts are `scripts/targets`,
+(`compact-checks-1`), with its MTBF from `compact-mtbf-1`. Release 1.8's come from run
+`turn-whole-1` (commit ee8f461) and the own scripts on its layout in the
+working copy (`turn-checks-1`), with its MTBF from `turn-mtbf-1`. The scripts are `scripts/targets`,
 `scripts/check_floorplan.py`, `scripts/scan_shift_sim`, `scripts/xprop_sim`,
 `scripts/compare_views` and `scripts/check_view_sdc`. The design is flat, one
 level, so flat timing across a hierarchy does not apply. Every figure that
 touches an SRAM is an estimate, because the kit's fake SRAMs have typical
 timing views only and assumed powers.
 
-| Target | Limit | Release 1.7 | Release 1.6 | Release 1.5 | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source | State |
-|---|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +39.5 ps worst setup slack (func, SS, in a port's staging lead, `egress_staging`); +240.3 ps at TT, +292.9 ps at FF | +52.9 ps worst setup slack (func, SS, in `descriptor_fetch`); +223.7 ps at TT, +280.1 ps at FF | +41.1 ps worst setup slack (func, SS, in `descriptor_fetch`); +218.7 ps at TT, +277.9 ps at FF | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | +80.5 ps (func, SS, in `descriptor_fetch`); +230.6 ps at TT, +284.0 ps at FF | sign-off | closed in all eight |
-| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +265.7 ps | in the same setup figure; worst output setup +252.2 ps | in the same setup figure; worst output setup +256.7 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | in the same setup figure; worst output setup +254.6 ps | sign-off | closed in all eight |
-| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +2.8 ps (func and shift, FF, at an egress SRAM address pin); +10.6 ps func TT, +9.1 ps shift TT, +19.9 ps at SS | +2.2 ps (func and shift, FF, at an egress SRAM data pin); +10.3 ps at TT, +19.3 ps at SS | +1.7 ps (func and shift, FF, at a host crossing SRAM data pin); +11.3 ps func TT, +11.3 ps shift TT, +16.6 ps at SS | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | +1.8 ps (func and shift, FF, at a descriptor SRAM data pin); +11.2 ps func TT, +10.8 ps shift TT, +17.9 ps at SS | sign-off | closed in all eight |
-| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | the same | the same | the same | the same | sign-off | closed in all eight |
-| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | at most 15.8 ps over the ports (SS) | 7.3, 3.6 and 4.2 ps (SS, host, MAC, AHB-Lite); 20.5 ps for the scan clock | 7.0, 2.9 and 3.3 ps (SS, host, MAC, AHB-Lite); 14.0 ps for the scan clock | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | at most 8.9 ps over the ports | sign-off | closed in all eight |
-| Clock skew, every domain | 80 ps | 33.9 ps core, 8.6 host, 11.5 MAC, 5.6 AHB-Lite (SS); at most 29.6 ps at TT and FF | 28.9 ps core, 10.8 host, 12.1 MAC, 8.3 AHB-Lite (SS); at most 27.5 ps at TT and FF | 27.5 ps core, 11.8 host, 12.3 MAC, 6.0 AHB-Lite (SS); at most 24.6 ps at TT and FF | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | 26.3 ps core, 13.3 host, 11.1 MAC, 9.7 AHB-Lite (SS); at most 22.9 ps at TT and FF | `scripts/targets` | closed in all eight |
-| Insertion delay, every domain | 350 ps | 266.6 ps core, 258.2 host, 257.9 MAC, 251.3 AHB-Lite (SS); 177.7 ps at most at FF | 291.4 ps core, 282.5 host, 257.0 MAC, 275.1 AHB-Lite (SS); 195.3 ps at most at FF | 281.1 ps core, 265.0 host, 260.5 MAC, 271.5 AHB-Lite (SS); 187.6 ps at most at FF | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 286.6 ps core, 284.4 host, 277.8 MAC, 268.9 AHB-Lite (SS); 186.2 ps at most at FF | `scripts/targets` | closed in all eight |
-| Clock slew at the registers | 60 ps | 31.7 ps (TT) | 31.6 ps (TT) | 31.7 ps (TT) | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | 31.7 ps (TT) | sign-off | closed in all eight |
-| Hold buffers, every mode and corner | under 10% of cell area | 1.74% at the worst scene (shift, FF); 2.16% for all 3,294 together | 1.97% at the worst scene (shift, FF); 2.61% for all 3,991 together | 2.31% at the worst scene (shift, FF); 2.91% for all 4,468 together | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | 2.20% at the worst scene (shift, FF); 2.79% for all 4,203 together | `scripts/targets` | closed in all eight |
-| SLVT share | at most 35% of cells | 9.8% (7,212 of 73,604), the 196 synchronizer flops among them | 9.6% (6,968 of 72,209), the 196 synchronizer flops among them | 10.3% (7,477 of 72,677), the 196 synchronizer flops among them | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | 9.3% (6,529 of 70,177), the 196 synchronizer flops among them | `scripts/targets` | closed in all eight |
-| Starting utilization and outline | 52%, about 1.6:1 | 53.4%, 1.60:1 on release 1.3's die; ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 53.0%, 1.60:1 on release 1.3's die; ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 52.9%, 1.60:1 on release 1.3's die (from `outline/pins.tsv`); ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | the chip's allotment of 47,870 um2 in place of 52%: die 277.020 by 172.800 um, 47,869 um2, 624 rows; 65.4% at the floorplan, the specification's floor; ports and pin order 0 changes against 1.3 in the frozen check (2 of 2) | `scripts/targets`, sign-off | closed in all eight |
-| Pin sides | host west, Ethernet east, AHB-Lite and scan south | 94 of 94 with the 1.7 abstract; ports, pins and pin order as in 1.3 | 94 of 94 with the 1.6 abstract; ports, pins and pin order as in 1.3 | 94 of 94 with the 1.5 abstract; ports, pins and pin order as in 1.3 | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | 99 of 99 with the 1.4 abstract, the pin order of every edge as the pin-order table; ports and pin order as in 1.3 | `scripts/check_floorplan.py`, sign-off | closed in all eight |
-| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all eight |
-| M7 tracks kept for the receive path | a third | 33.3%, the same bands | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,419 of 4,261 tracks, three bands of 30.272 um, moved with the outline), open in the abstract | `scripts/targets`, `scripts/check_floorplan.py` | closed in all eight |
-| Static IR drop per rail | 3% | VDD 2.53%, VSS 2.65% (estimate, 168.8 mW at TT) | VDD 2.52%, VSS 2.65% (estimate, 168.9 mW at TT) | VDD 2.52%, VSS 2.64% (estimate, 169.2 mW at TT) | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | VDD 1.96%, VSS 2.53% (estimate, 168.2 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all eight |
-| DRC and LVS | clean | 0 DRC violations on 124 of 620 windows, 89,489 markers in 15 of the same rules; LVS 0 opens in 77,885 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 87,330 markers in 14 of the same rules; LVS 0 opens in 76,448 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 90,772 markers in the same 15 rules; LVS 0 opens in 76,839 nets and 0 shorts | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | 0 DRC violations on 101 of 504 windows, 116,785 markers in the same 15 rules; LVS 0 opens in 74,793 nets and 0 shorts | sign-off | closed in all eight |
-| Placed size | about 50,000 cells (estimate) | 63,129 logic cells, 74,301 placed | 61,484 logic cells, 72,906 placed | 60,742 logic cells, 73,374 placed | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | 57,990 logic cells, 70,878 placed | sign-off, `runs/builder_width.rst` | closed in all eight |
-| SRAM macros | 22 | 22 placed, 0 supply faults | 22 placed, 0 supply faults | 22 placed, 0 supply faults | 22 placed, 0 supply faults | the same | the same | the same | the same | sign-off | closed in all eight |
-| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, with the directed cases behind inline bursts | 9 cycles, with the directed case behind an inline burst | 9 cycles, with the directed case behind an error-ended doorbell | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | 9 cycles | sign-off (bench) | closed in all eight |
-| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 to 1.7 |
-| Sustained egress, four ports | 95 Gb/s | 97.57 Gb/s | 97.57 Gb/s | 97.57 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all eight |
-| Bench on RTL, synthesized and routed netlists | all runs pass | 18 of 18 bench items; 24 of 24 gate-level runs; the twelve runs at 32 and 16 bytes, seeds 1 to 4, 96 of 96 | 18 of 18 bench items; 24 of 24 gate-level runs; `make bench-widths` 48 of 48 | 18 of 18 bench items; 24 of 24 gate-level runs; the twelve runs at 32 and 16 bytes, seeds 1 and 2 (`make bench-widths`, 48 of 48) | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all eight |
-| Coverage | 90% of lines and branches | 97.94% of lines, 97.51% of branches | 97.90% of lines, 97.45% of branches | 97.88% of lines, 97.43% of branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all eight |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20; the arbiter probe answers survivor 5 | 26 of 30 and 16 of 20; the arbiter probe answers survivor 5 | 26 of 30 and 16 of 20; the arbiter probe (`make arbiter-probe`) answers survivor 5 | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all eight |
-| Equivalence | proved | routed netlist equal to synthesis (18,015 registers) and to the RTL in the sign-off, 109 of 57,686 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,737 registers) and to the RTL in the sign-off, 108 of 56,852 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,731 registers) and to the RTL in the sign-off, 99 of 56,834 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | routed netlist equal to synthesis (17,600 registers) and to the RTL in the sign-off; `make compact-equiv` proved the routed netlist equal to the patched RTL | sign-off, `tools/equiv.sh` | closed in all eight; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
-| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | against 1.3: ports and pin order, 2 of 2 unchanged | sign-off | closed |
-| Clock-domain crossings | every crossing listed and checked | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make compact-crossing-bounds`, 8 of 8) | sign-off | closed in all eight |
-| Scan shift through every chain | 16 chains | 16 of 16 (chains of 1,125 and 1,126 flops) | 16 of 16 (chains of 1,108 and 1,109 flops) | 16 of 16 (chains of 1,108 and 1,109 flops) | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all eight |
-| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all eight |
-| Hand-off timing models against the block | (own check) | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all eight |
-| Flat SDC in a fresh timing session | (own check) | PASS, 0.5 ps set apart on the worst setup path | PASS, 14.2 ps set apart on the worst setup path, at two tied gates in a row | PASS, 0.0 ps set apart | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | PASS, 6.0 ps set apart | `scripts/check_view_sdc` | closed in all eight |
-| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3 and 1.4) | SLVT: 1.6e23 s into the core domain, 8.2e28 s into the host domain (`make mtbf`, run `feed-mtbf-1`) | SLVT: 1.5e23 s into the core domain, 3.8e28 s into the host domain (`make mtbf`, run `drop-mtbf-1`) | SLVT: 7.5e21 s into the core domain, 1.1e29 s into the host domain (`make mtbf`, run `mend-mtbf-1`) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | SLVT: 1.8e23 s into the core domain, 9.5e28 s into the host domain (`make compact-mtbf`, run `compact-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3 to 1.7; 1.0 and 1.1 under it (weakness), 1.2 over it |
+| Target | Limit | Release 1.8 | Release 1.7 | Release 1.6 | Release 1.5 | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source | State |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz (0.8889 ns) | +70.8 ps worst setup slack (func, SS, in a port's count of the frames lost to a MAC reset, `egress_port`); +209.7 ps at TT, +271.2 ps at FF | +39.5 ps worst setup slack (func, SS, in a port's staging lead, `egress_staging`); +240.3 ps at TT, +292.9 ps at FF | +52.9 ps worst setup slack (func, SS, in `descriptor_fetch`); +223.7 ps at TT, +280.1 ps at FF | +41.1 ps worst setup slack (func, SS, in `descriptor_fetch`); +218.7 ps at TT, +277.9 ps at FF | +113.5 ps worst setup slack over all four clocks (func, SS); +325.5 ps at TT, +368.3 ps at FF | +49.5 ps (func, SS, a path of the change in the decoder); +299.6 ps at TT, +368.3 ps at FF | +51.1 ps (func, SS) at 1.333 GHz (0.750 ns); +170.7 ps at TT, +219.6 ps at FF | +49.5 ps (func, SS, release 1.1's decoder path); +188.5 ps at TT and +258.1 ps at FF, on a qualified crossing path at the halved bound | +80.5 ps (func, SS, in `descriptor_fetch`); +230.6 ps at TT, +284.0 ps at FF | sign-off | closed in all nine |
+| Host, MAC and AHB-Lite clocks | 1.0 GHz, 390.625 MHz, 500 MHz | in the same setup figure; worst output setup +259.8 ps | in the same setup figure; worst output setup +265.7 ps | in the same setup figure; worst output setup +252.2 ps | in the same setup figure; worst output setup +256.7 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure; worst output setup +276.8 ps | in the same setup figure | in the same setup figure | in the same setup figure; worst output setup +254.6 ps | sign-off | closed in all nine |
+| Hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 ps | +1.0 ps (func, FF, from `host_rx_tdata` into the host crossing's input register); +3.4 ps shift FF, +9.5 ps func TT, +9.9 ps shift TT, +12.9 ps at SS | +2.8 ps (func and shift, FF, at an egress SRAM address pin); +10.6 ps func TT, +9.1 ps shift TT, +19.9 ps at SS | +2.2 ps (func and shift, FF, at an egress SRAM data pin); +10.3 ps at TT, +19.3 ps at SS | +1.7 ps (func and shift, FF, at a host crossing SRAM data pin); +11.3 ps func TT, +11.3 ps shift TT, +16.6 ps at SS | +2.9 ps (func and shift, FF, at an egress SRAM data pin); +13.0 ps func TT, +11.9 ps shift TT, +22.8 ps at SS | +2.9 ps (func and shift, FF, the same pin); +12.6 ps at TT, +22.2 ps at SS | +2.5 ps (FF); +10.8 ps func TT, +10.8 ps shift TT, +17.8 ps at SS | +2.9 ps (func and shift, FF, the same SRAM pin); +10.5 ps at TT, +16.8 ps at SS, on scan hops of the swapped flops | +1.8 ps (func and shift, FF, at a descriptor SRAM data pin); +11.2 ps func TT, +10.8 ps shift TT, +17.9 ps at SS | sign-off | closed in all nine |
+| Port budgets: host 450 ps, Ethernet 1,030 ps, AHB-Lite 1,100 ps | met at SS | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | all port paths inside the setup and hold figures above | the same | the same | the same | the same | sign-off | closed in all nine |
+| Skew at the port registers | 50 ps host, 128 ps MAC, 100 ps AHB-Lite | at most 16.0 ps over the ports (SS) | at most 15.8 ps over the ports (SS) | 7.3, 3.6 and 4.2 ps (SS, host, MAC, AHB-Lite); 20.5 ps for the scan clock | 7.0, 2.9 and 3.3 ps (SS, host, MAC, AHB-Lite); 14.0 ps for the scan clock | 6.1, 3.5 and 3.9 ps (SS) | 6.1, 3.5 and 3.9 ps (SS) | at most 22.5 ps over the ports | at most 17.0 ps over the ports | at most 8.9 ps over the ports | sign-off | closed in all nine |
+| Clock skew, every domain | 80 ps | 34.1 ps core, 13.6 host, 14.9 MAC, 9.1 AHB-Lite (SS); at most 22.2 ps at TT and FF | 33.9 ps core, 8.6 host, 11.5 MAC, 5.6 AHB-Lite (SS); at most 29.6 ps at TT and FF | 28.9 ps core, 10.8 host, 12.1 MAC, 8.3 AHB-Lite (SS); at most 27.5 ps at TT and FF | 27.5 ps core, 11.8 host, 12.3 MAC, 6.0 AHB-Lite (SS); at most 24.6 ps at TT and FF | 26.9 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 22.1 ps at TT and FF | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS); at most 25.7 ps at TT and FF | 25.5 ps core, 13.2 host, 12.6 MAC, 3.6 AHB-Lite (SS) | 31.5 ps core, 11.6 host, 13.0 MAC, 5.8 AHB-Lite (SS), the trees of 1.1 | 26.3 ps core, 13.3 host, 11.1 MAC, 9.7 AHB-Lite (SS); at most 22.9 ps at TT and FF | `scripts/targets` | closed in all nine |
+| Insertion delay, every domain | 350 ps | 303.2 ps core, 287.7 host, 287.5 MAC, 282.8 AHB-Lite (SS); 200.6 ps at most at FF | 266.6 ps core, 258.2 host, 257.9 MAC, 251.3 AHB-Lite (SS); 177.7 ps at most at FF | 291.4 ps core, 282.5 host, 257.0 MAC, 275.1 AHB-Lite (SS); 195.3 ps at most at FF | 281.1 ps core, 265.0 host, 260.5 MAC, 271.5 AHB-Lite (SS); 187.6 ps at most at FF | 266.0 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 173.9 ps at most at FF | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 330.3 ps core, 331.9 host, 312.1 MAC, 324.3 AHB-Lite (SS) | 271.6 ps core, 259.1 host, 237.9 MAC, 257.0 AHB-Lite (SS); 176.2 ps at most at FF | 286.6 ps core, 284.4 host, 277.8 MAC, 268.9 AHB-Lite (SS); 186.2 ps at most at FF | `scripts/targets` | closed in all nine |
+| Clock slew at the registers | 60 ps | 31.6 ps (TT) | 31.7 ps (TT) | 31.6 ps (TT) | 31.7 ps (TT) | 31.9 ps (TT) | 32.2 ps (TT) | 31.8 ps (TT) | 32.2 ps (TT) | 31.7 ps (TT) | sign-off | closed in all nine |
+| Hold buffers, every mode and corner | under 10% of cell area | 1.69% at the worst scene (shift, FF); 2.49% for all 4,018 together | 1.74% at the worst scene (shift, FF); 2.16% for all 3,294 together | 1.97% at the worst scene (shift, FF); 2.61% for all 3,991 together | 2.31% at the worst scene (shift, FF); 2.91% for all 4,468 together | 1.99% at the worst scene (shift, FF); 2.71% for all 3,964 hold buffers together | 1.98% at the worst scene (shift, FF); 2.69% for all 3,986 together | 1.77% at the worst scene (shift, FF); 2.26% for all 3,323 together | 2.00% at the worst scene (shift, FF); 2.70% for all 4,013, of which 27 are the ECO's | 2.20% at the worst scene (shift, FF); 2.79% for all 4,203 together | `scripts/targets` | closed in all nine |
+| SLVT share | at most 35% of cells | 12.8% (9,636 of 75,301), the 204 synchronizer flops among them | 9.8% (7,212 of 73,604), the 196 synchronizer flops among them | 9.6% (6,968 of 72,209), the 196 synchronizer flops among them | 10.3% (7,477 of 72,677), the 196 synchronizer flops among them | 9.8% (6,663 of 67,983) | 9.7% (6,716 of 68,920) | 12.3% (8,504 of 69,381), the 196 synchronizer flops among them | 10.0% (6,911 of 68,947), the 196 synchronizer flops among them | 9.3% (6,529 of 70,177), the 196 synchronizer flops among them | `scripts/targets` | closed in all nine |
+| Starting utilization and outline | 52%, about 1.6:1 | 53.4%, 1.60:1 on release 1.3's die; ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 53.4%, 1.60:1 on release 1.3's die; ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 53.0%, 1.60:1 on release 1.3's die; ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 52.9%, 1.60:1 on release 1.3's die (from `outline/pins.tsv`); ports, pins, pin order, outline and M9 straps 0 changes against 1.3 in the frozen check (5 of 5) | 51.9%, 1.60:1 (core 303.480 by 190.080 um, die area 59,836 um2 against the locked 59,840) | the same outline, 0 changes in the frozen check | release 1.1's outline; ports, pins, pin order, outline and M9 straps 0 changes in the frozen check (5 of 5) | release 1.1's outline and placement; frozen check 8 of 8 with the netlist kept | the chip's allotment of 47,870 um2 in place of 52%: die 277.020 by 172.800 um, 47,869 um2, 624 rows; 65.4% at the floorplan, the specification's floor; ports and pin order 0 changes against 1.3 in the frozen check (2 of 2) | `scripts/targets`, sign-off | closed in all nine |
+| Pin sides | host west, Ethernet east, AHB-Lite and scan south | 94 of 94 with the 1.8 abstract; ports, pins and pin order as in 1.3 | 94 of 94 with the 1.7 abstract; ports, pins and pin order as in 1.3 | 94 of 94 with the 1.6 abstract; ports, pins and pin order as in 1.3 | 94 of 94 with the 1.5 abstract; ports, pins and pin order as in 1.3 | as required, with macro orientation, keep-outs, chains and layers: 93 of 93 checks with the abstract | 93 of 93 with the 1.1 abstract; ports, pins and pin order 0 changes in the frozen check | 93 of 93 with the 1.2 abstract; ports, pins and pin order as in 1.1 | 93 of 93 with the 1.3 abstract; ports, pins and pin order 0 changes | 99 of 99 with the 1.4 abstract, the pin order of every edge as the pin-order table; ports and pin order as in 1.3 | `scripts/check_floorplan.py`, sign-off | closed in all nine |
+| Signal layers | M1 to M7, M8 and M9 for power | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | no wire above M7 | sign-off | closed in all nine |
+| M7 tracks kept for the receive path | a third | 33.3%, the same bands | 33.3%, the same bands | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,578 of 4,742 tracks, three bands), open in the abstract | the same | 33.3%, the same bands | 33.3%, the same bands | 33.3% (1,419 of 4,261 tracks, three bands of 30.272 um, moved with the outline), open in the abstract | `scripts/targets`, `scripts/check_floorplan.py` | closed in all nine |
+| Static IR drop per rail | 3% | VDD 2.52%, VSS 2.65% (estimate, 169.6 mW at TT) | VDD 2.53%, VSS 2.65% (estimate, 168.8 mW at TT) | VDD 2.52%, VSS 2.65% (estimate, 168.9 mW at TT) | VDD 2.52%, VSS 2.64% (estimate, 169.2 mW at TT) | VDD 2.50%, VSS 2.64% (estimate: assumed macro powers, 167.3 mW at TT) | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | drop 2.48% on the worse rail (estimate, 194.3 mW at TT); M7 at half pitch, M6 at 0.416 um | VDD 2.50%, VSS 2.64% (estimate, 167.7 mW at TT) | VDD 1.96%, VSS 2.53% (estimate, 168.2 mW at TT); M7 at half pitch, M6 at 0.416 um | sign-off | closed in all nine |
+| DRC and LVS | clean | 0 DRC violations on 124 of 620 windows, 90,256 markers in 15 of the same rules; LVS 0 opens in 79,397 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,489 markers in 15 of the same rules; LVS 0 opens in 77,885 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 87,330 markers in 14 of the same rules; LVS 0 opens in 76,448 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 90,772 markers in the same 15 rules; LVS 0 opens in 76,839 nets and 0 shorts | 0 DRC violations on the 124 of 620 windows that the command draws, 89,078 markers in 15 rules that stock blocks break too; LVS 0 opens in 72,678 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 0 opens in 73,616 nets and 0 shorts | 0 DRC violations on 124 of 620 windows, 137,870 markers in the same 15 rules; LVS passed | 0 DRC violations on 124 of 620 windows, 89,651 markers in the same 15 rules; LVS 7 of 7 | 0 DRC violations on 101 of 504 windows, 116,785 markers in the same 15 rules; LVS 0 opens in 74,793 nets and 0 shorts | sign-off | closed in all nine |
+| Placed size | about 50,000 cells (estimate) | 63,007 logic cells, 75,998 placed | 63,129 logic cells, 74,301 placed | 61,484 logic cells, 72,906 placed | 60,742 logic cells, 73,374 placed | 56,984 logic cells, 68,684 placed with the clock trees and 3,964 hold buffers; builder at 32 bytes | 58,193 logic cells, 69,621 placed | 58,203 logic cells, 70,082 placed | 58,193 logic cells, 69,648 placed | 57,990 logic cells, 70,878 placed | sign-off, `runs/builder_width.rst` | closed in all nine |
+| SRAM macros | 22 | 22 placed, 0 supply faults | 22 placed, 0 supply faults | 22 placed, 0 supply faults | 22 placed, 0 supply faults | 22 placed, 0 supply faults | the same | the same | the same | the same | sign-off | closed in all nine |
+| Inline doorbell latency, uncontended | 12 core cycles | 9 cycles, with the directed cases behind inline bursts | 9 cycles, with the directed cases behind inline bursts | 9 cycles, with the directed case behind an inline burst | 9 cycles, with the directed case behind an error-ended doorbell | 9 cycles, checked exactly (`inline_latency`) | 9 cycles | 9 cycles (6.75 ns) | 9 cycles | 9 cycles | sign-off (bench) | closed in all nine |
+| Completions at one core cycle a beat (Inline latency, Buffers and queues) | an inline doorbell behind 24 one-beat completions on the wire within 33 ns; ECO 1: 38 cycles over the six directed bursts | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | `completion_wait` fails, 40.3 to 42.6 ns, outside the sign-off runs | `completion_wait` folded into `inline_latency`, which passes; `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 at 0.750 ns | `FIGURE completion_cycles` 38 | `FIGURE completion_cycles` 38 | sign-off (bench) | open in 1.0 (listed miss), closed in 1.1 to 1.8 |
+| Sustained egress, four ports | 95 Gb/s | 97.57 Gb/s | 97.57 Gb/s | 97.57 Gb/s | 97.57 Gb/s | 97.37 Gb/s (`workload`) | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | 97.52 Gb/s | sign-off (bench) | closed in all nine |
+| Bench on RTL, synthesized and routed netlists | all runs pass | 18 of 18 bench items; 24 of 24 gate-level runs; the twelve runs at 32 and 16 bytes, seeds 1 to 4, 96 of 96 | 18 of 18 bench items; 24 of 24 gate-level runs; the twelve runs at 32 and 16 bytes, seeds 1 to 4, 96 of 96 | 18 of 18 bench items; 24 of 24 gate-level runs; `make bench-widths` 48 of 48 | 18 of 18 bench items; 24 of 24 gate-level runs; the twelve runs at 32 and 16 bytes, seeds 1 and 2 (`make bench-widths`, 48 of 48) | 12 of 12 on RTL; 24 of 24 gate-level runs from four start states | 12 of 12 on RTL; 24 of 24 gate-level runs | 12 of 12 on RTL at 0.750 ns with the period patch; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | 18 of 18 bench items; 24 of 24 gate-level runs | sign-off | closed in all nine |
+| Coverage | 90% of lines and branches | 98.35% of lines, 97.72% of branches | 97.94% of lines, 97.51% of branches | 97.90% of lines, 97.45% of branches | 97.88% of lines, 97.43% of branches | 99.17% of lines, 98.15% of branches | 98.74% of lines, 97.94% of branches | 98.41% of lines, 97.72% of branches | 98.74% of lines, 97.94% of branches | 98.74% of lines, 97.94% of branches | sign-off | closed in all nine |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 15 of 20; the arbiter probe answers survivor 5, and survivor 95 is examined in the run record | 26 of 30 and 16 of 20; the arbiter probe answers survivor 5 | 26 of 30 and 16 of 20; the arbiter probe answers survivor 5 | 26 of 30 and 16 of 20; the arbiter probe (`make arbiter-probe`) answers survivor 5 | 27 of 30 and 15 of 20 | 27 of 30 and 16 of 20; each of the seven survivors answered afresh on the patched RTL | 26 of 30 and 16 of 20; each survivor answered, mutant 5 by the arbiter probe (`make fast-probe`) | 27 of 30 and 16 of 20, release 1.1's survivors | 27 of 30 and 16 of 20, release 1.1's survivors | sign-off | closed in all nine |
+| Equivalence | proved | routed netlist equal to synthesis (18,035 registers) and to the RTL in the sign-off; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (18,015 registers) and to the RTL in the sign-off, 109 of 57,686 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,737 registers) and to the RTL in the sign-off, 108 of 56,852 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,731 registers) and to the RTL in the sign-off, 99 of 56,834 compare points on random cycles; `make equiv EQUIV_STAGE=hold_eco` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,335 registers); to the RTL 17,202 registers proved and 131 with 0 differences in 64 random runs, no register listed as retimed; `make equiv EQUIV_STAGE=trim` proved the routed netlist equal to the RTL | routed netlist equal to the patched synthesis (17,601 registers); to the patched RTL 17,470 proved and 130 with 0 differences in 64 random runs; `make eco1-equiv-synth` and `make eco1-equiv-synthesis` proved both steps, `make eco1-equiv-rtl` ends without a proof | routed netlist equal to synthesis and to the RTL in the sign-off; `make fast-equiv` proved the routed netlist equal to the RTL | routed netlist equal to synthesis (17,601 registers) and to the RTL (17,470 proved, 130 with 0 differences in 64 random runs); `make eco2-equiv` proved it equal to release 1.1's routed netlist | routed netlist equal to synthesis (17,600 registers) and to the RTL in the sign-off; `make compact-equiv` proved the routed netlist equal to the patched RTL | sign-off, `tools/equiv.sh` | closed in all nine; the 1.1 run against the RTL proved as a chain (`make eco1-equiv-rtl`) |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree and placement as in 1.0, but for the patch's cells | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | drop-in against 1.3: ports, pins, pin order, outline and M9, 5 of 5 unchanged | (start) | 6 of 6 kept with 0 changes, every exception matched | drop-in against 1.1: ports, pins, pin order, outline and M9, 5 of 5 unchanged | against 1.1: ports, pins, pin order, outline, clock tree, placement and netlist, 8 of 8, every exception matched | against 1.3: ports and pin order, 2 of 2 unchanged | sign-off | closed |
+| Clock-domain crossings | every crossing listed and checked | 13 of 13 items, the MAC domain's reset into the core listed; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make crossing-bounds`, 8 of 8) | 12 of 12 items | 12 of 12 items | 12 of 12 items; crossing bounds at half the period (`make crossing-bounds`) | 12 of 12 items; bounds of 444.45 ps, half the period (`make eco2-crossing-bounds`, 8 of 8) | 12 of 12 items; bounds of 444.45 ps (`make compact-crossing-bounds`, 8 of 8) | sign-off | closed in all nine |
+| Scan shift through every chain | 16 chains | 16 of 16 (chains of 1,127 and 1,128 flops) | 16 of 16 (chains of 1,125 and 1,126 flops) | 16 of 16 (chains of 1,108 and 1,109 flops) | 16 of 16 (chains of 1,108 and 1,109 flops) | 16 of 16 chains flush a pattern on the routed netlist | 16 of 16 (chains of 1,084 to 1,102 flops) | 16 of 16 (chains of 1,100 flops) | 16 of 16 (release 1.1's chains) | 16 of 16 (chains of 1,100 flops) | `scripts/scan_shift_sim` | closed in all nine |
+| No unknown control output after reset | 0 unknown | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the netlist | 0 of 3,064 output checks on the RTL and the synthesized netlist, and 0 of 27,785 register checks on the RTL | the same counts, 0 unknown, on the patched RTL and its netlist | 0 of 3,064 output checks on the RTL and the netlist | 0 of 3,064 output checks on the routed netlist | 0 of 3,064 output checks on the routed netlist | `scripts/xprop_sim` | closed in all nine |
+| Hand-off timing models against the block | (own check) | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs at SS, TT and FF within 1.2 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | 72 arcs, none over 3 ps | `scripts/compare_views` | closed in all nine |
+| Flat SDC in a fresh timing session | (own check) | PASS, 0.5 ps set apart on the worst setup path | PASS, 0.5 ps set apart on the worst setup path | PASS, 14.2 ps set apart on the worst setup path, at two tied gates in a row | PASS, 0.0 ps set apart | PASS in `fast-clean-1`, 6.1 ps of joint-input steps set apart (before the fix: func setup +4.9 ps and shift hold +13.6 ps off the flow) | PASS, 7.8 ps set apart (before: +8.3 and +14.2 ps) | PASS, 5.5 ps set apart | PASS, 7.8 ps set apart | PASS, 6.0 ps set apart | `scripts/check_view_sdc` | closed in all nine |
+| Synchronizer MTBF, all synchronizers into each domain, writers at full rate, SS | 3.2e11 s (the specification's target for 1.3 and 1.4) | SLVT: 3.6e22 s into the core domain, 1.7e29 s into the host domain (`make mtbf`, run `turn-mtbf-1`) | SLVT: 1.6e23 s into the core domain, 8.2e28 s into the host domain (`make mtbf`, run `feed-mtbf-1`) | SLVT: 1.5e23 s into the core domain, 3.8e28 s into the host domain (`make mtbf`, run `drop-mtbf-1`) | SLVT: 7.5e21 s into the core domain, 1.1e29 s into the host domain (`make mtbf`, run `mend-mtbf-1`) | RVT flops as in 1.1; not measured on 1.0's layout | RVT: 3.9e5 s (4.5 days) into the core domain, 5.1e8 s into the host domain (run `crossings-mtbf-eco1-ss`) | SLVT at 1.333 GHz: 3.1e17 s into the core domain | SLVT: 7.3e21 s into the core domain, 1.2e29 s into the host domain (`make eco2-mtbf`, run `eco2-mtbf-1`) | SLVT: 1.8e23 s into the core domain, 9.5e28 s into the host domain (`make compact-mtbf`, run `compact-mtbf-1`) | `scripts/crossing_lead` | closed in 1.3 to 1.8; 1.0 and 1.1 under it (weakness), 1.2 over it |
 
 How the cell counts differ. The synthesis log counts every cell of the
 synthesized netlist with the 22 SRAM macros: 57,052 for release 1.0 and 58,279
@@ -455,12 +514,12 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
   sizes and margins, the verification plan, ECO 1 (Completion queue,
   ECO 1 layout, ECO 1 testbench), the fast grade (Fast grade), ECO 2
   (Synchronizer ECO), release 1.4 (Compact derivative), release 1.5
-  (Release 1.5 layout), release 1.6 (Release 1.6 layout) and release 1.7
-  (Release 1.7 layout).
+  (Release 1.5 layout), release 1.6 (Release 1.6 layout), release 1.7
+  (Release 1.7 layout) and release 1.8 (Release 1.8 layout).
 - `doc/interface.rst`: ports, formats, register map and reset sequences.
 - `doc/integration.rst`: outline, pins, kept M7 bands, supplies, clocks,
   scan chains, power and the hand-off views for the chip, and what releases
-  1.1 to 1.7 change for the chip, with 1.4's outline, pins, bands, supply
+  1.1 to 1.8 change for the chip, with 1.4's outline, pins, bands, supply
   pins and bump feed points.
 - `doc/design_review.rst`: the review of the plan, of ECO 1, of the fast
   grade, of ECO 2 and of the compact derivative (its C1 to C4), with the
@@ -473,7 +532,8 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
   1.3; `runs/compact.rst` that of the compact derivative and release 1.4;
   `runs/release_1_5.rst` that of the seven mends and release 1.5;
   `runs/release_1_6.rst` that of the two mends and release 1.6;
-  `runs/release_1_7.rst` that of the two mends and release 1.7; `runs/eco1.rst` is the record of ECO 1 and
+  `runs/release_1_7.rst` that of the two mends and release 1.7;
+  `runs/release_1_8.rst` that of the three mends and release 1.8; `runs/eco1.rst` is the record of ECO 1 and
   `runs/release_1_0.rst` that of release 1.0.
 - `model/README.rst`: the two Murphi models of the preemption protocol and the
   segment pipeline.
@@ -483,7 +543,7 @@ repair (specification, Synchronizer ECO, Goals of the change), judged by run
 The flow is the project's own Tcl, one script per stage, driven by make.
 Every stage writes its checkpoint under `build/txp/STAGE/`. `tools/README.rst`
 names the synthesis, place-and-route, simulation and equivalence tools, their
-versions and which tool runs each step. The Makefile builds release 1.7. The
+versions and which tool runs each step. The Makefile builds release 1.8. The
 steps of ECO 1 and ECO 2, the fast grade, the compact derivative and the
 layouts of releases 1.0 to 1.4 run at commit 37a9f07 (`git checkout 37a9f07`,
 then the Building section of its README); their scripts, patches and
@@ -497,13 +557,13 @@ configurations stay in the tree (`eco/`, `fast/`, `compact/`,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks of release 1.7, and beside them the flow through global placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (15 minutes 56 seconds on 15 cores, with an empty `HOME` and an otherwise empty environment, run `ci-clone-10` in a fresh clone of commit 43257f1; every check passed, within the 20 minutes that CI aims at; the lock check is not applicable in a clone that lies where no copy of the specification's lock is beside it) |
-| `make finish` | release 1.7: synthesis, floorplan on release 1.3's die and pins (from `outline/pins.tsv`, written once by `scripts/pin_frame` from release 1.3's routed DEF), power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
+| `make ci` | the test command, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks of release 1.8, and beside them the flow through global placement with its checks, equivalence of the global placement's netlist to the RTL, the early sign-off of the placed design, and the floorplan and scan check (12 minutes 6 seconds on 15 cores, with an empty `HOME` and an otherwise empty environment, run `ci-clone-11` in a fresh clone of commit ee8f461; every check passed, within the 20 minutes that CI aims at; the lock check is not applicable in a clone that lies where no copy of the specification's lock is beside it) |
+| `make finish` | release 1.8: synthesis, floorplan on release 1.3's die and pins (from `outline/pins.tsv`, written once by `scripts/pin_frame` from release 1.3's routed DEF), power grid, scan, placement, stitching, clock trees, hold repair, routing, the hold and scan enable trim, and the GDS |
 | `make views` | the hand-off views in `build/txp/views`, each corner's timing model in a session of its own: GDS, abstract LEF with the M7 bands open, routed netlist, SPEF, both modes' SDC, a Liberty timing model at SS, TT and FF, and the scan chain description |
 | `make reference` | release 1.3's routed DEF, which the frozen table compares against: the code of commit 37a9f07 built by its own make in `build/reference`, then checked against the checksum that release 1.3 signed off (`runs/released_defs.sha256`) |
-| `make signoff` | the layout with its views and the reference; the routed DEF against the checksum that release 1.7 signed off (`runs/released_defs.sha256`, its last line for that path); the sign-off command at the release bars on `signoff/txp_mend.toml`; then the project's own checks, the mend probe and the runs at both widths among them; misses are listed in `build/signoff/misses.txt` |
+| `make signoff` | the layout with its views and the reference; the routed DEF against the checksum that release 1.8 signed off (`runs/released_defs.sha256`, its last line for that path); the sign-off command at the release bars on `signoff/txp_mend.toml`; then the project's own checks, the mend probe and the runs at both widths among them; misses are listed in `build/signoff/misses.txt` |
 | `make equiv`, `floorplan-check`, `scan-sim`, `xprop`, `targets`, `view-checks`, `crossing-bounds`, `mtbf` | the project's own checks: equivalence of a stage's netlist with the RTL (`EQUIV_STAGE`, global placement by default), the floorplan and scan check, scan shift through every chain, the reset check, the layout targets, the views against the block's own timing and each mode's flat SDC in a fresh OpenSTA session, the crossing bounds at half the core period, and the flag lead and MTBF of the synchronizers on the sign-off run |
-| `make mend-probe` | each mend's directed cases on the source before it, each required to fail with its own message: release 1.5's seven on release 1.3's RTL with release 1.5's testbench at 32 and 16 bytes (`mend-probe-1.5`), release 1.6's on release 1.5's source with release 1.6's testbench patches, the preempt case at both widths and the inline_latency case at 16 bytes (`mend-probe-1.6`), and release 1.7's on release 1.6's source with release 1.7's testbench patches, both cases at 16 bytes (`mend-probe-1.7`) |
+| `make mend-probe` | each mend's directed cases on the source before it, each required to fail with its own message: release 1.5's seven on release 1.3's RTL with release 1.5's testbench at 32 and 16 bytes (`mend-probe-1.5`), release 1.6's on release 1.5's source with release 1.6's testbench patches, the preempt case at both widths and the inline_latency case at 16 bytes (`mend-probe-1.6`), release 1.7's on release 1.6's source with release 1.7's testbench patches, both cases at 16 bytes (`mend-probe-1.7`), and release 1.8's on release 1.7's source with release 1.8's testbench patches, the errors and preempt cases at 16 bytes and the reset_mac case at both widths (`mend-probe-1.8`) |
 | `make bench-widths` | the testbench's twelve runs at 32 and 16 bytes of builder width, two seeds each, in the simulator |
 | `make arbiter-probe` | the arbiter probe: a request that waits behind its port's head past 255 cycles reads 255, and the arbiter without slot 12's saturation fails it |
 | `make picture`, `make floorplan-picture` | `doc/layout_placed.png` and `doc/layout.png`, and `doc/floorplan.png` without wiring (needs ImageMagick's `magick`) |
@@ -538,6 +598,13 @@ Items about releases 1.0 to 1.4 name the make targets of commit 37a9f07.
   32 bytes the cycle that a held decoder write costs (up to 1.0 ns beyond
   the bound behind long inline bursts, table under Releases). Release 1.6 is
   not laid out again.
+- Release 1.7 carries the three faults that release 1.8 mends: at 16 bytes a
+  clean express frame lost behind a frame that the staging guard ends as it
+  takes its last partial word, and a preemptable frame whose data has
+  arrived ended while its late cut waits behind express starts of other
+  ports; at both widths an inline doorbell taken just after a MAC reset's
+  edge A dropped with the flush (table under Releases). Release 1.7 is not
+  laid out again.
 - The long-burst case of `inline_latency` sends 128 completions between the
   burst and the idle port's doorbell, so that all 12 burst frames report in
   `INLINE_LATENCY` ahead of it by more than one register read; with 96 the
@@ -551,38 +618,53 @@ Items about releases 1.0 to 1.4 name the make targets of commit 37a9f07.
   bulk traffic found no bound that lies between 32 bytes and the unmended
   16-byte build, because the testbench's stated wait leaves out owed
   completions.
-- The `preempt` cases of the abandoned-doorbell faults judge only frames
-  whose data had all arrived before their start. Release 1.7's case loses 1
-  of 728 frames at seed 1 on release 1.6's source and fails in 29 of seeds 1
-  to 40, so a single seed shows the fault only just. The
-  least-lead rule and the late frame's cut ahead of the turn rest on runs
-  (preempt at both widths, seeds 1 to 40), not on a proof. A late frame's
-  move or cut still gives way while an express start of another port waits;
-  no run showed a loss from it. A drop waits for a cycle in which no other
-  slot is freed, which holds back only the next express start of its port.
-  The test commits of both mends listed 16-byte misses in `tb/pending`, and
-  the sign-off's bench, at 32 bytes, never saw the preempt miss fail.
-- `errors` at 32 bytes, seed 22 (outside the seeds that the sign-off and
-  `make bench-widths` run) fails on the sources of releases 1.5, 1.6 and
-  1.7: the drain after the case of host bubbles amid bulk frames ends just
-  after the testbench's 10 us wait, and every frame is sent.
+- The `preempt` cases of the abandoned-doorbell faults and of the late cut
+  judge only frames whose data had all arrived before their start. Release
+  1.7's case loses 1 of 728 frames at seed 1 on release 1.6's source and
+  fails in 29 of seeds 1 to 40, so a single seed shows the fault only just.
+  The least-lead rule, the late frame's move and cut ahead of the turn and
+  of waiting express starts, and the limit of three late plans ahead of a
+  waiting start rest on runs (preempt at both widths, seeds 1 to 16), not on
+  a proof; the limit's bound on the start's wait is an argument in the
+  specification (Inline latency) that takes its extra 12 or 6 cycles from
+  the 8-word margin of the contended bound, and no case drives a start to
+  the limit. A late frame that needs a fourth plan ahead of a start that has
+  passed three waits in turn; no run showed a loss from it. A drop waits for
+  a cycle in which no other slot is freed, which holds back only the next
+  express start of its port. The late-turn case that was committed before
+  its mend never failed on release 1.7's source and was replaced after the
+  mend by one that fails there; its windows (93 to 98 and 99 to 104 ns after
+  the ring) and those of the late-last-beat case come from sweeps on release
+  1.7's source, and a timing change can move them. The sign-off's bench
+  runs at 32 bytes, where neither case failed on release 1.7's source.
+- `errors` at 16 bytes, seed 5 (outside the seeds that the sign-off and
+  `make bench-widths` run) fails on release 1.8's source: the drain after
+  the case of host bubbles amid bulk frames takes 10.2 us against the
+  testbench's 10 us wait, and every frame is sent. The same case failed the
+  same way at 32 bytes, seed 22, on the sources of releases 1.5 to 1.7; with
+  release 1.8's testbench that seed passes, since the new case ahead of it
+  moves the random sequence.
 - The staging logic's guard, which ends a frame with an error word when its
-  lead runs out, never fires in the committed testbench of release 1.7: the
-  builder's own error word or the frame's next word always comes first, and
-  the sign-off's coverage of `feed-whole-1` lists the guard's line in
-  `egress_staging` and the drop of the frame's later chunks as not covered.
-  It fired only in development runs at 16 bytes, where a first version was
-  one cycle optimistic and let one idle word through. Its bound assumes that
-  the MAC clock is at most 1.4% faster than 2.56 ns. At 16 bytes four
-  ordering rules (a frame whose lead falls under 640/25 cycles is served
-  ahead of the turn, its cut too, the least lead first, and a bulk start on
-  a nearly empty crossing waits for it) rest on runs, not on a proof. A bulk
-  frame's resume counts as such a start, and in a `preempt` run of release
-  1.6's merged source at 16 bytes one waited 130 ns. The close of a frame
-  while it is being sent (`BULK_CLOSE` in P_SEND) is not covered by any run,
-  and the same coverage lists the lines that plan the halt of a port under
-  MAC reset (`EXPRESS_HALT`, `BULK_HALT` in `builder_context`) as not
-  covered.
+  lead runs out, fires in the sign-off's runs of release 1.8 at 32 bytes
+  (the coverage of `turn-whole-1` does not list its branch), but never while
+  chunks of the frame are still to come: that coverage lists its two drop
+  marks (`egress_staging.sv` lines 649 and 651) and the drop of a marked
+  chunk (lines 511 and 515) as not covered. At 16 bytes the `errors` case
+  makes it fire as a frame's last partial word is taken (release 1.7's
+  fault); whether a committed case makes it mark chunks still to come at 16
+  bytes was not looked at. Its bound assumes that the MAC clock is at most
+  1.4% faster than 2.56 ns. At 16 bytes five ordering rules (a frame whose
+  lead falls under 640/25 cycles is served ahead of the turn and of waiting
+  express starts, its cut too, the least lead first, at most three such
+  plans ahead of one waiting start, and a bulk start on a nearly empty
+  crossing waits for it) rest on runs, not on a proof. A bulk frame's resume
+  counts as such a start, and in a `preempt` run of release 1.6's merged
+  source at 16 bytes one waited 130 ns. The close of a frame while it is
+  being sent (`BULK_CLOSE` in P_SEND, `builder_context.sv` lines 233 and
+  234) is not covered by any run, and the same coverage lists the lines that
+  plan the halt of a port under MAC reset (lines 215 and 216) as not
+  covered; the new MAC reset case amid a preemptable frame did not reach
+  them.
 - The directed case of the preempt copy moves a bulk frame's start one core
   cycle a trial against the same AHB edge and meets the split at 1 or 2 of
   24 trials a pass on the old RTL; its trial count and lead were set with a
@@ -590,6 +672,16 @@ Items about releases 1.0 to 1.4 name the make targets of commit 37a9f07.
   doorbell abandons it by length and by an early `host_rx_tlast`, not by a
   host reset. The testbench cannot see the builder width, so it holds 16
   bytes to the 163 ns bound of 32 bytes.
+- The MAC reset case of a doorbell taken just after edge A hands the
+  doorbell over within 0.5 ns of A, a window set by a sweep on release 1.7's
+  source; its pass amid a preemptable frame lost nothing on release 1.7's
+  source, nor with a trial change that holds starts only on the builder's
+  own copy of the reset, so no committed case tells that partial mend from
+  the whole one. The edge at which the core takes a MAC reset (the 2nd
+  after A+1) was counted in simulation, which has no metastability; the
+  3rd, for a synchronizer that settles late, is an argument. The case's
+  resets last three MAC cycles, the shortest that the testbench's port
+  checker takes as a reset, so a reset of one or two cycles is not run.
 - The MAC reset case of `FRAMES_ERROR` resets the MAC side 21 MAC cycles
   after the first start word, inside a measured window of 14 to 28 cycles in
   which the error word is in the crossing but not sent; a timing change can
