@@ -2626,7 +2626,8 @@ faults of release 1.7's source (table below), in the RTL that both widths
 share, and is laid out afresh in the same way as releases 1.5 to 1.7 (``make
 finish``), on the same place on the chip, which is release 1.3's. Limits,
 constraints, outline and pins, stages and the sign-off configuration are
-those of release 1.5 (table of Release 1.5 layout); each egress crossing's
+those of release 1.5 (table of Release 1.5 layout), with one more crossing
+listed in the configuration, the MAC domain's reset into the core; each egress crossing's
 synchronizer into the core is 9 bits wide instead of 8, so the layout has
 204 synchronizer flops instead of 200. The source adds three pairs of patches
 after release 1.7's: ``mend/guard_bench.patch`` and ``mend/guard_rtl.patch``,
