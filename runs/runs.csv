@@ -129,3 +129,4 @@ turn-whole-1,2026-12-25,ee8f461,hold_eco,32,75998,12965.4,55.8,70.8,0.0,1.0,,0,"
 turn-mtbf-1,2026-12-25,ee8f461,hold_eco,32,,,,,,,,,"make mtbf on turn-whole-1: MTBF into clk_core 3.6e22 s at SS (5.0e43 s at TT), clk_host 1.7e29 s, clk_ahb 1.3e71 s, clk_mac 1.3e92 s; 8 of 8 over 3.2e11 s at SS and TT; smallest flag slack 648.8 ps"
 ci-clone-11,2026-12-25,ee8f461,place_global,32,,,,,,,,,".ci/run in a fresh clone with an empty HOME and env -i, alone: passed in 12 minutes 6 seconds (726 s); bench 490 s, mutants done at 723 s; floorplan check 83 passed; equivalence proved"
 turn-clean-1,2026-12-26,ee8f461,hold_eco,32,,,,,,,,,"make signoff in a fresh clone beside the lock, empty build folder, uninterrupted, alone, exit 0 in 3,176 s: release 1.3 rebuilt at 37a9f07 with its DEF at its checksum, release 1.8 DEF 953cc605 as signed off; SIGNOFF PASS txp_mend 30 passed at the release bars, lock 2 of 2 and record 18 of 18; every own script passed (mend probes 27 of 27, bench-widths 48 of 48)"
+ci-clone-12,2026-12-26,1127e20,place_global,32,,,,,,,,,".ci/run in a fresh clone of the last commit before this row, with an empty HOME and env -i, alone: passed in 11 minutes 51 seconds (711 s); bench 505 s; floorplan check 83 passed; equivalence proved"
